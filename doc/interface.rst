@@ -1,0 +1,655 @@
+=====================================
+flow_stage: interface and registers
+=====================================
+
+.. This document is the source for verification. Every value that a
+   testbench needs is given here once.
+
+1. Overview
+===========
+
+flow_stage receives 256-bit header vectors on an AXI4-Stream input, looks up
+the context of the vector's flow, runs the flow's extended finite state
+machine (EFSM), updates the context, edits the vector and sends it on an
+AXI4-Stream output. Tables are written and read over a byte-wide
+configuration ring that runs on its own asynchronous clock.
+
+The core runs on ``core_clk`` at 850 MHz (period 1.176 ns). The ring runs on
+``cfg_clk`` at 100 MHz. The two clocks are asynchronous.
+
+2. Ports
+========
+
+All ports of the block are listed in the table below. Every input is
+sampled on the rising edge of its clock, and every output is driven from a
+register clocked by its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 850 MHz
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - Ring clock, 100 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low
+   * - ``hdr_in_tdata``
+     - in
+     - 256
+     - core_clk
+     - Header vector from the parser
+   * - ``hdr_in_tvalid``
+     - in
+     - 1
+     - core_clk
+     - Vector valid
+   * - ``hdr_in_tready``
+     - out
+     - 1
+     - core_clk
+     - Block accepts a vector
+   * - ``hdr_out_tdata``
+     - out
+     - 256
+     - core_clk
+     - Edited vector to the next stage
+   * - ``hdr_out_tvalid``
+     - out
+     - 1
+     - core_clk
+     - Vector valid
+   * - ``hdr_out_tready``
+     - in
+     - 1
+     - core_clk
+     - Next stage accepts
+   * - ``ring_in_data``
+     - in
+     - 8
+     - cfg_clk
+     - Ring byte from the previous node
+   * - ``ring_in_start``
+     - in
+     - 1
+     - cfg_clk
+     - Marks the first byte of a frame
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - cfg_clk
+     - Byte valid
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - cfg_clk
+     - This node accepts a byte
+   * - ``ring_out_data``
+     - out
+     - 8
+     - cfg_clk
+     - Ring byte to the next node
+   * - ``ring_out_start``
+     - out
+     - 1
+     - cfg_clk
+     - Marks the first byte of a frame
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - cfg_clk
+     - Byte valid
+   * - ``ring_out_ready``
+     - in
+     - 1
+     - cfg_clk
+     - The next node accepts a byte
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Test mode, 0 in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 8
+     - static
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - static
+     - Scan chain outputs
+
+A transfer on either AXI4-Stream port takes place on a rising edge of
+``core_clk`` at which both ``tvalid`` and ``tready`` are high. A byte moves on
+the ring on a rising edge of ``cfg_clk`` at which both ``valid`` and
+``ready`` are high. ``hdr_out_tvalid`` never waits for ``hdr_out_tready``,
+and once high it stays high, with ``hdr_out_tdata`` unchanged, until the
+transfer. The same holds for ``ring_out_valid``.
+
+The parameter ``ALU_COUNT`` sets the number of update ALUs (6 to 10). The
+parameter ``SCAN_CHAINS`` (8) sets the width of ``scan_in`` and
+``scan_out``. Chain 0 holds the ``cfg_clk`` flip-flops and chains 1 to 7
+those of ``core_clk``. ``scan_out`` is low in the RTL, because the chains are
+stitched in the layout.
+
+3. Data formats
+===============
+
+3.1 Header vector
+-----------------
+
+Byte ``i`` of a vector (0 to 31) is ``tdata[8*i+7:8*i]``, and word ``j``
+(0 to 7) is ``tdata[32*j+31:32*j]``.
+
+3.2 Flow key and index
+----------------------
+
+The flow key holds 13 bytes of the vector. Key byte ``k`` (0 to 12) is
+vector byte ``KEY_SELECT[k]`` and sits at ``key[8*k+7:8*k]`` of the 104-bit
+key.
+
+The 9-bit flow index is the low nine bits of a CRC-32 over the key. The CRC
+starts from ``HASH_SEED`` and takes key bytes 0 to 12 in that order, each
+byte from bit 7 to bit 0, with the polynomial 0x04C11DB7, no reflection and
+no final inversion:
+
+.. code-block:: none
+
+   crc = HASH_SEED
+   for k in 0 .. 12:
+     for b in 7 downto 0:
+       feedback = crc[31] xor key_byte[k][b]
+       crc = (crc << 1) xor (feedback ? 0x04C11DB7 : 0)
+   index = crc[8:0]
+
+3.3 Context entry
+-----------------
+
+Each of the 512 flow indices has one context entry of 256 bits, with the
+fields below. Bits not listed read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 103:0
+     - Key
+   * - 111:104
+     - State
+   * - 112
+     - Valid
+   * - 159:128
+     - Flow register R0
+   * - 191:160
+     - Flow register R1
+   * - 223:192
+     - Flow register R2
+   * - 255:224
+     - Flow register R3
+
+3.4 Operand select
+------------------
+
+Condition units and update ALUs choose each operand with a 4-bit select,
+coded as in the table below. Header words H0 to H3 are words of the vector
+as it arrived, chosen by ``FIELD_SELECT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Operand
+   * - 0 to 3
+     - Flow register R0 to R3 of the context in use (see 4.1)
+   * - 4 to 11
+     - Global register G0 to G7
+   * - 12 to 15
+     - Header word H0 to H3
+
+3.5 Transition entry
+--------------------
+
+A transition entry is written as four 32-bit words, laid out as below.
+Bits not listed are written as 0 and read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 7:0
+     - State value
+   * - 0
+     - 15:8
+     - State care mask
+   * - 0
+     - 19:16
+     - Condition value
+   * - 0
+     - 23:20
+     - Condition care mask
+   * - 0
+     - 29:24
+     - Action address
+   * - 0
+     - 31
+     - Valid
+   * - 1
+     - 31:0
+     - Match word value
+   * - 2
+     - 31:0
+     - Match word care mask
+   * - 3
+     - 7:0
+     - Next state
+
+An entry hits when it is valid and, for each of the three fields, every bit
+whose care mask bit is 1 equals the value bit:
+``((state ^ state_value) & state_mask) == 0``, likewise the condition vector
+against the condition value and mask, and the match word against the match
+word value and mask. The match word is the vector word chosen by
+``FIELD_SELECT``. When several entries hit, the lowest-numbered one is taken.
+
+3.6 Action word
+---------------
+
+An action word has 256 bits. Bits ``24*i+23:24*i`` hold the instruction of
+ALU ``i`` (0 to 9), and bits 255:240 hold four header edits. An instruction
+for an ALU numbered ``ALU_COUNT`` or higher is ignored.
+
+The instruction fields are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - Operation
+   * - 6:4
+     - Target: 0 to 3 flow register R0 to R3, 4 to 7 edit value E0 to E3
+   * - 10:7
+     - Operand A select (3.4)
+   * - 14:11
+     - Operand B select (3.4)
+   * - 15
+     - Operand B is the immediate
+   * - 23:16
+     - Immediate, zero-extended to 32 bits
+
+The operations are listed below. Arithmetic is unsigned and modulo 2^32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Result
+   * - 0
+     - NOP
+     - No result, no write
+   * - 1
+     - ADD
+     - A + B
+   * - 2
+     - SUB
+     - A - B
+   * - 3
+     - AND
+     - A & B
+   * - 4
+     - OR
+     - A | B
+   * - 5
+     - XOR
+     - A ^ B
+   * - 6
+     - MOVA
+     - A
+   * - 7
+     - MOVB
+     - B
+   * - 8
+     - MIN
+     - the smaller of A and B
+   * - 9
+     - MAX
+     - the larger of A and B
+   * - 10
+     - SHL
+     - A shifted left by B[4:0]
+   * - 11
+     - SHR
+     - A shifted right by B[4:0], zeros in
+   * - 12 to 15
+     - NOP
+     - No result, no write
+
+Header edit ``k`` (0 to 3) sits at bits ``240+4*k+3:240+4*k``. Bit 3 enables
+it and bits 2:0 name the vector word that it replaces with edit value
+``Ek``.
+
+4. Operation
+============
+
+4.1 Processing of a vector
+--------------------------
+
+Each accepted vector ``v`` is processed as follows, in arrival order among
+the vectors of its flow index.
+
+1. The key and the flow index are formed from ``v`` as in 3.2.
+2. The context entry of the index is read. If it is valid and its key equals
+   the key of ``v``, it is a hit and the entry is used as it is. Otherwise a
+   new context is used: the key of ``v``, valid set, state 0 and registers
+   R0 to R3 at 0. A valid entry with another key is replaced (a collision).
+3. H0 to H3 and the match word are taken from ``v`` as ``FIELD_SELECT``
+   names them.
+4. Each condition unit ``i`` compares its two operands (3.4, with R0 to R3
+   from step 2) as ``CONDITION[i]`` gives and sets bit ``i`` of the
+   condition vector.
+5. The transition table is searched with the state from step 2, the
+   condition vector and the match word (3.5).
+6. With no hit, the context from step 2 is written back and ``v`` leaves
+   unchanged.
+7. With a hit on entry ``e``, the action word at ``e``'s action address is
+   read. Every ALU below ``ALU_COUNT`` computes its result from the operands
+   of step 2 and 3. Flow register ``Rk`` takes the result of the
+   highest-numbered ALU that targets it with an operation other than NOP, and
+   keeps its value if there is none. Edit value ``Ek`` is set the same way,
+   and is 0 if no ALU targets it. The state becomes ``e``'s next state, and
+   the new context (key, valid, new state, new registers) is written back.
+8. Header edits 0 to 3 are applied to ``v`` in that order, so a higher edit
+   wins over a lower one on the same word. The edited vector leaves.
+
+4.2 Order, throughput and latency
+---------------------------------
+
+Vectors of one flow index leave in the order in which they arrived. Vectors
+of different flow indices may leave in any order, and the order between
+them is free.
+
+The block accepts one vector per cycle while buffer slots are free. Vectors
+of one flow index issue at least five cycles apart, so a single flow is
+processed at one vector every five cycles. Vectors of other flows pass a
+vector that waits for its flow. The buffer holds 64 vectors.
+
+With the block idle and ``hdr_out_tready`` high, a vector accepted at edge
+0 is presented on ``hdr_out_tvalid`` after at most 12 edges.
+
+``hdr_in_tready`` is low while no buffer slot is free, while a
+configuration access holds ingress (5.4), and while the core is in reset or
+in its reset sweep (6.1).
+
+4.3 Back-pressure
+-----------------
+
+The output stage holds two vectors, one in the output register and one in
+a skid entry. Processing stops only while both are full, and resumes when
+the next stage takes a vector. ``hdr_out_tready`` may stay low until
+``hdr_out_tvalid`` is high.
+
+4.4 Requests that meet
+----------------------
+
+The table below gives the outcome where requests meet on one resource.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two vectors of one flow index, back to back
+     - The second is held until it can read the first's update, and then
+       sees it. Both leave in arrival order.
+   * - Two keys with one flow index (hash collision)
+     - Processed in arrival order like one flow. Each vector whose key
+       differs from the resident key replaces the entry (4.1, step 2).
+   * - A table write while vectors flow
+     - Takes effect between two vectors. Each vector is processed entirely
+       with the old or entirely with the new value. A vector that left
+       before the request frame reached the node used the old value, and a
+       vector accepted after the response frame left the node uses the new
+       one. Others may use either.
+   * - A ring request reaching a node that is busy with a request
+     - Forwarded as a response with status BUSY (5.2). Nothing is lost or
+       merged.
+   * - A core reset with a ring request pending
+     - The request is answered with status RESET. Its write, if any, is not
+       kept, because the reset clears every table.
+   * - A ring reset with a ring request pending
+     - The response is lost. A write may or may not have been made. The
+       ring master retries after its time-out.
+   * - A stopped output during the reset sweep
+     - The sweep does not depend on ``hdr_out_tready`` and ends in 128
+       cycles. ``hdr_out_tvalid`` stays low during it.
+
+5. Configuration ring
+=====================
+
+5.1 Frames
+----------
+
+The ring carries frames of exactly 8 bytes. The first byte of a frame has
+``start`` set, and the other seven have it clear. Requests and responses
+share the layout below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Request
+     - Response
+   * - 0
+     - {0, node[6:0]}
+     - {1, node[6:0]}
+   * - 1
+     - {0000, command[3:0]}
+     - {status[3:0], command[3:0]}
+   * - 2
+     - address[15:8]
+     - address[15:8]
+   * - 3
+     - address[7:0]
+     - address[7:0]
+   * - 4 to 7
+     - data[31:24] to data[7:0]
+     - data[31:24] to data[7:0]
+
+The commands are 1 ENUMERATE, 2 WRITE and 3 READ. The status codes are
+0 OK, 1 BUSY, 2 RESET and 3 REFUSED. Node number 0x7F addresses every node
+and is used only by ENUMERATE.
+
+5.2 Node behaviour
+------------------
+
+A node passes each byte on with one cycle of delay, so a byte accepted at
+edge ``n`` is offered on ``ring_out`` from edge ``n+1``. Each node holds two
+bytes, so back-pressure from ``ring_out_ready`` reaches ``ring_in_ready``
+without loss.
+
+The node acts on a frame by its first two bytes, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Action
+   * - ENUMERATE request to node 0x7F
+     - The node takes bits 6:0 of data byte 7 as its number, and passes the
+       frame on with byte 7 increased by 1.
+   * - WRITE or READ request to this node's number, node idle
+     - The frame is consumed and not passed on. The access is made, and a
+       response frame with the same command and address is sent, with the
+       written data or the read data, and the status.
+   * - Any other request to this node's number, node idle
+     - Consumed, and answered with status REFUSED and data 0.
+   * - A request to this node's number, node busy
+     - Passed on as a response: byte 0 bit 7 set, status BUSY, the rest
+       unchanged.
+   * - Any other frame
+     - Passed on unchanged.
+
+A node is busy from the last byte of a consumed request until the last byte
+of its response has been sent. A node has no number after a ring reset, and
+then only ENUMERATE affects it. The node sends its response only between
+frames, and holds ``ring_in_ready`` low while it sends.
+
+A byte with ``start`` set always begins a new frame. A frame that was
+still incomplete is dropped: what the node already passed on stays passed,
+and a request to this node that was not complete is not performed. Bytes
+without ``start`` outside a frame are discarded.
+
+5.3 Register map
+----------------
+
+Addresses are word addresses. All registers are 32 bits wide, and bits not
+listed read as 0. A read or write of an address not in the table, or a write
+to a read-only register, is answered with status REFUSED and changes
+nothing. All registers, tables and counters are cleared by a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Description
+   * - 0x0000 to 0x0007
+     - GLOBAL0 to GLOBAL7
+     - RW
+     - Global registers G0 to G7
+   * - 0x0010
+     - INFO
+     - RO
+     - [7:0] ALU_COUNT, [15:8] 16, [23:16] 64, [31:24] 1
+   * - 0x0011
+     - HASH_SEED
+     - RW
+     - CRC start value (3.2)
+   * - 0x0012
+     - FIELD_SELECT
+     - RW
+     - [2:0] match word, [6:4] H0, [10:8] H1, [14:12] H2, [18:16] H3
+   * - 0x0013
+     - CONTEXT_INDEX
+     - RW
+     - [8:0] flow index. A write copies that context entry to CONTEXT_DATA
+   * - 0x0018
+     - VECTORS_IN
+     - RO
+     - Vectors accepted on ``hdr_in``
+   * - 0x0019
+     - VECTORS_OUT
+     - RO
+     - Vectors sent on ``hdr_out``
+   * - 0x001A
+     - HITS
+     - RO
+     - Vectors whose context entry was a hit
+   * - 0x001B
+     - NEW_FLOWS
+     - RO
+     - Vectors that found an invalid entry
+   * - 0x001C
+     - REPLACEMENTS
+     - RO
+     - Vectors that replaced a valid entry with another key
+   * - 0x001D
+     - TRANSITIONS
+     - RO
+     - Vectors that hit a transition entry
+   * - 0x0020 to 0x002C
+     - KEY_SELECT0 to KEY_SELECT12
+     - RW
+     - [4:0] vector byte of key byte 0 to 12
+   * - 0x0030 to 0x0033
+     - CONDITION0 to CONDITION3
+     - RW
+     - [3:0] operand A, [7:4] operand B, [10:8] operator
+   * - 0x0038 to 0x003F
+     - CONTEXT_DATA0 to CONTEXT_DATA7
+     - RO
+     - Word 0 to 7 of the entry copied by CONTEXT_INDEX
+   * - 0x0100 to 0x013F
+     - TRANSITION
+     - RW
+     - Entry ``e`` word ``w`` at 0x0100 + 4*e + w
+   * - 0x0200 to 0x03FF
+     - ACTION
+     - RW
+     - Action ``a`` word ``w`` at 0x0200 + 8*a + w, bits 32*w+31:32*w
+
+Counters are 32 bits and wrap. The condition operators are 0 equal,
+1 not equal, 2 less than, 3 less or equal, 4 greater than, 5 greater or
+equal (all unsigned); 6 and 7 give 0.
+
+5.4 Table access
+----------------
+
+A transition entry is written by its words 0 to 2, which go to a staging
+register, and then word 3, which writes the staged words and word 3 into the
+entry that word 3 addresses. An action is written the same way by words 0
+to 6 and then word 7. The staging registers cannot be read. A read of a
+TRANSITION or ACTION word returns that word of the entry in the table.
+
+Every access waits until no vector is being processed: issue is withheld,
+the access is made when the pipeline is empty, and issue then resumes. A
+write to HASH_SEED or a KEY_SELECT register also holds ingress and waits
+until the packet buffer is empty.
+
+6. Resets
+=========
+
+6.1 Core reset
+--------------
+
+``core_rst_n`` is asserted asynchronously and released through a
+two-stage synchronizer. A core reset drops every buffered and in-flight
+vector, clears every register, counter and transition entry, and then clears
+every context entry and every action word by a sweep of 128 cycles after
+the release. ``hdr_in_tready`` and ``hdr_out_tvalid`` are low from the reset
+until the sweep ends. The ring node keeps working, and answers requests to
+this node with status RESET while the core is in reset or in its sweep.
+
+6.2 Ring reset
+--------------
+
+``cfg_rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer. A ring reset clears the ring node, its number and any pending
+request. ``ring_in_ready`` and ``ring_out_valid`` are low during it. Vector
+processing goes on.
+
+6.3 Test mode
+-------------
+
+With ``test_mode`` high the reset synchronizers are bypassed and the reset
+ports act directly. ``scan_en`` high enables every clock gate.

@@ -1,0 +1,75 @@
+# flow_stage: the specification's limits
+
+kind  = "block"
+kit   = "asap7"
+cells = 98000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.5
+macro_mw.fakeregfile_64x64  = 1.5
+macro_mw.fakeram7_64x256    = 1.5
+
+# Clocks
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func"]
+period_ns      = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name           = "cfg_clk"
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# Ports
+
+[[timing.port]]
+name      = "ring_*"
+modes     = ["func"]
+input_ns  = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "hdr_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.470]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name    = "*"
+modes   = ["func", "shift"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Performance
+
+[[goal]]
+figure = "bench_vectors_per_cycle"
+min    = 0.99
+
+[[goal]]
+figure = "bench_max_idle_latency_cycles"
+max    = 12
+
+[[goal]]
+figure = "bench_max_flow_interval_cycles"
+max    = 5
