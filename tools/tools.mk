@@ -1,0 +1,188 @@
+# ----------------------------------------------------------------------------
+# tools.mk : tool commands, synthesis, simulation and equivalence rules
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TECH         := $(BUILD)/tech
+PYTHON       ?= python3
+
+# ============================================================================
+# Tool commands
+# ============================================================================
+PNR       := laypnr -exit -no_init -no_splash -threads $(THREADS)
+SYNTH     := gatesyn
+EQCHECK   := eqcheck
+SIMULATOR := poppy
+
+# ============================================================================
+# Design sources
+# ============================================================================
+DESIGN_JSON := design.json
+
+ifeq ($(origin RTL_FILES),undefined)
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+else
+RTL_FILES := rtl/fs_pkg.sv $(filter-out rtl/fs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+endif
+
+# The top module's default, unless given on the command line
+ifeq ($(origin ALU_COUNT),undefined)
+ALU_COUNT := $(shell sed -n 's/.*parameter *int *ALU_COUNT *= *\([0-9][0-9]*\).*/\1/p' rtl/$(TOP).sv)
+endif
+
+SDC_FUNC  := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+
+# ============================================================================
+# Technology set-up
+# ============================================================================
+.PHONY: tech
+
+tech: $(TECH)/cells.tcl
+
+$(TECH)/cells.tcl: scripts/tech_setup.py
+	$(PYTHON) scripts/tech_setup.py generate --platform $(PLATFORM_DIR) --out $(TECH)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+.PHONY: synth synth-clean
+
+SYNTH_NETLIST := $(BUILD)/1_synth.v
+SYNTH_SDC     := $(BUILD)/1_synth.sdc
+SYNTH_STAGES  := $(BUILD)/1_synth_stages
+
+# Setup time that synthesis keeps free on core_clk for placement (ps)
+SYNTH_RESERVE_PS ?= 118
+
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+# The netlist is rebuilt when the sources, constraints, cell lists, script or
+# parameter change
+$(BUILD)/1_synth.key: FORCE
+	@mkdir -p $(BUILD)
+	@echo "$(TOP) ALU_COUNT=$(ALU_COUNT) SYNTH_RESERVE_PS=$(SYNTH_RESERVE_PS) $(RTL_FILES)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(SYNTH_NETLIST): $(BUILD)/1_synth.key $(RTL_FILES) $(SDC_FUNC) $(TECH)/cells.tcl tools/synth.tcl
+	@mkdir -p $(BUILD)/logs
+	rm -rf $(SYNTH_STAGES) $(SYNTH_NETLIST)
+	TECH_DIR=$(TECH) SYNTH_OUT=$(BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_STAGES=$(SYNTH_STAGES) \
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	TOP=$(TOP) ALU_COUNT=$(ALU_COUNT) RTL_FILES="$(RTL_FILES)" SYNTH_CONSTRAINTS=$(SDC_FUNC) \
+	SYNTH_RESERVE_PS=$(SYNTH_RESERVE_PS) \
+	  $(SYNTH) --run-record $(BUILD)/logs/1_synth.run.json tools/synth.tcl \
+	  > $(BUILD)/logs/1_synth.log 2>&1 || { tail -30 $(BUILD)/logs/1_synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(BUILD)/logs/1_synth.log
+	$(PYTHON) scripts/tech_setup.py check --tech $(TECH) --netlist $(SYNTH_NETLIST) \
+	  --top $(TOP) --report $(BUILD)/1_synth_cells.rpt
+
+$(SYNTH_SDC): $(SDC_FUNC)
+	@mkdir -p $(BUILD)
+	cp $< $@
+
+# Synthesis from an empty build, for CI: fails on any unmapped cell
+synth-clean:
+	rm -rf $(TECH) $(BUILD)/1_synth* $(BUILD)/logs/1_synth*
+	$(MAKE) synth
+
+# ============================================================================
+# Simulation
+# ============================================================================
+.PHONY: sim
+
+# The simulator's command for one run; the plusargs of each run in
+# design.json's bench follow it
+SIM_RUN_CMD ?= $(SIMULATOR) sim --threads $(THREADS) --top $(BENCH_TOP)
+BENCH_TOP   ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES ?= $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(["-I" + i for i in d["inc"] + d["bench"]["inc"]] + d["files"] + d["bench"]["files"]))')
+BENCH_PERIOD_NS ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+
+sim: $(DESIGN_JSON)
+	@mkdir -p $(BUILD)/sim
+	@passed=0; failed=0; run=0; \
+	$(PYTHON) -c 'import json; [print(p) for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' > $(BUILD)/sim/runs.txt || exit 1; \
+	while read -r plusargs; do \
+	  run=$$((run + 1)); log=$(BUILD)/sim/run$$run.log; \
+	  echo "sim: run $$run: $$plusargs"; \
+	  if $(SIM_RUN_CMD) $(BENCH_FILES) $$plusargs +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1 \
+	     && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "sim: run $$run failed, see $$log"; tail -5 $$log; \
+	  fi; \
+	done < $(BUILD)/sim/runs.txt; \
+	echo "sim: $$passed passed, $$failed failed"; \
+	[ $$run -gt 0 ] && [ $$failed -eq 0 ]
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+.PHONY: eqcheck eqcheck-synth eqcheck-place
+
+PLACE_NETLIST ?= $(BUILD)/3_place.v
+EQ_BUDGET_S   ?= 2400
+
+# The last netlist of the flow; eqcheck-synth checks the synthesized one alone
+eqcheck: eqcheck-place
+
+EQ_CLOCKS     ?= core_clk cfg_clk
+
+EQCHECK_ENV = EQCHECK="$(EQCHECK)" SYNTH="$(SYNTH)" PYTHON="$(PYTHON)" TECH_DIR=$(TECH) \
+  TOP=$(TOP) ALU_COUNT=$(ALU_COUNT) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) \
+  CLOCKS="$(EQ_CLOCKS)" BUDGET_S=$(EQ_BUDGET_S) STAGES=$(SYNTH_STAGES)
+
+eqcheck-synth: $(SYNTH_NETLIST)
+	$(EQCHECK_ENV) NETLIST=$(SYNTH_NETLIST) WORK=$(BUILD)/eqcheck/synth SCAN=0 tools/eqcheck.sh
+
+eqcheck-place: $(PLACE_NETLIST) $(SYNTH_NETLIST)
+	$(EQCHECK_ENV) NETLIST=$(PLACE_NETLIST) WORK=$(BUILD)/eqcheck/place SCAN=1 tools/eqcheck.sh
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+.PHONY: slvt
+
+# The layout of the last stage, made by the layout rules; the check fails
+# above the SLVT cap and when the file is missing
+SLVT_DESIGN ?= $(BUILD)/3_5_place_dp.def
+
+slvt:
+	$(PYTHON) scripts/slvt_share.py $(SLVT_DESIGN)
+
+# ============================================================================
+# Own checks on bad inputs
+# ============================================================================
+.PHONY: test-checks
+
+# Each own check must fail on its bad input in tests/cases
+test-checks: $(TECH)/cells.tcl
+	@mkdir -p $(BUILD); passed=0; failed=0; \
+	expect() { \
+	  want=$$1; name=$$2; shift 2; status=0; \
+	  "$$@" > $(BUILD)/test-checks.log 2>&1 || status=$$?; \
+	  if [ $$status -eq $$want ]; then \
+	    passed=$$((passed + 1)); echo "test-checks: $$name: exit $$status as expected"; \
+	  else \
+	    failed=$$((failed + 1)); echo "test-checks: $$name: exit $$status, expected $$want"; \
+	    tail -20 $(BUILD)/test-checks.log; \
+	  fi; \
+	}; \
+	expect 1 "unmapped cell" $(PYTHON) scripts/tech_setup.py check --tech $(TECH) \
+	  --top cases_top --netlist tests/cases/unmapped_cell.v; \
+	expect 1 "unapproved cell" $(PYTHON) scripts/tech_setup.py check --tech $(TECH) \
+	  --top cases_top --netlist tests/cases/unapproved_cell.v; \
+	expect 1 "SLVT over the cap" $(PYTHON) scripts/slvt_share.py tests/cases/slvt_over_cap.def; \
+	expect 0 "SLVT under the cap" $(PYTHON) scripts/slvt_share.py tests/cases/slvt_under_cap.v; \
+	expect 2 "failing bench run" $(MAKE) --no-print-directory sim \
+	  DESIGN_JSON=tests/cases/sim_case.json BUILD=$(BUILD)/sim_case; \
+	expect 1 "unequal netlist" env $(EQCHECK_ENV) TOP=cases_top ALU_COUNT= STAGES= \
+	  RTL_FILES=tests/cases/equivalence_rtl.sv CLOCKS=clk NETLIST=tests/cases/equivalence_unequal.v \
+	  WORK=$(BUILD)/eqcheck/case SCAN=0 BUDGET_S=120 tools/eqcheck.sh; \
+	echo "test-checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: FORCE
+FORCE:
