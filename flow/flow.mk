@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------------
+# flow.mk : floorplan and placement stages of the layout
+# ----------------------------------------------------------------------------
+
+FLOW_SDC    ?= $(SDC_FUNC)
+REPORT_DIR  := $(BUILD)/reports
+LOG_DIR     := $(BUILD)/logs
+CASE_DIR    := $(BUILD)/cases
+SCAN_CHAINS := $(BUILD)/scan_chains.txt
+PLACED_DB   := $(BUILD)/3_5_place_dp.odb
+
+export PLATFORM_DIR REPORT_DIR
+export TECH_DIR := $(TECH)
+
+SETUP_SCRIPTS := flow/setup.tcl flow/scan.tcl
+STAGE_INPUTS  := $(SETUP_SCRIPTS) $(TECH)/cells.tcl $(FLOW_SDC)
+
+.PHONY: check-floorplan image congestion test-layout-cases
+
+# Run one stage script; the log is kept and its end shown on failure.
+# $(1) stage name, $(2) script, $(3) environment
+define run_stage
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "layout: $(1)"
+	@$(3) DESIGN_SDC=$(FLOW_SDC) $(PNR) $(2) > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/$(1).log; echo "layout: $(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; }
+	@grep -E '^(floorplan|macro|supply|constraints|scan|worst slack|tns|Design area)' $(LOG_DIR)/$(1).log || true
+endef
+
+# ============================================================================
+# Stages
+# ============================================================================
+$(BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) $(STAGE_INPUTS) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl
+	$(call run_stage,2_floorplan,flow/floorplan.tcl,DESIGN_NETLIST=$(SYNTH_NETLIST) STAGE_OUTPUT=$@)
+
+$(BUILD)/3_1_place_gp_skip_io.odb: $(BUILD)/2_floorplan.odb $(STAGE_INPUTS) flow/place.tcl
+	$(call run_stage,3_1_place_gp_skip_io,flow/place.tcl,PLACE_STEP=gp_skip_io STAGE_INPUT=$< STAGE_OUTPUT=$@)
+
+$(BUILD)/3_2_scan.odb: $(BUILD)/3_1_place_gp_skip_io.odb $(STAGE_INPUTS) flow/place.tcl
+	$(call run_stage,3_2_scan,flow/place.tcl,PLACE_STEP=scan SCAN_CHAIN_FILE=$(SCAN_CHAINS) STAGE_INPUT=$< STAGE_OUTPUT=$@)
+
+$(BUILD)/3_3_place_gp.odb: $(BUILD)/3_2_scan.odb $(STAGE_INPUTS) flow/place.tcl
+	$(call run_stage,3_3_place_gp,flow/place.tcl,PLACE_STEP=gp STAGE_INPUT=$< STAGE_OUTPUT=$@)
+
+$(BUILD)/3_4_resized.odb: $(BUILD)/3_3_place_gp.odb $(STAGE_INPUTS) flow/place.tcl
+	$(call run_stage,3_4_resized,flow/place.tcl,PLACE_STEP=resize STAGE_INPUT=$< STAGE_OUTPUT=$@)
+
+$(PLACED_DB): $(BUILD)/3_4_resized.odb $(STAGE_INPUTS) flow/place.tcl
+	$(call run_stage,3_5_place_dp,flow/place.tcl,PLACE_STEP=dp STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/3_place.v)
+
+$(BUILD)/3_place.v: $(PLACED_DB)
+
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(PLACED_DB)
+
+# ============================================================================
+# Floorplan check, congestion and picture
+# ============================================================================
+check-floorplan: $(PLACED_DB) scripts/check_floorplan.tcl
+	@CHECK_DB=$(PLACED_DB) SCAN_CHAIN_FILE=$(SCAN_CHAINS) $(PNR) scripts/check_floorplan.tcl \
+	  > $(LOG_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|INFO|check_floorplan)' $(LOG_DIR)/check_floorplan.log; \
+	  [ $$status -eq 0 ] || { tail -n 5 $(LOG_DIR)/check_floorplan.log; exit 1; }
+
+congestion: $(PLACED_DB)
+	$(call run_stage,3_congestion,flow/place.tcl,PLACE_STEP=congestion STAGE_INPUT=$<)
+	@grep -A 12 'Final congestion report' $(LOG_DIR)/3_congestion.log
+	@grep -E 'Tightest area' $(LOG_DIR)/3_congestion.log || true
+
+image: doc/layout_placed.png
+
+doc/layout_placed.png: $(PLACED_DB) scripts/layout_image.tcl
+	@QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/3_5_place_dp.def IMAGE=$@ \
+	  CONGESTION_IMAGE=doc/layout_placed_congestion.png \
+	  openroad -no_init -exit scripts/layout_image.tcl > $(LOG_DIR)/image.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/image.log; exit 1; }
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+# Each case must stop the floorplan stage or fail the floorplan check, with
+# the message of the check that it targets.
+FLOORPLAN_CASES := \
+  layout_sdc_missing_port.sdc:were.not.found \
+  layout_sdc_unconstrained.sdc:unconstrained.endpoints \
+  layout_macro_off_grid.tcl:off.the.placement.grid \
+  layout_macro_overlap.tcl:overlaps \
+  layout_supply_open.tcl:without.a.global.connection
+
+CHECK_CASES := \
+  floorplan_under_sized.tcl:FAIL..utilization \
+  floorplan_banks_swapped.tcl:FAIL..macro_rows \
+  floorplan_pin_moved.tcl:FAIL..pin_sides \
+  floorplan_chain_cut.tcl:FAIL..scan_chain_count \
+  floorplan_m7_strap.tcl:FAIL..m7_bands_empty \
+  floorplan_signal_wires.tcl:FAIL..routing_layers
+
+test-layout-cases: $(SYNTH_NETLIST) $(STAGE_INPUTS) $(PLACED_DB) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl
+	@mkdir -p $(CASE_DIR); passed=0; failed=0; \
+	for case in $(FLOORPLAN_CASES) $(CHECK_CASES); do \
+	  file=$${case%%:*}; pattern=$${case#*:}; name=$${file%.*}; log=$(CASE_DIR)/$$name.log; \
+	  case $$file in \
+	    *.sdc) env DESIGN_NETLIST=$(SYNTH_NETLIST) DESIGN_SDC=tests/cases/$$file \
+	             STAGE_OUTPUT=$(CASE_DIR)/$$name.odb REPORT_DIR=$(CASE_DIR)/$$name \
+	             $(PNR) flow/floorplan.tcl > $$log 2>&1 ;; \
+	    layout_*) env DESIGN_NETLIST=$(SYNTH_NETLIST) DESIGN_SDC=$(FLOW_SDC) CASE_SCRIPT=tests/cases/$$file \
+	             STAGE_OUTPUT=$(CASE_DIR)/$$name.odb REPORT_DIR=$(CASE_DIR)/$$name \
+	             $(PNR) flow/floorplan.tcl > $$log 2>&1 ;; \
+	    *) env CHECK_DB=$(PLACED_DB) SCAN_CHAIN_FILE=$(SCAN_CHAINS) CASE_SCRIPT=tests/cases/$$file \
+	             $(PNR) scripts/check_floorplan.tcl > $$log 2>&1 ;; \
+	  esac; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qE "$$pattern" $$log; then \
+	    passed=$$((passed + 1)); echo "layout case $$name: failed as expected ($$(grep -m1 -oE "$$pattern.*" $$log | cut -c1-70))"; \
+	  else \
+	    failed=$$((failed + 1)); echo "layout case $$name: exit $$status without '$$pattern', see $$log"; \
+	  fi; \
+	done; \
+	echo "layout cases: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# place.tcl : global placement, scan stitch, repair and legalization
+# ----------------------------------------------------------------------------
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+source $flow_dir/scan.tcl
+
+# Clock nets start on M4, as in the platform
+set_routing_layers -signal $tech_min_signal_layer-$tech_max_signal_layer -clock M4-$tech_max_signal_layer
+set place_density 0.55
+
+set step $::env(PLACE_STEP)
+if {[lsearch -exact {gp_skip_io scan gp resize dp congestion} $step] < 0} {
+  error "place: unknown step $step"
+}
+
+# ============================================================================
+# First global placement, for the chain order only
+# ============================================================================
+if {$step eq "gp_skip_io"} {
+  global_placement -skip_io -density $place_density
+}
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+if {$step eq "scan"} {
+  stitch_scan_chains [llength [get_ports scan_in*]] $::env(SCAN_CHAIN_FILE)
+  check_constraints
+}
+
+# ============================================================================
+# Global placement on timing and routes
+# ============================================================================
+if {$step eq "gp"} {
+  global_placement -skip_initial_place -timing_driven -routability_driven \
+    -density $place_density
+  check_macros
+  check_supplies 0
+}
+
+# ============================================================================
+# Port buffers, design rules and setup repair
+# ============================================================================
+if {$step eq "resize"} {
+  estimate_parasitics -placement
+  buffer_ports
+
+  # scan_en is held by case analysis in this mode, which repair would take
+  # as a constant, but its tree must meet slew and load limits for shift
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 0
+  report_design_area
+}
+
+# ============================================================================
+# Legal placement and placed timing
+# ============================================================================
+if {$step eq "dp"} {
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  check_macros
+  check_supplies
+
+  estimate_parasitics -placement
+  report_checks -path_delay max -path_group core_clk -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -digits 1 > $report_dir/3_place_paths.rpt
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -format end > $report_dir/3_place_endpoints.rpt
+  report_worst_slack -max
+  report_tns
+  report_design_area
+  write_verilog $::env(STAGE_NETLIST)
+}
+
+# ============================================================================
+# Global route of the placed block, to judge congestion only
+# ============================================================================
+if {$step eq "congestion"} {
+  global_route -congestion_report_file $report_dir/3_congestion.rpt -allow_congestion -verbose
+} else {
+  write_stage
+}
