@@ -1,0 +1,447 @@
+==========================
+flow_stage: design plan
+==========================
+
+1. Design
+=========
+
+flow_stage is one stateful flow-processing stage of a 400 GbE SmartNIC. It
+takes 256-bit header vectors from the parser, finds the context of each
+vector's flow, runs the flow's extended finite state machine (EFSM) on it,
+writes the updated context back, edits the vector and passes it to the next
+stage. The function follows the stateful element of FlowBlaze ("FlowBlaze:
+Stateful Packet Processing in Hardware", sections "The FlowBlaze
+Abstraction" and "Machine Model"). Tables are loaded over a byte-wide
+daisy-chained register ring on a separate, asynchronous clock.
+
+The block is implemented on ASAP7 as one flat hard macro. It has a single
+level, so its flat timing is its sign-off timing, and neither partitions,
+abstracts inside the block nor a share-out of the IR-drop limit are needed.
+Ports, formats, registers and behaviour at the ports are specified in
+"flow_stage: interface and registers". This document covers the
+implementation.
+
+The names below are fixed, because the specification's limits use them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top module and sign-off name
+     - ``flow_stage``
+   * - Clocks
+     - ``core_clk`` (850 MHz, 1.176 ns), ``cfg_clk`` (100 MHz, asynchronous)
+   * - Resets
+     - ``core_rst_n``, ``cfg_rst_n``, active low
+   * - Modes
+     - ``func``, ``shift``
+   * - Port prefixes
+     - ``hdr_in_``, ``hdr_out_``, ``ring_in_``, ``ring_out_``, ``scan_``,
+       and ``test_mode``
+   * - Size parameter
+     - ``ALU_COUNT``, 6 to 10
+
+2. Performance
+==============
+
+The rates that the block must carry are derived below from the
+specification's throughput rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Vector rate across flows
+     - one vector per cycle at 850 MHz
+     - 850 M vectors/s
+   * - 400 GbE at minimum frames
+     - 400 Gb/s / ((64 + 20) bytes x 8)
+     - 595 M frames/s
+   * - Rate of one flow
+     - one vector every 5 cycles at 850 MHz
+     - 170 M vectors/s
+   * - 100 GbE at minimum frames
+     - 100 Gb/s / (84 bytes x 8)
+     - 148.8 M frames/s
+   * - Latency without contention
+     - 11 stages of one cycle (section 4)
+     - 11 cycles, 12.9 ns
+
+3. Memories
+===========
+
+The 21 macros are the kit's fake memories. Their shipped models are missing
+or have the wrong ports, so the project has its own models (``models/``).
+Every macro sits behind a wrapper module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organisation
+     - Wrapper
+   * - Flow context
+     - fakeregfile_128x64 (1R1W)
+     - 16
+     - 4 banks of 128 rows, each bank 4 macros wide (256 bits)
+     - fs_context_banks
+   * - Action memory
+     - fakeram7_64x256 (1RW)
+     - 1
+     - 64 actions of 256 bits
+     - fs_action_memory
+   * - Packet buffer
+     - fakeregfile_64x64 (1R1W)
+     - 4
+     - 64 slots of 256 bits
+     - fs_packet_buffer
+
+The 9-bit flow index selects the bank by its two upper bits and the row by
+the other seven. Every macro has a clock-to-output of 218 ps, 50 ps setup
+and 50 ps hold, and a typical view only. Timing therefore derates the
+macros by 10% (240 ps clock-to-output), and power and drop figures that
+rest on them are estimates. A two-port macro keeps its read data while its
+read enable is low. A read and a write of the same row on one edge are
+never relied on.
+
+4. Pipeline
+===========
+
+4.1 Stages
+----------
+
+Every stage takes one ``core_clk`` cycle. The stages are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - I0
+     - Ingress register, buffer slot allocated
+   * - I1
+     - Front key extractor (13 bytes out of 32 by a byte crossbar), vector
+       written to its slot
+   * - I2
+     - CRC hash of the key to the 9-bit flow index, descriptor enters the
+       scheduler
+   * - IS
+     - Scheduler issues one descriptor, context and buffer read addresses
+       are sampled by the macros
+   * - R
+     - Bank mux, back key extractor on the buffered vector, 104-bit key
+       compare, bypass, new entry on a miss or collision
+   * - C
+     - Four condition units
+   * - M
+     - Ternary match of 16 entries, action address sampled by the RAM
+   * - A
+     - Action word registered
+   * - X
+     - Update ALUs in parallel, new state
+   * - W
+     - Context written back, header-action unit edits the vector
+   * - O
+     - Output register with one skid entry
+
+The front extractor serves the hash only. The buffer slot holds the vector
+alone, so the back extractor forms the key, the match word and the four
+header words again from the buffered vector. Both extractors use the same
+configuration registers.
+
+4.2 Hazard scheduler
+--------------------
+
+The scheduler holds one descriptor (slot, flow index, wait state) for each
+buffered vector, in arrival order. An entering descriptor is compared with
+every queued descriptor that stays queued, with the descriptor that issues
+in the same advance, and with the indices issued in the four advances
+before.
+
+* If an older descriptor of the same index stays queued, the new one waits
+  to be woken.
+* Otherwise, if its index issues now or is in flight, it counts down to the
+  fifth advance after that issue.
+* Otherwise it is ready at once.
+
+In every advance the oldest ready descriptor issues and wakes the oldest
+waiting descriptor of its index, which then counts down five advances. One
+flow index therefore issues at most every five advances, vectors of other
+flows pass a held one, and the order within a flow index is arrival order.
+Hash collisions are held like hazards, which is conservative.
+
+The most frequent hazard is a descriptor that enters in the advance in
+which the last queued descriptor of its index issues (two back-to-back
+vectors of one flow). It is caught by the same-advance compare.
+
+4.3 Context loop and bypass
+---------------------------
+
+The loop from the context read through C, M, A and X to the write in W is
+five stages long. A descriptor that issues five advances after one of the
+same index finds that context in the W register, being written. One that
+issues six advances after reads a row that was written on the same edge,
+so it takes the one-entry write-back shadow. From seven advances on the
+macro holds the new context. The R stage therefore selects the W register,
+then the shadow, then the macro output, youngest first.
+
+4.4 Back-pressure
+-----------------
+
+The back end (IS to W) moves as one when the signal ``advance`` is high,
+through clock gates on its stage registers. ``advance`` is low only while
+the output register and its skid entry both hold vectors, so a vector
+always reaches ``hdr_out_tvalid``, whatever ``hdr_out_tready`` does, as
+AXI4-Stream requires. The context and buffer read and write enables of the
+pipeline follow ``advance``, so the loop and bypass distances count
+advances. The reset sweep and the table accesses drive the macros through
+their own enables and never wait for an advance. Ingress goes on while
+slots are free.
+
+5. Configuration ring and resets
+================================
+
+The ring node runs on ``cfg_clk``. Bytes move on valid and ready with a
+two-byte skid in each node, so a node that is full or in reset stalls the
+ring and loses nothing. Frames have a fixed length of eight bytes, and
+their first byte carries ``start``. A request addressed to the node is
+consumed, performed and answered by a response frame. The ring master keeps
+one request in flight and retries after a time-out.
+
+A request crosses to ``core_clk`` by a four-phase handshake. The core side
+captures command, address and data on the rising edge of the synchronized
+request and always completes a request that it has captured. After its own
+reset it takes a request that is already high as seen, so a stale request
+is never performed. When the ring side sees the core in reset it drops its
+request and answers with status RESET. After a reset of either side the
+ring side waits for the acknowledge to be low before it raises a request.
+
+A table access waits for an empty pipeline: issue is withheld until the
+back end holds no vector, the access is made, and issue resumes. Writes
+that change the key extraction or the hash also hold ingress and wait for
+an empty packet buffer. Multi-word entries go through a staging register
+and are committed by their last word.
+
+The RTL uses synchronous resets from the reset synchronizers everywhere
+else, because no ASAP7 scan flip-flop has an asynchronous reset. The
+synchronized reset is ORed into the enable of every clock gate, so that
+gated registers are cleared too. In test mode the reset ports bypass the
+synchronizers.
+
+6. Clocks, scan and power
+=========================
+
+6.1 Clocks
+----------
+
+The clocks of the block are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Sinks
+     - Gating
+   * - ``core_clk``
+     - 1.176 ns (func), 10 ns (shift)
+     - about 9,000 flip-flops and the 21 macros
+     - one gate per back-end stage, per transition entry and per
+       configuration register group
+   * - ``cfg_clk``
+     - 10 ns
+     - about 300 flip-flops
+     - none
+
+The clock gates are the kit's ICG cells, whose test enable is ``scan_en``.
+The macros' clock pins hang on an early branch of the ``core_clk`` tree, so
+that hold into their 50 ps windows costs few delay cells and their read
+paths gain the same time.
+
+6.2 Scan
+--------
+
+Scan is full. Every flip-flop except those of the two reset synchronizers
+is a scan flip-flop. Chain 0 holds the ``cfg_clk`` flip-flops and chains 1
+to 7 hold those of ``core_clk``. Chains are stitched by placement within one
+clock domain, and no chain ends on the first stage of a synchronizer.
+
+6.3 Power grid and routing layers
+---------------------------------
+
+M1 and M2 carry the cell rails, M5 and M6 the core straps (M5 also crosses
+the macros' M4 supply pins), and M8 and M9 form the mesh that carries the
+block's supply pins, on M9. Signals use M1 to M7. A third of the M7 tracks,
+in evenly spaced vertical bands, is reserved for the chip's buses over the
+block, as routing blockage that the abstract exports as free tracks.
+Nothing of the block lies in M7 inside a band, and M7 carries no supply
+stripe. Each M8 strap lies over an M6 strap of its net, and the stacked vias
+from M6 to M8 stand in short arrays on fixed columns between the bands.
+
+7. Floorplan
+============
+
+The die is a 3:2 rectangle sized for 52% starting utilization, counting
+cells after scan insertion and the macros over the core area. The macro
+area is derived below from the kit's LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - fakeregfile_128x64
+     - 8.36 x 33.60
+     - 16
+     - 4,494
+   * - fakeregfile_64x64
+     - 8.36 x 28.00
+     - 4
+     - 936
+   * - fakeram7_64x256
+     - 33.25 x 46.80
+     - 1
+     - 1,556
+   * - Total
+     -
+     - 21
+     - 6,987
+
+With the planned 7,200 um2 of cells the core is (7,200 + 6,987) / 0.52 =
+27,280 um2, or about 202 x 135 um. The floorplan script computes the size
+again from the synthesized netlist and finds every macro by query.
+
+Data flows from west to east. Ingress, the front extractor, the hash and
+the scheduler sit in the west, beside the ``hdr_in`` pins, under the four
+buffer macros, which are flush with the north edge as two mirrored pairs
+(2 x (2 x 8.36 + 8) + 2 = 51.4 um). The 16 context macros form two rows of
+eight, flush with the north and south edges, in mirrored pairs whose pin
+edges face a shared channel of 8 um, with 2 um between pairs. Each row
+spans 4 x 24.72 + 3 x 2 = 104.9 um. The north row starts east of the buffer
+macros. Banks 0 and 1 are in the north row and banks 2 and 3 in the south
+row, so that each 64-bit slice of the four banks meets in the middle band
+(135 - 2 x 33.6 = 67.8 um high), where the R stage, the condition units and
+the transition table sit. The action memory ends the south row at the east,
+with its pins facing the ALU array. The ALUs, the header-action unit and
+the output stage take the east. The ring node and the crossing sit in the
+south-west beside their pins. Header input pins are on the west edge,
+output pins on the east edge, and the ring, clock, reset and test pins on
+the south edge.
+
+8. Budgets
+==========
+
+8.1 Size
+--------
+
+The cell estimate below is for ALU_COUNT = 8, before clock-tree, repair and
+hold cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Cells
+   * - Ingress, front extractor, hash
+     - 700
+     - 3,500
+   * - Packet buffer wrapper and free list
+     - 100
+     - 600
+   * - Hazard scheduler
+     - 1,200
+     - 5,000
+   * - Context banks, back extractor, compare, bypass
+     - 300
+     - 5,000
+   * - Stage registers
+     - 2,500
+     - 3,000
+   * - Condition units
+     - 200
+     - 2,400
+   * - Transition table
+     - 1,650
+     - 4,500
+   * - Update ALUs with operand muxes
+     - 300
+     - 12,000
+   * - Context update and header action
+     - 600
+     - 4,500
+   * - Egress
+     - 520
+     - 1,000
+   * - Configuration agent, registers, ring node, crossing
+     - 900
+     - 3,500
+   * - Total
+     - 9,000
+     - 45,000
+
+Placed instances are expected at 1.1 to 1.3 times the synthesized count,
+including about 2,000 hold cells on macro inputs and up to 2,500 on scan
+shift paths. ALU_COUNT is set after the first synthesis, within 6 to 10,
+to bring the placed count nearest 49,000. One ALU with its operand muxes
+is about 1,500 cells. If the count is still off by more than that step,
+the planned size is corrected here and nothing is padded or cut.
+
+8.2 Timing
+----------
+
+Timing is planned at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+35 ps setup uncertainty. The setup reserves are 118 ps after placement,
+70 ps after the clock tree and 0 after routing. The logic time of a stage
+after placement follows from these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Time (ps)
+   * - Period
+     - 1,176
+   * - Setup uncertainty
+     - -35
+   * - Placement reserve
+     - -118
+   * - 5% derate on about 1 ns of path
+     - -50
+   * - Left for clock-to-output, logic and setup
+     - about 970
+
+The tightest stages are R (macro output at 240 ps derated, bank mux,
+extractor, compare, bypass), X (operand mux, 32-bit add, write select) and
+the issue path into the macros' address pins. Each is estimated at 500 to
+650 ps. SLVT is held under 32% of the cells by mapping with LVT and RVT and
+swapping to SLVT by slack.
+
+8.3 Ports
+---------
+
+Inputs arrive 530 ps and outputs must leave 470 ps before the next
+``core_clk`` edge, which leaves 646 ps and 706 ps inside the block. Every
+port is registered at the boundary, so these paths hold one input buffer
+or one output buffer and wire. Ring ports have 5.5 ns against ``cfg_clk``.
+Both budgets count from the mean clock arrival at the registers.
+
+9. Verification
+===============
+
+The specification and a transaction-level reference model in
+SystemVerilog come first, and the testbench's scoreboard calls the model.
+It checks every output against the model per flow index, and the order
+between flow indices is free. The workload run measures the vector rate
+over at least 10,000 vectors from at least 64 flows. Two Murphi models
+check the ring and crossing messages across both resets and the context
+pipeline cycle by cycle ("flow_stage: protocol models"). Each fault found
+in the design review has a model case or a directed testbench run
+("flow_stage: design review").
