@@ -21,3 +21,20 @@ model:
 
 clean:
 	rm -rf $(BUILD)
+
+# ============================================================================
+# Sign-off command and the project's checks
+# ============================================================================
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+FRONT_CHECKS   ?= lock,design,bench,mutants
+
+.PHONY: signoff-front signoff-early test
+
+signoff-front:
+	signoff run $(SIGNOFF_CONFIG) --only $(FRONT_CHECKS) --out $(BUILD)/signoff/front -j $(THREADS)
+
+signoff-early: $(PLACED_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_5_place_dp.def --out $(BUILD)/signoff/early -j $(THREADS)
+
+test:
+	THREADS=$(THREADS) scripts/run_checks.sh
