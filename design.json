@@ -72,7 +72,10 @@
       "+test=reset +seed=5",
       "+test=ring +seed=6",
       "+test=tables +seed=7",
-      "+test=random +seed=8"
+      "+test=random +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=backpressure +seed=11"
     ]
   },
   "spec": "doc/interface.rst",
