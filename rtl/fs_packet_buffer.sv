@@ -1,0 +1,71 @@
+// ----------------------------------------------------------------------------
+// fs_packet_buffer.sv : 64-slot vector buffer of four register files
+// ----------------------------------------------------------------------------
+module fs_packet_buffer
+  import fs_pkg::*;
+(
+  input  logic                   clk,
+
+  // Write port from ingress
+  input  logic                   write_enable,
+  input  logic [SLOT_BITS-1:0]   write_slot,
+  input  logic [VECTOR_BITS-1:0] write_data,
+
+  // Read port at issue
+  input  logic                   read_enable,
+  input  logic [SLOT_BITS-1:0]   read_slot,
+  output logic [VECTOR_BITS-1:0] read_data
+);
+
+  localparam logic [63:0] WRITE_ALL = '1;
+
+  // Macro j holds bits 64j+63:64j of every slot
+  fakeregfile_64x64 u_macro0 (
+    .rdata_out (read_data[63:0]),
+    .wdata_in  (write_data[63:0]),
+    .raddr_in  (read_slot),
+    .waddr_in  (write_slot),
+    .wmask_in  (WRITE_ALL),
+    .wen_in    (write_enable),
+    .ren_in    (read_enable),
+    .wclk      (clk),
+    .rclk      (clk)
+  );
+
+  fakeregfile_64x64 u_macro1 (
+    .rdata_out (read_data[127:64]),
+    .wdata_in  (write_data[127:64]),
+    .raddr_in  (read_slot),
+    .waddr_in  (write_slot),
+    .wmask_in  (WRITE_ALL),
+    .wen_in    (write_enable),
+    .ren_in    (read_enable),
+    .wclk      (clk),
+    .rclk      (clk)
+  );
+
+  fakeregfile_64x64 u_macro2 (
+    .rdata_out (read_data[191:128]),
+    .wdata_in  (write_data[191:128]),
+    .raddr_in  (read_slot),
+    .waddr_in  (write_slot),
+    .wmask_in  (WRITE_ALL),
+    .wen_in    (write_enable),
+    .ren_in    (read_enable),
+    .wclk      (clk),
+    .rclk      (clk)
+  );
+
+  fakeregfile_64x64 u_macro3 (
+    .rdata_out (read_data[255:192]),
+    .wdata_in  (write_data[255:192]),
+    .raddr_in  (read_slot),
+    .waddr_in  (write_slot),
+    .wmask_in  (WRITE_ALL),
+    .wen_in    (write_enable),
+    .ren_in    (read_enable),
+    .wclk      (clk),
+    .rclk      (clk)
+  );
+
+endmodule
