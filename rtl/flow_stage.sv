@@ -4,7 +4,7 @@
 module flow_stage
   import fs_pkg::*;
 #(
-  parameter int ALU_COUNT = 8,
+  parameter int ALU_COUNT = 6,
   parameter int SCAN_CHAINS = 8
 ) (
   // Clocks and resets

@@ -5,9 +5,6 @@ module fs_action_memory
   import fs_pkg::*;
 (
   input  logic                        clk,
-  input  logic                        rst,
-  input  logic                        scan_en,
-
   // Pipeline read at the end of M
   input  logic                        pipeline_read,
   input  logic [ACTION_ADDR_BITS-1:0] pipeline_address,
@@ -30,8 +27,6 @@ module fs_action_memory
   logic [ACTION_ADDR_BITS-1:0] other_address;
   logic [ACTION_ADDR_BITS-1:0] ram_address;
   logic [ACTION_BITS-1:0]      ram_write_data;
-  logic                        config_read_pending;
-  logic                        hold_clk;
 
   // The sweep and configuration accesses come only with the pipeline empty,
   // so they simply take over the port
@@ -52,24 +47,8 @@ module fs_action_memory
     .ce_in   (ram_enable)
   );
 
-  // Configuration read data, held until the next read
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      config_read_pending <= 1'b0;
-    end else begin
-      config_read_pending <= config_access && !config_write;
-    end
-  end
-
-  fs_clock_gate u_gate_hold (
-    .clk         (clk),
-    .enable      (config_read_pending),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    config_read_data <= read_data;
-  end
+  // A configuration read is taken from the RAM output, which holds until the
+  // next access, because issue stays held until the data is captured
+  assign config_read_data = read_data;
 
 endmodule

@@ -236,12 +236,16 @@ module fs_back
   logic [CONTEXT_BITS-1:0] shadow_row;
   logic [CONTEXT_BITS-1:0] stored_row;
 
-  // Configuration read of the context banks, in the cycle after the pulse
+  // Configuration read of the context banks, from the cycle after the pulse
+  // until the next issue. Issue stays held until the agent has the data, and
+  // the macros keep their read data meanwhile.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pending <= 1'b0;
-    end else begin
-      read_pending <= context_read;
+    end else if (context_read) begin
+      read_pending <= 1'b1;
+    end else if (advance && issue_valid) begin
+      read_pending <= 1'b0;
     end
   end
 
@@ -319,19 +323,9 @@ module fs_back
     c_context_new <= !stored_valid;
   end
 
-  // Configuration read data, taken from the same select
-  logic read_clk;
-
-  fs_clock_gate u_gate_read (
-    .clk         (clk),
-    .enable      (read_pending),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    context_read_data <= stored_row;
-  end
+  // Configuration read data, taken from the same select while the read is
+  // pending
+  assign context_read_data = stored_row;
 
   // ==========================================================================
   // C: condition units, state and match word compares
@@ -401,8 +395,6 @@ module fs_back
 
   fs_action_memory u_actions (
     .clk               (clk),
-    .rst               (rst),
-    .scan_en           (scan_en),
     .pipeline_read     (advance && m_valid && transition_hit),
     .pipeline_address  (transition_action),
     .read_data         (action_word),

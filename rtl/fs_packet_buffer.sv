@@ -17,7 +17,10 @@ module fs_packet_buffer
   output logic [VECTOR_BITS-1:0] read_data
 );
 
-  localparam logic [63:0] WRITE_ALL = '1;
+  logic [63:0] write_mask;
+
+  // The write mask follows the write enable, so no tie cell is needed
+  assign write_mask = {64{write_enable}};
 
   // Macro j holds bits 64j+63:64j of every slot
   fakeregfile_64x64 u_macro0 (
@@ -25,7 +28,7 @@ module fs_packet_buffer
     .wdata_in  (write_data[63:0]),
     .raddr_in  (read_slot),
     .waddr_in  (write_slot),
-    .wmask_in  (WRITE_ALL),
+    .wmask_in  (write_mask),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
     .wclk      (clk),
@@ -37,7 +40,7 @@ module fs_packet_buffer
     .wdata_in  (write_data[127:64]),
     .raddr_in  (read_slot),
     .waddr_in  (write_slot),
-    .wmask_in  (WRITE_ALL),
+    .wmask_in  (write_mask),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
     .wclk      (clk),
@@ -49,7 +52,7 @@ module fs_packet_buffer
     .wdata_in  (write_data[191:128]),
     .raddr_in  (read_slot),
     .waddr_in  (write_slot),
-    .wmask_in  (WRITE_ALL),
+    .wmask_in  (write_mask),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
     .wclk      (clk),
@@ -61,7 +64,7 @@ module fs_packet_buffer
     .wdata_in  (write_data[255:192]),
     .raddr_in  (read_slot),
     .waddr_in  (write_slot),
-    .wmask_in  (WRITE_ALL),
+    .wmask_in  (write_mask),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
     .wclk      (clk),

@@ -8,7 +8,7 @@ package fs_ref_model;
   // ==========================================================================
   // Sizes and codes
   // ==========================================================================
-  localparam int ALU_COUNT    = 8;
+  localparam int ALU_COUNT    = 6;  // the design's default
   localparam int ALU_SLOTS    = 10;
   localparam int KEY_BYTES    = 13;
   localparam int INDICES      = 512;
