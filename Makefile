@@ -26,7 +26,7 @@ clean:
 # Sign-off command and the project's checks
 # ============================================================================
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-FRONT_CHECKS   ?= lock,design,bench,mutants
+FRONT_CHECKS   ?= lock,design,bench,mutants,coverage
 
 .PHONY: signoff-front signoff-early test
 

@@ -402,8 +402,13 @@ of one flow index issue at least five cycles apart, so a single flow is
 processed at one vector every five cycles. Vectors of other flows pass a
 vector that waits for its flow. The buffer holds 64 vectors.
 
-With the block idle and ``hdr_out_tready`` high, a vector accepted at edge
-0 is presented on ``hdr_out_tvalid`` after at most 12 edges.
+With the block idle, a vector taken at edge ``n`` is presented with
+``hdr_out_tvalid`` high from just after edge ``n+10``. The specification's
+limit for this latency is 12 edges.
+
+``hdr_in_tready`` is high whenever at most 60 vectors are inside the block,
+no key or seed write is pending and the core is out of reset and sweep. It
+is a register, so it falls one edge after the condition that lowers it.
 
 ``hdr_in_tready`` is low while no buffer slot is free, while a
 configuration access holds ingress (5.4), and while the core is in reset or
@@ -520,7 +525,14 @@ The node acts on a frame by its first two bytes, as listed below.
 
 A node is busy from the last byte of a consumed request until the last byte
 of its response has been sent. A node has no number after a ring reset, and
-then only ENUMERATE affects it. The node sends its response only between
+then only ENUMERATE affects it. A node given number 0x7F by an ENUMERATE
+stays without a number. ENUMERATE acts on a busy node too. A response
+carries the node number that the node had when it sent the response, and
+an ENUMERATE addressed to the node's own number is answered REFUSED. A
+request to 0x7F with a command other than ENUMERATE passes unchanged.
+
+``ring_out_data`` and ``ring_out_start`` keep their value while
+``ring_out_valid`` is low, and are 0 during a ring reset. The node sends its response only between
 frames, and holds ``ring_in_ready`` low while it sends.
 
 A byte with ``start`` set always begins a new frame. A frame that was
@@ -618,7 +630,9 @@ equal (all unsigned); 6 and 7 give 0.
 A transition entry is written by its words 0 to 2, which go to a staging
 register, and then word 3, which writes the staged words and word 3 into the
 entry that word 3 addresses. An action is written the same way by words 0
-to 6 and then word 7. The staging registers cannot be read. A read of a
+to 6 and then word 7. The staging registers cannot be read. They keep their contents after a
+commit and are cleared by a core reset. A read of CONTEXT_INDEX returns the
+index last written. A read of a
 TRANSITION or ACTION word returns that word of the entry in the table.
 
 Every access waits until no vector is being processed: issue is withheld,
@@ -637,7 +651,8 @@ two-stage synchronizer. A core reset drops every buffered and in-flight
 vector, clears every register, counter and transition entry, and then clears
 every context entry and every action word by a sweep of 128 cycles after
 the release. ``hdr_in_tready`` and ``hdr_out_tvalid`` are low from the reset
-until the sweep ends. The ring node keeps working, and answers requests to
+until the sweep ends. ``hdr_in_tready`` rises between 131 and 133 edges
+after the release of ``core_rst_n`` (between 129 and 131 in test mode). The ring node keeps working, and answers requests to
 this node with status RESET while the core is in reset or in its sweep.
 
 6.2 Ring reset
@@ -645,8 +660,9 @@ this node with status RESET while the core is in reset or in its sweep.
 
 ``cfg_rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer. A ring reset clears the ring node, its number and any pending
-request. ``ring_in_ready`` and ``ring_out_valid`` are low during it. Vector
-processing goes on.
+request. ``ring_in_ready`` and ``ring_out_valid`` are low during it, and
+``ring_in_ready`` rises within eight edges of the release of ``cfg_rst_n``.
+Vector processing goes on.
 
 6.3 Test mode
 -------------
