@@ -449,7 +449,8 @@ The table below gives the outcome where requests meet on one resource.
        merged.
    * - A core reset with a ring request pending
      - The request is answered with status RESET. Its write, if any, is not
-       kept, because the reset clears every table.
+       kept, because the reset clears every table. A request whose access
+       ended just before the reset may be answered normally instead.
    * - A ring reset with a ring request pending
      - The response is lost. A write may or may not have been made. The
        ring master retries after its time-out.

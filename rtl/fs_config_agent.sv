@@ -302,10 +302,10 @@ module fs_config_agent
     end
   end
 
+  // Status and read data have no reset. The ring side may take them a few
+  // cycles after the acknowledge, across a core reset that follows it.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cross_status <= STATUS_OK;
-    end else if (go) begin
+    if (go) begin
       cross_status <= refused ? STATUS_REFUSED : STATUS_OK;
     end
   end
@@ -313,9 +313,7 @@ module fs_config_agent
   assign action_word = action_read_data[32*request_address[2:0] +: 32];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cross_read_data <= '0;
-    end else if (go && !request_write) begin
+    if (go && !request_write) begin
       cross_read_data <= read_value;
     end else if (wait_done && !request_write) begin
       cross_read_data <= action_word;

@@ -153,11 +153,16 @@ module fs_ring_node
   always_ff @(posedge clk) begin
     if (rst) begin
       command <= '0;
-      cross_write <= 1'b0;
-      cross_address <= '0;
-    end else if (consume_byte) begin
+    end else if (consume_byte && frame_position == 3'd1) begin
+      command <= ring_in_data[3:0];
+    end
+  end
+
+  // The crossing's command, address and data have no reset. A ring reset
+  // must not change them under a request that the core is capturing.
+  always_ff @(posedge clk) begin
+    if (consume_byte) begin
       if (frame_position == 3'd1) begin
-        command <= ring_in_data[3:0];
         cross_write <= ring_in_data[3:0] == COMMAND_WRITE;
       end
       if (frame_position[2:1] == 2'b01) begin
@@ -176,9 +181,7 @@ module fs_ring_node
   assign answer_read = state == NODE_REQUEST && core_up_sync && acknowledge_sync && !cross_write;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cross_write_data <= '0;
-    end else if (answer_zero) begin
+    if (answer_zero) begin
       cross_write_data <= '0;
     end else if (consume_byte && frame_position[2]) begin
       cross_write_data <= {cross_write_data[23:0], ring_in_data};
