@@ -100,6 +100,10 @@ BENCH_TOP   ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN
 BENCH_FILES ?= $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(["-I" + i for i in d["inc"] + d["bench"]["inc"]] + d["files"] + d["bench"]["files"]))')
 BENCH_PERIOD_NS ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
+# One gate-level run of a netlist from X, with the cells' functions and no
+# timing; the netlist checks fill in {top} and {files} (a file list)
+NETLIST_SIM_CMD ?= $(SIMULATOR) sim --threads $(THREADS) -nospecify --timescale 1ns/1ps --top {top} -f {files}
+
 sim: $(DESIGN_JSON)
 	@mkdir -p $(BUILD)/sim
 	@passed=0; failed=0; run=0; \
