@@ -16,6 +16,9 @@ include tools/tools.mk
 # Layout stages
 include flow/flow.mk
 
+# Netlist checks: scan shift and reset
+include flow/checks.mk
+
 model:
 	$(MAKE) -C model
 

@@ -17,9 +17,12 @@ steps=(
   "floorplan-check:make check-floorplan THREADS=$threads"
   "slvt-cap:make slvt THREADS=$threads"
   "equivalence:make eqcheck THREADS=$threads"
+  "scan-shift:make check-scan-shift THREADS=$threads"
+  "reset-known:make check-reset-known THREADS=$threads"
   "early-signoff:make signoff-early THREADS=$threads"
   "check-cases:make test-checks THREADS=$threads"
   "layout-cases:make test-layout-cases THREADS=$threads"
+  "netlist-cases:make test-netlist-cases THREADS=$threads"
 )
 
 passed=0

@@ -1,0 +1,83 @@
+# ----------------------------------------------------------------------------
+# checks.mk : scan shift and reset simulations of the netlists
+# ----------------------------------------------------------------------------
+
+CHECK_DIR := $(BUILD)/checks
+
+NETLIST_SIM_ARGS = --simulator "$(NETLIST_SIM_CMD)" --platform $(PLATFORM_DIR) --models models
+
+.PHONY: check-scan-shift check-reset-known test-netlist-cases
+
+# The chain list is written by the stitching stage
+$(SCAN_CHAINS): $(BUILD)/3_2_scan.odb
+
+# ============================================================================
+# Scan shift through every chain
+# ============================================================================
+# Later stages point SCAN_NETLIST at their own netlist
+SCAN_NETLIST  ?= $(PLACE_NETLIST)
+SHIFT_TIMEOUT ?= 1800
+
+check-scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift_bench.py scripts/netlist_sim.py
+	$(PYTHON) scripts/scan_shift_bench.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --work $(CHECK_DIR)/scan_shift $(NETLIST_SIM_ARGS) --timeout $(SHIFT_TIMEOUT)
+
+# ============================================================================
+# Control outputs known after reset
+# ============================================================================
+RESET_NETLISTS ?= $(SYNTH_NETLIST) $(PLACE_NETLIST)
+RESET_BENCH    := tests/reset_known_tb.sv
+RESET_TIMEOUT  ?= 600
+
+# Result lines that the bench prints for one netlist
+RESET_ITEMS    := 7
+
+# $(1) netlist, $(2) work folder, $(3) further options
+define reset_known_run
+$(PYTHON) scripts/netlist_sim.py --netlist $(1) --label $$(basename $(1) .v) --bench $(RESET_BENCH) \
+  --top reset_known_tb --items $(RESET_ITEMS) --work $(2) $(NETLIST_SIM_ARGS) --timeout $(RESET_TIMEOUT) $(3)
+endef
+
+check-reset-known: $(RESET_NETLISTS) $(RESET_BENCH) scripts/netlist_sim.py
+	@status=0; for netlist in $(RESET_NETLISTS); do \
+	  $(call reset_known_run,$$netlist,$(CHECK_DIR)/reset_known/$$(basename $$netlist .v)) || status=1; \
+	done; exit $$status
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+# Each case must fail its check with the message given. Scan cases edit the
+# chain list or the netlist of the shift check, and reset cases the netlists
+# of the reset check, each in turn.
+NETLIST_CASES := \
+  scan_flop_dropped.case:FAIL.chain.4: \
+  scan_flops_swapped.case:FAIL.chain.6: \
+  scan_link_cut.case:FAIL.chain.2: \
+  reset_held_hdr_out_tvalid.case:FAIL.[^.]*:.hdr_out_tvalid.is.X \
+  reset_held_ring_out_valid.case:FAIL.[^.]*:.ring_out_valid.is.X
+
+test-netlist-cases: $(SCAN_NETLIST) $(SCAN_CHAINS) $(RESET_NETLISTS) $(RESET_BENCH)
+	@mkdir -p $(CHECK_DIR)/cases; passed=0; failed=0; \
+	for case in $(NETLIST_CASES); do \
+	  file=$${case%%:*}; pattern=$${case#*:}; name=$${file%.*}; \
+	  case $$file in \
+	    scan_*) runs=$(SCAN_NETLIST) ;; \
+	    *) runs="$(RESET_NETLISTS)" ;; \
+	  esac; \
+	  for netlist in $$runs; do \
+	    stage=$$(basename $$netlist .v); log=$(CHECK_DIR)/cases/$$name.$$stage.log; work=$(CHECK_DIR)/cases/$$name.$$stage; \
+	    case $$file in \
+	      scan_*) $(PYTHON) scripts/scan_shift_bench.py --netlist $$netlist --chains $(SCAN_CHAINS) --work $$work \
+	                $(NETLIST_SIM_ARGS) --timeout $(SHIFT_TIMEOUT) --case tests/cases/$$file > $$log 2>&1 ;; \
+	      *) $(call reset_known_run,$$netlist,$$work,--case tests/cases/$$file) > $$log 2>&1 ;; \
+	    esac; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] && grep -qE "$$pattern" $$log; then \
+	      passed=$$((passed + 1)); echo "netlist case $$name on $$stage: failed as expected ($$(grep -m1 -oE "$$pattern.*" $$log | cut -c1-90))"; \
+	    else \
+	      failed=$$((failed + 1)); echo "netlist case $$name on $$stage: exit $$status without '$$pattern', see $$log"; \
+	    fi; \
+	  done; \
+	done; \
+	echo "netlist cases: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
