@@ -75,7 +75,8 @@
       "+test=random +seed=8",
       "+test=random +seed=9",
       "+test=random +seed=10",
-      "+test=backpressure +seed=11"
+      "+test=backpressure +seed=11",
+      "+test=counters +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -576,6 +576,25 @@ module flow_stage_tb;
       fail($sformatf("TRANSITIONS reads %0d, expected %0d to %0d", value, low, high));
   endtask
 
+  // Every register and transition word, and the counters
+  task automatic check_registers();
+    for (int a = 0; a < GLOBALS; a++)
+      reg_check(ADDR_GLOBAL + 16'(a));
+    reg_check(ADDR_HASH_SEED);
+    reg_check(ADDR_FIELD_SELECT);
+    reg_check(ADDR_CONTEXT_INDEX);
+    for (int a = 0; a < 8; a++)
+      reg_check(ADDR_CONTEXT_DATA + 16'(a));
+    for (int a = 0; a < KEY_BYTES; a++)
+      reg_check(ADDR_KEY_SELECT + 16'(a));
+    for (int a = 0; a < CONDITIONS; a++)
+      reg_check(ADDR_CONDITION + 16'(a));
+    for (int e = 0; e < ENTRIES; e++)
+      for (int w = 0; w < 4; w++)
+        reg_check(ADDR_TRANSITION + 16'(4*e + w));
+    check_counters();
+  endtask
+
   // The context of an index through CONTEXT_INDEX and CONTEXT_DATA
   task automatic check_context(int index);
     logic [31:0] word;
@@ -1091,21 +1110,7 @@ module flow_stage_tb;
     sink_mode = SINK_READY;
 
     // Every register is back at zero after the core reset (section 5.3)
-    for (int a = 0; a < GLOBALS; a++)
-      reg_check(ADDR_GLOBAL + 16'(a));
-    reg_check(ADDR_HASH_SEED);
-    reg_check(ADDR_FIELD_SELECT);
-    reg_check(ADDR_CONTEXT_INDEX);
-    for (int a = 0; a < 8; a++)
-      reg_check(ADDR_CONTEXT_DATA + 16'(a));
-    for (int a = 0; a < KEY_BYTES; a++)
-      reg_check(ADDR_KEY_SELECT + 16'(a));
-    for (int a = 0; a < CONDITIONS; a++)
-      reg_check(ADDR_CONDITION + 16'(a));
-    for (int e = 0; e < ENTRIES; e++)
-      for (int w = 0; w < 4; w++)
-        reg_check(ADDR_TRANSITION + 16'(4*e + w));
-    check_counters();
+    check_registers();
 
     section("ring reset in mid-traffic");
     // Ring reset alone in mid-traffic: vectors go on, the node forgets its
@@ -1218,6 +1223,42 @@ module flow_stage_tb;
     send_auto(flows, 200);
     drain();
     check_counters();
+
+    section("one-cycle core reset in test mode");
+    // A reset of one core_clk edge into a busy pipeline. No vector taken
+    // before it may leave, and the old contexts, actions and registers must
+    // all be gone once the sweep has run.
+    flows.add_random(rng, 30);
+    for (int round = 0; round < 2; round++) begin
+      sink_mode      = (round == 1) ? SINK_RANDOM : SINK_READY;
+      sink_percent   = 75;
+      source_percent = 100;
+      send_auto(flows, 100000);
+      core_cycles(150 + rng.below(60));
+      assert_core_reset();
+      release_core_reset();
+      wait_sweep();
+      core_cycles(60);
+      auto_remaining = 0;
+      drain();
+      sink_mode = SINK_READY;
+      if (round == 0) begin
+        check_registers();
+        for (int a = 1; a <= 3; a++)
+          for (int w = 0; w < 8; w++)
+            reg_check(ADDR_ACTION + 16'(8*a + w));
+      end else
+        check_counters();
+
+      // The program again, on the flows from before the reset
+      load_program(p);
+      send_auto(flows, 400);
+      drain();
+      check_counters();
+      for (int i = 0; i < 2; i++)
+        check_context(sb.latest().index_of(flows.keys[rng.below(flows.size())]));
+    end
+
     fork
       assert_core_reset();
       assert_cfg_reset();
@@ -1645,6 +1686,59 @@ module flow_stage_tb;
   endtask
 
   // ==========================================================================
+  // Run: counters past the carry into their upper half
+  // ==========================================================================
+  task automatic test_counters();
+    fs_program p;
+    fs_flows   flows;
+    vector_t   key;
+    bit        used[int];
+    int        vectors;
+    longint    low;
+    longint    high;
+    if (!$value$plusargs("vectors=%d", vectors))
+      vectors = 66000;
+
+    // The counting program with no match word condition, so every vector
+    // takes a transition
+    p = counting_program(rng.next());
+    for (int e = 0; e < 4; e++)
+      p.transition[e][2] = 32'd0;
+    load_program(p);
+
+    // One flow on each of 64 indices, so each stays resident and every vector
+    // after its first is a hit
+    flows = new(p.key_select);
+    while (flows.size() < 64) begin
+      key = rng.vector() & flows.key_mask;
+      if (!used.exists(sb.latest().index_of(key))) begin
+        used[sb.latest().index_of(key)] = 1'b1;
+        flows.add_key_bytes(key);
+      end
+    end
+
+    section("stream");
+    sink_mode      = SINK_READY;
+    source_percent = 100;
+    send_auto(flows, vectors);
+    drain(vectors * 4);
+
+    // The low halves must have wrapped before the counters are read
+    sb.transitions_range(low, high);
+    if (sb.vectors_in <= 65536 || sb.vectors_out <= 65536 || sb.hits <= 65536 || low <= 65536)
+      fail($sformatf("testbench: counters not past 65536 (%0d in, %0d out, %0d hits, %0d transitions)",
+                     sb.vectors_in, sb.vectors_out, sb.hits, low));
+    if (sb.new_flows != 64 || sb.replacements != 0)
+      fail($sformatf("testbench: %0d new flows and %0d replacements, expected 64 and 0",
+                     sb.new_flows, sb.replacements));
+
+    section("counters");
+    check_counters();
+    for (int i = 0; i < 4; i++)
+      check_context(sb.latest().index_of(flows.keys[rng.below(flows.size())]));
+  endtask
+
+  // ==========================================================================
   // Run: random programs under random traffic
   // ==========================================================================
   task automatic test_random();
@@ -1705,6 +1799,7 @@ module flow_stage_tb;
       case (test_name)
         "workload", "latency": watchdog_us = 300;
         "collision", "backpressure": watchdog_us = 300;
+        "counters": watchdog_us = 400;
         default: watchdog_us = 700;
       endcase
     verbose = $test$plusargs("verbose");
@@ -1735,6 +1830,7 @@ module flow_stage_tb;
       "ring":         test_ring();
       "tables":       test_tables();
       "random":       test_random();
+      "counters":     test_counters();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

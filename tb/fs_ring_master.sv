@@ -99,6 +99,7 @@ module fs_ring_master
   logic       last_ready = 1'b0;
   logic       last_start;
   logic [7:0] last_data;
+  bit         last_live  = 1'b0;
 
   initial begin
     rng = new(32'd7);
@@ -435,6 +436,12 @@ module fs_ring_master
                        last_start, last_data, ring_out_start, ring_out_data));
     end
 
+    // Byte kept while not valid
+    if (last_live && !in_reset && ring_out_valid === 1'b0
+        && (ring_out_data !== last_data || ring_out_start !== last_start))
+      fail($sformatf("ring_out byte changed from %0b/%02h to %0b/%02h with ring_out_valid low (section 5.2)",
+                     last_start, last_data, ring_out_start, ring_out_data));
+
     // The node takes no byte while it sends a response (section 5.2)
     if (!in_reset && out_active && out_kind == OUT_RESPONSE && out_count >= 1 && out_count <= 6
         && ring_in_ready !== 1'b0)
@@ -458,6 +465,7 @@ module fs_ring_master
                ring_out_start, ring_out_data, ring_out_ready);
 
     last_valid = (ring_out_valid === 1'b1) && !in_reset;
+    last_live  = !in_reset;
     if (in_reset && cfg_rst_n && release_edges >= reset_sync + 1)
       in_reset = 1'b0;
     last_ready = ring_out_ready;

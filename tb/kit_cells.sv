@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// kit_cells.sv : simulation model of the kit's clock gate cell
+// kit_cells.sv : simulation models of the kit cells in the RTL
 // ----------------------------------------------------------------------------
 `timescale 1ns/1ps
 
@@ -18,5 +18,17 @@ module ICGx1_ASAP7_75t_R (
       enable_latch = ENA | SE;
 
   assign GCLK = CLK & enable_latch;
+
+endmodule
+
+module AO22x1_ASAP7_75t_R (
+  output logic Y,
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
 
 endmodule
