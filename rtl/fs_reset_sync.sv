@@ -22,7 +22,23 @@ module fs_reset_sync (
     end
   end
 
-  // In test mode the port drives the reset directly, so scan controls it
-  assign rst = test_mode ? !rst_n : !second_stage_n;
+  // In test mode the port drives the reset directly, so scan controls it.
+  // The bypass is one kit cell: a mapped mux can keep a consensus term,
+  // which leaves the port a path past the synchronizer with test_mode at 0.
+  logic test_mode_n;
+  logic port_reset;
+  logic synced_reset;
+
+  assign test_mode_n = !test_mode;
+  assign port_reset = !rst_n;
+  assign synced_reset = !second_stage_n;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .Y  (rst),
+    .A1 (test_mode),
+    .A2 (port_reset),
+    .B1 (test_mode_n),
+    .B2 (synced_reset)
+  );
 
 endmodule
