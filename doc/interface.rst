@@ -153,8 +153,9 @@ transfer. The same holds for ``ring_out_valid``.
 The parameter ``ALU_COUNT`` sets the number of update ALUs (6 to 10). The
 parameter ``SCAN_CHAINS`` (8) sets the width of ``scan_in`` and
 ``scan_out``. Chain 0 holds the ``cfg_clk`` flip-flops and chains 1 to 7
-those of ``core_clk``. ``scan_out`` is low in the RTL, because the chains are
-stitched in the layout.
+those of ``core_clk``. The chains are stitched in the layout, so the RTL
+drives ``scan_out`` low. The value of ``scan_out`` in functional operation
+is not specified.
 
 3. Data formats
 ===============

@@ -146,6 +146,13 @@ module flow_stage_tb;
   int           open_run       = 0;
   bit           key_hold       = 1'b0;
 
+  // Directed sequences: vectors taken and sent, with their cycles
+  bit           log_vectors = 1'b0;
+  vector_t      in_log[$];
+  longint       in_log_cycles[$];
+  vector_t      out_log[$];
+  longint       out_log_cycles[$];
+
   // Previous edge, for the hold check
   logic         last_out_valid = 1'b0;
   logic         last_out_ready = 1'b0;
@@ -206,9 +213,6 @@ module flow_stage_tb;
       end
     end
 
-    if (core_assert_edges >= 2 && scan_out !== '0)
-      fail($sformatf("scan_out is %b, not 0 (section 2)", scan_out));
-
     if (!core_in_reset) begin
       if (hdr_in_tready !== 1'b0 && hdr_in_tready !== 1'b1)
         fail("hdr_in_tready unknown");
@@ -245,11 +249,19 @@ module flow_stage_tb;
           if (index == watch_index)
             watch_cycles.push_back(cycle);
         end
+        if (log_vectors) begin
+          out_log.push_back(hdr_out_tdata);
+          out_log_cycles.push_back(cycle);
+        end
       end
 
       if (in_taken) begin
         void'(sb.accept(hdr_in_tdata, cycle));
         accepted_total++;
+        if (log_vectors) begin
+          in_log.push_back(hdr_in_tdata);
+          in_log_cycles.push_back(cycle);
+        end
         if (measure_rate) begin
           if (rate_first < 0)
             rate_first = cycle;
@@ -646,6 +658,35 @@ module flow_stage_tb;
     return n;
   endfunction
 
+  // Returns just after the cfg_clk edge that takes byte position of the frame
+  // that follows the first count bytes
+  task automatic wait_ring_byte(longint count, int position);
+    do
+      @(negedge cfg_clk);
+    while (!(u_ring.bytes_in == count + longint'(position) && ring_in_valid
+             && ring_in_ready === 1'b1));
+    @(posedge cfg_clk);
+  endtask
+
+  // A read outside the scoreboard, for values that only the ports can settle
+  task automatic read_raw(logic [15:0] addr, output logic [31:0] value);
+    ring_response_t response;
+    bit             answered;
+    u_ring.access(dut_node, CMD_READ, addr, 32'h0, response, answered);
+    value = response.data;
+    if (!answered || response.status != STATUS_OK) begin
+      fail($sformatf("read of %04h not answered OK (section 5.2)", addr));
+      value = 'x;
+    end
+  endtask
+
+  // A register value read back becomes the scoreboard's
+  function automatic void note_register(logic [15:0] addr, logic [31:0] value);
+    int token;
+    token = sb.start_write(addr, value);
+    sb.finish_write(token);
+  endfunction
+
   // ==========================================================================
   // Programs and keys
   // ==========================================================================
@@ -876,6 +917,9 @@ module flow_stage_tb;
     for (int w = 0; w < 8; w++)
       reg_check(ADDR_CONTEXT_DATA + 16'(w));
     check_context(sb.latest().index_of(flows.keys[4]));
+
+    pipeline_model_cases();
+    check_counters();
   endtask
 
   // ==========================================================================
@@ -1274,6 +1318,8 @@ module flow_stage_tb;
     cfg_cycles(4);
     enumerate(8'(rng.between(1, 100)));
     reg_check(ADDR_GLOBAL);
+
+    reset_model_cases();
   endtask
 
   // ==========================================================================
@@ -1619,6 +1665,8 @@ module flow_stage_tb;
     cfg_cycles(2);
     reg_check(ADDR_INFO);
     reg_check(ADDR_GLOBAL + 16'd4);
+
+    ring_model_cases();
   endtask
 
   // ==========================================================================
@@ -1775,6 +1823,640 @@ module flow_stage_tb;
       for (int i = 0; i < 2; i++)
         check_context(sb.latest().index_of(flows.keys[rng.below(flows.size())]));
     end
+  endtask
+
+  // ==========================================================================
+  // Model counterexamples: context pipeline
+  // ==========================================================================
+  // One sequence under the counting program. Vector i has key flow_of[i]
+  // (A, B on A's index, C and D on indices of their own), is taken in cycle
+  // at[i] and must show count counts[i]. With sink_start at 0 or more the
+  // sink stops before the first vector and starts sink_start cycles after it
+  // was taken. leave returns the cycle in which each vector left.
+  task automatic directed_vectors(string name, int flow_of[$], int at[$], int counts[$],
+                                  int sink_start, output longint leave[$]);
+    string   key_name[4] = '{"A", "B", "C", "D"};
+    fs_flows flows;
+    vector_t groups[$];
+    vector_t keys[4];
+    int      index[4];
+    vector_t sent[$];
+    bit      clash;
+    int      found;
+
+    // Fresh keys, so that every flow starts from a new context
+    flows = new(sb.latest().key_select);
+    colliding_keys(flows, 2, 1, groups);
+    keys[0]  = groups[0];
+    keys[1]  = groups[1];
+    index[0] = sb.latest().index_of(keys[0]);
+    index[1] = index[0];
+    for (int k = 2; k < 4; k++)
+      do begin
+        keys[k]  = rng.vector() & flows.key_mask;
+        index[k] = sb.latest().index_of(keys[k]);
+        clash    = 1'b0;
+        for (int j = 0; j < k; j++)
+          if (index[j] == index[k])
+            clash = 1'b1;
+      end while (clash);
+
+    drain();
+    in_log.delete();
+    in_log_cycles.delete();
+    out_log.delete();
+    out_log_cycles.delete();
+    log_vectors    = 1'b1;
+    source_percent = 100;
+    sink_mode      = (sink_start >= 0) ? SINK_STOPPED : SINK_READY;
+    core_cycles(2);
+
+    foreach (flow_of[i]) begin
+      sent.push_back(counting_vector(keys[flow_of[i]]));
+      send(sent[i], (i == 0) ? 0 : at[i] - at[i - 1] - 1);
+    end
+    if (sink_start >= 0) begin
+      while (in_log.size() == 0)
+        @(posedge core_clk);
+      core_cycles(sink_start);
+      sink_mode = SINK_READY;
+    end
+    drain();
+    log_vectors = 1'b0;
+
+    leave.delete();
+    if (in_log.size() != sent.size() || out_log.size() != sent.size()) begin
+      fail($sformatf("%s: %0d vectors sent, %0d taken and %0d out (sections 4.2, 4.3)",
+                     name, sent.size(), in_log.size(), out_log.size()));
+      return;
+    end
+    foreach (sent[i]) begin
+      if (in_log[i] !== sent[i] || in_log_cycles[i] - in_log_cycles[0] != longint'(at[i] - at[0]))
+        fail($sformatf("%s: vector %0d taken in cycle %0d of the sequence, not %0d (section 4.2)",
+                       name, i, in_log_cycles[i] - in_log_cycles[0] + longint'(at[0]), at[i]));
+      found = -1;
+      foreach (out_log[j])
+        if (found < 0 && out_log[j][127:0] == sent[i][127:0])
+          found = j;
+      if (found < 0) begin
+        fail($sformatf("%s: vector %0d of key %s did not come out with its data", name, i,
+                       key_name[flow_of[i]]));
+        leave.push_back(-1);
+        continue;
+      end
+      leave.push_back(out_log_cycles[found]);
+      if (out_log[found][255:224] != 32'(counts[i]))
+        fail($sformatf("%s: vector %0d of key %s shows count %0d, expected %0d (sections 4.1, 4.4)",
+                       name, i, key_name[flow_of[i]], out_log[found][255:224], counts[i]));
+      for (int k = 0; k < i; k++)
+        if (index[flow_of[k]] == index[flow_of[i]] && leave[k] >= leave[i] && leave[k] >= 0)
+          fail($sformatf("%s: vector %0d left before vector %0d of its flow index (section 4.2)",
+                         name, i, k));
+    end
+  endtask
+
+  task automatic pipeline_model_cases();
+    int     flow_of[$];
+    int     at[$];
+    int     counts[$];
+    longint leave[$];
+
+    section("two vectors of a new flow");
+    // pipeline-r1-ready, pipeline-r1-lost-update
+    flow_of = '{0, 0};
+    at      = '{1, 2};
+    counts  = '{1, 2};
+    directed_vectors("pipeline-r1-ready", flow_of, at, counts, -1, leave);
+
+    // pipeline-r1-waiting, pipeline-r1-deadlock
+    flow_of = '{0, 0, 0, 2, 0, 3, 0, 2, 0};
+    at      = '{1, 2, 3, 4, 5, 6, 7, 8, 9};
+    counts  = '{1, 2, 3, 1, 4, 1, 5, 2, 6};
+    for (int start = -1; start <= 20; start++)
+      directed_vectors("pipeline-r1-waiting", flow_of, at, counts, start, leave);
+
+    section("sequences under a stopped sink");
+    // Each sequence runs once for every sink start from the first vector's
+    // cycle to well past the last one
+    for (int start = 0; start <= 20; start++) begin
+      // pipeline-no-shadow
+      flow_of = '{0, 2, 0, 0, 0};
+      at      = '{1, 2, 7, 8, 9};
+      counts  = '{1, 1, 2, 3, 4};
+      directed_vectors("pipeline-no-shadow", flow_of, at, counts, start, leave);
+
+      // pipeline-no-w-bypass, pipeline-wake-youngest
+      flow_of = '{0, 0, 0, 0, 0, 0};
+      at      = '{1, 2, 3, 4, 5, 8};
+      counts  = '{1, 2, 3, 4, 5, 6};
+      directed_vectors("pipeline-no-w-bypass", flow_of, at, counts, start, leave);
+
+      // pipeline-no-key-compare
+      flow_of = '{0, 1, 0, 0, 0, 0};
+      at      = '{1, 2, 3, 4, 5, 8};
+      counts  = '{1, 1, 1, 2, 3, 4};
+      directed_vectors("pipeline-no-key-compare", flow_of, at, counts, start, leave);
+
+      // pipeline-no-stall
+      flow_of = '{0, 0, 0, 0, 2, 0, 0, 0};
+      at      = '{1, 2, 3, 4, 5, 7, 8, 13};
+      counts  = '{1, 2, 3, 4, 1, 5, 6, 7};
+      directed_vectors("pipeline-no-stall", flow_of, at, counts, start, leave);
+
+      // pipeline-shared-slot
+      flow_of = '{0, 0};
+      at      = '{1, 2};
+      counts  = '{1, 2};
+      directed_vectors("pipeline-shared-slot", flow_of, at, counts, start, leave);
+    end
+
+    section("issue spacing of one flow");
+    // pipeline-early-issue
+    flow_of = '{0, 0, 0};
+    at      = '{1, 2, 3};
+    counts  = '{1, 2, 3};
+    directed_vectors("pipeline-early-issue", flow_of, at, counts, -1, leave);
+    for (int i = 1; i < 3; i++)
+      if (leave[i] >= 0 && leave[i - 1] >= 0 && leave[i] - leave[i - 1] < 5)
+        fail($sformatf("pipeline-early-issue: vector %0d left %0d cycles after vector %0d, less than 5 (section 4.2)",
+                       i, leave[i] - leave[i - 1], i - 1));
+
+    // pipeline-long-countdown
+    flow_of = '{0, 2, 0};
+    at      = '{1, 2, 3};
+    counts  = '{1, 1, 2};
+    directed_vectors("pipeline-long-countdown", flow_of, at, counts, -1, leave);
+    if (leave[0] >= 0 && leave[2] >= 0 && leave[2] - leave[0] != 5)
+      fail($sformatf("pipeline-long-countdown: the second vector of A left %0d cycles after the first, not 5 (section 4.2)",
+                     leave[2] - leave[0]));
+  endtask
+
+  // ==========================================================================
+  // Model counterexamples: core reset and the crossing
+  // ==========================================================================
+  task automatic reset_model_cases();
+    fs_flows        flows;
+    ring_response_t response;
+    bit             answered;
+    logic [31:0]    value;
+    longint         count;
+    longint         answers;
+    int             late;
+
+    flows = new(sb.latest().key_select);
+    flows.add_random(rng, 8);
+
+    section("core reset on a waiting write");
+    // ring-r4-keep-request. The stopped sink holds the pipeline, so the
+    // write waits for its access when the reset falls.
+    for (int offset = 1; offset <= 12; offset++) begin
+      sink_mode = SINK_STOPPED;
+      for (int i = 0; i < 8; i++)
+        send(flows.make(rng, i));
+      core_cycles(40);
+      count = u_ring.bytes_in;
+      fork
+        ring_request(CMD_WRITE, ADDR_GLOBAL, rng.next(), value, int'(STATUS_RESET));
+        begin
+          wait_ring_byte(count, 7);
+          core_cycles(offset - 1);
+          assert_core_reset();
+          core_cycles(3);
+          release_core_reset();
+          wait_sweep();
+        end
+      join
+      sink_mode = SINK_READY;
+      drain();
+      reg_write(ADDR_GLOBAL, rng.next());
+      reg_check(ADDR_GLOBAL);
+    end
+
+    section("core reset after a write");
+    // ring-r4-seen-zero. The reset follows the whole request, so GLOBAL0
+    // reads 0 after the sweep whichever answer the write got.
+    for (int offset = 0; offset <= 34; offset++) begin
+      value = rng.next() | 32'h1;
+      count = u_ring.bytes_in;
+      fork
+        u_ring.access(dut_node, CMD_WRITE, ADDR_GLOBAL, value, response, answered);
+        begin
+          wait_ring_byte(count, 7);
+          core_cycles(offset);
+          assert_core_reset();
+          release_core_reset();
+          wait_sweep();
+        end
+      join
+      if (!answered || !(response.status == STATUS_RESET
+                         || (response.status == STATUS_OK && response.data == value)))
+        fail($sformatf("write with a core reset %0d cycles after it: answered %0b, status %0d, data %08h (section 4.4)",
+                       offset, answered, response.status, response.data));
+      reg_check(ADDR_GLOBAL);
+    end
+
+    section("core reset before the end of a write");
+    // ring-sweep-capture. Byte 7 follows byte 5 by two cfg_clk cycles, and the
+    // one-cycle pulse falls in between.
+    for (int offset = 0; offset < 16; offset++) begin
+      value = rng.next() | 32'h1;
+      count = u_ring.bytes_in;
+      fork
+        u_ring.access(dut_node, CMD_WRITE, ADDR_GLOBAL, value, response, answered);
+        begin
+          wait_ring_byte(count, 5);
+          core_cycles(offset);
+          assert_core_reset();
+          release_core_reset();
+          wait_sweep();
+        end
+      join
+      if (!answered)
+        fail("no answer to a write met by a core reset (section 4.4)");
+      else if (response.status == STATUS_OK && response.data == value)
+        note_register(ADDR_GLOBAL, value);
+      else if (response.status != STATUS_RESET)
+        fail($sformatf("write met by a core reset answered status %0d data %08h (section 4.4)",
+                       response.status, response.data));
+      reg_check(ADDR_GLOBAL);
+    end
+
+    section("core reset over a read");
+    // ring-result-reset. The assertion moves on until three reads in a row
+    // were answered before it.
+    late = 0;
+    for (int offset = 0; offset < 300 && late < 3; offset++) begin
+      count   = u_ring.bytes_in;
+      answers = u_ring.response_count;
+      fork
+        u_ring.access(dut_node, CMD_READ, ADDR_INFO, 32'h0, response, answered);
+        begin
+          wait_ring_byte(count, 7);
+          core_cycles(offset);
+          assert_core_reset();
+          late = (u_ring.response_count != answers) ? late + 1 : 0;
+          core_cycles(3);
+          release_core_reset();
+          wait_sweep();
+        end
+      join
+      if (!answered || !(response.status == STATUS_RESET
+                         || (response.status == STATUS_OK && response.data == INFO_VALUE)))
+        fail($sformatf("INFO read with a core reset %0d cycles after it: answered %0b, status %0d, data %08h (section 4.4)",
+                       offset, answered, response.status, response.data));
+    end
+
+    section("ring reset with a RESET answer pending");
+    // ring-stale-response. The ring node takes a reset on cfg_clk edges, so
+    // the assertion moves in steps of one cfg_clk cycle.
+    assert_core_reset();
+    late = 0;
+    for (int offset = 0; offset < 40 && late < 2; offset++) begin
+      count   = u_ring.bytes_in;
+      answers = u_ring.response_count;
+      u_ring.send_frame(u_ring.request_frame(dut_node, CMD_WRITE, ADDR_GLOBAL, rng.next()));
+      wait_ring_byte(count, 7);
+      cfg_cycles(offset);
+      assert_cfg_reset();
+      answers = u_ring.response_count - answers;
+      late    = (answers != 0) ? late + 1 : 0;
+      count   = u_ring.response_count;
+      cfg_cycles(4);
+      release_cfg_reset();
+      cfg_cycles(10);
+      enumerate(8'(rng.between(1, 100)));
+      cfg_cycles(20);
+      if (u_ring.response_count != count)
+        fail($sformatf("a write cut by a ring reset %0d cycles after it was answered after the reset (section 6.2)",
+                       offset));
+      else if (answers != 0 && u_ring.responses[0].status != STATUS_RESET)
+        fail($sformatf("write in core reset answered status %0d (section 6.1)",
+                       u_ring.responses[0].status));
+      u_ring.responses.delete();
+    end
+
+    // The same with the answer held by a stalled ring
+    count = u_ring.bytes_in;
+    u_ring.send_frame(u_ring.request_frame(dut_node, CMD_WRITE, ADDR_GLOBAL, rng.next()));
+    wait_ring_byte(count, 6);
+    u_ring.ready_percent = 0;
+    cfg_cycles(30);
+    assert_cfg_reset();
+    cfg_cycles(3);
+    u_ring.ready_percent = 100;
+    cfg_cycles(2);
+    release_cfg_reset();
+    cfg_cycles(10);
+    enumerate(8'(rng.between(1, 100)));
+    cfg_cycles(20);
+    if (u_ring.responses.size() != 0)
+      fail("an answer held by a stalled ring survived the ring reset (section 6.2)");
+    u_ring.responses.delete();
+    release_core_reset();
+    wait_sweep();
+    reg_check(ADDR_GLOBAL);
+  endtask
+
+  // ==========================================================================
+  // Model counterexamples: configuration ring
+  // ==========================================================================
+  // Write A is captured while a stopped sink holds the pipeline, and a ring
+  // reset withdraws it. After enumeration write C goes to GLOBAL0, and the
+  // sink starts start_delay core cycles after C's byte 4. With second_reset a
+  // ring reset falls reset_offset core cycles from the sink's start and cuts
+  // C as well, and early tells whether C was answered before it.
+  task automatic withdrawn_write(fs_flows flows, logic [15:0] first_addr, int start_delay,
+                                 bit second_reset, int reset_offset, output bit early);
+    logic [31:0]    old_first;
+    logic [31:0]    old_global;
+    logic [31:0]    first_value;
+    logic [31:0]    second_value;
+    logic [31:0]    seen;
+    longint         count;
+    longint         answers;
+    ring_response_t response;
+    bit             answered;
+
+    old_first  = sb.latest().read(first_addr);
+    old_global = sb.latest().read(ADDR_GLOBAL);
+    do
+      first_value = rng.next();
+    while (first_value == 0 || first_value == old_first || first_value == old_global);
+    do
+      second_value = rng.next();
+    while (second_value == 0 || second_value == first_value || second_value == old_first
+           || second_value == old_global);
+
+    // Pipeline held by the stopped sink
+    sink_mode = SINK_STOPPED;
+    for (int i = 0; i < 8; i++)
+      send(flows.make(rng, rng.below(flows.size())));
+    core_cycles(40);
+
+    // Write A, captured and then withdrawn
+    count = u_ring.bytes_in;
+    u_ring.send_frame(u_ring.request_frame(dut_node, CMD_WRITE, first_addr, first_value));
+    wait_ring_byte(count, 7);
+    cfg_cycles(6);
+    assert_cfg_reset();
+    cfg_cycles(4);
+    release_cfg_reset();
+    cfg_cycles(10);
+    enumerate(8'(rng.between(1, 100)));
+    if (u_ring.responses.size() != 0)
+      fail("a write withdrawn by a ring reset was answered (section 4.4)");
+    u_ring.responses.delete();
+
+    // Write C, the sink's start and the second ring reset
+    count    = u_ring.bytes_in;
+    answers  = u_ring.response_count;
+    answered = 1'b0;
+    early    = 1'b0;
+    fork
+      if (second_reset)
+        u_ring.send_frame(u_ring.request_frame(dut_node, CMD_WRITE, ADDR_GLOBAL, second_value));
+      else
+        u_ring.access(dut_node, CMD_WRITE, ADDR_GLOBAL, second_value, response, answered);
+      begin
+        wait_ring_byte(count, 4);
+        core_cycles(start_delay);
+        if (second_reset && reset_offset < 0) begin
+          #0.3;
+          cfg_rst_n = 1'b0;
+          answers   = u_ring.response_count - answers;
+          core_cycles(-reset_offset);
+        end
+        sink_mode = SINK_READY;
+        if (second_reset && reset_offset >= 0) begin
+          core_cycles(reset_offset);
+          #0.3;
+          cfg_rst_n = 1'b0;
+          answers   = u_ring.response_count - answers;
+        end
+      end
+    join
+
+    if (second_reset) begin
+      early = (answers != 0);
+      count = u_ring.response_count;
+      cfg_cycles(4);
+      release_cfg_reset();
+      cfg_cycles(10);
+      enumerate(8'(rng.between(1, 100)));
+      if (u_ring.response_count != count)
+        fail("a write cut by a ring reset was answered after the reset (section 6.2)");
+      if (early && (u_ring.responses[0].status != STATUS_OK
+                    || u_ring.responses[0].data != second_value))
+        fail($sformatf("write C answered status %0d data %08h, expected OK with %08h (section 5.2)",
+                       u_ring.responses[0].status, u_ring.responses[0].data, second_value));
+      u_ring.responses.delete();
+    end else if (!answered || response.status != STATUS_OK || response.data != second_value)
+      fail($sformatf("write C after a withdrawn write: answered %0b, status %0d, data %08h, expected OK with %08h (section 4.4)",
+                     answered, response.status, response.data, second_value));
+    drain();
+
+    // GLOBAL0 holds C once C is answered, and no write is made from cleared
+    // crossing registers
+    read_raw(ADDR_GLOBAL, seen);
+    if ((!second_reset || early) && seen != second_value)
+      fail($sformatf("GLOBAL0 reads %08h after write C was answered, not C's %08h (section 4.4)",
+                     seen, second_value));
+    else if (seen == 32'h0)
+      fail("GLOBAL0 reads 0 after two withdrawn writes, so a write was made with cleared address and data (section 4.4)");
+    else if (seen != old_global && seen != first_value && seen != second_value)
+      fail($sformatf("GLOBAL0 reads %08h, none of its old value %08h and writes %08h and %08h (section 4.4)",
+                     seen, old_global, first_value, second_value));
+    note_register(ADDR_GLOBAL, seen);
+
+    // A write to another register must not take C's data
+    if (first_addr != ADDR_GLOBAL) begin
+      read_raw(first_addr, seen);
+      if (seen != old_first && seen != first_value)
+        fail($sformatf("register %04h reads %08h, neither its old value %08h nor write A's %08h (section 4.4)",
+                       first_addr, seen, old_first, first_value));
+      note_register(first_addr, seen);
+    end
+  endtask
+
+  task automatic ring_model_cases();
+    fs_flows        flows;
+    ring_frame_t    f;
+    ring_frame_t    frames[3];
+    ring_received_t r;
+    bit             arrived;
+    bit             early;
+    logic [31:0]    value;
+    longint         count;
+    longint         answers;
+    int             stalled;
+    int             late;
+
+    flows = new(sb.latest().key_select);
+    flows.add_random(rng, 8);
+    enumerate(8'(rng.between(1, 100)));
+
+    section("request cut by a start byte");
+    // ring-r3-start
+    for (int length = 1; length < 8; length++) begin
+      value = rng.next();
+      u_ring.send_frame(u_ring.request_frame(dut_node, CMD_WRITE, ADDR_GLOBAL, ~value), length);
+      reg_write(ADDR_GLOBAL, value);
+      cfg_cycles(20);
+      if (u_ring.responses.size() != 0)
+        fail($sformatf("a WRITE cut after %0d bytes was answered (section 5.2)", length));
+      u_ring.responses.delete();
+      reg_check(ADDR_GLOBAL);
+    end
+
+    section("stalled ring output");
+    // ring-r3-skid
+    u_ring.ready_percent = 0;
+    cfg_cycles(3);
+    u_ring.received.delete();
+    count = u_ring.bytes_in;
+    foreach (frames[i]) begin
+      frames[i] = u_ring.request_frame(other_node(), CMD_WRITE, 16'(rng.next()), rng.next());
+      u_ring.send_frame(frames[i]);
+    end
+    stalled = 0;
+    repeat (30) begin
+      @(negedge cfg_clk);
+      if (ring_in_valid && ring_in_ready === 1'b0)
+        stalled++;
+    end
+    if (stalled == 0)
+      fail("ring_in_ready stayed high with ring_out_ready low (section 5.2)");
+    if (u_ring.bytes_in - count > 2)
+      fail($sformatf("the node took %0d bytes with ring_out_ready low, but holds two (section 5.2)",
+                     u_ring.bytes_in - count));
+    u_ring.ready_percent = 100;
+    u_ring.wait_sent();
+    cfg_cycles(20);
+    if (u_ring.received.size() != 3)
+      fail($sformatf("%0d of 3 frames came back after the stall (section 5.2)",
+                     u_ring.received.size()));
+    else
+      foreach (frames[i])
+        if (u_ring.received[i].length != 8 || u_ring.received[i].bytes != frames[i])
+          fail($sformatf("frame%s came back as%s after the stall (section 5.2)",
+                         u_ring.frame_text(frames[i], 8),
+                         u_ring.frame_text(u_ring.received[i].bytes, u_ring.received[i].length)));
+    u_ring.received.delete();
+
+    section("frame during a ring reset");
+    // ring-r3-ready
+    u_ring.received.delete();
+    assert_cfg_reset();
+    f = u_ring.request_frame(other_node(), CMD_READ, 16'(rng.next()), rng.next());
+    u_ring.send_frame(f);
+    count = 0;
+    repeat (6) begin
+      @(negedge cfg_clk);
+      if (ring_in_valid && ring_in_ready === 1'b1)
+        count++;
+    end
+    release_cfg_reset();
+    if (count != 0)
+      fail($sformatf("the node took %0d bytes during the ring reset (section 6.2)", count));
+    u_ring.receive(r, arrived);
+    if (!arrived || r.length != 8 || r.bytes != f)
+      fail("the frame offered during the ring reset did not pass whole after it (section 6.2)");
+    u_ring.received.delete();
+    enumerate(8'(rng.between(1, 100)));
+
+    section("withdrawn write");
+    // ring-r4-live-data, ring-withdrawn-ack, ring-lost-rise. A goes to
+    // GLOBAL0 as in the models, and to GLOBAL1 so that a write mixing A's
+    // address with C's data shows.
+    reg_write(ADDR_GLOBAL, rng.next() | 32'h1);
+    reg_write(ADDR_GLOBAL + 16'd1, rng.next() | 32'h1);
+    for (int delay = 0; delay <= 60; delay += 4) begin
+      withdrawn_write(flows, ADDR_GLOBAL, delay, 1'b0, 0, early);
+      withdrawn_write(flows, ADDR_GLOBAL + 16'd1, delay, 1'b0, 0, early);
+    end
+
+    section("withdrawn write and a second ring reset");
+    // ring-data-reset. The reset moves on until C was answered before it
+    // three times in a row.
+    late = 0;
+    for (int offset = -8; offset < 200 && late < 3; offset++) begin
+      withdrawn_write(flows, ADDR_GLOBAL, 40, 1'b1, offset, early);
+      late = early ? late + 1 : 0;
+    end
+
+    section("ring reset in the handshake");
+    // ring-r4-no-ack-wait. The ring node takes a reset on cfg_clk edges, so
+    // the assertion moves in steps of one cfg_clk cycle until the write was
+    // answered before it.
+    late = 0;
+    for (int offset = 0; offset < 40 && late < 2; offset++) begin
+      value   = rng.next();
+      count   = u_ring.bytes_in;
+      answers = u_ring.response_count;
+      u_ring.send_frame(u_ring.request_frame(dut_node, CMD_WRITE, ADDR_GLOBAL, value));
+      wait_ring_byte(count, 7);
+      cfg_cycles(offset);
+      assert_cfg_reset();
+      answers = u_ring.response_count - answers;
+      late    = (answers != 0) ? late + 1 : 0;
+      count   = u_ring.response_count;
+      cfg_cycles(4);
+      release_cfg_reset();
+      cfg_cycles(10);
+      enumerate(8'(rng.between(1, 100)));
+      if (u_ring.response_count != count)
+        fail($sformatf("a write cut by a ring reset %0d cycles after it was answered after the reset (section 6.2)",
+                       offset));
+      else if (answers != 0 && (u_ring.responses[0].status != STATUS_OK
+                                || u_ring.responses[0].data != value))
+        fail($sformatf("write answered status %0d data %08h, expected OK with %08h (section 5.2)",
+                       u_ring.responses[0].status, u_ring.responses[0].data, value));
+      u_ring.responses.delete();
+      reg_write(ADDR_GLOBAL, rng.next());
+      reg_check(ADDR_GLOBAL);
+    end
+
+    section("stray bytes");
+    // ring-stray-tail, after a whole frame and after a ring reset
+    for (int after_reset = 0; after_reset < 2; after_reset++) begin
+      if (after_reset == 1) begin
+        assert_cfg_reset();
+        cfg_cycles(4);
+        release_cfg_reset();
+        cfg_cycles(10);
+      end
+      u_ring.received.delete();
+      u_ring.send_byte(1'b0, {1'b0, dut_node});
+      u_ring.send_byte(1'b0, {4'd0, CMD_WRITE});
+      u_ring.send_byte(1'b0, 8'(rng.next()));
+      f = u_ring.request_frame(other_node(), CMD_READ, 16'(rng.next()), rng.next());
+      u_ring.send_frame(f);
+      u_ring.receive(r, arrived);
+      cfg_cycles(10);
+      if (!arrived || r.length != 8 || r.bytes != f || u_ring.received.size() != 0)
+        fail("stray bytes were passed on, or the frame after them was not (section 5.2)");
+      u_ring.received.delete();
+    end
+    enumerate(8'(rng.between(1, 100)));
+
+    section("write while vectors flow");
+    // ring-double-write. A write made twice with one value leaves no trace at
+    // the ports, so only its single answer is checked here.
+    sink_mode    = SINK_RANDOM;
+    sink_percent = 80;
+    send_auto(flows, 100000);
+    for (int i = 0; i < 6; i++) begin
+      core_cycles(40 + rng.below(40));
+      reg_write(ADDR_GLOBAL, rng.next());
+      cfg_cycles(30);
+      if (u_ring.responses.size() != 0)
+        fail("a write was answered twice (section 5.2)");
+      u_ring.responses.delete();
+      reg_check(ADDR_GLOBAL);
+    end
+    auto_remaining = 0;
+    drain();
+    sink_mode = SINK_READY;
   endtask
 
   // ==========================================================================
