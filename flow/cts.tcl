@@ -1,8 +1,304 @@
 # ----------------------------------------------------------------------------
-# cts.tcl : clock tree stage
+# cts.tcl : clock trees, macro clock branch and timing repair
 # ----------------------------------------------------------------------------
 
+set timing_corners {slow fast typical}
+set timing_modes   {func shift}
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 
-error "cts: the clock tree stage has no steps yet"
+set_routing_layers -signal $tech_min_signal_layer-$tech_max_signal_layer -clock M4-$tech_max_signal_layer
+
+# The platform prices clock wire at 51 ohm/um, where the tree's M5 has 19
+set_wire_rc -clock -layer M5
+
+# ============================================================================
+# Settings
+# ============================================================================
+# Placement estimates lost up to 6 ps of hold to the global routes' on this
+# block, so hold is repaired here with 10 ps in hand.
+set setup_reserve 70
+set hold_margin   10
+set max_skew      40
+
+# Macro clock branch: lead on the registers' mean arrival (ps), cells, and
+# the first guess of a branch's delay from its tree net to the pins (ps)
+set macro_clock_lead        50
+set macro_clock_tolerance   12
+set macro_clock_cell        BUFx24_ASAP7_75t_L
+set macro_tap_cell          BUFx6f_ASAP7_75t_L
+set macro_branch_delay      100
+set macro_branch_wire_delay 0.2
+set macro_branch_passes     5
+set macro_branch_reach      [ord::microns_to_dbu 150.0]
+set macro_group_reach       [ord::microns_to_dbu 12.0]
+
+# A test case may disturb the design or the settings here to show that a
+# check fails.
+if {[info exists ::env(CASE_SCRIPT)]} {
+  source $::env(CASE_SCRIPT)
+}
+
+# ============================================================================
+# Macro clock pins off the tree
+# ============================================================================
+# The tree builder would balance the macros' clock pins with the registers.
+# They are taken off core_clk here and hang on an early branch afterwards,
+# so that hold into their 50 ps windows costs few delay cells.
+set core_clock_net [[$block findBTerm core_clk] getNet]
+set macro_clock_pins {}
+foreach iterm [$core_clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clock_pins $iterm
+  }
+}
+foreach iterm $macro_clock_pins {
+  $iterm disconnect
+}
+puts "clock: [llength $macro_clock_pins] macro clock pins taken off core_clk"
+
+# Pins of a pair of macros face one channel and form one group
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set macro_groups {}
+foreach iterm $macro_clock_pins {
+  lassign [iterm_center $iterm] x y
+  set placed 0
+  for {set index 0} {$index < [llength $macro_groups]} {incr index} {
+    lassign [iterm_center [lindex $macro_groups $index 0]] group_x group_y
+    if {abs($x - $group_x) + abs($y - $group_y) <= $macro_group_reach} {
+      lset macro_groups $index [concat [lindex $macro_groups $index] [list $iterm]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend macro_groups [list $iterm]
+  }
+}
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+clock_tree_synthesis -buf_list $tech_clock_cells -max_skew $max_skew
+
+# The port budgets follow the tree from here, counted from the registers'
+# mean arrival, which the constraints take from the timer as they are read
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+
+# ============================================================================
+# Macro clock branch
+# ============================================================================
+# Nets of the core_clk tree that carry the clock in its own sense, from the
+# port down through buffers and inverters but not through the clock gates
+proc tree_nets {root} {
+  set found {}
+  set queue [list [list $root 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    if {!$inverted} {
+      lappend found $net
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue [list $output [expr {$inverted ^ [string match INV* $master]}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Driver of a tree net: its place and the slow clock arrival at its output
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      set arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+      return [list $x $y $arrival]
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [$box xMin] [$box yMin] 0.0]
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+# Tree net for a branch at x y, arriving close to the aim once the wire to
+# the pins is added, the nearer the better
+proc branch_source {x y aim} {
+  global candidates macro_branch_reach macro_branch_wire_delay
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net driver_x driver_y arrival
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance > $macro_branch_reach} {
+      continue
+    }
+    set length [ord::dbu_to_microns $distance]
+    set cost [expr {abs($arrival + $macro_branch_wire_delay * $length - $aim) + 0.1 * $length}]
+    if {[llength $best] == 0 || $cost < [lindex $best 1]} {
+      set best [list $candidate $cost]
+    }
+  }
+  if {[llength $best] == 0} {
+    error "clock: no core_clk tree net within reach of the macro clock pins at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+  }
+  return [lindex $best 0]
+}
+
+# A small tap buffer at the tree net's driver keeps the tree's load short,
+# so that several branches may share a net, and drives the long wire to a
+# strong buffer at the pins. A macro clock pin loads 25 fF, so the strong
+# buffer must sit next to the pins.
+proc hang_branch {tap x y aim} {
+  set input [$tap findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  lassign [branch_source $x $y $aim] net driver_x driver_y
+  $input connect $net
+  $tap setLocation $driver_x $driver_y
+  $tap setPlacementStatus PLACED
+}
+
+# Mean slow arrival at the registers of core_clk
+set register_pins [all_registers -clock core_clk -clock_pins]
+set arrival_sum 0.0
+foreach pin $register_pins {
+  set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}]
+}
+set register_arrival [expr {$arrival_sum / [llength $register_pins]}]
+set branch_target [expr {$register_arrival - $macro_clock_lead}]
+
+set candidates {}
+foreach net [tree_nets $core_clock_net] {
+  lappend candidates [concat [list $net] [tree_driver $net]]
+}
+
+# Each group gets a tap on a tree net that arrives early enough for the
+# branch's two buffers and wire. Later passes move the aim of each branch
+# by its measured error.
+set branches {}
+set group_index 0
+foreach group $macro_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $group {
+    lassign [iterm_center $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+
+  # A lone macro's buffer stands off its pin edge, outside the halo; a
+  # pair's stands in the pin channel between them
+  if {[llength $group] <= 2} {
+    set macro_box [[[lindex $group 0] getInst] getBBox]
+    set away [ord::microns_to_dbu 3.0]
+    set x [expr {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? $x + $away : $x - $away}]
+  }
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_cell] macro_clock_buffer_$group_index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block macro_clock_$group_index]
+  $branch setSigType CLOCK
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $group {
+    $iterm connect $branch
+  }
+
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $macro_tap_cell] macro_clock_tap_$group_index]
+  set feed [odb::dbNet_create $block macro_clock_feed_$group_index]
+  $feed setSigType CLOCK
+  [$tap findITerm Y] connect $feed
+  [$buffer findITerm A] connect $feed
+
+  set aim [expr {$branch_target - $macro_branch_delay}]
+  hang_branch $tap $x $y $aim
+  lappend branches [list $tap $group $x $y $aim]
+  incr group_index
+}
+global_connect
+estimate_parasitics -placement
+
+for {set pass 1} {$pass < $macro_branch_passes} {incr pass} {
+  set moved 0
+  for {set index 0} {$index < [llength $branches]} {incr index} {
+    lassign [lindex $branches $index] tap group x y aim
+    set arrival 0.0
+    foreach iterm $group {
+      set arrival [expr {max($arrival, [pin_arrival $iterm])}]
+    }
+    set error [expr {$arrival - $branch_target}]
+    if {abs($error) <= $macro_clock_tolerance} {
+      continue
+    }
+    set aim [expr {$aim - $error}]
+    lset branches $index 4 $aim
+    hang_branch $tap $x $y $aim
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+set macro_arrivals {}
+for {set index 0} {$index < [llength $branches]} {incr index} {
+  lassign [lindex $branches $index] tap group
+  set arrivals {}
+  foreach iterm $group {
+    lappend arrivals [pin_arrival $iterm]
+  }
+  lappend macro_arrivals {*}$arrivals
+  set source [[$tap findITerm A] getNet]
+  puts [format "clock: macro branch %d, %d pins at %.1f ps, from %s" \
+    $index [llength $group] [tcl::mathfunc::max {*}$arrivals] [$source getName]]
+}
+set macro_arrivals [lsort -real $macro_arrivals]
+puts [format "clock: %d macro branches, macro clock pins at %.1f to %.1f ps, target %.1f ps, registers at %.1f ps on average (slow)" \
+  [llength $branches] [lindex $macro_arrivals 0] [lindex $macro_arrivals end] $branch_target $register_arrival]
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+repair_clock_nets
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_reserve
+repair_timing -hold -hold_margin $hold_margin
+
+# ============================================================================
+# Legal placement and checks
+# ============================================================================
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+check_supplies
+
+estimate_parasitics -placement
+report_stage_timing 4_cts
+report_stage_clocks 4_cts
+report_stage_targets 4_cts $setup_reserve
+report_design_area
+write_stage

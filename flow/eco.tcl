@@ -1,8 +1,90 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : engineering change stage
+# eco.tcl : timing repair of the routed block, rerouted in place
 # ----------------------------------------------------------------------------
 
+set timing_corners {slow fast typical}
+set timing_modes   {func shift}
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 
-error "eco: the change stage has no steps yet"
+set ::clock_tree_built 1
+read_constraints
+
+set_routing_layers -signal $tech_min_signal_layer-$tech_max_signal_layer -clock M4-$tech_max_signal_layer
+set_wire_rc -clock -layer M5
+
+# ============================================================================
+# Settings
+# ============================================================================
+set setup_margin     0
+set hold_margin      5
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# The constraints are read again once the wires are known, as the port
+# budgets count from the registers' mean clock arrival
+proc read_parasitics {spef} {
+  global timing_scenes
+  foreach scene $timing_scenes {
+    read_spef -corner $scene $spef
+  }
+  read_constraints
+}
+
+# ============================================================================
+# Routed timing
+# ============================================================================
+# Extraction drops the router's patches, so the routed stage's own SPEF is
+# read here, and the block is extracted only once its outputs are written.
+read_parasitics [file rootname $::env(STAGE_INPUT)].spef
+report_stage_timing 5_3_eco_routed
+
+set setup [worst_slack -max -scene slow]
+set hold [worst_hold]
+
+# ============================================================================
+# Repair
+# ============================================================================
+# New and resized cells are placed legally and their nets routed again,
+# incrementally, on the routed block.
+if {$setup >= $setup_margin && $hold >= 0} {
+  puts [format "eco: nothing to repair, slow setup WNS %+.1f ps, hold WNS %+.1f ps" $setup $hold]
+} else {
+  puts [format "eco: repairing slow setup WNS %+.1f ps, hold WNS %+.1f ps" $setup $hold]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+
+  detailed_placement
+  check_placement -verbose
+  tee -variable log [list global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt -verbose]
+  set overflow [route_overflow $log]
+  if {$overflow > 0} {
+    error "eco: the incremental global route overflows by $overflow tracks"
+  }
+
+  tee -variable log [list detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1]
+  set violations [route_violations $log]
+  if {$violations > 0} {
+    error "eco: $violations routing violations left"
+  }
+  puts "eco: rerouted, no violation"
+}
+
+# ============================================================================
+# Checks and outputs
+# ============================================================================
+check_supplies
+check_routed_layers
+set antenna_faults [check_antennas -report_file $report_dir/5_3_eco_antennas.rpt]
+puts "antenna: $antenna_faults nets over the technology's antenna rules"
+
+write_stage
+write_verilog $::env(STAGE_NETLIST)
+
+extract_parasitics -ext_model_file $extraction_rules
+set spef [file rootname $::env(STAGE_OUTPUT)].spef
+write_spef $spef
+read_parasitics $spef
+report_stage_timing 5_3_eco
+report_stage_clocks 5_3_eco
+report_stage_targets 5_3_eco $setup_margin

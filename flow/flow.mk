@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk : floorplan and placement stages of the layout
+# flow.mk : layout stages from floorplan to GDS
 # ----------------------------------------------------------------------------
 
 FLOW_SDC    ?= $(SDC_FUNC)
@@ -22,9 +22,10 @@ STAGE_INPUTS  := $(SETUP_SCRIPTS) $(TECH)/cells.tcl $(FLOW_SDC)
 define run_stage
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	@echo "layout: $(1)"
-	@$(3) DESIGN_SDC=$(FLOW_SDC) $(PNR) $(2) > $(LOG_DIR)/$(1).log 2>&1 \
-	  || { tail -n 30 $(LOG_DIR)/$(1).log; echo "layout: $(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; }
-	@grep -E '^(floorplan|macro|supply|constraints|scan|worst slack|tns|Design area)' $(LOG_DIR)/$(1).log || true
+	@start=$$(date +%s); $(3) DESIGN_SDC=$(FLOW_SDC) SHIFT_SDC=$(SDC_SHIFT) $(PNR) $(2) > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/$(1).log; echo "layout: $(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; }; \
+	  echo "layout: $(1) done in $$(($$(date +%s) - start)) s"
+	@grep -E '^(floorplan|macro|supply|constraints|scan|worst slack|tns|Design area|timing|clock|route|antenna|fill|final|eco):? ' $(LOG_DIR)/$(1).log || true
 endef
 
 # ============================================================================
@@ -52,6 +53,69 @@ $(BUILD)/3_place.v: $(PLACED_DB)
 
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(PLACED_DB)
+
+# ============================================================================
+# Clock trees, routing and final outputs
+# ============================================================================
+# From the clock tree on, the stages time the shift mode too
+LATE_INPUTS := $(STAGE_INPUTS) $(SDC_SHIFT)
+
+CTS_DB    := $(BUILD)/4_cts.odb
+GRT_DB    := $(BUILD)/5_1_grt.odb
+ROUTED_DB := $(BUILD)/5_2_route.odb
+ECO_DB    := $(BUILD)/5_3_eco.odb
+FINAL_DB  := $(BUILD)/6_final.odb
+FINAL_GDS := $(BUILD)/6_final.gds
+
+.PHONY: cts route eco final
+
+$(CTS_DB): $(PLACED_DB) $(LATE_INPUTS) flow/cts.tcl
+	$(call run_stage,4_cts,flow/cts.tcl,STAGE_INPUT=$< STAGE_OUTPUT=$@)
+
+$(GRT_DB): $(CTS_DB) $(LATE_INPUTS) flow/route.tcl
+	$(call run_stage,5_1_grt,flow/route.tcl,ROUTE_STEP=global STAGE_INPUT=$< STAGE_OUTPUT=$@)
+
+$(ROUTED_DB): $(GRT_DB) $(LATE_INPUTS) flow/route.tcl
+	$(call run_stage,5_2_route,flow/route.tcl,ROUTE_STEP=detailed STAGE_INPUT=$< STAGE_OUTPUT=$@)
+
+# Repairs what routing left, on a copy of the routed block. The final
+# stage takes this copy with ECO=1, and the routed block without.
+ECO ?= 0
+FINAL_INPUT := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTED_DB))
+
+$(ECO_DB): $(ROUTED_DB) $(LATE_INPUTS) flow/eco.tcl
+	$(call run_stage,5_3_eco,flow/eco.tcl,STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/5_3_eco.v)
+
+# The final stage runs again when its input changes between the two
+$(BUILD)/6_final.key: FORCE
+	@mkdir -p $(BUILD)
+	@echo "$(FINAL_INPUT)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FINAL_DB): $(FINAL_INPUT) $(BUILD)/6_final.key $(LATE_INPUTS) flow/finish.tcl
+	$(call run_stage,6_final,flow/finish.tcl,STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/6_final.v)
+	@cp $(FLOW_SDC) $(BUILD)/6_final.sdc
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(FINAL_DB)
+
+# The cells' GDS, with the macros' LEF outlines left empty, as the kit has
+# no drawn view of them
+GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_GDS): $(FINAL_DB) $(TECH)/cells.tcl scripts/gds_merge.py
+	@echo "layout: 6_final.gds"
+	@lefs=$$(echo 'source $(TECH)/cells.tcl; puts [join [concat [list $$tech_lef] $$tech_cell_lefs $$tech_macro_lefs]]' | tclsh) \
+	  && QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_merge.py \
+	  -rd design_def=$(BUILD)/6_final.def -rd gds_out=$@ -rd top=$(TOP) \
+	  -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$$lefs" -rd gds="$(GDS_FILES)" \
+	  -rd empty_allowed='fake(regfile|ram).*' > $(LOG_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/6_final_gds.log; echo "layout: GDS merge failed, see $(LOG_DIR)/6_final_gds.log"; exit 1; }
+	@grep -E '^gds: ' $(LOG_DIR)/6_final_gds.log
+
+cts: $(CTS_DB)
+route: $(ROUTED_DB)
+eco: $(ECO_DB)
+final: $(FINAL_DB) $(FINAL_GDS)
 
 # ============================================================================
 # Floorplan check, congestion and picture

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# tech_setup.py : ASAP7 cell lists, layers and M7 bands
+# tech_setup.py : ASAP7 cell lists, layers, M7 bands, trimmed macro LEF
 # ----------------------------------------------------------------------------
 """Technology set-up of flow_stage from the installed ASAP7 platform."""
 
@@ -214,7 +214,7 @@ def tcl_list(items, indent="  "):
     return "{\n" + "\n".join(lines) + "\n}"
 
 
-def write_cells_tcl(out, platform, lists, dont_use, bars):
+def write_cells_tcl(out, platform, lists, dont_use, bars, trimmed_lefs):
     lines = ["# Generated from the ASAP7 platform; do not edit", ""]
 
     lines += ["# Approved cells"]
@@ -261,6 +261,7 @@ def write_cells_tcl(out, platform, lists, dont_use, bars):
     for path in [tech_lef] + cell_lefs + macro_lefs:
         if not os.path.isfile(path):
             fail(f"missing kit file {path}")
+    macro_lefs = [trimmed_lefs.get(os.path.basename(path), path) for path in macro_lefs]
     lines.append(f"set tech_lef {tech_lef}")
     lines.append(f"set tech_cell_lefs {tcl_list(cell_lefs)}")
     lines.append(f"set tech_macro_lefs {tcl_list(macro_lefs)}")
@@ -276,6 +277,68 @@ def write_cells_tcl(out, platform, lists, dont_use, bars):
 
     with open(os.path.join(out, "cells.tcl"), "w") as handle:
         handle.write("\n".join(lines))
+
+
+# ----------------------------------------------------------------------------
+# Trimmed macro abstract
+# ----------------------------------------------------------------------------
+# The kit's fakeregfile_128x64 LEF starts its VDD and VSS stripes on M4
+# 0.048 um from the pin edge, where the router can't keep the spacing to
+# the signal pins' wires (about 1,450 violations). The layout reads a copy
+# whose stripes span the same x as those of fakeregfile_64x64 instead; the
+# copy is written here at run time, never kept in the repository.
+TRIMMED_MACRO = "fakeregfile_128x64"
+TRIM_MODEL = "fakeregfile_64x64"
+
+
+def supply_rects(text, macro):
+    """Offsets and coordinates of each RECT inside the VDD and VSS pins."""
+    spans = []
+    for pin in re.finditer(r"^\s*PIN\s+(VDD|VSS)\b.*?^\s*END\s+\1\b", text, re.M | re.S):
+        for rect in re.finditer(r"^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", pin.group(0), re.M):
+            spans.append((pin.start() + rect.start(), pin.start() + rect.end(),
+                          [float(value) for value in rect.groups()]))
+    if not spans:
+        fail(f"{macro} has no VDD or VSS shapes")
+    return spans
+
+
+def macro_size(text, macro):
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+    if not size:
+        fail(f"{macro} has no SIZE")
+    return float(size.group(1)), float(size.group(2))
+
+
+def write_trimmed_lef(out, platform):
+    lef_dir = os.path.join(platform, "lef")
+    text = read_text(os.path.join(lef_dir, f"{TRIMMED_MACRO}.lef"))
+    model = read_text(os.path.join(lef_dir, f"{TRIM_MODEL}.lef"))
+    if macro_size(text, TRIMMED_MACRO)[0] != macro_size(model, TRIM_MODEL)[0]:
+        fail(f"{TRIMMED_MACRO} and {TRIM_MODEL} differ in width")
+    model_x = {(round(x0, 3), round(x1, 3)) for _, _, (x0, _, x1, _) in supply_rects(model, TRIM_MODEL)}
+    if len(model_x) != 1:
+        fail(f"the supply stripes of {TRIM_MODEL} do not share one x span")
+    new_x0, new_x1 = model_x.pop()
+
+    pieces = []
+    last = 0
+    trimmed = 0
+    for start, end, (x0, y0, x1, y1) in supply_rects(text, TRIMMED_MACRO):
+        if x0 > new_x0 or x1 < new_x1:
+            fail(f"a supply stripe of {TRIMMED_MACRO} does not reach {new_x0}..{new_x1}")
+        line = text[start:end]
+        indent = line[: len(line) - len(line.lstrip())]
+        pieces.append(text[last:start])
+        pieces.append(f"{indent}RECT {new_x0:.3f} {y0:.3f} {new_x1:.3f} {y1:.3f} ;")
+        last = end
+        trimmed += 1
+    pieces.append(text[last:])
+    path = os.path.join(out, f"{TRIMMED_MACRO}.lef")
+    with open(path, "w") as handle:
+        handle.write("".join(pieces))
+    print(f"tech_setup: {TRIMMED_MACRO}.lef with {trimmed} supply stripes trimmed to {new_x0}..{new_x1} um")
+    return {f"{TRIMMED_MACRO}.lef": path}
 
 
 def write_m7_bands(out, pitch, width, offset):
@@ -332,7 +395,8 @@ def generate(args):
     os.makedirs(args.out, exist_ok=True)
     lists, dont_use, bars = build_lists(platform)
     pitch, width, offset = m7_tracks(platform)
-    write_cells_tcl(args.out, platform, lists, dont_use, bars)
+    trimmed_lefs = write_trimmed_lef(os.path.abspath(args.out), platform)
+    write_cells_tcl(args.out, platform, lists, dont_use, bars, trimmed_lefs)
     write_m7_bands(args.out, pitch, width, offset)
     for name, cells in list(lists.items()) + [("dont_use_" + key, value) for key, value in dont_use.items()]:
         with open(os.path.join(args.out, f"{name}.txt"), "w") as handle:
