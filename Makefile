@@ -19,6 +19,9 @@ include flow/flow.mk
 # Netlist checks: scan shift and reset
 include flow/checks.mk
 
+# Targets that the sign-off command does not measure
+include flow/targets.mk
+
 model:
 	$(MAKE) -C model
 

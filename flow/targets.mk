@@ -1,0 +1,170 @@
+# ----------------------------------------------------------------------------
+# targets.mk : own checks of the layout targets, RC fit and correlation
+# ----------------------------------------------------------------------------
+
+RC_DIR   := $(BUILD)/rc
+OPENROAD ?= openroad -no_init -exit -threads $(THREADS)
+
+# Databases of the stages, and the extraction of the routed ones
+STAGE_DB_place   := $(PLACED_DB)
+STAGE_DB_cts     := $(CTS_DB)
+STAGE_DB_route   := $(ROUTED_DB)
+STAGE_DB_final   := $(FINAL_DB)
+STAGE_SPEF_route := $(RC_DIR)/5_2_route.spef
+STAGE_SPEF_final := $(RC_DIR)/6_final.spef
+
+CHECK_ENV = DESIGN_SDC=$(FLOW_SDC)
+
+.PHONY: check-targets check-reserve-place check-reserve-cts check-reserve-route check-reserve-final \
+  check-slvt-final check-cells check-m7 check-size check-port-clocks rc-fit check-rc test-target-cases
+
+check-targets: check-reserve-place check-reserve-cts check-reserve-route check-reserve-final \
+  check-slvt-final check-cells check-m7 check-size check-port-clocks check-rc
+
+# Run one check script. Its PASS, FAIL and INFO lines are shown, and it
+# fails on a failed item, a crash or a log without a verdict.
+# $(1) log name, $(2) command with its environment
+define run_check
+	@mkdir -p $(LOG_DIR)
+	@echo "check: $(1)"
+	@$(2) > $(LOG_DIR)/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|INFO)  ' $(LOG_DIR)/$(1).log; \
+	  if [ $$status -ne 0 ] || ! grep -qE '^[a-z0-9_]+: all items passed' $(LOG_DIR)/$(1).log; then \
+	    grep -E '^Error|error:|items failed' $(LOG_DIR)/$(1).log | tail -n 5; \
+	    echo "check: $(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; \
+	  fi
+endef
+
+# ============================================================================
+# Extraction
+# ============================================================================
+# OpenRCX with the platform's rules on the DEF of a routed stage
+$(BUILD)/5_2_route.def: $(ROUTED_DB)
+
+$(RC_DIR)/%.spef: $(BUILD)/%.def $(TECH)/cells.tcl scripts/extract_rc.tcl
+	@mkdir -p $(RC_DIR) $(LOG_DIR)
+	@echo "extraction: $*"
+	@EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(OPENROAD) scripts/extract_rc.tcl > $(LOG_DIR)/extract_$*.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/extract_$*.log; echo "extraction: $* failed, see $(LOG_DIR)/extract_$*.log"; exit 1; }
+
+# ============================================================================
+# Setup reserve and hold
+# ============================================================================
+reserve_check = $(call run_check,check_reserve_$(1),env $(CHECK_ENV) CHECK_STAGE=$(1) \
+  CHECK_DB=$(STAGE_DB_$(1)) CHECK_SPEF=$(STAGE_SPEF_$(1)) $(PNR) scripts/check_reserve.tcl)
+
+check-reserve-place: $(PLACED_DB) scripts/check_reserve.tcl scripts/check_common.tcl
+	$(call reserve_check,place)
+
+check-reserve-cts: $(CTS_DB) scripts/check_reserve.tcl scripts/check_common.tcl
+	$(call reserve_check,cts)
+
+check-reserve-route: $(ROUTED_DB) $(STAGE_SPEF_route) scripts/check_reserve.tcl scripts/check_common.tcl
+	$(call reserve_check,route)
+
+check-reserve-final: $(FINAL_DB) $(STAGE_SPEF_final) scripts/check_reserve.tcl scripts/check_common.tcl
+	$(call reserve_check,final)
+
+# ============================================================================
+# SLVT share, cell lists, M7 and size of the final database
+# ============================================================================
+check-slvt-final: $(BUILD)/6_final.def
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/6_final.def
+
+check-cells: $(FINAL_DB) $(TECH)/cells.tcl scripts/check_cells.tcl
+	$(call run_check,check_cells,env CHECK_DB=$(FINAL_DB) $(PNR) scripts/check_cells.tcl)
+
+# The floorplan check holds the bands empty. Only its layer items count here.
+check-m7: $(FINAL_DB) $(TECH)/cells.tcl scripts/check_m7.tcl scripts/check_floorplan.tcl
+	$(call run_check,check_m7,env CHECK_DB=$(FINAL_DB) $(PNR) scripts/check_m7.tcl)
+	@CHECK_DB=$(FINAL_DB) SCAN_CHAIN_FILE=$(SCAN_CHAINS) $(PNR) scripts/check_floorplan.tcl \
+	  > $(LOG_DIR)/check_m7_floorplan.log 2>&1; \
+	  grep -E '^(PASS|FAIL)  (routing_layers|m7_)' $(LOG_DIR)/check_m7_floorplan.log; \
+	  for name in routing_layers m7_blockages m7_bands_empty; do \
+	    grep -qE "^PASS  $$name " $(LOG_DIR)/check_m7_floorplan.log \
+	      || { echo "check: $$name did not pass, see $(LOG_DIR)/check_m7_floorplan.log"; exit 1; }; \
+	  done
+
+check-size: $(PLACED_DB) $(FINAL_DB) $(TECH)/cells.tcl scripts/check_size.tcl
+	$(call run_check,check_size_place,env CHECK_STAGE=place CHECK_DB=$(PLACED_DB) $(PNR) scripts/check_size.tcl)
+	$(call run_check,check_size_final,env CHECK_STAGE=final CHECK_DB=$(FINAL_DB) $(PNR) scripts/check_size.tcl)
+
+# ============================================================================
+# Clock arrival at the port registers
+# ============================================================================
+# An early warning from the clock tree on. PORT_CLOCK_STAGE=route or final
+# checks the routed block.
+PORT_CLOCK_STAGE ?= cts
+
+check-port-clocks: $(STAGE_DB_$(PORT_CLOCK_STAGE)) $(STAGE_SPEF_$(PORT_CLOCK_STAGE)) scripts/check_port_clocks.tcl
+	$(call run_check,check_port_clocks_$(PORT_CLOCK_STAGE),env $(CHECK_ENV) CHECK_STAGE=$(PORT_CLOCK_STAGE) \
+	  CHECK_DB=$(STAGE_DB_$(PORT_CLOCK_STAGE)) CHECK_SPEF=$(STAGE_SPEF_$(PORT_CLOCK_STAGE)) \
+	  $(PNR) scripts/check_port_clocks.tcl)
+
+# ============================================================================
+# Layer RC for estimates
+# ============================================================================
+# The fit writes $(RC_FIT_DIR)/layer_rc.tcl, of which scripts/layer_rc.tcl
+# is the kept copy. The correlation uses the layer values that the layout
+# set-up gives, or those of a file named in RC_VALUES.
+RC_FIT_DIR := $(BUILD)/rc_fit
+RC_VALUES  ?=
+
+rc-fit: $(ROUTED_DB) $(STAGE_SPEF_route) scripts/fit_layer_rc.tcl scripts/fit_layer_rc.py
+	@mkdir -p $(RC_FIT_DIR) $(LOG_DIR)
+	@echo "rc fit: unit estimates"
+	@env $(CHECK_ENV) CHECK_DB=$(ROUTED_DB) FIT_DIR=$(RC_FIT_DIR) $(PNR) scripts/fit_layer_rc.tcl \
+	  > $(LOG_DIR)/rc_fit.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/rc_fit.log; echo "rc fit: failed, see $(LOG_DIR)/rc_fit.log"; exit 1; }
+	$(PYTHON) scripts/fit_layer_rc.py --dir $(RC_FIT_DIR) --extracted $(STAGE_SPEF_route) \
+	  --platform-rc $(PLATFORM_DIR)/setRC.tcl --out $(RC_FIT_DIR)/layer_rc.tcl --report $(RC_FIT_DIR)/fit.rpt
+	@rm -f $(RC_FIT_DIR)/unit_*.spef
+
+check-rc: $(ROUTED_DB) $(STAGE_SPEF_route) $(RC_VALUES) scripts/correlate_rc.tcl
+	$(call run_check,correlate_rc,env $(CHECK_ENV) CHECK_DB=$(ROUTED_DB) CHECK_SPEF=$(STAGE_SPEF_route) \
+	  RC_VALUES=$(RC_VALUES) $(PNR) scripts/correlate_rc.tcl)
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+# Each case is file:script:stage:patterns. The script must fail on the
+# stage's database disturbed by the file (or, for the correlation, with
+# the file as layer values), printing every pattern, comma-separated.
+TARGET_CASES := \
+  targets_reserve_uncertainty.tcl:check_reserve:cts:FAIL..setup_reserve_cts,FAIL..hold_cts_fast \
+  targets_cells_swapped.tcl:check_cells:cts:FAIL..approved_cells,FAIL..clock_tree_cells,FAIL..hold_cells \
+  targets_m7_crowded.tcl:check_m7:cts:FAIL..m7_usage \
+  targets_size_extra_cells.tcl:check_size:place:FAIL..placed_instances \
+  targets_port_clock_late.tcl:check_port_clocks:cts:FAIL..port_clock_cfg_clk_slow \
+  targets_rc_doubled.tcl:correlate_rc:route:FAIL..rc_stage_delay,FAIL..rc_wns \
+  targets_rc_unrouted.tcl:fit_layer_rc:route:holds.no.routed.net
+
+test-target-cases: $(PLACED_DB) $(CTS_DB) $(ROUTED_DB) $(STAGE_SPEF_route) $(TECH)/cells.tcl
+	@mkdir -p $(CASE_DIR); passed=0; failed=0; \
+	for entry in $(TARGET_CASES); do \
+	  file=$${entry%%:*}; rest=$${entry#*:}; script=$${rest%%:*}; rest=$${rest#*:}; \
+	  stage=$${rest%%:*}; patterns=$$(echo $${rest#*:} | tr ',' ' '); \
+	  name=$${file%.*}; log=$(CASE_DIR)/$$name.log; \
+	  case $$stage in \
+	    place) db=$(PLACED_DB) ;; \
+	    cts) db=$(CTS_DB) ;; \
+	    route) db=$(ROUTED_DB) ;; \
+	  esac; \
+	  case $$script in \
+	    correlate_rc) input="RC_VALUES=tests/cases/$$file" ;; \
+	    *) input="CASE_SCRIPT=tests/cases/$$file" ;; \
+	  esac; \
+	  env $(CHECK_ENV) $$input CHECK_STAGE=$$stage CHECK_DB=$$db CHECK_SPEF=$(STAGE_SPEF_route) \
+	    FIT_DIR=$(CASE_DIR)/$$name REPORT_DIR=$(CASE_DIR)/$$name $(PNR) scripts/$$script.tcl > $$log 2>&1; \
+	  status=$$?; missing=""; \
+	  for pattern in $$patterns; do \
+	    grep -qE "$$pattern" $$log || missing="$$missing $$pattern"; \
+	  done; \
+	  if [ $$status -ne 0 ] && [ -z "$$missing" ]; then \
+	    passed=$$((passed + 1)); echo "target case $$name: failed as expected ($$patterns)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "target case $$name: exit $$status, missing:$$missing, see $$log"; \
+	  fi; \
+	done; \
+	echo "target cases: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
