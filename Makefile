@@ -44,3 +44,35 @@ signoff-early: $(PLACED_DB)
 
 test:
 	THREADS=$(THREADS) scripts/run_checks.sh
+
+# ============================================================================
+# Whole sign-off: every stage to GDS, the command, and the own checks
+# ============================================================================
+SIGNOFF_OUT := $(BUILD)/signoff/full
+
+.PHONY: signoff check-floorplan-final own-checks-final
+
+check-floorplan-final: $(FINAL_DB) scripts/check_floorplan.tcl
+	@mkdir -p $(LOG_DIR)
+	@CHECK_DB=$(FINAL_DB) SCAN_CHAIN_FILE=$(SCAN_CHAINS) $(PNR) scripts/check_floorplan.tcl \
+	  > $(LOG_DIR)/check_floorplan_final.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|INFO|check_floorplan)' $(LOG_DIR)/check_floorplan_final.log; \
+	  [ $$status -eq 0 ]
+
+# The project's own checks on the final layout and netlist
+own-checks-final: $(FINAL_DB) $(FINAL_GDS)
+	@failed=0; \
+	for target in check-floorplan-final check-targets \
+	    "check-scan-shift SCAN_NETLIST=$(BUILD)/6_final.v" \
+	    "check-reset-known RESET_NETLISTS='$(SYNTH_NETLIST) $(BUILD)/6_final.v'"; do \
+	  eval $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks on the final layout: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Runs the command even when an own check fails, and fails if either does
+signoff: $(FINAL_DB) $(FINAL_GDS)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-final || status=1; \
+	exit $$status
