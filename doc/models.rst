@@ -503,103 +503,152 @@ vector shows the count it saw.
    * - Run
      - Sequence
      - Expected
+     - Testbench run and section
    * - ring-r3-start
      - Enumerate. Send bytes 0 to 3 of a WRITE of value A to GLOBAL0, then
        a whole WRITE of value B to GLOBAL0.
      - One response, to B. GLOBAL0 reads B.
+     - ``ring`` run, section "request cut by a start byte", with the request
+       cut after 1 to 7 bytes
    * - ring-r3-skid
      - Enumerate. Hold ``ring_out_ready`` low and offer frames to another
        node back to back, then raise ``ring_out_ready``.
      - ``ring_in_ready`` falls, and the frames leave whole and in order.
+     - ``ring`` run, section "stalled ring output"
    * - ring-r3-ready
      - Offer a frame while ``cfg_rst_n`` is low, then release the reset.
      - No byte is taken during the reset.
+     - ``ring`` run, section "frame during a ring reset"
    * - ring-r4-keep-request
      - Enumerate. Send a WRITE to GLOBAL0 and assert ``core_rst_n`` a few
        core_clk cycles after its last byte, for a few cycles.
      - Answer RESET. After the sweep a retry is answered OK.
+     - ``reset`` run, section "core reset on a waiting write", with the
+       pipeline held by a stopped sink and the assertion 1 to 12 cycles after
+       the last byte
    * - ring-r4-live-data
      - Fill the pipeline and stop the sink. WRITE A to GLOBAL0, reset the
        ring, enumerate, WRITE C to GLOBAL0, start the sink.
      - C is answered OK and GLOBAL0 reads C. No write mixes the address
        of one request with the data of the other.
+     - ``ring`` run, section "withdrawn write", with the sink started 0 to 60
+       core_clk cycles after byte 4 of C in steps of 3, and A at GLOBAL1 at
+       every other step
    * - ring-r4-seen-zero
      - Enumerate. Send a WRITE to GLOBAL0 and pulse ``core_rst_n`` low
        after its last byte. Repeat with the pulse moved by one core_clk
        cycle over four cfg_clk cycles.
      - Each write is answered RESET and GLOBAL0 reads 0 after the sweep,
        or it is answered OK and GLOBAL0 reads the value.
+     - ``reset`` run, section "core reset after a write". An answer OK also
+       leaves GLOBAL0 at 0, because the reset follows the access.
    * - ring-r4-no-ack-wait
      - Enumerate. WRITE to GLOBAL0, reset the ring during the handshake,
        enumerate, WRITE again.
      - The second write is answered OK with its result.
+     - ``ring`` run, section "ring reset in the handshake", in steps of one
+       core_clk cycle over 32 cycles after the last byte, then of one cfg_clk
+       cycle until the write is answered before the reset
    * - ring-sweep-capture
      - Enumerate. Pulse ``core_rst_n`` for one cycle so that it falls in
        the two cfg_clk cycles before the last byte of a WRITE to GLOBAL0.
      - Answer RESET and GLOBAL0 reads 0 after the sweep, or answer OK and
        GLOBAL0 reads the value.
+     - ``reset`` run, section "core reset before the end of a write"
    * - ring-withdrawn-ack
      - As ring-r4-live-data, with A and C of different values.
      - C is answered only after GLOBAL0 reads C.
+     - ``ring`` run, section "withdrawn write"
    * - ring-data-reset
      - As ring-withdrawn-ack, with a second ring reset moved over the
        start of the sink in steps of one core_clk cycle.
      - No write with zero address and data is made.
+     - ``ring`` run, section "withdrawn write and a second ring reset", with
+       the reset from 8 core_clk cycles before the sink's start to 15 after,
+       then in steps of one cfg_clk cycle until C is answered before the
+       reset
    * - ring-result-reset
      - Enumerate. READ INFO and assert ``core_rst_n``, moving the
        assertion over the read in steps of one core_clk cycle.
      - Each answer is OK with the INFO value, or RESET.
+     - ``reset`` run, section "core reset over a read", until the answer leaves
+       before the assertion
    * - ring-lost-rise
      - As ring-r4-live-data.
      - C is answered, so the master is not left waiting.
+     - ``ring`` run, section "withdrawn write"
    * - ring-double-write
      - Enumerate. WRITE to GLOBAL0 while vectors flow.
      - One response. A second write of the same value leaves no trace at
        the ports, so this case rests on the model.
+     - ``ring`` run, section "write while vectors flow", which checks the
+       single answer only
    * - ring-stale-response
      - Enumerate. WRITE to GLOBAL0 with ``core_rst_n`` low, and assert
        ``cfg_rst_n`` before the RESET answer has left.
      - No answer to that write after the ring reset.
+     - ``reset`` run, section "ring reset with a RESET answer pending", in
+       steps of one cfg_clk cycle, and once with the answer held by a stalled
+       ring
    * - ring-stray-tail
      - Send bytes without ``start`` to the node, then a frame to another
        node.
      - The stray bytes are not passed on, and the frame is.
+     - ``ring`` run, section "stray bytes", after a whole frame and after a
+       ring reset
    * - pipeline-r1-ready, pipeline-r1-lost-update
      - Idle block, sink ready. Two vectors of flow A in cycles 1 and 2.
      - The outputs show counts 1 and 2, in order.
+     - ``latency`` run, section "two vectors of a new flow"
    * - pipeline-r1-waiting, pipeline-r1-deadlock
      - As pipeline-r1-ready, then further vectors of flow A and of other
        flows.
      - All vectors leave.
+     - ``latency`` run, section "two vectors of a new flow", with the sink
+       ready and with the sink started 0 to 20 cycles after the first vector
    * - pipeline-no-shadow
      - Sink stopped. Flow A in cycle 1, flow C in cycle 2, flow A in cycles
        7, 8 and 9.
      - Counts 1, 1, 2, 3, 4 once the sink starts.
+     - ``latency`` run, section "sequences under a stopped sink", with the sink
+       started 0 to 20 cycles after the first vector
    * - pipeline-no-w-bypass
      - Sink stopped. Flow A in cycles 1 to 5 and 8.
      - Counts 1 to 6 in order.
+     - ``latency`` run, section "sequences under a stopped sink", with the sink
+       started 0 to 20 cycles after the first vector
    * - pipeline-no-key-compare
      - Sink stopped. Keys A and B of one flow index (a hash collision) in
        cycles 1 and 2, key A in cycles 3 to 5 and 8.
      - Counts 1, 1, 1, 2, 3, 4, since each change of key starts a new
        context.
+     - ``latency`` run, section "sequences under a stopped sink", with the sink
+       started 0 to 20 cycles after the first vector
    * - pipeline-wake-youngest
      - Sink stopped. Flow A in cycles 1 to 5 and 8.
      - The six vectors leave in arrival order.
+     - ``latency`` run, section "sequences under a stopped sink", in the
+       sequence of pipeline-no-w-bypass
    * - pipeline-early-issue
      - Sink ready. Flow A in cycles 1 to 3.
      - The vectors leave at least five cycles apart.
+     - ``latency`` run, section "issue spacing of one flow"
    * - pipeline-long-countdown
      - Sink ready. Flow A in cycle 1, flow C in cycle 2, flow A in
        cycle 3.
      - The second vector of A leaves exactly five cycles after the first.
+     - ``latency`` run, section "issue spacing of one flow"
    * - pipeline-no-stall
      - Sink stopped. Flow A in cycles 1 to 4, 7, 8 and 13, flow C in
        cycle 5.
      - No vector is lost when the sink starts.
+     - ``latency`` run, section "sequences under a stopped sink", with the sink
+       started 0 to 20 cycles after the first vector
    * - pipeline-shared-slot
      - Sink stopped. Flow A in cycles 1 and 2.
      - Both vectors leave with their data.
+     - ``latency`` run, section "sequences under a stopped sink", with the sink
+       started 0 to 20 cycles after the first vector
 
 5. Decisions
 ============

@@ -1891,9 +1891,12 @@ module flow_stage_tb;
       return;
     end
     foreach (sent[i]) begin
-      if (in_log[i] !== sent[i] || in_log_cycles[i] - in_log_cycles[0] != longint'(at[i] - at[0]))
+      if (in_log[i] !== sent[i])
+        fail($sformatf("testbench: %s: vector %0d taken is not the one sent", name, i));
+      else if (in_log_cycles[i] - in_log_cycles[0] != longint'(at[i] - at[0]))
         fail($sformatf("%s: vector %0d taken in cycle %0d of the sequence, not %0d (section 4.2)",
                        name, i, in_log_cycles[i] - in_log_cycles[0] + longint'(at[0]), at[i]));
+      // The counting program edits words 4 to 7 only
       found = -1;
       foreach (out_log[j])
         if (found < 0 && out_log[j][127:0] == sent[i][127:0])
@@ -2001,6 +2004,7 @@ module flow_stage_tb;
     logic [31:0]    value;
     longint         count;
     longint         answers;
+    longint         out_bytes;
     int             late;
 
     flows = new(sb.latest().key_select);
@@ -2033,8 +2037,9 @@ module flow_stage_tb;
     end
 
     section("core reset after a write");
-    // ring-r4-seen-zero. The reset follows the whole request, so GLOBAL0
-    // reads 0 after the sweep whichever answer the write got.
+    // ring-r4-seen-zero. The one-cycle pulse moves by one core_clk cycle over
+    // the four cfg_clk cycles after the write. It follows the whole request,
+    // so GLOBAL0 reads 0 after the sweep whichever answer the write got.
     for (int offset = 0; offset <= 34; offset++) begin
       value = rng.next() | 32'h1;
       count = u_ring.bytes_in;
@@ -2082,19 +2087,20 @@ module flow_stage_tb;
     end
 
     section("core reset over a read");
-    // ring-result-reset. The assertion moves on until three reads in a row
-    // were answered before it.
+    // ring-result-reset. The answer leaves once the ring side has taken the
+    // result, so the assertion moves on until three answers in a row had
+    // begun before it.
     late = 0;
     for (int offset = 0; offset < 300 && late < 3; offset++) begin
-      count   = u_ring.bytes_in;
-      answers = u_ring.response_count;
+      count     = u_ring.bytes_in;
+      out_bytes = u_ring.bytes_out;
       fork
         u_ring.access(dut_node, CMD_READ, ADDR_INFO, 32'h0, response, answered);
         begin
           wait_ring_byte(count, 7);
           core_cycles(offset);
           assert_core_reset();
-          late = (u_ring.response_count != answers) ? late + 1 : 0;
+          late = (u_ring.bytes_out != out_bytes) ? late + 1 : 0;
           core_cycles(3);
           release_core_reset();
           wait_sweep();
@@ -2107,8 +2113,9 @@ module flow_stage_tb;
     end
 
     section("ring reset with a RESET answer pending");
-    // ring-stale-response. The ring node takes a reset on cfg_clk edges, so
-    // the assertion moves in steps of one cfg_clk cycle.
+    // ring-stale-response. With the core held in reset the answer comes from
+    // the ring side alone, so the assertion moves in steps of one cfg_clk
+    // cycle.
     assert_core_reset();
     late = 0;
     for (int offset = 0; offset < 40 && late < 2; offset++) begin
@@ -2123,7 +2130,6 @@ module flow_stage_tb;
       count   = u_ring.response_count;
       cfg_cycles(4);
       release_cfg_reset();
-      cfg_cycles(10);
       enumerate(8'(rng.between(1, 100)));
       cfg_cycles(20);
       if (u_ring.response_count != count)
@@ -2146,7 +2152,6 @@ module flow_stage_tb;
     u_ring.ready_percent = 100;
     cfg_cycles(2);
     release_cfg_reset();
-    cfg_cycles(10);
     enumerate(8'(rng.between(1, 100)));
     cfg_cycles(20);
     if (u_ring.responses.size() != 0)
@@ -2201,7 +2206,6 @@ module flow_stage_tb;
     assert_cfg_reset();
     cfg_cycles(4);
     release_cfg_reset();
-    cfg_cycles(10);
     enumerate(8'(rng.between(1, 100)));
     if (u_ring.responses.size() != 0)
       fail("a write withdrawn by a ring reset was answered (section 4.4)");
@@ -2241,7 +2245,6 @@ module flow_stage_tb;
       count = u_ring.response_count;
       cfg_cycles(4);
       release_cfg_reset();
-      cfg_cycles(10);
       enumerate(8'(rng.between(1, 100)));
       if (u_ring.response_count != count)
         fail("a write cut by a ring reset was answered after the reset (section 6.2)");
@@ -2365,44 +2368,45 @@ module flow_stage_tb;
     enumerate(8'(rng.between(1, 100)));
 
     section("withdrawn write");
-    // ring-r4-live-data, ring-withdrawn-ack, ring-lost-rise. A goes to
-    // GLOBAL0 as in the models, and to GLOBAL1 so that a write mixing A's
-    // address with C's data shows.
+    // ring-r4-live-data, ring-withdrawn-ack, ring-lost-rise. The sink starts
+    // from before C's end to well after C was seen. A goes to GLOBAL0 as in
+    // the models, and at every other start to GLOBAL1, so that a write of
+    // A's address with C's data shows.
     reg_write(ADDR_GLOBAL, rng.next() | 32'h1);
     reg_write(ADDR_GLOBAL + 16'd1, rng.next() | 32'h1);
-    for (int delay = 0; delay <= 60; delay += 4) begin
-      withdrawn_write(flows, ADDR_GLOBAL, delay, 1'b0, 0, early);
-      withdrawn_write(flows, ADDR_GLOBAL + 16'd1, delay, 1'b0, 0, early);
-    end
+    for (int step = 0; step <= 20; step++)
+      withdrawn_write(flows, (step % 2 == 1) ? ADDR_GLOBAL + 16'd1 : ADDR_GLOBAL, 3 * step, 1'b0, 0,
+                      early);
 
     section("withdrawn write and a second ring reset");
-    // ring-data-reset. The reset moves on until C was answered before it
-    // three times in a row.
+    // ring-data-reset. The reset moves by one core_clk cycle over the sink's
+    // start and the draining of the eight stalled vectors, then by one
+    // cfg_clk cycle until C was answered before it three times in a row.
     late = 0;
-    for (int offset = -8; offset < 200 && late < 3; offset++) begin
+    for (int offset = -8; offset < 400 && late < 3; offset += (offset < 16) ? 1 : 8) begin
       withdrawn_write(flows, ADDR_GLOBAL, 40, 1'b1, offset, early);
       late = early ? late + 1 : 0;
     end
 
     section("ring reset in the handshake");
-    // ring-r4-no-ack-wait. The ring node takes a reset on cfg_clk edges, so
-    // the assertion moves in steps of one cfg_clk cycle until the write was
-    // answered before it.
+    // ring-r4-no-ack-wait. The reset moves by one core_clk cycle over the
+    // handshake, then by one cfg_clk cycle until the write was answered
+    // before it twice in a row.
     late = 0;
-    for (int offset = 0; offset < 40 && late < 2; offset++) begin
+    for (int offset = 0; offset < 400 && late < 2; offset += (offset < 32) ? 1 : 8) begin
       value   = rng.next();
       count   = u_ring.bytes_in;
       answers = u_ring.response_count;
       u_ring.send_frame(u_ring.request_frame(dut_node, CMD_WRITE, ADDR_GLOBAL, value));
       wait_ring_byte(count, 7);
-      cfg_cycles(offset);
-      assert_cfg_reset();
+      core_cycles(offset);
+      #0.3;
+      cfg_rst_n = 1'b0;
       answers = u_ring.response_count - answers;
       late    = (answers != 0) ? late + 1 : 0;
       count   = u_ring.response_count;
       cfg_cycles(4);
       release_cfg_reset();
-      cfg_cycles(10);
       enumerate(8'(rng.between(1, 100)));
       if (u_ring.response_count != count)
         fail($sformatf("a write cut by a ring reset %0d cycles after it was answered after the reset (section 6.2)",

@@ -59,11 +59,12 @@ module fs_ring_master
   // State
   // ==========================================================================
   ring_byte_t tx_queue[$];
-  bit         flush_request = 1'b0;
-  longint     edge_count    = 0;
-  longint     bytes_in      = 0;
-  longint     bytes_out     = 0;
-  longint     probe_checks  = 0;
+  bit         flush_request  = 1'b0;
+  longint     edge_count     = 0;
+  longint     bytes_in       = 0;
+  longint     bytes_out      = 0;
+  longint     probe_checks   = 0;
+  longint     response_count = 0;
 
   // Reset tracking: edges since assertion and since release
   bit         reset_seen     = 1'b0;
@@ -367,6 +368,7 @@ module fs_ring_master
         response.address = {out_bytes[2], out_bytes[3]};
         response.data    = {out_bytes[4], out_bytes[5], out_bytes[6], out_bytes[7]};
         responses.push_back(response);
+        response_count++;
         void'(requests.pop_front());
         close_frame(1'b1);
       end
