@@ -16,6 +16,7 @@ set_wire_rc -clock -layer M5
 # ============================================================================
 # Settings
 # ============================================================================
+# The routed block is repaired where it keeps less than these in hand
 set setup_margin     0
 set hold_margin      5
 set extraction_rules $platform_dir/rcx_patterns.rules
@@ -46,13 +47,16 @@ set hold [worst_hold]
 # ============================================================================
 # New and resized cells are placed legally and their nets routed again,
 # incrementally, on the routed block.
-if {$setup >= $setup_margin && $hold >= 0} {
+if {$setup >= $setup_margin && $hold >= $hold_margin} {
   puts [format "eco: nothing to repair, slow setup WNS %+.1f ps, hold WNS %+.1f ps" $setup $hold]
 } else {
   puts [format "eco: repairing slow setup WNS %+.1f ps, hold WNS %+.1f ps" $setup $hold]
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+
+  # Only the ends under the margin get delay cells, which keeps the patch
+  # and its rerouting small
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
   detailed_placement
   check_placement -verbose

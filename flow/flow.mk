@@ -12,7 +12,7 @@ PLACED_DB   := $(BUILD)/3_5_place_dp.odb
 export PLATFORM_DIR REPORT_DIR
 export TECH_DIR := $(TECH)
 
-SETUP_SCRIPTS := flow/setup.tcl flow/scan.tcl
+SETUP_SCRIPTS := flow/setup.tcl flow/scan.tcl scripts/layer_rc.tcl
 STAGE_INPUTS  := $(SETUP_SCRIPTS) $(TECH)/cells.tcl $(FLOW_SDC)
 
 .PHONY: check-floorplan image congestion test-layout-cases
@@ -79,8 +79,8 @@ $(ROUTED_DB): $(GRT_DB) $(LATE_INPUTS) flow/route.tcl
 	$(call run_stage,5_2_route,flow/route.tcl,ROUTE_STEP=detailed STAGE_INPUT=$< STAGE_OUTPUT=$@)
 
 # Repairs what routing left, on a copy of the routed block. The final
-# stage takes this copy with ECO=1, and the routed block without.
-ECO ?= 0
+# stage takes this copy, or with ECO=0 the routed block itself.
+ECO ?= 1
 FINAL_INPUT := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTED_DB))
 
 $(ECO_DB): $(ROUTED_DB) $(LATE_INPUTS) flow/eco.tcl

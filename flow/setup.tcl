@@ -94,6 +94,10 @@ read_constraints
 
 source $platform_dir/setRC.tcl
 
+# Layer and via values fitted to extraction of this block replace the
+# platform's where they are given
+source [file join [file dirname [file normalize [info script]]] .. scripts layer_rc.tcl]
+
 # The platform gives M8 and M9 no resistance, which grid analysis needs
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
