@@ -15,15 +15,16 @@ set_wire_rc -clock -layer M5
 # ============================================================================
 # Settings
 # ============================================================================
-# Placement estimates lost up to 6 ps of hold to the global routes' on this
-# block, so hold is repaired here with 10 ps in hand.
+# The global routes' estimates took 5 to 16 ps of hold from the
+# placement's in trials on this block, so hold is repaired here with 10 ps
+# in hand, and again after global routing.
 set setup_reserve 70
 set hold_margin   10
 set max_skew      40
 
-# Macro clock branch: lead on the registers' mean arrival (ps), cells, and
-# the first guess of a branch's delay from its tree net to the pins (ps)
-set macro_clock_lead        50
+# Macro clock branch: advance on the registers' mean arrival (ps), cells,
+# and the first guess of a branch's delay from its tree net to the pins (ps)
+set macro_clock_advance     50
 set macro_clock_tolerance   12
 set macro_clock_cell        BUFx24_ASAP7_75t_L
 set macro_tap_cell          BUFx6f_ASAP7_75t_L
@@ -185,7 +186,7 @@ foreach pin $register_pins {
   set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}]
 }
 set register_arrival [expr {$arrival_sum / [llength $register_pins]}]
-set branch_target [expr {$register_arrival - $macro_clock_lead}]
+set branch_target [expr {$register_arrival - $macro_clock_advance}]
 
 set candidates {}
 foreach net [tree_nets $core_clock_net] {

@@ -26,8 +26,10 @@ if {[lsearch -exact {global detailed} $step] < 0} {
 # capacity, with free tracks beside them.
 set routing_adjustment 0.20
 
-# Margins kept at global route for the change to extracted wires, and the
-# near miss (1% of the core_clk period) that detailed routing may start from
+# Margins kept at global route for the change to extracted wires, which
+# moved hold by -9 to +1 ps in trials (the ECO stage repairs what falls
+# under its own margin), and the near miss (1% of the core_clk period) that
+# detailed routing may start from
 set setup_margin     30
 set hold_margin      5
 set near_miss        -12
