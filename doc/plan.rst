@@ -433,8 +433,22 @@ port is registered at the boundary, so these paths hold one input buffer
 or one output buffer and wire. Ring ports have 5.5 ns against ``cfg_clk``.
 Both budgets count from the mean clock arrival at the registers.
 
-9. Verification
-===============
+9. Implementation status
+========================
+
+The RTL is frozen at commit 3fe7b47. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
+
+ALU_COUNT is 6. At 8 the placed count was 54,550 cells without taps,
+against the planned 49,000 before clock-tree and hold cells (run P1). At
+6 the block has 45,681 synthesized cells, about 49,100 after placement and
+53,200 after the clock trees, hold repair and routing (runs P2 and P3).
+The count after placement meets the plan. The count after routing lies
+4,200 above it, which is the clock-tree and about 3,200 hold cells that
+section 8.1 expects, and ALU_COUNT is already at the low end of its range.
+
+10. Verification
+================
 
 The specification and a transaction-level reference model in
 SystemVerilog come first, and the testbench's scoreboard calls the model.

@@ -50,5 +50,38 @@ until the stage that measures them is reached.
      - 7,800
      - `r02_placement`_
 
+   * - P3
+     - 02e4f69
+     - 6
+     - GDS
+     - +94.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 53,159
+     - 8,024
+     - `r04_first_signoff`_
+   * - S2
+     - 02e4f69
+     - 6
+     - whole sign-off on P3
+     - +109.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 53,138
+     - 8,024
+     - `r04_first_signoff`_
+
+P3's figures are the flow's own, from its extraction; S2's are the
+sign-off command's, from its own extraction, worst over both modes and
+the three corners. An earlier whole run (S1) on the same flow before the
+fitted layer RC is described in r04 and is not in the table, because its
+layout was rebuilt. The RC fit itself is recorded in `r03_rc_fit`_.
+
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_placement: r02_placement.rst
+.. _r03_rc_fit: r03_rc_fit.rst
+.. _r04_first_signoff: r04_first_signoff.rst

@@ -7,7 +7,7 @@ contexts, runs the flow's extended state machine (four condition units, a
 16-entry ternary transition table, a 64-entry action memory and six update
 ALUs), writes the context back, edits the vector and sends it on. Tables
 are loaded over a byte-wide configuration ring on its own 100 MHz clock.
-The block has 21 SRAM macros and about 49,500 placed cells.
+The block has 21 SRAM macros and about 49,100 placed cells.
 
 ![Placed layout](doc/layout_placed.png)
 
@@ -18,39 +18,49 @@ and the action memory at the east end of the south row.
 ## Targets and results
 
 The table gives the specification's targets against the latest measured
-figures and the run that measured them (see `runs/runs.rst`). Figures rest
-on the kit's typical-only SRAM views, derated by 10%, so timing and power
-that involve the macros are estimates.
+figures and the run that measured them (`runs/runs.rst`). S2 is the whole
+sign-off run on commit 02e4f69. Figures rest on the kit's typical-only
+SRAM views, derated by 10%, so timing, power and drop that involve the
+macros are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Vectors per cycle, many flows | at least 0.99 | 1.00 | bench workload, commit b0144ca |
-| Idle latency | at most 12 cycles | 10 cycles | bench latency, commit b0144ca |
-| Issue interval of one flow | at most 5 cycles | 5 cycles | bench latency, commit b0144ca |
-| Placed cells | about 49,000 | 49,546 (no taps) | P2 |
-| Starting utilization | 52% | 52.00% | P2 |
-| Die aspect | 3:2 | 1.496 | P2 |
-| Setup WNS after placement, SS | no worse than -59 ps (issue target); reserve +118 ps | +59.2 ps | P2 |
-| SLVT share | at most 32% | 0% | P2 |
-| Global-route overflow after placement | none | 0 | P2 |
-| Setup reserve after clock tree, routing | +70 ps, 0 ps | not reached | |
-| Hold from clock tree on, SS and FF | met | not reached | |
-| Static IR drop | under 3% per rail | not reached | |
+| Vectors per cycle, many flows | at least 0.99 | 1.00 | S2 bench |
+| Idle latency | at most 12 cycles | 10 cycles | S2 bench |
+| Issue interval of one flow | at most 5 cycles | 5 cycles | S2 bench |
+| Placed cells | about 49,000 | 49,079 after placement, 53,159 final | P3 |
+| Starting utilization | 52% | 52.00% | P3 |
+| Die aspect | 3:2 | 1.483 (core 201.85 x 136.08 um) | P3 |
+| Setup after placement, SS | reserve 118 ps | +48.8 ps, **missed** | P3 |
+| Setup after clock tree, SS | reserve 70 ps | +94.4 ps | P3 |
+| Setup after routing, SS, sign-off | 0 | +109.1 ps | S2 |
+| Hold from clock tree on, SS and FF, both modes | met | +5.4 ps | S2 |
+| SLVT share | at most 32% | 0% | P3 |
+| M7 use, reserved bands | two-thirds, bands empty | bands empty | P3 |
+| GR stage delay within 10% of extracted | 90% of nets over 20 um | 98.0% | P3 |
+| GR WNS against extracted WNS | within 30 ps | 22.7 ps | P3 |
+| Static IR drop | under 3% per rail | 5.65% VDD, **missed** | S2 |
+| Power at the workload | none | 139.3 mW | S2 |
 
-## Status at commit b0144ca
+## Status at commit 02e4f69 and after
+
+The whole sign-off run S2 ended `SIGNOFF FAIL`, with 27 checks passed and
+one failed: static IR drop on VDD. The block is not signed off. Open items
+with their figures stand in `signoff/pending`:
+
+- static IR drop, 5.65% against 3%, in the macro rows; a denser M8 mesh is
+  in the flow and its run is pending;
+- the setup reserve of 118 ps after placement (+48.8 ps);
+- the locked planned size of 98,000 cells, which is twice the
+  specification's 49,000.
 
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
-the design review table (`doc/design_review.rst`), the RTL, the testbench
-and its reference model, the constraints by mode, synthesis, floorplan,
-power grid, scan stitching and placement, equivalence of the placed
-netlist with the RTL, and the CI steps below. The front-end sign-off
-checks (lock, design, bench, mutants) pass, and so does the early sign-off
-on the placed DEF.
-
-Open: clock trees, routing, fill and GDS, the whole sign-off run in both
-modes, coverage, and the project's own checks that need a routed layout.
-Open items with their figures stand in `signoff/pending`. The block is
-not signed off.
+the design review (`doc/design_review.rst`), the protocol models
+(`doc/models.rst`), the RTL (frozen at commit 3fe7b47), the testbench with
+its reference model (12 runs, 99.4% line and 98.9% branch coverage, 29 of
+30 and 20 of 20 mutants caught), constraints by mode, synthesis, floorplan,
+power grid, scan, placement, clock trees, routing, ECO, fill and GDS, and
+the project's own checks.
 
 ## Use
 
@@ -59,15 +69,19 @@ The test command, which CI runs:
     make test
 
 It runs the sign-off command's front-end checks (lock, design, bench,
-mutants), synthesis from an empty build, floorplan and placement, the
-floorplan and scan check, the SLVT cap, equivalence of the placed netlist
-with the RTL, the early sign-off on the placed DEF, and the bad-input
-cases of the project's own checks. It prints one line per step and a last
-line `checks: N passed, N failed`.
+mutants, coverage), synthesis from an empty build, floorplan and
+placement, the floorplan and scan check, the SLVT cap, equivalence of the
+placed netlist with the RTL, the scan shift and reset simulations of the
+placed netlist, the early sign-off on the placed DEF, and the bad-input
+cases of the project's own checks. Its last line is
+`checks: N passed, N failed`.
 
-Other targets: `make synth`, `make place`, `make check-floorplan`,
-`make image`, `make congestion`, `make eqcheck`, `make sim`, `make model`
-(the Murphi models, outside CI).
+`make signoff` rebuilds everything to GDS, runs the whole sign-off command
+and then the project's own checks on the final layout (floorplan and M7
+bands, setup reserves, cell lists, M7 use, size, port clocks, RC
+correlation, scan shift, reset, equivalence of the final netlist). Other
+targets: `make synth`, `make place`, `make final`, `make image`,
+`make congestion`, `make sim`, `make model` (the Murphi models, outside CI).
 
 `build/` holds every generated file. In a working copy it may be a link to
 a cache folder, and CI starts with it empty.
@@ -80,7 +94,7 @@ route, simulation and equivalence run through the commands in `tools/`,
 whose `README.rst` gives their versions and which tool runs each step.
 Layout scripts in `flow/` use OpenROAD's commands. The ASAP7 kit and the
 OpenROAD flow's platform files are read where they are installed
-(`$FLOW_HOME/platforms/asap7`).
+(`$FLOW_HOME/platforms/asap7`). The Murphi models need Debian's `rumur`.
 
 ## Layout
 
@@ -91,10 +105,10 @@ OpenROAD flow's platform files are read where they are installed
 | `tb/` | Testbench and reference model |
 | `model/` | Murphi models of the ring and the context pipeline |
 | `constraints/` | SDC by mode (func, shift) |
-| `flow/` | Layout stages and their make rules |
-| `scripts/` | Technology set-up, own checks, picture |
+| `flow/` | Layout stages, netlist and target checks, make rules |
+| `scripts/` | Technology set-up, own checks, RC fit, GDS merge, picture |
 | `tools/` | Tool commands, synthesis script, equivalence |
 | `signoff/` | Sign-off configuration, limits, open items |
-| `doc/` | Specification, plan, design review |
-| `runs/` | Run table and run records |
-| `tests/cases/` | Bad inputs for the project's own checks |
+| `doc/` | Specification, plan, design review, protocol models |
+| `runs/` | Run table, run records, recorded sign-off figures |
+| `tests/` | Bad inputs for the project's own checks, reset bench |
