@@ -196,7 +196,7 @@ def cell_library(netlist, platform, models, work):
 def simulate(simulator, top, files, work, timeout):
     """Runs the simulator's command with {top} and {files} filled in;
     returns its exit status (None on a time-out) and its output lines."""
-    work = Path(work)
+    work = Path(work).resolve()
     file_list = work / "files.f"
     file_list.write_text("".join(f"{Path(path).resolve()}\n" for path in files))
     words = [word.replace("{top}", top).replace("{files}", str(file_list)) for word in shlex.split(simulator)]
