@@ -11,7 +11,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strap sizes
 # ============================================================================
 # Each M8 strap lies over an M6 strap of its net: ground over the first M6
-# strap of every fourth period, power over the power strap of the next one.
+# strap of every third period, power over the power strap of the next one.
+# At every fourth period the rows and macros along the north edge hung on
+# M5 alone for up to 19 um, and the static drop reached 5.7%. Every second
+# period is closer than the router allows for a pair of 1.6 um straps.
 set m5_width   0.12
 set m5_spacing 0.072
 set m5_pitch   4.32
@@ -20,7 +23,7 @@ set m6_spacing 0.096
 set m6_pitch   5.4
 set m6_offset  1.0
 set m8_width   1.6
-set m8_pitch   [expr {4 * $m6_pitch}]
+set m8_pitch   [expr {3 * $m6_pitch}]
 set m8_spacing [expr {$m6_pitch + $m6_width + $m6_spacing - $m8_width}]
 set m8_offset  $m6_offset
 set m9_width   1.6

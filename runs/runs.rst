@@ -75,7 +75,20 @@ until the stage that measures them is reached.
      - 8,024
      - `r04_first_signoff`_
 
-P3's figures are the flow's own, from its extraction; S2's are the
+   * - P4
+     - this commit
+     - 6
+     - GDS, M8 straps every third M6 period
+     - +98.4
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 52,495
+     -
+     - `r04_first_signoff`_
+
+P3's and P4's figures are the flow's own, from its extraction; S2's are the
 sign-off command's, from its own extraction, worst over both modes and
 the three corners. An earlier whole run (S1) on the same flow before the
 fitted layer RC is described in r04 and is not in the table, because its

@@ -11,7 +11,7 @@ The block has 21 SRAM macros and about 49,100 placed cells.
 
 ![Placed layout](doc/layout_placed.png)
 
-The placed layout above (run P2) shows the context register files in two
+The placed layout above (run P4) shows the context register files in two
 rows along the north and south edges, the packet buffer at the north-west
 and the action memory at the east end of the south row.
 
@@ -31,7 +31,7 @@ macros are estimates.
 | Placed cells | about 49,000 | 49,079 after placement, 53,159 final | P3 |
 | Starting utilization | 52% | 52.00% | P3 |
 | Die aspect | 3:2 | 1.483 (core 201.85 x 136.08 um) | P3 |
-| Setup after placement, SS | reserve 118 ps | +48.8 ps, **missed** | P3 |
+| Setup after placement, SS | reserve 118 ps | +57.6 ps, **missed** | P4, own check |
 | Setup after clock tree, SS | reserve 70 ps | +94.4 ps | P3 |
 | Setup after routing, SS, sign-off | 0 | +109.1 ps | S2 |
 | Hold from clock tree on, SS and FF, both modes | met | +5.4 ps | S2 |
@@ -48,8 +48,8 @@ The whole sign-off run S2 ended `SIGNOFF FAIL`, with 27 checks passed and
 one failed: static IR drop on VDD. The block is not signed off. Open items
 with their figures stand in `signoff/pending`:
 
-- static IR drop, 5.65% against 3%, in the macro rows; a denser M8 mesh is
-  in the flow and its run is pending;
+- static IR drop, 5.65% against 3% in run S2, in the macro rows; run P4
+  places the M8 straps over every third M6 period instead of every fourth;
 - the setup reserve of 118 ps after placement (+48.8 ps);
 - the locked planned size of 98,000 cells, which is twice the
   specification's 49,000.
