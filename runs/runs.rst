@@ -76,7 +76,7 @@ until the stage that measures them is reached.
      - `r04_first_signoff`_
 
    * - P4
-     - this commit
+     - 2b848a9
      - 6
      - GDS, M8 straps every third M6 period
      - +98.4
