@@ -132,6 +132,10 @@ EQ_BUDGET_S   ?= 2400
 # The last netlist of the flow; eqcheck-synth checks the synthesized one alone
 eqcheck: eqcheck-place
 
+# The name that the rest of the project uses
+.PHONY: equivalence
+equivalence: eqcheck
+
 EQ_CLOCKS     ?= core_clk cfg_clk
 
 EQCHECK_ENV = EQCHECK="$(EQCHECK)" SYNTH="$(SYNTH)" PYTHON="$(PYTHON)" TECH_DIR=$(TECH) \
