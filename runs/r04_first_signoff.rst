@@ -96,8 +96,20 @@ macro rows at up to 5.7%, worst at the north-west corner. With an M8
 strap of each net over every fourth M6 period, the top VDD M8 strap lay
 19 um below the north edge, and the rows and macros above it were fed
 through the 0.12 um M5 straps alone. The M8 straps now lie over every
-second period. The run that measures the effect is recorded in the run
-table when it is made.
+third period (every second is closer than the grid generator allows for a pair of
+1.6 um straps). On run P4, ``signoff run --only power,ir,grid`` gave:
+
+.. code-block:: none
+
+   PASS  power        4 of 4 items passed, 743 s
+   OPEN  ir           1 of 2 items passed, 890 s
+           fail drop/VDD: 4.6887 % (at most 3), 32.8 mV at u_buffer.u_macro0 (6.34, 124.128)
+
+The drop rises from 1% at the middle band to 4.7% across the north macro
+row towards the west, while the south row, under the same grid, stays
+under 2.4%. The north row's feed from M8 is the next thing to examine. A
+first guess, missing M5 to M6 vias over the macros, was checked in the
+DEF and is wrong: the vias are there.
 
 5. Not checked
 ==============

@@ -39,8 +39,8 @@ macros are estimates.
 | M7 use, reserved bands | two-thirds, bands empty | bands empty | P3 |
 | GR stage delay within 10% of extracted | 90% of nets over 20 um | 98.0% | P3 |
 | GR WNS against extracted WNS | within 30 ps | 22.7 ps | P3 |
-| Static IR drop | under 3% per rail | 5.65% VDD, **missed** | S2 |
-| Power at the workload | none | 139.3 mW | S2 |
+| Static IR drop | under 3% per rail | 4.69% VDD, **missed** (5.65% in S2) | P4, sign-off ir |
+| Power at the workload | none | 139.2 mW | P4, sign-off power |
 
 ## Status at commit 02e4f69 and after
 
@@ -48,8 +48,9 @@ The whole sign-off run S2 ended `SIGNOFF FAIL`, with 27 checks passed and
 one failed: static IR drop on VDD. The block is not signed off. Open items
 with their figures stand in `signoff/pending`:
 
-- static IR drop, 5.65% against 3% in run S2, in the macro rows; run P4
-  places the M8 straps over every third M6 period instead of every fourth;
+- static IR drop on VDD against 3%: 5.65% in run S2 and 4.69% in run P4
+  (M8 straps over every third M6 period instead of every fourth), worst
+  across the north macro row;
 - the setup reserve of 118 ps after placement (+48.8 ps);
 - the locked planned size of 98,000 cells, which is twice the
   specification's 49,000.
