@@ -14,7 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # strap of every third period, power over the power strap of the next one.
 # At every fourth period the rows and macros along the north edge hung on
 # M5 alone for up to 19 um, and the static drop reached 5.7%. Every second
-# period is closer than the router allows for a pair of 1.6 um straps.
+# period is closer than the grid generator allows for a pair of 1.6 um straps.
 set m5_width   0.12
 set m5_spacing 0.072
 set m5_pitch   4.32
