@@ -9,10 +9,9 @@ source $flow_dir/scan.tcl
 # ============================================================================
 # Core size
 # ============================================================================
-# Sized on the cell area after the scan swap, so that the swap does not
-# raise the starting utilization.
+# Cell area counted after the scan swap, so that the swap does not raise
+# the starting utilization
 set target_utilization 0.52
-set aspect_ratio       1.5
 
 set cell_area  0.0
 set macro_area 0.0
@@ -45,15 +44,21 @@ set height_step [ord::dbu_to_microns [expr {$row_height / $divisor * $m4_pitch}]
 set site_width  [ord::dbu_to_microns [$site getWidth]]
 set core_margin $height_step
 
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $height_step) * $height_step}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+# The outline was sized for 52% starting utilization on the netlist at
+# the freeze of the RTL (63 steps of eight rows by 3,743 sites, 3:2 wide)
+# and is kept from then on. Utilization is reported against it.
+set core_rows   63
+set core_sites  3743
+set core_height [expr {$core_rows * $height_step}]
+set core_width  [expr {$core_sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
 puts [format "floorplan: cells %.1f um2 after the scan swap, macros %.1f um2" $cell_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, utilization %.2f %%" $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: core %.3f x %.3f um, utilization %.2f %% against %.0f %% planned" \
+  $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * $target_utilization}]]
 
 # Kept in the database for the floorplan check after placement
 odb::dbDoubleProperty_create $block floorplan_cell_area $cell_area

@@ -2,6 +2,10 @@
 
 kind  = "block"
 kit   = "asap7"
+
+# Ceiling on the synthesized netlist, twice the planned 49,000 placed
+# instances, so that synthesis settings alone cannot fail the size check.
+# The planned size itself is held by the project's own count.
 cells = 98000
 
 [limits]
@@ -11,6 +15,7 @@ ir_drop_pct = 3
 top_layer        = "M7"
 top_supply_layer = "M9"
 
+# Each SRAM macro draws 1.5 mW on top of its model's power at the workload
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeregfile_64x64  = 1.5
@@ -59,6 +64,12 @@ name    = "*"
 modes   = ["func", "shift"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Outline, frozen with the RTL at 52% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max    = 28985
 
 # Performance
 
