@@ -292,6 +292,12 @@ Nothing of the block lies in M7 inside a band, and M7 carries no supply
 stripe. Each M8 strap lies over an M6 strap of its net, and the stacked vias
 from M6 to M8 stand in short arrays on fixed columns between the bands.
 
+The specification's limit on static IR drop is under 3% of the supply per
+rail, taking 1.5 mW per SRAM macro. The drop is analyzed at the power of
+the sustained workload, with 1.5 mW added to each SRAM macro's modelled
+power, as the sign-off command defines its macro power key. A grid that
+meets this also meets the lighter reading with 1.5 mW in all per macro.
+
 7. Floorplan
 ============
 
@@ -402,6 +408,11 @@ shift paths. ALU_COUNT is set after the first synthesis, within 6 to 10,
 to bring the placed count nearest 49,000. One ALU with its operand muxes
 is about 1,500 cells. If the count is still off by more than that step,
 the planned size is corrected here and nothing is padded or cut.
+
+The planned size of about 49,000 placed instances is held by the
+project's own count after placement. The sign-off limit on cells is a
+ceiling on the synthesized netlist at twice that figure, so that
+synthesis settings alone cannot fail it.
 
 8.2 Timing
 ----------

@@ -225,7 +225,9 @@ figures below.
 The same run with 1.5 mW added to the table's macro power gives 32.8 mV
 (4.69%) on VDD, the sign-off figure. The scripts of these estimates and of
 section 3 were written for the diagnosis and are not kept in the
-repository, so these figures do not rebuild from it.
+repository, so these figures do not rebuild from it. They are a diagnosis
+only. The specification's limit is judged as the sign-off command defines
+it, with 1.5 mW added to each macro's modelled power.
 
 6. Not checked
 ==============

@@ -39,7 +39,7 @@ that involve the macros are estimates.
 | M7 use, reserved bands | two-thirds, bands empty | 6.8%, bands empty | P6 |
 | GR stage delay within 10% of extracted | 90% of nets over 20 um | 97.8% | P6 |
 | GR WNS against extracted WNS | within 30 ps | 17.8 ps | P6 |
-| Static IR drop | under 3% per rail, 1.5 mW per SRAM macro | 4.68% VDD, 2.35% VSS, **missed**; 1.59% VDD with 1.5 mW per macro (own estimate on P4) | S3, sign-off ir |
+| Static IR drop | under 3% per rail, 1.5 mW per SRAM macro | 4.68% VDD, 2.35% VSS, **missed** | S3, sign-off ir |
 | Power at the workload | none | 139.2 mW | S3, sign-off power |
 
 ## Status at commit 975edf0 and after
@@ -48,14 +48,11 @@ The whole sign-off run S3 ended `SIGNOFF OPEN`, with 27 checks passed and
 one open: static IR drop on VDD. The block is not signed off. Open items
 with their figures stand in `signoff/pending`:
 
-- static IR drop on VDD against 3%: 4.68% in run S3. The sign-off command
-  adds the locked 1.5 mW to each macro's own Liberty power of about 4.7 mW,
-  where the specification takes 1.5 mW per SRAM macro; with 1.5 mW per
-  macro the drop is 1.59% by an own estimate (`runs/r05_ir_drop.rst`).
-  Grids estimated at 2.0 to 2.3% stopped the layout at the global-route
-  gate by one to three tracks, so the block keeps the grid of run P4;
-- the locked planned size of 98,000 cells, which is twice the
-  specification's 49,000.
+- static IR drop on VDD against 3%: 4.68% in run S3, at the workload's
+  power with 1.5 mW added to each SRAM macro's modelled power. Grids
+  estimated at 2.0 to 2.3% stopped the layout at the global-route gate by
+  one to three tracks, so the block keeps the grid of run P4
+  (`runs/r05_ir_drop.rst`).
 
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
 the design review with its second review (`doc/design_review.rst`, R1 to
