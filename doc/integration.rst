@@ -394,10 +394,9 @@ between them. The specification gives the block 3% of the supply,
 measured from its M9 pins. In S3 the sign-off command measured 4.68% on
 VDD (32.8 mV, worst at ``u_buffer.u_macro0`` on the north macro row), and
 2.35% on VSS. The block therefore misses its share by 1.68 points, which
-stands as one of its open items. The command takes each macro at its
-Liberty power plus 1.5 mW, about 6.2 mW for a register file. With 1.5 mW
-per macro, as the specification states, the block's drop is 1.59% by an
-own estimate on P4 ("flow_stage: runs", record r05).
+stands as one of its open items. The drop is taken at the workload's
+power with 1.5 mW added to each SRAM macro's modelled power, about 6.2 mW
+for a register file.
 
 At the top the sign-off command sees the drop on the top's grid down to
 the block's M9 pins, and counts the block by its power alone. The top must
