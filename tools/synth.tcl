@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# synth.tcl : gatesyn synthesis of flow_stage at the slow corner
+# synth.tcl : gatesyn synthesis of the block at the slow corner
 # ----------------------------------------------------------------------------
 source $env(TECH_DIR)/cells.tcl
 set out $env(SYNTH_OUT)
@@ -26,7 +26,7 @@ set_design_rules -same_polarity
 # The synchronizers keep their borders, so that the reset bypass stays a
 # gate of its own that case analysis on test_mode cuts.
 set_keep_hierarchy -all -across
-set_keep_hierarchy fs_reset_sync fs_sync
+set_keep_hierarchy {*}$env(SYNTH_KEEP_MODULES)
 
 # Sources
 read_rtl -top $env(TOP) -parameter ALU_COUNT=$env(ALU_COUNT) {*}$env(RTL_FILES)
@@ -37,15 +37,15 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_CONSTRAINTS)
 # from taking the tree's depth out of every port path.
 set_clock_latency 0 [all_clocks]
 
-# Synthesis leaves the placement reserve of core_clk on top of the
+# Synthesis leaves the placement reserve of the main clock on top of the
 # constraints' setup uncertainty. The reports count without it.
 set setup_uncertainty 35
-set_clock_uncertainty -setup [expr {$setup_uncertainty + $env(SYNTH_RESERVE_PS)}] [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $env(SYNTH_RESERVE_PS)}] [get_clocks $env(SYNTH_RESERVE_CLOCK)]
 
 synthesize -stages $env(SYNTH_STAGES)
 
 # Reports
-set_clock_uncertainty -setup $setup_uncertainty [get_clocks core_clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks $env(SYNTH_RESERVE_CLOCK)]
 report_results > $out/1_synth_results.rpt
 report_cell_usage > $out/1_synth_usage.rpt
 report_checks -path_count 10 -format full > $out/1_synth_paths.rpt

@@ -32,18 +32,21 @@ ifeq ($(origin ALU_COUNT),undefined)
 ALU_COUNT := $(shell sed -n 's/.*parameter *int *ALU_COUNT *= *\([0-9][0-9]*\).*/\1/p' rtl/$(TOP).sv)
 endif
 
-SDC_FUNC  := constraints/$(TOP)_func.sdc
-SDC_SHIFT := constraints/$(TOP)_shift.sdc
+SDC_FUNC  ?= constraints/$(TOP)_func.sdc
+SDC_SHIFT ?= constraints/$(TOP)_shift.sdc
 
 # ============================================================================
 # Technology set-up
 # ============================================================================
 .PHONY: tech
 
+# Macros and the trimmed macro copy, as the block names them
+TECH_SETUP_ARGS ?=
+
 tech: $(TECH)/cells.tcl
 
 $(TECH)/cells.tcl: scripts/tech_setup.py
-	$(PYTHON) scripts/tech_setup.py generate --platform $(PLATFORM_DIR) --out $(TECH)
+	$(PYTHON) scripts/tech_setup.py generate --platform $(PLATFORM_DIR) --out $(TECH) $(TECH_SETUP_ARGS)
 
 # ============================================================================
 # Synthesis
@@ -54,8 +57,11 @@ SYNTH_NETLIST := $(BUILD)/1_synth.v
 SYNTH_SDC     := $(BUILD)/1_synth.sdc
 SYNTH_STAGES  := $(BUILD)/1_synth_stages
 
-# Setup time that synthesis keeps free on core_clk for placement (ps)
-SYNTH_RESERVE_PS ?= 118
+# Setup time that synthesis keeps free on the main clock for placement
+# (ps), and the modules whose borders it keeps
+SYNTH_RESERVE_PS    ?= 118
+SYNTH_RESERVE_CLOCK ?= core_clk
+SYNTH_KEEP_MODULES  ?= fs_reset_sync fs_sync
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
@@ -63,7 +69,8 @@ synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 # parameter change
 $(BUILD)/1_synth.key: FORCE
 	@mkdir -p $(BUILD)
-	@echo "$(TOP) ALU_COUNT=$(ALU_COUNT) SYNTH_RESERVE_PS=$(SYNTH_RESERVE_PS) $(RTL_FILES)" > $@.new
+	@echo "$(TOP) ALU_COUNT=$(ALU_COUNT) SYNTH_RESERVE_PS=$(SYNTH_RESERVE_PS) SYNTH_RESERVE_CLOCK=$(SYNTH_RESERVE_CLOCK)" \
+	  "SYNTH_KEEP_MODULES=$(SYNTH_KEEP_MODULES) $(RTL_FILES)" > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(SYNTH_NETLIST): $(BUILD)/1_synth.key $(RTL_FILES) $(SDC_FUNC) $(TECH)/cells.tcl tools/synth.tcl
@@ -72,7 +79,8 @@ $(SYNTH_NETLIST): $(BUILD)/1_synth.key $(RTL_FILES) $(SDC_FUNC) $(TECH)/cells.tc
 	TECH_DIR=$(TECH) SYNTH_OUT=$(BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_STAGES=$(SYNTH_STAGES) \
 	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TOP=$(TOP) ALU_COUNT=$(ALU_COUNT) RTL_FILES="$(RTL_FILES)" SYNTH_CONSTRAINTS=$(SDC_FUNC) \
-	SYNTH_RESERVE_PS=$(SYNTH_RESERVE_PS) \
+	SYNTH_RESERVE_PS=$(SYNTH_RESERVE_PS) SYNTH_RESERVE_CLOCK=$(SYNTH_RESERVE_CLOCK) \
+	SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
 	  $(SYNTH) --run-record $(BUILD)/logs/1_synth.run.json tools/synth.tcl \
 	  > $(BUILD)/logs/1_synth.log 2>&1 || { tail -30 $(BUILD)/logs/1_synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(BUILD)/logs/1_synth.log
