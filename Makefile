@@ -2,13 +2,19 @@
 # Makefile : flow_stage build, checks and sign-off
 # ----------------------------------------------------------------------------
 
-TOP        := flow_stage
-BUILD      := build/$(TOP)
+BLOCK      ?= flow_stage
+BLOCK_DIR  := blocks/$(BLOCK)
+BUILD      := build/$(BLOCK)
 THREADS    ?= 8
+
+export BLOCK_DIR
 
 .PHONY: all lint sim synth floorplan place model test signoff clean
 
 all: place
+
+# Names, constraints, macros and bad inputs of the block
+include $(BLOCK_DIR)/block.mk
 
 # Tool commands and synthesis rules
 include tools/tools.mk
@@ -55,7 +61,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/full
 
 .PHONY: signoff check-floorplan-final own-checks-final
 
-check-floorplan-final: $(FINAL_DB) scripts/check_floorplan.tcl
+check-floorplan-final: $(FINAL_DB) $(FLOORPLAN_CHECK_INPUTS)
 	@mkdir -p $(LOG_DIR)
 	@CHECK_DB=$(FINAL_DB) SCAN_CHAIN_FILE=$(SCAN_CHAINS) $(PNR) scripts/check_floorplan.tcl \
 	  > $(LOG_DIR)/check_floorplan_final.log 2>&1; status=$$?; \

@@ -6,6 +6,7 @@ set script_dir [file dirname [info script]]
 source [file join $script_dir .. scripts check_common.tcl]
 source $::env(TECH_DIR)/cells.tcl
 source $::env(TECH_DIR)/m7_bands.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 
 proc slurp {path} {
   set handle [open $path]
@@ -24,15 +25,15 @@ proc slurp {path} {
 # these copies. The abstract is then read back as a library.
 set handoff_dir $::env(HANDOFF_DIR)
 set corners     $::env(HANDOFF_CORNERS)
-set lef_text [slurp $handoff_dir/flow_stage.lef]
+set lef_text [slurp $handoff_dir/$design_name.lef]
 set liberty [dict create]
 foreach corner $corners {
-  dict set liberty $corner [slurp $handoff_dir/flow_stage.$corner.lib]
+  dict set liberty $corner [slurp $handoff_dir/$design_name.$corner.lib]
 }
 apply_case
 
 file mkdir $::env(CHECK_WORK)
-set lef_copy $::env(CHECK_WORK)/flow_stage.lef
+set lef_copy $::env(CHECK_WORK)/$design_name.lef
 set handle [open $lef_copy w]
 puts -nonewline $handle $lef_text
 close $handle
@@ -41,9 +42,9 @@ read_db $::env(CHECK_DB)
 read_lef $lef_copy
 set tech   [ord::get_db_tech]
 set block  [ord::get_db_block]
-set master [[ord::get_db] findMaster flow_stage]
+set master [[ord::get_db] findMaster $design_name]
 if {$master eq "NULL"} {
-  error "check_handoff: the abstract holds no macro flow_stage"
+  error "check_handoff: the abstract holds no macro $design_name"
 }
 set width  [$master getWidth]
 set height [$master getHeight]
@@ -114,31 +115,45 @@ foreach name [dict keys $signal_pins] {
 item pins [expr {[llength $pin_faults] == 0}] \
   [expr {[llength $pin_faults] ? [join [lrange $pin_faults 0 4] {; }] : "[dict size $ports] ports of the specification, directions as specified"}]
 
-# Sides as the floorplan gives them: header inputs west and outputs east on
-# M4, the ring, clocks, resets and test ports south on M5
-set side_faults {}
-set side_counts [dict create west 0 east 0 south 0]
-dict for {name entry} $signal_pins {
-  switch -regexp -- $name {
-    {^hdr_in_}  { lassign {west M4} side layer }
-    {^hdr_out_} { lassign {east M4} side layer }
-    default     { lassign {south M5} side layer }
+# Sides and layers as the block's pin rules give them
+proc pin_side {name} {
+  global pin_sides
+  foreach {pattern side layer} $pin_sides {
+    if {[regexp $pattern $name]} {
+      return [list $side $layer]
+    }
   }
+  return {}
+}
+
+set side_faults {}
+set side_counts [dict create]
+dict for {name entry} $signal_pins {
+  set rule [pin_side $name]
+  if {[llength $rule] == 0} {
+    lappend side_faults "$name matches no pin rule of the block"
+    continue
+  }
+  lassign $rule side layer
   set shapes [lindex $entry 2]
   if {[llength $shapes] == 0} {
     lappend side_faults "$name has no shape"
   }
   foreach shape $shapes {
     lassign $shape shape_layer x0 y0 x1 y1
-    set on [dict create west [expr {$x0 == 0}] east [expr {$x1 == $width}] south [expr {$y0 == 0}]]
+    set on [dict create west [expr {$x0 == 0}] east [expr {$x1 == $width}] south [expr {$y0 == 0}] \
+      north [expr {$y1 == $height}]]
     if {![dict get $on $side] || $shape_layer ne $layer} {
       lappend side_faults "$name is not on the $side edge on $layer"
     }
   }
   dict incr side_counts $side
 }
+set side_summary [join [lmap {pattern side layer} $pin_sides {
+  expr {[dict exists $side_counts $side] ? "[dict get $side_counts $side] $side on $layer" : [continue]}
+}] {, }]
 item pin_sides [expr {[llength $side_faults] == 0}] \
-  [expr {[llength $side_faults] ? [join [lrange $side_faults 0 4] {; }] : "[dict get $side_counts west] west and [dict get $side_counts east] east on M4, [dict get $side_counts south] south on M5"}]
+  [expr {[llength $side_faults] ? [join [lrange $side_faults 0 4] {; }] : $side_summary}]
 
 # ============================================================================
 # Supply pins
@@ -425,10 +440,10 @@ foreach corner $corners {
       lappend corner_faults "$corner model has $key $value, its kit library $kit_value"
     }
   }
-  if {![regexp "library \\(flow_stage_$corner\\)" $text] || ![regexp {cell \("flow_stage"\)} $text]} {
-    lappend corner_faults "$corner model is not library flow_stage_$corner with cell flow_stage"
+  if {![regexp "library \\(${design_name}_$corner\\)" $text] || ![regexp "cell \\(\"$design_name\"\\)" $text]} {
+    lappend corner_faults "$corner model is not library ${design_name}_$corner with cell $design_name"
   }
-  foreach clock {core_clk cfg_clk} {
+  foreach clock $design_clocks {
     set group [liberty_pin $text $clock]
     set early [first_value $group min_clock_tree_path cell_rise]
     set late [first_value $group max_clock_tree_path cell_rise]
@@ -438,16 +453,16 @@ foreach corner $corners {
     dict set latency $corner $clock $late
     info_line latency_$corner "$clock clock tree $early to $late ps at the sharpest clock edge"
   }
-  set output [first_value [liberty_pin $text hdr_out_tvalid] rising_edge cell_rise]
+  set output [first_value [liberty_pin $text $handoff_output_port] rising_edge cell_rise]
   if {$output eq ""} {
-    error "check_handoff: no clock-to-output arc of hdr_out_tvalid in the $corner model"
+    error "check_handoff: no clock-to-output arc of $handoff_output_port in the $corner model"
   }
   dict set latency $corner output $output
 }
 
 # Slower corners must give longer clock trees and clock-to-output
 set order [lmap corner {fast typical slow} {expr {[lsearch -exact $corners $corner] >= 0 ? $corner : [continue]}}]
-foreach key {core_clk cfg_clk output} {
+foreach key [concat $design_clocks output] {
   set values [lmap corner $order {dict get $latency $corner $key}]
   if {[lsort -real -increasing $values] ne $values || [llength [lsort -unique $values]] != [llength $values]} {
     lappend corner_faults "$key does not grow from [join $order { to }]: [join $values {, }] ps"

@@ -5,6 +5,7 @@
 CHECK_DIR := $(BUILD)/checks
 
 NETLIST_SIM_ARGS = --simulator "$(NETLIST_SIM_CMD)" --platform $(PLATFORM_DIR) --models models
+SCAN_SHIFT_ARGS  = --top $(TOP) --clocks "$(CLOCKS)" --ties "$(SCAN_SHIFT_TIES)"
 
 .PHONY: check-scan-shift check-reset-known check-reset-paths test-netlist-cases
 
@@ -20,7 +21,7 @@ SHIFT_TIMEOUT ?= 1800
 
 check-scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift_bench.py scripts/netlist_sim.py
 	$(PYTHON) scripts/scan_shift_bench.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	  --work $(CHECK_DIR)/scan_shift $(NETLIST_SIM_ARGS) --timeout $(SHIFT_TIMEOUT)
+	  --work $(CHECK_DIR)/scan_shift $(SCAN_SHIFT_ARGS) $(NETLIST_SIM_ARGS) --timeout $(SHIFT_TIMEOUT)
 
 # ============================================================================
 # Control outputs known after reset
@@ -48,7 +49,8 @@ check-reset-known: $(RESET_NETLISTS) $(RESET_BENCH) scripts/netlist_sim.py
 # ============================================================================
 # The final netlist is checked with RESET_PATHS_NETLIST=$(BUILD)/6_final.v
 RESET_PATHS_NETLIST ?= $(SYNTH_NETLIST)
-RESET_PATHS_INPUTS  := $(TECH)/cells.tcl flow/setup.tcl scripts/check_reset_paths.tcl scripts/check_common.tcl
+RESET_PATHS_INPUTS  := $(TECH)/cells.tcl flow/setup.tcl $(BLOCK_DIR)/setup.tcl scripts/check_reset_paths.tcl \
+  scripts/check_common.tcl
 
 # $(1) netlist, $(2) constraints
 reset_paths_run = env DESIGN_NETLIST=$(1) DESIGN_SDC=$(2) $(PNR) scripts/check_reset_paths.tcl
@@ -59,18 +61,11 @@ check-reset-paths: $(RESET_PATHS_NETLIST) $(SDC_FUNC) $(RESET_PATHS_INPUTS)
 # ============================================================================
 # Bad inputs
 # ============================================================================
-# Each case must fail its check with the message given. Scan cases edit the
-# chain list or the netlist of the shift check, and reset cases the netlists
-# of the reset check, each in turn. A reset path case is a netlist of its
-# own, timed with the constraints file of the same name.
-NETLIST_CASES := \
-  scan_flop_dropped.case:FAIL.chain.4: \
-  scan_flops_swapped.case:FAIL.chain.6: \
-  scan_link_cut.case:FAIL.chain.2: \
-  reset_held_hdr_out_tvalid.case:FAIL.[^.]*:.hdr_out_tvalid.is.X \
-  reset_held_ring_out_valid.case:FAIL.[^.]*:.ring_out_valid.is.X \
-  reset_paths_no_retime.v:FAIL..reset_endpoints.+.1.of.4.endpoints
-
+# Each case of the block's NETLIST_CASES must fail its check with the
+# message given. Scan cases edit the chain list or the netlist of the shift
+# check, and reset cases the netlists of the reset check, each in turn. A
+# reset path case is a netlist of its own, timed with the constraints file
+# of the same name.
 test-netlist-cases: $(SCAN_NETLIST) $(SCAN_CHAINS) $(RESET_NETLISTS) $(RESET_BENCH) $(RESET_PATHS_INPUTS)
 	@mkdir -p $(CHECK_DIR)/cases; passed=0; failed=0; \
 	for case in $(NETLIST_CASES); do \
@@ -84,7 +79,7 @@ test-netlist-cases: $(SCAN_NETLIST) $(SCAN_CHAINS) $(RESET_NETLISTS) $(RESET_BEN
 	    stage=$$(basename $$netlist .v); log=$(CHECK_DIR)/cases/$$name.$$stage.log; work=$(CHECK_DIR)/cases/$$name.$$stage; \
 	    case $$file in \
 	      scan_*) $(PYTHON) scripts/scan_shift_bench.py --netlist $$netlist --chains $(SCAN_CHAINS) --work $$work \
-	                $(NETLIST_SIM_ARGS) --timeout $(SHIFT_TIMEOUT) --case tests/cases/$$file > $$log 2>&1 ;; \
+	                $(SCAN_SHIFT_ARGS) $(NETLIST_SIM_ARGS) --timeout $(SHIFT_TIMEOUT) --case tests/cases/$$file > $$log 2>&1 ;; \
 	      reset_paths_*) $(call reset_paths_run,$$netlist,tests/cases/$$name.sdc) > $$log 2>&1 ;; \
 	      *) $(call reset_known_run,$$netlist,$$work,--case tests/cases/$$file) > $$log 2>&1 ;; \
 	    esac; \

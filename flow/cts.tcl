@@ -15,24 +15,8 @@ set_wire_rc -clock -layer M5
 # ============================================================================
 # Settings
 # ============================================================================
-# The global routes' estimates took 5 to 16 ps of hold from the
-# placement's in trials on this block, so hold is repaired here with 10 ps
-# in hand, and again after global routing.
-set setup_reserve 70
-set hold_margin   10
-set max_skew      40
-
-# Macro clock branch: advance on the registers' mean arrival (ps), cells,
-# and the first guess of a branch's delay from its tree net to the pins (ps)
-set macro_clock_advance     50
-set macro_clock_tolerance   12
-set macro_clock_cell        BUFx24_ASAP7_75t_L
-set macro_tap_cell          BUFx6f_ASAP7_75t_L
-set macro_branch_delay      100
-set macro_branch_wire_delay 0.2
-set macro_branch_passes     5
-set macro_branch_reach      [ord::microns_to_dbu 150.0]
-set macro_group_reach       [ord::microns_to_dbu 12.0]
+# Reserve, margins, skew and the macro clock branch of the block
+source $block_dir/clock.tcl
 
 # A test case may disturb the design or the settings here to show that a
 # check fails.
@@ -43,41 +27,43 @@ if {[info exists ::env(CASE_SCRIPT)]} {
 # ============================================================================
 # Macro clock pins off the tree
 # ============================================================================
-# The tree builder would balance the macros' clock pins with the registers.
-# They are taken off core_clk here and hang on an early branch afterwards,
-# so that hold into their 50 ps windows costs few delay cells.
-set core_clock_net [[$block findBTerm core_clk] getNet]
-set macro_clock_pins {}
-foreach iterm [$core_clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_clock_pins $iterm
-  }
-}
-foreach iterm $macro_clock_pins {
-  $iterm disconnect
-}
-puts "clock: [llength $macro_clock_pins] macro clock pins taken off core_clk"
-
-# Pins of a pair of macros face one channel and form one group
+# Where the block plans an early branch, the macros' clock pins are taken
+# off that clock here and hang on the branch after the tree is built.
 proc iterm_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set macro_groups {}
-foreach iterm $macro_clock_pins {
-  lassign [iterm_center $iterm] x y
-  set placed 0
-  for {set index 0} {$index < [llength $macro_groups]} {incr index} {
-    lassign [iterm_center [lindex $macro_groups $index 0]] group_x group_y
-    if {abs($x - $group_x) + abs($y - $group_y) <= $macro_group_reach} {
-      lset macro_groups $index [concat [lindex $macro_groups $index] [list $iterm]]
-      set placed 1
-      break
+set macro_branch [info exists macro_branch_clock]
+if {$macro_branch} {
+  set branch_clock_net [[$block findBTerm $macro_branch_clock] getNet]
+  set macro_clock_pins {}
+  foreach iterm [$branch_clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_clock_pins $iterm
     }
   }
-  if {!$placed} {
-    lappend macro_groups [list $iterm]
+  foreach iterm $macro_clock_pins {
+    $iterm disconnect
+  }
+  puts "clock: [llength $macro_clock_pins] macro clock pins taken off $macro_branch_clock"
+
+  # Pins of a pair of macros face one channel and form one group
+  set macro_groups {}
+  foreach iterm $macro_clock_pins {
+    lassign [iterm_center $iterm] x y
+    set placed 0
+    for {set index 0} {$index < [llength $macro_groups]} {incr index} {
+      lassign [iterm_center [lindex $macro_groups $index 0]] group_x group_y
+      if {abs($x - $group_x) + abs($y - $group_y) <= $macro_group_reach} {
+        lset macro_groups $index [concat [lindex $macro_groups $index] [list $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend macro_groups [list $iterm]
+    }
   }
 }
 
@@ -95,7 +81,7 @@ read_constraints
 # ============================================================================
 # Macro clock branch
 # ============================================================================
-# Nets of the core_clk tree that carry the clock in its own sense, from the
+# Nets of a clock's tree that carry the clock in its own sense, from the
 # port down through buffers and inverters but not through the clock gates
 proc tree_nets {root} {
   set found {}
@@ -144,7 +130,7 @@ proc pin_arrival {iterm} {
 # Tree net for a branch at x y, arriving close to the aim once the wire to
 # the pins is added, the nearer the better
 proc branch_source {x y aim} {
-  global candidates macro_branch_reach macro_branch_wire_delay
+  global candidates macro_branch_reach macro_branch_wire_delay macro_branch_clock
   set best {}
   foreach candidate $candidates {
     lassign $candidate net driver_x driver_y arrival
@@ -159,7 +145,7 @@ proc branch_source {x y aim} {
     }
   }
   if {[llength $best] == 0} {
-    error "clock: no core_clk tree net within reach of the macro clock pins at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+    error "clock: no $macro_branch_clock tree net within reach of the macro clock pins at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
   }
   return [lindex $best 0]
 }
@@ -179,106 +165,108 @@ proc hang_branch {tap x y aim} {
   $tap setPlacementStatus PLACED
 }
 
-# Mean slow arrival at the registers of core_clk
-set register_pins [all_registers -clock core_clk -clock_pins]
-set arrival_sum 0.0
-foreach pin $register_pins {
-  set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}]
-}
-set register_arrival [expr {$arrival_sum / [llength $register_pins]}]
-set branch_target [expr {$register_arrival - $macro_clock_advance}]
-
-set candidates {}
-foreach net [tree_nets $core_clock_net] {
-  lappend candidates [concat [list $net] [tree_driver $net]]
-}
-
-# Each group gets a tap on a tree net that arrives early enough for the
-# branch's two buffers and wire. Later passes move the aim of each branch
-# by its measured error.
-set branches {}
-set group_index 0
-foreach group $macro_groups {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $group {
-    lassign [iterm_center $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
+if {$macro_branch} {
+  # Mean slow arrival at the registers of the branch clock
+  set register_pins [all_registers -clock $macro_branch_clock -clock_pins]
+  set arrival_sum 0.0
+  foreach pin $register_pins {
+    set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}]
   }
-  set x [expr {$sum_x / [llength $group]}]
-  set y [expr {$sum_y / [llength $group]}]
+  set register_arrival [expr {$arrival_sum / [llength $register_pins]}]
+  set branch_target [expr {$register_arrival - $macro_clock_advance}]
 
-  # A lone macro's buffer stands off its pin edge, outside the halo; a
-  # pair's stands in the pin channel between them
-  if {[llength $group] <= 2} {
-    set macro_box [[[lindex $group 0] getInst] getBBox]
-    set away [ord::microns_to_dbu 3.0]
-    set x [expr {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? $x + $away : $x - $away}]
+  set candidates {}
+  foreach net [tree_nets $branch_clock_net] {
+    lappend candidates [concat [list $net] [tree_driver $net]]
   }
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_cell] macro_clock_buffer_$group_index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block macro_clock_$group_index]
-  $branch setSigType CLOCK
-  [$buffer findITerm Y] connect $branch
-  foreach iterm $group {
-    $iterm connect $branch
-  }
-
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $macro_tap_cell] macro_clock_tap_$group_index]
-  set feed [odb::dbNet_create $block macro_clock_feed_$group_index]
-  $feed setSigType CLOCK
-  [$tap findITerm Y] connect $feed
-  [$buffer findITerm A] connect $feed
-
-  set aim [expr {$branch_target - $macro_branch_delay}]
-  hang_branch $tap $x $y $aim
-  lappend branches [list $tap $group $x $y $aim]
-  incr group_index
-}
-global_connect
-estimate_parasitics -placement
-
-for {set pass 1} {$pass < $macro_branch_passes} {incr pass} {
-  set moved 0
-  for {set index 0} {$index < [llength $branches]} {incr index} {
-    lassign [lindex $branches $index] tap group x y aim
-    set arrival 0.0
+  # Each group gets a tap on a tree net that arrives early enough for the
+  # branch's two buffers and wire. Later passes move the aim of each branch
+  # by its measured error.
+  set branches {}
+  set group_index 0
+  foreach group $macro_groups {
+    set sum_x 0
+    set sum_y 0
     foreach iterm $group {
-      set arrival [expr {max($arrival, [pin_arrival $iterm])}]
+      lassign [iterm_center $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
     }
-    set error [expr {$arrival - $branch_target}]
-    if {abs($error) <= $macro_clock_tolerance} {
-      continue
-    }
-    set aim [expr {$aim - $error}]
-    lset branches $index 4 $aim
-    hang_branch $tap $x $y $aim
-    incr moved
-  }
-  if {$moved == 0} {
-    break
-  }
-  estimate_parasitics -placement
-}
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
 
-set macro_arrivals {}
-for {set index 0} {$index < [llength $branches]} {incr index} {
-  lassign [lindex $branches $index] tap group
-  set arrivals {}
-  foreach iterm $group {
-    lappend arrivals [pin_arrival $iterm]
+    # A lone macro's buffer stands off its pin edge, outside the halo; a
+    # pair's stands in the pin channel between them
+    if {[llength $group] <= 2} {
+      set macro_box [[[lindex $group 0] getInst] getBBox]
+      set away [ord::microns_to_dbu 3.0]
+      set x [expr {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? $x + $away : $x - $away}]
+    }
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_cell] macro_clock_buffer_$group_index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block macro_clock_$group_index]
+    $branch setSigType CLOCK
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $group {
+      $iterm connect $branch
+    }
+
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $macro_tap_cell] macro_clock_tap_$group_index]
+    set feed [odb::dbNet_create $block macro_clock_feed_$group_index]
+    $feed setSigType CLOCK
+    [$tap findITerm Y] connect $feed
+    [$buffer findITerm A] connect $feed
+
+    set aim [expr {$branch_target - $macro_branch_delay}]
+    hang_branch $tap $x $y $aim
+    lappend branches [list $tap $group $x $y $aim]
+    incr group_index
   }
-  lappend macro_arrivals {*}$arrivals
-  set source [[$tap findITerm A] getNet]
-  puts [format "clock: macro branch %d, %d pins at %.1f ps, from %s" \
-    $index [llength $group] [tcl::mathfunc::max {*}$arrivals] [$source getName]]
+  global_connect
+  estimate_parasitics -placement
+
+  for {set pass 1} {$pass < $macro_branch_passes} {incr pass} {
+    set moved 0
+    for {set index 0} {$index < [llength $branches]} {incr index} {
+      lassign [lindex $branches $index] tap group x y aim
+      set arrival 0.0
+      foreach iterm $group {
+        set arrival [expr {max($arrival, [pin_arrival $iterm])}]
+      }
+      set error [expr {$arrival - $branch_target}]
+      if {abs($error) <= $macro_clock_tolerance} {
+        continue
+      }
+      set aim [expr {$aim - $error}]
+      lset branches $index 4 $aim
+      hang_branch $tap $x $y $aim
+      incr moved
+    }
+    if {$moved == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+
+  set macro_arrivals {}
+  for {set index 0} {$index < [llength $branches]} {incr index} {
+    lassign [lindex $branches $index] tap group
+    set arrivals {}
+    foreach iterm $group {
+      lappend arrivals [pin_arrival $iterm]
+    }
+    lappend macro_arrivals {*}$arrivals
+    set source [[$tap findITerm A] getNet]
+    puts [format "clock: macro branch %d, %d pins at %.1f ps, from %s" \
+      $index [llength $group] [tcl::mathfunc::max {*}$arrivals] [$source getName]]
+  }
+  set macro_arrivals [lsort -real $macro_arrivals]
+  puts [format "clock: %d macro branches, macro clock pins at %.1f to %.1f ps, target %.1f ps, registers at %.1f ps on average (slow)" \
+    [llength $branches] [lindex $macro_arrivals 0] [lindex $macro_arrivals end] $branch_target $register_arrival]
 }
-set macro_arrivals [lsort -real $macro_arrivals]
-puts [format "clock: %d macro branches, macro clock pins at %.1f to %.1f ps, target %.1f ps, registers at %.1f ps on average (slow)" \
-  [llength $branches] [lindex $macro_arrivals 0] [lindex $macro_arrivals end] $branch_target $register_arrival]
 
 # ============================================================================
 # Timing repair

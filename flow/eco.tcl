@@ -16,9 +16,8 @@ set_wire_rc -clock -layer M5
 # ============================================================================
 # Settings
 # ============================================================================
-# The routed block is repaired where it keeps less than these in hand
-set setup_margin     0
-set hold_margin      5
+# Repair margins of the block
+source $block_dir/eco.tcl
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # The constraints are read again once the wires are known, as the port

@@ -12,8 +12,14 @@ PLACED_DB   := $(BUILD)/3_5_place_dp.odb
 export PLATFORM_DIR REPORT_DIR
 export TECH_DIR := $(TECH)
 
-SETUP_SCRIPTS := flow/setup.tcl flow/scan.tcl scripts/layer_rc.tcl
+SETUP_SCRIPTS := flow/setup.tcl flow/scan.tcl scripts/layer_rc.tcl $(BLOCK_DIR)/setup.tcl
 STAGE_INPUTS  := $(SETUP_SCRIPTS) $(TECH)/cells.tcl $(FLOW_SDC)
+
+FLOORPLAN_INPUTS := flow/frame.tcl $(TECH)/m7_bands.tcl \
+  $(addprefix $(BLOCK_DIR)/,floorplan.tcl macros.tcl pdn.tcl)
+FLOORPLAN_CHECK_INPUTS := scripts/check_floorplan.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/check_floorplan.tcl
+
+$(TECH)/m7_bands.tcl: $(TECH)/cells.tcl
 
 .PHONY: check-floorplan image congestion test-layout-cases
 
@@ -31,8 +37,8 @@ endef
 # ============================================================================
 # Stages
 # ============================================================================
-$(BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) $(STAGE_INPUTS) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl
-	$(call run_stage,2_floorplan,flow/floorplan.tcl,DESIGN_NETLIST=$(SYNTH_NETLIST) STAGE_OUTPUT=$@)
+$(BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) $(STAGE_INPUTS) $(FLOORPLAN_INPUTS)
+	$(call run_stage,2_floorplan,flow/frame.tcl,DESIGN_NETLIST=$(SYNTH_NETLIST) STAGE_OUTPUT=$@)
 
 $(BUILD)/3_1_place_gp_skip_io.odb: $(BUILD)/2_floorplan.odb $(STAGE_INPUTS) flow/place.tcl
 	$(call run_stage,3_1_place_gp_skip_io,flow/place.tcl,PLACE_STEP=gp_skip_io STAGE_INPUT=$< STAGE_OUTPUT=$@)
@@ -69,7 +75,7 @@ FINAL_GDS := $(BUILD)/6_final.gds
 
 .PHONY: cts route eco final
 
-$(CTS_DB): $(PLACED_DB) $(LATE_INPUTS) flow/cts.tcl
+$(CTS_DB): $(PLACED_DB) $(LATE_INPUTS) flow/cts.tcl $(BLOCK_DIR)/clock.tcl
 	$(call run_stage,4_cts,flow/cts.tcl,STAGE_INPUT=$< STAGE_OUTPUT=$@)
 
 $(GRT_DB): $(CTS_DB) $(LATE_INPUTS) flow/route.tcl
@@ -83,7 +89,7 @@ $(ROUTED_DB): $(GRT_DB) $(LATE_INPUTS) flow/route.tcl
 ECO ?= 1
 FINAL_INPUT := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTED_DB))
 
-$(ECO_DB): $(ROUTED_DB) $(LATE_INPUTS) flow/eco.tcl
+$(ECO_DB): $(ROUTED_DB) $(LATE_INPUTS) flow/eco.tcl $(BLOCK_DIR)/eco.tcl
 	$(call run_stage,5_3_eco,flow/eco.tcl,STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/5_3_eco.v)
 
 # The final stage runs again when its input changes between the two
@@ -108,7 +114,7 @@ $(FINAL_GDS): $(FINAL_DB) $(TECH)/cells.tcl scripts/gds_merge.py
 	  && QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_merge.py \
 	  -rd design_def=$(BUILD)/6_final.def -rd gds_out=$@ -rd top=$(TOP) \
 	  -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$$lefs" -rd gds="$(GDS_FILES)" \
-	  -rd empty_allowed='fake(regfile|ram).*' > $(LOG_DIR)/6_final_gds.log 2>&1 \
+	  -rd empty_allowed='$(GDS_EMPTY_MACROS)' > $(LOG_DIR)/6_final_gds.log 2>&1 \
 	  || { tail -n 20 $(LOG_DIR)/6_final_gds.log; echo "layout: GDS merge failed, see $(LOG_DIR)/6_final_gds.log"; exit 1; }
 	@grep -E '^gds: ' $(LOG_DIR)/6_final_gds.log
 
@@ -120,7 +126,7 @@ final: $(FINAL_DB) $(FINAL_GDS)
 # ============================================================================
 # Floorplan check, congestion and picture
 # ============================================================================
-check-floorplan: $(PLACED_DB) scripts/check_floorplan.tcl
+check-floorplan: $(PLACED_DB) $(FLOORPLAN_CHECK_INPUTS)
 	@CHECK_DB=$(PLACED_DB) SCAN_CHAIN_FILE=$(SCAN_CHAINS) $(PNR) scripts/check_floorplan.tcl \
 	  > $(LOG_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|INFO|check_floorplan)' $(LOG_DIR)/check_floorplan.log; \
@@ -142,34 +148,20 @@ doc/layout_placed.png: $(PLACED_DB) scripts/layout_image.tcl
 # ============================================================================
 # Bad inputs
 # ============================================================================
-# Each case must stop the floorplan stage or fail the floorplan check, with
-# the message of the check that it targets.
-FLOORPLAN_CASES := \
-  layout_sdc_missing_port.sdc:were.not.found \
-  layout_sdc_unconstrained.sdc:unconstrained.endpoints \
-  layout_macro_off_grid.tcl:off.the.placement.grid \
-  layout_macro_overlap.tcl:overlaps \
-  layout_supply_open.tcl:without.a.global.connection
-
-CHECK_CASES := \
-  floorplan_under_sized.tcl:FAIL..utilization \
-  floorplan_banks_swapped.tcl:FAIL..macro_rows \
-  floorplan_pin_moved.tcl:FAIL..pin_sides \
-  floorplan_chain_cut.tcl:FAIL..scan_chain_count \
-  floorplan_m7_strap.tcl:FAIL..m7_bands_empty \
-  floorplan_signal_wires.tcl:FAIL..routing_layers
-
-test-layout-cases: $(SYNTH_NETLIST) $(STAGE_INPUTS) $(PLACED_DB) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl
+# Each case of the block's FLOORPLAN_CASES and CHECK_CASES must stop the
+# floorplan stage or fail the floorplan check, with the message of the
+# check that it targets.
+test-layout-cases: $(SYNTH_NETLIST) $(STAGE_INPUTS) $(PLACED_DB) $(FLOORPLAN_INPUTS) $(FLOORPLAN_CHECK_INPUTS)
 	@mkdir -p $(CASE_DIR); passed=0; failed=0; \
 	for case in $(FLOORPLAN_CASES) $(CHECK_CASES); do \
 	  file=$${case%%:*}; pattern=$${case#*:}; name=$${file%.*}; log=$(CASE_DIR)/$$name.log; \
 	  case $$file in \
 	    *.sdc) env DESIGN_NETLIST=$(SYNTH_NETLIST) DESIGN_SDC=tests/cases/$$file \
 	             STAGE_OUTPUT=$(CASE_DIR)/$$name.odb REPORT_DIR=$(CASE_DIR)/$$name \
-	             $(PNR) flow/floorplan.tcl > $$log 2>&1 ;; \
+	             $(PNR) flow/frame.tcl > $$log 2>&1 ;; \
 	    layout_*) env DESIGN_NETLIST=$(SYNTH_NETLIST) DESIGN_SDC=$(FLOW_SDC) CASE_SCRIPT=tests/cases/$$file \
 	             STAGE_OUTPUT=$(CASE_DIR)/$$name.odb REPORT_DIR=$(CASE_DIR)/$$name \
-	             $(PNR) flow/floorplan.tcl > $$log 2>&1 ;; \
+	             $(PNR) flow/frame.tcl > $$log 2>&1 ;; \
 	    *) env CHECK_DB=$(PLACED_DB) SCAN_CHAIN_FILE=$(SCAN_CHAINS) CASE_SCRIPT=tests/cases/$$file \
 	             $(PNR) scripts/check_floorplan.tcl > $$log 2>&1 ;; \
 	  esac; \

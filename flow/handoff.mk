@@ -54,7 +54,7 @@ $(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_SPEF)
 # ============================================================================
 # Abstract, netlist and M7 bands
 # ============================================================================
-$(HANDOFF_PHYS) &: $(FINAL_DB) $(TECH)/cells.tcl flow/handoff.tcl
+$(HANDOFF_PHYS) &: $(FINAL_DB) $(TECH)/cells.tcl $(BLOCK_DIR)/setup.tcl flow/handoff.tcl
 	$(call handoff_session,abstract,HANDOFF_STEP=abstract)
 
 # ============================================================================
@@ -80,13 +80,12 @@ $(HANDOFF_DIR)/$(TOP).%.lib: $(FINAL_DB) $(HANDOFF_SPEF) $(HANDOFF_SDC) flow/han
 HANDOFF_CHECK_ENV = env HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DB=$(FINAL_DB) SPECIFICATION=doc/interface.rst \
   HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
 
-$(HANDOFF_CHECK): $(HANDOFF_VIEWS) flow/check_handoff.tcl scripts/check_common.tcl doc/interface.rst
+$(HANDOFF_CHECK): $(HANDOFF_VIEWS) flow/check_handoff.tcl $(BLOCK_DIR)/setup.tcl scripts/check_common.tcl doc/interface.rst
 	$(call run_check,check_handoff,$(HANDOFF_CHECK_ENV) CHECK_WORK=$(BUILD)/handoff_check $(PNR) flow/check_handoff.tcl)
 	@cp $(LOG_DIR)/check_handoff.log $@
 
-# The case plants one fault for each item of the check in copies of the
-# views, and every item must fail.
-HANDOFF_CASE  := tests/cases/handoff_views_broken.tcl
+# The block's HANDOFF_CASE plants one fault for each item of the check in
+# copies of the views, and every item must fail.
 HANDOFF_ITEMS := pins pin_sides supply_pins lower_layers m7_bands_free upper_layers block_covered \
   liberty_corners liberty_pins
 

@@ -5,7 +5,8 @@
 set flow_dir    [file dirname [info script]]
 set tech_dir    $::env(TECH_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
-set view        [file join $handoff_dir flow_stage]
+source $::env(BLOCK_DIR)/setup.tcl
+set view        [file join $handoff_dir $design_name]
 file mkdir $handoff_dir
 
 # Each view is written under a temporary name and renamed once the whole
@@ -47,7 +48,7 @@ if {$::env(HANDOFF_STEP) eq "model"} {
   read_constraints
 
   set model [staged $view.$corner.lib]
-  write_timing_model -library_name flow_stage_$corner -cell_name flow_stage $model
+  write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $model
 
   # Registers behind the clocked ports, and their clock arrival
   set registers [dict create]
@@ -56,7 +57,7 @@ if {$::env(HANDOFF_STEP) eq "model"} {
       dict set registers [get_full_name [get_cells -of_objects $pin]] [list [get_name $clock] $pin]
     }
   }
-  set unclocked {core_clk cfg_clk core_rst_n cfg_rst_n test_mode scan_en}
+  set unclocked $handoff_unclocked_ports
   set reached [dict create]
   foreach port [get_ports *] {
     set name [get_full_name $port]
@@ -233,7 +234,7 @@ dict for {layer rects} $obstructions {
   }
 }
 append obs "  END\n"
-if {[regsub {\n  OBS\n.*?\n  END\n(END flow_stage\n)} $text "\n${obs}\\1" text] != 1} {
+if {[regsub "\n  OBS\n.*?\n  END\n(END $design_name\n)" $text "\n${obs}\\1" text] != 1} {
   error "handoff: no obstruction section found in the written abstract"
 }
 set handle [open [staged $view.lef] w]
@@ -251,7 +252,7 @@ write_verilog -remove_cells [concat $tech_fill_cells $tech_tap_cells] [staged $v
 # M7 bands
 # ----------------------------------------------------------------------------
 set handle [open [staged $view.m7_bands.txt] w]
-puts $handle "# M7 bands of flow_stage, free for the chip's buses, in um from the block's origin."
+puts $handle "# M7 bands of $design_name, free for the chip's buses, in um from the block's origin."
 puts $handle "# Each band holds $m7_band_tracks M7 tracks (pitch $m7_pitch, offset $m7_offset) and runs over the full height of [um $height]."
 puts $handle [format "%-5s %9s %9s" band x0 x1]
 set index 0
@@ -285,7 +286,7 @@ foreach bterm [$block getBTerms] {
 }
 
 set report [open $::env(REPORT_DIR)/handoff_abstract.rpt w]
-puts $report "Abstract of flow_stage: [um $width] x [um $height] um"
+puts $report "Abstract of $design_name: [um $width] x [um $height] um"
 dict for {edge spans} $edges {
   lassign $edge side layer
   puts $report "signal pins on the $side edge on $layer: [expr {[llength $spans] / 2}], from [um [tcl::mathfunc::min {*}$spans]] to [um [tcl::mathfunc::max {*}$spans]] um"

@@ -21,21 +21,7 @@ if {[lsearch -exact {global detailed} $step] < 0} {
 # ============================================================================
 # Settings
 # ============================================================================
-# Part of each layer's tracks is kept back for detailed routing. At the
-# platform's quarter, about 20 gcell edges stayed one track over the kept
-# capacity, with free tracks beside them, and at a fifth still 2 to 9 edges
-# of M2 or M4 below the buffer macros, where the vector read data fan out
-# to the back extractor. Detailed routing has ended without violations in
-# every run, so 15% is kept back.
-set routing_adjustment 0.15
-
-# Margins kept at global route for the change to extracted wires, which
-# moved hold by -9 to +1 ps in trials (the ECO stage repairs what falls
-# under its own margin), and the near miss (1% of the core_clk period) that
-# detailed routing may start from
-set setup_margin     30
-set hold_margin      5
-set near_miss        -12
+# Track adjustment, margins and near miss come from the block's set-up
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # A stage that misses its gate keeps its database under another name, for
@@ -57,7 +43,7 @@ if {$step eq "global"} {
   }
 
   check_m7_blockages
-  set_global_routing_layer_adjustment $tech_min_signal_layer-$tech_max_signal_layer $routing_adjustment
+  set_global_routing_layer_adjustment $tech_min_signal_layer-$tech_max_signal_layer $route_adjustment
 
   tee -variable log [list global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose]
   set overflow [route_overflow $log]
@@ -70,8 +56,8 @@ if {$step eq "global"} {
   # Repairs are routed incrementally, and the overflow is read again
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin $route_hold_margin
 
   detailed_placement
   check_placement -verbose
@@ -92,8 +78,8 @@ if {$step eq "global"} {
   if {$overflow > 0} {
     stop_stage "route: the global route overflows by $overflow tracks"
   }
-  if {$setup < $near_miss || $hold < $near_miss} {
-    stop_stage "route: timing misses by more than [expr {-$near_miss}] ps after global routing"
+  if {$setup < $route_near_miss || $hold < $route_near_miss} {
+    stop_stage "route: timing misses by more than [expr {-$route_near_miss}] ps after global routing"
   }
   write_stage
 }

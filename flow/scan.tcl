@@ -13,8 +13,10 @@ proc scan_twin {master_name} {
   return ""
 }
 
+# Flops of the block's reset synchronizers stay off the chains
 proc is_reset_synchronizer {inst} {
-  return [regexp {^u_(core|cfg)_reset[./]} [$inst getName]]
+  global reset_synchronizers
+  return [regexp "^([join $reset_synchronizers |])\[./\]" [$inst getName]]
 }
 
 # Net on a flop's output, made if synthesis left the output open
@@ -158,45 +160,69 @@ proc remove_dead_cone {net} {
   odb::dbNet_destroy $net
 }
 
+# Chains by clock port and count, in chain order, as the block's
+# scan_chain_clocks gives them
+proc chain_clocks {} {
+  global scan_chain_clocks
+  set clocks {}
+  foreach {clock count} $scan_chain_clocks {
+    lappend clocks {*}[lrepeat $count $clock]
+  }
+  return $clocks
+}
+
 proc stitch_scan_chains {chain_count chain_file} {
+  global scan_chain_clocks scan_tail_pattern
   set block [ord::get_db_block]
   set core [$block getCoreArea]
+  set chain_clocks [chain_clocks]
+  if {[llength $chain_clocks] != $chain_count} {
+    error "scan: the block plans [llength $chain_clocks] chains for $chain_count scan inputs"
+  }
 
   # Scan flops by clock domain
-  set domains [dict create core_clk {} cfg_clk {}]
+  set domains [dict create]
+  foreach {clock count} $scan_chain_clocks {
+    dict set domains $clock {}
+  }
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
     set port [clock_port [$inst findITerm CLK]]
     if {![dict exists $domains $port]} {
-      error "scan: the clock of [$inst getName] comes from '$port', not core_clk or cfg_clk"
+      error "scan: the clock of [$inst getName] comes from '$port', not one of [dict keys $domains]"
     }
     dict lappend domains $port $inst
   }
 
   # Strips about two flop pitches wide
-  set flop_count [expr {[llength [dict get $domains core_clk]] + [llength [dict get $domains cfg_clk]]}]
+  set flop_count 0
+  dict for {clock flops} $domains {
+    incr flop_count [llength $flops]
+  }
   set core_area [expr {double([$core dx]) * [$core dy]}]
   set strip_width [expr {max(1, int(2 * sqrt($core_area / $flop_count)))}]
 
-  # Chain 0 takes cfg_clk, the others share core_clk in serpentine order
-  set chains [list [serpentine [dict get $domains cfg_clk] $strip_width]]
-  set core_flops [serpentine [dict get $domains core_clk] $strip_width]
-  set core_chains [expr {$chain_count - 1}]
-  set start 0
-  for {set chain 1} {$chain < $chain_count} {incr chain} {
-    set length [expr {([llength $core_flops] + $core_chains - $chain) / $core_chains}]
-    lappend chains [lrange $core_flops $start [expr {$start + $length - 1}]]
-    incr start $length
+  # Each clock's flops in serpentine order, cut into its share of chains
+  set chains {}
+  foreach {clock count} $scan_chain_clocks {
+    set flops [serpentine [dict get $domains $clock] $strip_width]
+    set start 0
+    for {set index 0} {$index < $count} {incr index} {
+      set length [expr {([llength $flops] + $count - 1 - $index) / $count}]
+      lappend chains [lrange $flops $start [expr {$start + $length - 1}]]
+      incr start $length
+    }
   }
 
-  # A synchronizer's first stage must not drive a scan output, so move it
-  # one place up its chain.
+  # A flop that matches the block's tail pattern, such as a synchronizer's
+  # first stage, must not drive a scan output, so move it one place up
+  # its chain.
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set flops [lindex $chains $chain]
     set last [expr {[llength $flops] - 1}]
-    while {$last > 0 && [regexp {first_stage} [[lindex $flops $last] getName]]} {
+    while {$last > 0 && [regexp $scan_tail_pattern [[lindex $flops $last] getName]]} {
       set flops [lreplace $flops [expr {$last - 1}] $last [lindex $flops $last] [lindex $flops [expr {$last - 1}]]]
       incr last -1
     }
@@ -209,7 +235,7 @@ proc stitch_scan_chains {chain_count chain_file} {
   puts $listing "# the scan flop has only QN, so the data inverts at every position"
   puts $listing "# chain\tposition\tclock\tinstance"
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set clock [expr {$chain == 0 ? "cfg_clk" : "core_clk"}]
+    set clock [lindex $chain_clocks $chain]
     set flops [lindex $chains $chain]
     if {[llength $flops] == 0} {
       error "scan: chain $chain has no flops"

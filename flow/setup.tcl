@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# setup.tcl : kit views, design, constraints and stage checks
+# setup.tcl : kit views, block, constraints and stage checks
 # ----------------------------------------------------------------------------
 
 set platform_dir $::env(PLATFORM_DIR)
 set tech_dir     $::env(TECH_DIR)
+set block_dir    $::env(BLOCK_DIR)
 set report_dir   $::env(REPORT_DIR)
 file mkdir $report_dir
 
@@ -13,6 +14,9 @@ file mkdir $report_dir
 # The technology set-up lists the kit's files and the approved cells. The
 # slow corner comes without SLVT, which only a later swap may bring in.
 source $tech_dir/cells.tcl
+
+# Design name, clocks and stage settings of the block
+source $block_dir/setup.tcl
 
 foreach lef [concat [list $tech_lef] $tech_cell_lefs $tech_macro_lefs] {
   read_lef $lef
@@ -43,7 +47,7 @@ if {[info exists ::env(STAGE_INPUT)]} {
   read_db $::env(STAGE_INPUT)
 } else {
   read_verilog $::env(DESIGN_NETLIST)
-  link_design flow_stage
+  link_design $design_name
 }
 
 set block [ord::get_db_block]

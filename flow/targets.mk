@@ -75,7 +75,7 @@ check-cells: $(FINAL_DB) $(TECH)/cells.tcl scripts/check_cells.tcl
 	$(call run_check,check_cells,env CHECK_DB=$(FINAL_DB) $(PNR) scripts/check_cells.tcl)
 
 # The floorplan check holds the bands empty. Only its layer items count here.
-check-m7: $(FINAL_DB) $(TECH)/cells.tcl scripts/check_m7.tcl scripts/check_floorplan.tcl
+check-m7: $(FINAL_DB) $(TECH)/cells.tcl scripts/check_m7.tcl $(FLOORPLAN_CHECK_INPUTS)
 	$(call run_check,check_m7,env CHECK_DB=$(FINAL_DB) $(PNR) scripts/check_m7.tcl)
 	@CHECK_DB=$(FINAL_DB) SCAN_CHAIN_FILE=$(SCAN_CHAINS) $(PNR) scripts/check_floorplan.tcl \
 	  > $(LOG_DIR)/check_m7_floorplan.log 2>&1; \
@@ -127,18 +127,10 @@ check-rc: $(ROUTED_DB) $(STAGE_SPEF_route) $(RC_VALUES) scripts/correlate_rc.tcl
 # ============================================================================
 # Bad inputs
 # ============================================================================
-# Each case is file:script:stage:patterns. The script must fail on the
-# stage's database disturbed by the file (or, for the correlation, with
-# the file as layer values), printing every pattern, comma-separated.
-TARGET_CASES := \
-  targets_reserve_uncertainty.tcl:check_reserve:cts:FAIL..setup_reserve_cts,FAIL..hold_cts_fast \
-  targets_cells_swapped.tcl:check_cells:cts:FAIL..approved_cells,FAIL..clock_tree_cells,FAIL..hold_cells \
-  targets_m7_crowded.tcl:check_m7:cts:FAIL..m7_usage \
-  targets_size_extra_cells.tcl:check_size:place:FAIL..placed_instances \
-  targets_port_clock_late.tcl:check_port_clocks:cts:FAIL..port_clock_cfg_clk_slow \
-  targets_rc_doubled.tcl:correlate_rc:route:FAIL..rc_stage_delay,FAIL..rc_wns \
-  targets_rc_unrouted.tcl:fit_layer_rc:route:holds.no.routed.net
-
+# Each case of the block's TARGET_CASES is file:script:stage:patterns. The
+# script must fail on the stage's database disturbed by the file (or, for
+# the correlation, with the file as layer values), printing every pattern,
+# comma-separated.
 test-target-cases: $(PLACED_DB) $(CTS_DB) $(ROUTED_DB) $(STAGE_SPEF_route) $(TECH)/cells.tcl
 	@mkdir -p $(CASE_DIR); passed=0; failed=0; \
 	for entry in $(TARGET_CASES); do \

@@ -5,6 +5,8 @@
 read_db $::env(CHECK_DB)
 source $::env(TECH_DIR)/cells.tcl
 source $::env(TECH_DIR)/m7_bands.tcl
+set block_dir $::env(BLOCK_DIR)
+source $block_dir/setup.tcl
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -43,18 +45,12 @@ if {[info exists ::env(CASE_SCRIPT)]} {
   source $::env(CASE_SCRIPT)
 }
 
-# ============================================================================
-# Targets
-# ============================================================================
-set utilization_target    52.0
-set utilization_tolerance 0.5
-set aspect_target         1.5
-set aspect_tolerance      0.02
-set channel_min           7.0
-set channel_max           9.0
-set halo_min              1.0
-set flush_tolerance       0.05
-set chain_count           8
+# Chains and their clocks as the block plans them
+set chain_clocks {}
+foreach {clock count} $scan_chain_clocks {
+  lappend chain_clocks {*}[lrepeat $count $clock]
+}
+set chain_count [llength $chain_clocks]
 
 # ============================================================================
 # Utilization
@@ -156,60 +152,11 @@ proc pair_of {left right} {
   return $faults
 }
 
-set pairs {}
-for {set slice 0} {$slice < 4} {incr slice} {
-  lappend pairs [list fakeregfile_128x64 u_bank0_macro$slice u_bank1_macro$slice]
-  lappend pairs [list fakeregfile_128x64 u_bank2_macro$slice u_bank3_macro$slice]
-}
-lappend pairs {fakeregfile_64x64 u_macro0 u_macro1} {fakeregfile_64x64 u_macro2 u_macro3}
-set pair_faults {}
-foreach pair $pairs {
-  lassign $pair master left right
-  lappend pair_faults {*}[pair_of [find_macro $master $left] [find_macro $master $right]]
-}
 item keep_outs [expr {[llength $bare] == 0}] \
   [expr {[llength $bare] ? "no halo around [join $bare {, }]" : "[llength $macros] macros with a halo of $halo_min um or more"}]
-item macro_pairs [expr {[llength $pair_faults] == 0}] \
-  [expr {[llength $pair_faults] ? [join $pair_faults {; }] : "12 pairs face their pin channels"}]
 
-# Rows: banks 0 and 1 flush north, banks 2 and 3 and the action memory
-# flush south, the packet buffer at the west end of the north row, the
-# action memory at the east end of the south row facing east
-set row_faults {}
-set north_y [expr {[$core yMax] - [ord::microns_to_dbu $flush_tolerance]}]
-set north_macros {}
-set south_macros {}
-for {set bank 0} {$bank < 4} {incr bank} {
-  for {set slice 0} {$slice < 4} {incr slice} {
-    set inst [find_macro fakeregfile_128x64 u_bank${bank}_macro$slice]
-    if {$bank < 2} {
-      lappend north_macros $inst
-      if {[[$inst getBBox] yMax] < $north_y} {
-        lappend row_faults "[$inst getName] is not flush north"
-      }
-    } else {
-      lappend south_macros $inst
-      if {[[$inst getBBox] yMin] != [$core yMin]} {
-        lappend row_faults "[$inst getName] is not flush south"
-      }
-    }
-  }
-}
-set north_west [tcl::mathfunc::min {*}[lmap inst $north_macros {[$inst getBBox] xMin}]]
-for {set index 0} {$index < 4} {incr index} {
-  set inst [find_macro fakeregfile_64x64 u_macro$index]
-  if {[[$inst getBBox] yMax] < $north_y || [[$inst getBBox] xMax] > $north_west} {
-    lappend row_faults "[$inst getName] is not west of the north row and flush north"
-  }
-}
-set action [find_macro fakeram7_64x256 u_macro]
-set south_east [tcl::mathfunc::max {*}[lmap inst $south_macros {[$inst getBBox] xMax}]]
-set action_box [$action getBBox]
-if {[$action_box yMin] != [$core yMin] || [$action_box xMin] < $south_east || [$action getOrient] ne "MY"} {
-  lappend row_faults "[$action getName] does not end the south row facing east"
-}
-item macro_rows [expr {[llength $row_faults] == 0}] \
-  [expr {[llength $row_faults] ? [join $row_faults {; }] : "banks 0-1 and buffer north, banks 2-3 and action memory south"}]
+# Macro pairs and rows of the block's floorplan
+source $block_dir/check_floorplan.tcl
 
 # ============================================================================
 # Pins
@@ -220,11 +167,18 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [$bterm getName]
-  switch -regexp -- $name {
-    {^hdr_in_}  { set side west }
-    {^hdr_out_} { set side east }
-    default     { set side south }
+  set rule {}
+  foreach {pattern side layer} $pin_sides {
+    if {[regexp $pattern $name]} {
+      set rule [list $side $layer]
+      break
+    }
   }
+  if {[llength $rule] == 0} {
+    lappend pin_faults "$name matches no pin rule of the block"
+    continue
+  }
+  lassign $rule side layer
   set pins [$bterm getBPins]
   if {[llength $pins] == 0} {
     lappend pin_faults "$name has no pin"
@@ -235,20 +189,22 @@ foreach bterm [$block getBTerms] {
     set on [dict create \
       west  [expr {[$box xMin] == [$die xMin]}] \
       east  [expr {[$box xMax] == [$die xMax]}] \
-      south [expr {[$box yMin] == [$die yMin]}]]
+      south [expr {[$box yMin] == [$die yMin]}] \
+      north [expr {[$box yMax] == [$die yMax]}]]
     if {![dict get $on $side]} {
       lappend pin_faults "$name is not on the $side edge"
     }
     foreach shape [$pin getBoxes] {
-      set layer [[$shape getTechLayer] getName]
-      if {$layer ne "M4" && $layer ne "M5"} {
-        lappend pin_faults "$name is on $layer"
+      set shape_layer [[$shape getTechLayer] getName]
+      if {$shape_layer ne $layer} {
+        lappend pin_faults "$name is on $shape_layer, not $layer"
       }
     }
   }
 }
+set rules [join [lmap {pattern side layer} $pin_sides {format "%s %s %s" $pattern $side $layer}] {, }]
 item pin_sides [expr {[llength $pin_faults] == 0}] \
-  [expr {[llength $pin_faults] ? [join [lrange $pin_faults 0 4] {; }] : "hdr_in west, hdr_out east, the rest south, on M4 and M5"}]
+  [expr {[llength $pin_faults] ? [join [lrange $pin_faults 0 4] {; }] : "every pin on its side and layer ($rules)"}]
 
 # ============================================================================
 # Scan chains
@@ -370,14 +326,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chain_faults "chain $chain differs from the chain list"
   }
 
-  set expected [expr {$chain == 0 ? "cfg_clk" : "core_clk"}]
+  set expected [lindex $chain_clocks $chain]
   foreach name $wired {
     set port [clock_port [[$block findInst $name] findITerm CLK]]
     if {$port ne $expected} {
       lappend domain_faults "$name on chain $chain is clocked from '$port'"
     }
   }
-  if {[llength $wired] > 0 && [regexp {first_stage} [lindex $wired end]]} {
+  if {[llength $wired] > 0 && [regexp $scan_tail_pattern [lindex $wired end]]} {
     lappend end_faults "chain $chain ends on [lindex $wired end]"
   }
   puts [format "INFO  %-18s  chain %d, %d flops, %s" scan_length $chain [llength $wired] $expected]
@@ -392,7 +348,7 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   if {![string match SDFH* [$master getName]]} {
-    if {![regexp {^u_(core|cfg)_reset[./]} $name]} {
+    if {![regexp "^([join $reset_synchronizers |])\[./\]" $name]} {
       lappend coverage_faults "$name is not a scan flop"
     }
     continue
@@ -410,9 +366,9 @@ item scan_chain_count [expr {[dict size $listed] == $chain_count && [llength $ch
 item scan_coverage [expr {[llength $coverage_faults] == 0}] \
   [expr {[llength $coverage_faults] ? [join [lrange $coverage_faults 0 4] {; }] : "each of $scan_flops scan flops on exactly one chain"}]
 item scan_domains [expr {[llength $domain_faults] == 0}] \
-  [expr {[llength $domain_faults] ? [join [lrange $domain_faults 0 4] {; }] : "chain 0 on cfg_clk, chains 1 to 7 on core_clk"}]
+  [expr {[llength $domain_faults] ? [join [lrange $domain_faults 0 4] {; }] : "chains on their clocks ($scan_chain_clocks)"}]
 item scan_ends [expr {[llength $end_faults] == 0}] \
-  [expr {[llength $end_faults] ? [join $end_faults {; }] : "no chain ends on a synchronizer's first stage"}]
+  [expr {[llength $end_faults] ? [join $end_faults {; }] : "no chain ends on a flop matching '$scan_tail_pattern'"}]
 
 # ============================================================================
 # Layers and M7 bands

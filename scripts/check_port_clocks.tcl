@@ -10,8 +10,8 @@ source $script_dir/check_common.tcl
 # ============================================================================
 # Port budgets count from the mean clock arrival at the registers, so the
 # registers on port paths must sit within 5% of the period or 30 ps of that
-# mean at every corner. The smaller of the two bounds is taken here.
-set port_patterns   {hdr_* ring_*}
+# mean at every corner. The smaller of the two bounds is taken here. The
+# ports are those of the block's port_clock_patterns.
 set period_share    0.05
 set deviation_limit 30.0
 set corners         {slow fast typical}
@@ -27,6 +27,7 @@ set ::env(STAGE_INPUT) $::env(CHECK_DB)
 set timing_corners $corners
 set ::clock_tree_built 1
 source [file join $script_dir .. flow setup.tcl]
+set port_patterns $port_clock_patterns
 set_routing_layers -signal $tech_min_signal_layer-$tech_max_signal_layer -clock M4-$tech_max_signal_layer
 
 apply_case

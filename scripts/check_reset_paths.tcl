@@ -15,8 +15,9 @@ if {![file readable $netlist]} {
 source [file join $script_dir .. flow setup.tcl]
 info_line design "[file tail $netlist], [file tail $::env(DESIGN_SDC)], slow corner"
 
-set reset_ports {core_rst_n cfg_rst_n}
-set path_limit  100000
+# Reset ports and synchronizers come from the block's set-up
+set path_limit 100000
+set synchronizer_pattern "^([join $reset_synchronizers |])\[./\]"
 
 # ============================================================================
 # Register pins from Liberty
@@ -75,7 +76,7 @@ proc held_by_constant {pin} {
 # The timer leaves out the arcs from a flop's set and clear pins to its
 # output unless told to, so each port is traced without and with them. A
 # data pin found only with them is reached through a flop's assertion.
-info_line rule "a reset port may reach (a) set and clear pins of flops in u_core_reset or u_cfg_reset"
+info_line rule "a reset port may reach (a) set and clear pins of flops in [join $reset_synchronizers { or }]"
 info_line rule "and (b) data pins of flops there, reached only through a set or clear arc"
 info_line rule "(the next synchronizer stage and the first retime flop); any other endpoint fails"
 
@@ -103,7 +104,7 @@ foreach port_name $reset_ports {
     } else {
       set inst [get_cells -of_objects $pin]
       set kind [get_property $inst ref_name]
-      set in_block [regexp {^u_(core|cfg)_reset[./]} [get_full_name $inst]]
+      set in_block [regexp $synchronizer_pattern [get_full_name $inst]]
       if {[dict exists $set_clear_pins $name]} {
         set rule [expr {$in_block ? "set_clear" : "beyond"}]
       } elseif {[dict exists $flop_data_pins $name]} {

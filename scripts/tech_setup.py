@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # tech_setup.py : ASAP7 cell lists, layers, M7 bands, trimmed macro LEF
 # ----------------------------------------------------------------------------
-"""Technology set-up of flow_stage from the installed ASAP7 platform."""
+"""Technology set-up of a block from the installed ASAP7 platform."""
 
 import argparse
 import fnmatch
@@ -18,7 +18,6 @@ LIB_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 LIB_DATES = {"AO": "211120", "INVBUF": "220122", "OA": "211120",
              "SEQ": "220123", "SIMPLE": "211120"}
 LIB_VT = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
-MACROS = ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_64x256"]
 
 # Mapping Vts, and the Vt of the clock tree, hold, tie, tap and fill cells
 MAP_VTS = ["R", "L"]
@@ -214,7 +213,7 @@ def tcl_list(items, indent="  "):
     return "{\n" + "\n".join(lines) + "\n}"
 
 
-def write_cells_tcl(out, platform, lists, dont_use, bars, trimmed_lefs):
+def write_cells_tcl(out, platform, macros, lists, dont_use, bars, trimmed_lefs):
     lines = ["# Generated from the ASAP7 platform; do not edit", ""]
 
     lines += ["# Approved cells"]
@@ -244,20 +243,20 @@ def write_cells_tcl(out, platform, lists, dont_use, bars, trimmed_lefs):
     for corner, role in (("SS", "slow"), ("TT", "typical"), ("FF", "fast")):
         libs = [lib_path(platform, group, vt, corner) for vt in MAP_VTS for group in LIB_GROUPS]
         swap = [lib_path(platform, group, "SL", corner) for group in LIB_GROUPS]
-        macros = [os.path.join(platform, "lib", "NLDM", f"{macro}.lib") for macro in MACROS]
-        for path in libs + swap + macros:
+        macro_libs = [os.path.join(platform, "lib", "NLDM", f"{macro}.lib") for macro in macros]
+        for path in libs + swap + macro_libs:
             if not os.path.isfile(path):
                 fail(f"missing kit file {path}")
         lines.append(f"set tech_{role}_libs {tcl_list(libs)}")
         lines.append(f"set tech_{role}_slvt_libs {tcl_list(swap)}")
-    lines.append(f"set tech_macro_libs {tcl_list(macros)}")
+    lines.append(f"set tech_macro_libs {tcl_list(macro_libs)}")
     lines.append("")
 
     lines += ["# LEF: technology, cells, macros"]
     tech_lef = os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")
     cell_lefs = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef")
                  for vt in MAP_VTS + ["SL"]]
-    macro_lefs = [os.path.join(platform, "lef", f"{macro}.lef") for macro in MACROS]
+    macro_lefs = [os.path.join(platform, "lef", f"{macro}.lef") for macro in macros]
     for path in [tech_lef] + cell_lefs + macro_lefs:
         if not os.path.isfile(path):
             fail(f"missing kit file {path}")
@@ -265,7 +264,7 @@ def write_cells_tcl(out, platform, lists, dont_use, bars, trimmed_lefs):
     lines.append(f"set tech_lef {tech_lef}")
     lines.append(f"set tech_cell_lefs {tcl_list(cell_lefs)}")
     lines.append(f"set tech_macro_lefs {tcl_list(macro_lefs)}")
-    lines.append(f"set tech_macros {{{' '.join(MACROS)}}}")
+    lines.append(f"set tech_macros {{{' '.join(macros)}}}")
     lines.append("")
 
     lines += ["# Layers"]
@@ -282,14 +281,10 @@ def write_cells_tcl(out, platform, lists, dont_use, bars, trimmed_lefs):
 # ----------------------------------------------------------------------------
 # Trimmed macro abstract
 # ----------------------------------------------------------------------------
-# The kit's fakeregfile_128x64 LEF starts its VDD and VSS stripes on M4
-# 0.048 um from the pin edge, where the router can't keep the spacing to
-# the signal pins' wires (about 1,450 violations). The layout reads a copy
-# whose stripes span the same x as those of fakeregfile_64x64 instead; the
-# copy is written here at run time, never kept in the repository.
-TRIMMED_MACRO = "fakeregfile_128x64"
-TRIM_MODEL = "fakeregfile_64x64"
-
+# A block may name a macro whose VDD and VSS stripes come too close to its
+# signal pins for the router, and a model macro of the same width. The
+# layout then reads a copy whose stripes span the same x as the model's;
+# the copy is written here at run time, never kept in the repository.
 
 def supply_rects(text, macro):
     """Offsets and coordinates of each RECT inside the VDD and VSS pins."""
@@ -310,23 +305,26 @@ def macro_size(text, macro):
     return float(size.group(1)), float(size.group(2))
 
 
-def write_trimmed_lef(out, platform):
+def write_trimmed_lef(out, platform, trim):
+    if not trim:
+        return {}
+    trimmed_macro, model_macro = trim
     lef_dir = os.path.join(platform, "lef")
-    text = read_text(os.path.join(lef_dir, f"{TRIMMED_MACRO}.lef"))
-    model = read_text(os.path.join(lef_dir, f"{TRIM_MODEL}.lef"))
-    if macro_size(text, TRIMMED_MACRO)[0] != macro_size(model, TRIM_MODEL)[0]:
-        fail(f"{TRIMMED_MACRO} and {TRIM_MODEL} differ in width")
-    model_x = {(round(x0, 3), round(x1, 3)) for _, _, (x0, _, x1, _) in supply_rects(model, TRIM_MODEL)}
+    text = read_text(os.path.join(lef_dir, f"{trimmed_macro}.lef"))
+    model = read_text(os.path.join(lef_dir, f"{model_macro}.lef"))
+    if macro_size(text, trimmed_macro)[0] != macro_size(model, model_macro)[0]:
+        fail(f"{trimmed_macro} and {model_macro} differ in width")
+    model_x = {(round(x0, 3), round(x1, 3)) for _, _, (x0, _, x1, _) in supply_rects(model, model_macro)}
     if len(model_x) != 1:
-        fail(f"the supply stripes of {TRIM_MODEL} do not share one x span")
+        fail(f"the supply stripes of {model_macro} do not share one x span")
     new_x0, new_x1 = model_x.pop()
 
     pieces = []
     last = 0
     trimmed = 0
-    for start, end, (x0, y0, x1, y1) in supply_rects(text, TRIMMED_MACRO):
+    for start, end, (x0, y0, x1, y1) in supply_rects(text, trimmed_macro):
         if x0 > new_x0 or x1 < new_x1:
-            fail(f"a supply stripe of {TRIMMED_MACRO} does not reach {new_x0}..{new_x1}")
+            fail(f"a supply stripe of {trimmed_macro} does not reach {new_x0}..{new_x1}")
         line = text[start:end]
         indent = line[: len(line) - len(line.lstrip())]
         pieces.append(text[last:start])
@@ -334,11 +332,11 @@ def write_trimmed_lef(out, platform):
         last = end
         trimmed += 1
     pieces.append(text[last:])
-    path = os.path.join(out, f"{TRIMMED_MACRO}.lef")
+    path = os.path.join(out, f"{trimmed_macro}.lef")
     with open(path, "w") as handle:
         handle.write("".join(pieces))
-    print(f"tech_setup: {TRIMMED_MACRO}.lef with {trimmed} supply stripes trimmed to {new_x0}..{new_x1} um")
-    return {f"{TRIMMED_MACRO}.lef": path}
+    print(f"tech_setup: {trimmed_macro}.lef with {trimmed} supply stripes trimmed to {new_x0}..{new_x1} um")
+    return {f"{trimmed_macro}.lef": path}
 
 
 def write_m7_bands(out, pitch, width, offset):
@@ -395,10 +393,17 @@ def generate(args):
     os.makedirs(args.out, exist_ok=True)
     lists, dont_use, bars = build_lists(platform)
     pitch, width, offset = m7_tracks(platform)
-    trimmed_lefs = write_trimmed_lef(os.path.abspath(args.out), platform)
-    write_cells_tcl(args.out, platform, lists, dont_use, bars, trimmed_lefs)
+    macros = args.macros.split()
+    trim = None
+    if args.trim:
+        trim = args.trim.split("=")
+        if len(trim) != 2 or trim[0] not in macros or trim[1] not in macros:
+            fail(f"--trim '{args.trim}' is not MACRO=MODEL of two listed macros")
+    trimmed_lefs = write_trimmed_lef(os.path.abspath(args.out), platform, trim)
+    write_cells_tcl(args.out, platform, macros, lists, dont_use, bars, trimmed_lefs)
     write_m7_bands(args.out, pitch, width, offset)
-    for name, cells in list(lists.items()) + [("dont_use_" + key, value) for key, value in dont_use.items()]:
+    for name, cells in list(lists.items()) + [("dont_use_" + key, value) for key, value in dont_use.items()] \
+            + [("macros", macros)]:
         with open(os.path.join(args.out, f"{name}.txt"), "w") as handle:
             handle.write("\n".join(cells) + "\n")
     for name, cells in lists.items():
@@ -456,6 +461,11 @@ def check(args):
         for name in ("clock", "hold", "tap", "fill", "scan", "slvt_swap"):
             with open(os.path.join(args.tech, f"{name}.txt")) as handle:
                 allowed.update(line.strip() for line in handle if line.strip())
+    listing = os.path.join(args.tech, "macros.txt")
+    if not os.path.isfile(listing):
+        fail(f"no {listing}: run tech_setup.py generate first")
+    with open(listing) as handle:
+        macros = {line.strip() for line in handle if line.strip()}
     instances = netlist_instances(args.netlist, args.top)
     if not instances:
         fail(f"{args.netlist} holds no instance")
@@ -471,10 +481,10 @@ def check(args):
         elif len(parts) == 2:
             by_part[parts[0] + " (own)"] += 1
     wrong = {cell: count for cell, count in by_cell.items()
-             if cell not in allowed and cell not in MACROS}
+             if cell not in allowed and cell not in macros}
 
     lines = [f"netlist  {args.netlist}", f"cells    {len(instances)}",
-             f"macros   {sum(by_cell[macro] for macro in MACROS)}",
+             f"macros   {sum(by_cell[macro] for macro in macros)}",
              f"flops    {sum(count for cell, count in by_cell.items() if cell.startswith(('DFF', 'SDF')))}",
              f"unmapped {sum(wrong.values())}", "", "By block"]
     for block, count in sorted(by_block.items(), key=lambda item: -item[1]):
@@ -507,6 +517,8 @@ def main():
     make = commands.add_parser("generate")
     make.add_argument("--platform", help="default: $FLOW_HOME/platforms/asap7")
     make.add_argument("--out", required=True)
+    make.add_argument("--macros", required=True, help="the block's macros, space-separated")
+    make.add_argument("--trim", help="MACRO=MODEL: supply stripes of MACRO trimmed to those of MODEL")
     look = commands.add_parser("check")
     look.add_argument("--tech", required=True)
     look.add_argument("--netlist", required=True)

@@ -1,10 +1,6 @@
 # ----------------------------------------------------------------------------
-# floorplan.tcl : die, macros, pins, taps, supply grid and scan flops
+# floorplan.tcl : die, macros, pins and taps of flow_stage
 # ----------------------------------------------------------------------------
-
-set flow_dir [file dirname [info script]]
-source $flow_dir/setup.tcl
-source $flow_dir/scan.tcl
 
 # ============================================================================
 # Core size
@@ -72,7 +68,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # ============================================================================
 # Macros and keep-outs
 # ============================================================================
-source $flow_dir/macros.tcl
+source $block_dir/macros.tcl
 
 # ============================================================================
 # Taps
@@ -115,39 +111,3 @@ set_io_pin_constraint -pin_names $south_west_pins -region bottom:[expr {$core_ma
 set_io_pin_constraint -pin_names $south_east_pins \
   -region bottom:$south_gap1-[expr {$die_width - $core_margin - 1}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
-
-# ============================================================================
-# Scan flops
-# ============================================================================
-swap_scan_flops
-
-# ============================================================================
-# Supply grid
-# ============================================================================
-source $tech_dir/m7_bands.tcl
-source $flow_dir/pdn.tcl
-
-# ============================================================================
-# M7 bands
-# ============================================================================
-# A third of the M7 tracks stay free for buses that cross the block.
-set m7 [$tech findLayer M7]
-foreach band [m7_bands 0 $die_width] {
-  lassign $band band_x0 band_x1
-  odb::dbObstruction_create $block $m7 \
-    [ord::microns_to_dbu $band_x0] 0 [ord::microns_to_dbu $band_x1] [ord::microns_to_dbu $die_height]
-}
-
-# ============================================================================
-# Checks
-# ============================================================================
-# A test case may disturb the floorplan here to show that a check fails.
-if {[info exists ::env(CASE_SCRIPT)]} {
-  source $::env(CASE_SCRIPT)
-}
-
-check_macros
-check_supplies
-check_constraints
-report_design_area
-write_stage

@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# block.mk : flow_stage names, constraints, macros and bad inputs
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Design and modes
+# ============================================================================
+TOP       := flow_stage
+CLOCKS    := core_clk cfg_clk
+SDC_FUNC  := constraints/flow_stage_func.sdc
+SDC_SHIFT := constraints/flow_stage_shift.sdc
+
+# ============================================================================
+# Macros
+# ============================================================================
+# The kit's fakeregfile_128x64 LEF starts its VDD and VSS stripes on M4
+# 0.048 um from the pin edge, where the router can't keep the spacing to
+# the signal pins' wires (about 1,450 violations). The layout reads a copy
+# whose stripes span the same x as those of fakeregfile_64x64 instead.
+TECH_MACROS     := fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256
+TECH_SETUP_ARGS := --macros "$(TECH_MACROS)" --trim fakeregfile_128x64=fakeregfile_64x64
+
+# The kit has no drawn view of the macros, so their GDS cells stay empty
+GDS_EMPTY_MACROS := fake(regfile|ram).*
+
+# ============================================================================
+# Synthesis and netlist checks
+# ============================================================================
+SYNTH_RESERVE_CLOCK := core_clk
+SYNTH_KEEP_MODULES  := fs_reset_sync fs_sync
+EQ_CLOCKS           := $(CLOCKS)
+
+# Ports held during the scan shift, beside scan_en at 1
+SCAN_SHIFT_TIES := core_rst_n=1 cfg_rst_n=1 test_mode=1
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+# Floorplan stage and floorplan check, as file:pattern
+FLOORPLAN_CASES := \
+  layout_sdc_missing_port.sdc:were.not.found \
+  layout_sdc_unconstrained.sdc:unconstrained.endpoints \
+  layout_macro_off_grid.tcl:off.the.placement.grid \
+  layout_macro_overlap.tcl:overlaps \
+  layout_supply_open.tcl:without.a.global.connection
+
+CHECK_CASES := \
+  floorplan_under_sized.tcl:FAIL..utilization \
+  floorplan_banks_swapped.tcl:FAIL..macro_rows \
+  floorplan_pin_moved.tcl:FAIL..pin_sides \
+  floorplan_chain_cut.tcl:FAIL..scan_chain_count \
+  floorplan_m7_strap.tcl:FAIL..m7_bands_empty \
+  floorplan_signal_wires.tcl:FAIL..routing_layers
+
+# Scan shift, reset and reset path checks, as file:pattern
+NETLIST_CASES := \
+  scan_flop_dropped.case:FAIL.chain.4: \
+  scan_flops_swapped.case:FAIL.chain.6: \
+  scan_link_cut.case:FAIL.chain.2: \
+  reset_held_hdr_out_tvalid.case:FAIL.[^.]*:.hdr_out_tvalid.is.X \
+  reset_held_ring_out_valid.case:FAIL.[^.]*:.ring_out_valid.is.X \
+  reset_paths_no_retime.v:FAIL..reset_endpoints.+.1.of.4.endpoints
+
+# Target checks, as file:script:stage:patterns
+TARGET_CASES := \
+  targets_reserve_uncertainty.tcl:check_reserve:cts:FAIL..setup_reserve_cts,FAIL..hold_cts_fast \
+  targets_cells_swapped.tcl:check_cells:cts:FAIL..approved_cells,FAIL..clock_tree_cells,FAIL..hold_cells \
+  targets_m7_crowded.tcl:check_m7:cts:FAIL..m7_usage \
+  targets_size_extra_cells.tcl:check_size:place:FAIL..placed_instances \
+  targets_port_clock_late.tcl:check_port_clocks:cts:FAIL..port_clock_cfg_clk_slow \
+  targets_rc_doubled.tcl:correlate_rc:route:FAIL..rc_stage_delay,FAIL..rc_wns \
+  targets_rc_unrouted.tcl:fit_layer_rc:route:holds.no.routed.net
+
+# Hand-off views, one fault for each item of their check
+HANDOFF_CASE := tests/cases/handoff_views_broken.tcl

@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : flow_stage names and stage settings
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Design
+# ============================================================================
+# The clock with the macros and the most registers comes first. The
+# constraints of each mode are named in block.mk.
+set design_name   flow_stage
+set design_clocks {core_clk cfg_clk}
+set main_clock    [lindex $design_clocks 0]
+
+# Reset ports and the synchronizers that they alone may reach
+set reset_ports         {core_rst_n cfg_rst_n}
+set reset_synchronizers {u_core_reset u_cfg_reset}
+
+# ============================================================================
+# Pins
+# ============================================================================
+# Side and layer of each signal pin, by the first pattern that matches
+set pin_sides {
+  {^hdr_in_}  west  M4
+  {^hdr_out_} east  M4
+  {.}         south M5
+}
+
+# ============================================================================
+# Scan
+# ============================================================================
+# Chain 0 takes cfg_clk, the other seven share core_clk. A synchronizer's
+# first stage may not end a chain.
+set scan_chain_clocks {cfg_clk 1 core_clk 7}
+set scan_tail_pattern {first_stage}
+
+# ============================================================================
+# Placement
+# ============================================================================
+set place_density 0.55
+
+# Repair aims at the specification's setup reserve after placement (ps),
+# which the clock tree, wires and hold cells use up later
+set place_setup_reserve 118
+
+# A register file's write enable also drives its 64 mask pins, so one
+# bank's enable reaches 260 pins along a whole macro row. repair_design
+# once left such a net behind one repeater at a slew of 786 ps. A buffer
+# at each macro's pins takes that macro's share first (pin, cell, name).
+set place_pin_buffers {wen_in BUFx6f_ASAP7_75t_L write_enable}
+
+# ============================================================================
+# Routing
+# ============================================================================
+# Part of each layer's tracks is kept back for detailed routing. At the
+# platform's quarter, about 20 gcell edges stayed one track over the kept
+# capacity, with free tracks beside them, and at a fifth still 2 to 9 edges
+# of M2 or M4 below the buffer macros, where the vector read data fan out
+# to the back extractor. Detailed routing has ended without violations in
+# every run, so 15% is kept back.
+set route_adjustment 0.15
+
+# Margins kept at global route for the change to extracted wires, which
+# moved hold by -9 to +1 ps in trials (the ECO stage repairs what falls
+# under its own margin), and the near miss (1% of the core_clk period) that
+# detailed routing may start from
+set route_setup_margin 30
+set route_hold_margin  5
+set route_near_miss    -12
+
+# ============================================================================
+# Own checks and hand-off
+# ============================================================================
+# Floorplan check: starting utilization (%), core width over height, pin
+# channel width and macro halo (um), and how far a north macro may end
+# below the core edge (um)
+set utilization_target    52.0
+set utilization_tolerance 0.5
+set aspect_target         1.5
+set aspect_tolerance      0.02
+set channel_min           7.0
+set channel_max           9.0
+set halo_min              1.0
+set flush_tolerance       0.05
+
+# Ports whose registers must sit near the mean clock arrival
+set port_clock_patterns {hdr_* ring_*}
+
+# Ports without a timing arc in the hand-off models, and the output whose
+# clock-to-output delay must grow from the fast to the slow model
+set handoff_unclocked_ports [concat $design_clocks $reset_ports {test_mode scan_en}]
+set handoff_output_port     hdr_out_tvalid
