@@ -6,6 +6,7 @@ FLOW_SDC    ?= $(SDC_FUNC)
 REPORT_DIR  := $(BUILD)/reports
 LOG_DIR     := $(BUILD)/logs
 CASE_DIR    := $(BUILD)/cases
+DIGEST_DIR  := $(BUILD)/digests
 SCAN_CHAINS := $(BUILD)/scan_chains.txt
 PLACED_DB   := $(BUILD)/3_5_place_dp.odb
 
@@ -35,25 +36,48 @@ define run_stage
 endef
 
 # ============================================================================
+# Input digests
+# ============================================================================
+# Each stage depends on a digest of its inputs' content, the previous
+# stage's database included. The digest file is rewritten only when the
+# digest changes, so a touched but unchanged input redoes nothing.
+# $(1) stage name, $(2) input files
+define stage_digest
+$(DIGEST_DIR)/$(1).sha256: $(2) FORCE
+	@mkdir -p $(DIGEST_DIR)
+	@sha256sum $(2) > $$@.new || { rm -f $$@.new; exit 1; }
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+digest = $(DIGEST_DIR)/$(1).sha256
+
+# ============================================================================
 # Stages
 # ============================================================================
-$(BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) $(STAGE_INPUTS) $(FLOORPLAN_INPUTS)
+$(eval $(call stage_digest,2_floorplan,$(SYNTH_NETLIST) $(STAGE_INPUTS) $(FLOORPLAN_INPUTS)))
+$(eval $(call stage_digest,3_1_place_gp_skip_io,$(BUILD)/2_floorplan.odb $(STAGE_INPUTS) flow/place.tcl))
+$(eval $(call stage_digest,3_2_scan,$(BUILD)/3_1_place_gp_skip_io.odb $(STAGE_INPUTS) flow/place.tcl))
+$(eval $(call stage_digest,3_3_place_gp,$(BUILD)/3_2_scan.odb $(STAGE_INPUTS) flow/place.tcl))
+$(eval $(call stage_digest,3_4_resized,$(BUILD)/3_3_place_gp.odb $(STAGE_INPUTS) flow/place.tcl))
+$(eval $(call stage_digest,3_5_place_dp,$(BUILD)/3_4_resized.odb $(STAGE_INPUTS) flow/place.tcl))
+
+$(BUILD)/2_floorplan.odb: $(call digest,2_floorplan)
 	$(call run_stage,2_floorplan,flow/frame.tcl,DESIGN_NETLIST=$(SYNTH_NETLIST) STAGE_OUTPUT=$@)
 
-$(BUILD)/3_1_place_gp_skip_io.odb: $(BUILD)/2_floorplan.odb $(STAGE_INPUTS) flow/place.tcl
-	$(call run_stage,3_1_place_gp_skip_io,flow/place.tcl,PLACE_STEP=gp_skip_io STAGE_INPUT=$< STAGE_OUTPUT=$@)
+$(BUILD)/3_1_place_gp_skip_io.odb: $(call digest,3_1_place_gp_skip_io)
+	$(call run_stage,3_1_place_gp_skip_io,flow/place.tcl,PLACE_STEP=gp_skip_io STAGE_INPUT=$(BUILD)/2_floorplan.odb STAGE_OUTPUT=$@)
 
-$(BUILD)/3_2_scan.odb: $(BUILD)/3_1_place_gp_skip_io.odb $(STAGE_INPUTS) flow/place.tcl
-	$(call run_stage,3_2_scan,flow/place.tcl,PLACE_STEP=scan SCAN_CHAIN_FILE=$(SCAN_CHAINS) STAGE_INPUT=$< STAGE_OUTPUT=$@)
+$(BUILD)/3_2_scan.odb: $(call digest,3_2_scan)
+	$(call run_stage,3_2_scan,flow/place.tcl,PLACE_STEP=scan SCAN_CHAIN_FILE=$(SCAN_CHAINS) STAGE_INPUT=$(BUILD)/3_1_place_gp_skip_io.odb STAGE_OUTPUT=$@)
 
-$(BUILD)/3_3_place_gp.odb: $(BUILD)/3_2_scan.odb $(STAGE_INPUTS) flow/place.tcl
-	$(call run_stage,3_3_place_gp,flow/place.tcl,PLACE_STEP=gp STAGE_INPUT=$< STAGE_OUTPUT=$@)
+$(BUILD)/3_3_place_gp.odb: $(call digest,3_3_place_gp)
+	$(call run_stage,3_3_place_gp,flow/place.tcl,PLACE_STEP=gp STAGE_INPUT=$(BUILD)/3_2_scan.odb STAGE_OUTPUT=$@)
 
-$(BUILD)/3_4_resized.odb: $(BUILD)/3_3_place_gp.odb $(STAGE_INPUTS) flow/place.tcl
-	$(call run_stage,3_4_resized,flow/place.tcl,PLACE_STEP=resize STAGE_INPUT=$< STAGE_OUTPUT=$@)
+$(BUILD)/3_4_resized.odb: $(call digest,3_4_resized)
+	$(call run_stage,3_4_resized,flow/place.tcl,PLACE_STEP=resize STAGE_INPUT=$(BUILD)/3_3_place_gp.odb STAGE_OUTPUT=$@)
 
-$(PLACED_DB): $(BUILD)/3_4_resized.odb $(STAGE_INPUTS) flow/place.tcl
-	$(call run_stage,3_5_place_dp,flow/place.tcl,PLACE_STEP=dp STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/3_place.v)
+$(PLACED_DB): $(call digest,3_5_place_dp)
+	$(call run_stage,3_5_place_dp,flow/place.tcl,PLACE_STEP=dp STAGE_INPUT=$(BUILD)/3_4_resized.odb STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/3_place.v)
 
 $(BUILD)/3_place.v: $(PLACED_DB)
 
@@ -75,31 +99,32 @@ FINAL_GDS := $(BUILD)/6_final.gds
 
 .PHONY: cts route eco final
 
-$(CTS_DB): $(PLACED_DB) $(LATE_INPUTS) flow/cts.tcl $(BLOCK_DIR)/clock.tcl
-	$(call run_stage,4_cts,flow/cts.tcl,STAGE_INPUT=$< STAGE_OUTPUT=$@)
-
-$(GRT_DB): $(CTS_DB) $(LATE_INPUTS) flow/route.tcl
-	$(call run_stage,5_1_grt,flow/route.tcl,ROUTE_STEP=global STAGE_INPUT=$< STAGE_OUTPUT=$@)
-
-$(ROUTED_DB): $(GRT_DB) $(LATE_INPUTS) flow/route.tcl
-	$(call run_stage,5_2_route,flow/route.tcl,ROUTE_STEP=detailed STAGE_INPUT=$< STAGE_OUTPUT=$@)
-
 # Repairs what routing left, on a copy of the routed block. The final
-# stage takes this copy, or with ECO=0 the routed block itself.
+# stage takes this copy, or with ECO=0 the routed block itself, whose
+# name and content its digest then holds.
 ECO ?= 1
 FINAL_INPUT := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTED_DB))
 
-$(ECO_DB): $(ROUTED_DB) $(LATE_INPUTS) flow/eco.tcl $(BLOCK_DIR)/eco.tcl
-	$(call run_stage,5_3_eco,flow/eco.tcl,STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/5_3_eco.v)
+$(eval $(call stage_digest,4_cts,$(PLACED_DB) $(LATE_INPUTS) flow/cts.tcl $(BLOCK_DIR)/clock.tcl))
+$(eval $(call stage_digest,5_1_grt,$(CTS_DB) $(LATE_INPUTS) flow/route.tcl))
+$(eval $(call stage_digest,5_2_route,$(GRT_DB) $(LATE_INPUTS) flow/route.tcl))
+$(eval $(call stage_digest,5_3_eco,$(ROUTED_DB) $(LATE_INPUTS) flow/eco.tcl $(BLOCK_DIR)/eco.tcl))
+$(eval $(call stage_digest,6_final,$(FINAL_INPUT) $(LATE_INPUTS) flow/finish.tcl))
 
-# The final stage runs again when its input changes between the two
-$(BUILD)/6_final.key: FORCE
-	@mkdir -p $(BUILD)
-	@echo "$(FINAL_INPUT)" > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+$(CTS_DB): $(call digest,4_cts)
+	$(call run_stage,4_cts,flow/cts.tcl,STAGE_INPUT=$(PLACED_DB) STAGE_OUTPUT=$@)
 
-$(FINAL_DB): $(FINAL_INPUT) $(BUILD)/6_final.key $(LATE_INPUTS) flow/finish.tcl
-	$(call run_stage,6_final,flow/finish.tcl,STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/6_final.v)
+$(GRT_DB): $(call digest,5_1_grt)
+	$(call run_stage,5_1_grt,flow/route.tcl,ROUTE_STEP=global STAGE_INPUT=$(CTS_DB) STAGE_OUTPUT=$@)
+
+$(ROUTED_DB): $(call digest,5_2_route)
+	$(call run_stage,5_2_route,flow/route.tcl,ROUTE_STEP=detailed STAGE_INPUT=$(GRT_DB) STAGE_OUTPUT=$@)
+
+$(ECO_DB): $(call digest,5_3_eco)
+	$(call run_stage,5_3_eco,flow/eco.tcl,STAGE_INPUT=$(ROUTED_DB) STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/5_3_eco.v)
+
+$(FINAL_DB): $(call digest,6_final)
+	$(call run_stage,6_final,flow/finish.tcl,STAGE_INPUT=$(FINAL_INPUT) STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/6_final.v)
 	@cp $(FLOW_SDC) $(BUILD)/6_final.sdc
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(FINAL_DB)
