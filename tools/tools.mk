@@ -57,11 +57,10 @@ SYNTH_NETLIST := $(BUILD)/1_synth.v
 SYNTH_SDC     := $(BUILD)/1_synth.sdc
 SYNTH_STAGES  := $(BUILD)/1_synth_stages
 
-# Setup time that synthesis keeps free on the main clock for placement
-# (ps), and the modules whose borders it keeps
-SYNTH_RESERVE_PS    ?= 118
-SYNTH_RESERVE_CLOCK ?= core_clk
-SYNTH_KEEP_MODULES  ?= fs_reset_sync fs_sync
+# Setup time that synthesis keeps free for placement (ps). The block's
+# settings name the clock (SYNTH_RESERVE_CLOCK) and the modules whose
+# borders synthesis keeps (SYNTH_KEEP_MODULES).
+SYNTH_RESERVE_PS ?= 118
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
@@ -145,7 +144,7 @@ eqcheck: eqcheck-place
 .PHONY: equivalence
 equivalence: eqcheck
 
-EQ_CLOCKS     ?= core_clk cfg_clk
+EQ_CLOCKS     ?= $(CLOCKS)
 
 EQCHECK_ENV = EQCHECK="$(EQCHECK)" SYNTH="$(SYNTH)" PYTHON="$(PYTHON)" TECH_DIR=$(TECH) \
   TOP=$(TOP) ALU_COUNT=$(ALU_COUNT) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) \
