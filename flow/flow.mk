@@ -22,7 +22,7 @@ FLOORPLAN_CHECK_INPUTS := scripts/check_floorplan.tcl $(BLOCK_DIR)/setup.tcl $(B
 
 $(TECH)/m7_bands.tcl: $(TECH)/cells.tcl
 
-.PHONY: check-floorplan image congestion test-layout-cases
+.PHONY: check-floorplan image congestion test-layout-cases test-route-cases
 
 # Run one stage script; the log is kept and its end shown on failure.
 # $(1) stage name, $(2) script, $(3) environment
@@ -198,4 +198,32 @@ test-layout-cases: $(SYNTH_NETLIST) $(STAGE_INPUTS) $(PLACED_DB) $(FLOORPLAN_INP
 	  fi; \
 	done; \
 	echo "layout cases: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Each case of the block's ROUTE_CASES (file:step:pattern) must stop the
+# routing or final stage at the gate that it targets, with the gate's
+# message. The global step starts from the clock tree's database, the
+# detailed step from the global route's and the final step from its usual
+# input, so the cases run with the own checks on the final layout.
+test-route-cases: $(CTS_DB) $(GRT_DB) $(FINAL_INPUT) $(LATE_INPUTS) flow/route.tcl flow/finish.tcl
+	@mkdir -p $(CASE_DIR); passed=0; failed=0; \
+	for case in $(ROUTE_CASES); do \
+	  file=$${case%%:*}; rest=$${case#*:}; step=$${rest%%:*}; pattern=$${rest#*:}; \
+	  name=$${file%.*}; log=$(CASE_DIR)/$$name.log; \
+	  case $$step in \
+	    global) run="ROUTE_STEP=global STAGE_INPUT=$(CTS_DB) $(PNR) flow/route.tcl" ;; \
+	    detailed) run="ROUTE_STEP=detailed STAGE_INPUT=$(GRT_DB) $(PNR) flow/route.tcl" ;; \
+	    *) run="STAGE_INPUT=$(FINAL_INPUT) STAGE_NETLIST=$(CASE_DIR)/$$name.v $(PNR) flow/finish.tcl" ;; \
+	  esac; \
+	  env DESIGN_SDC=$(FLOW_SDC) SHIFT_SDC=$(SDC_SHIFT) CASE_SCRIPT=tests/cases/$$file \
+	    STAGE_OUTPUT=$(CASE_DIR)/$$name.odb REPORT_DIR=$(CASE_DIR)/$$name $$run > $$log 2>&1; \
+	  status=$$?; \
+	  rm -f $(CASE_DIR)/$$name.odb $(CASE_DIR)/$$name.def $(CASE_DIR)/$$name.failed.odb $(CASE_DIR)/$$name.v; \
+	  if [ $$status -ne 0 ] && grep -qE "$$pattern" $$log; then \
+	    passed=$$((passed + 1)); echo "route case $$name: failed as expected ($$(grep -m1 -oE "$$pattern.*" $$log | cut -c1-70))"; \
+	  else \
+	    failed=$$((failed + 1)); echo "route case $$name: exit $$status without '$$pattern', see $$log"; \
+	  fi; \
+	done; \
+	echo "route cases: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
