@@ -171,6 +171,18 @@ until the stage that measures them is reached.
      - 52,828
      - 8,028
      - `r06_review_fixes`_
+   * - P7
+     - 9b86af4
+     - 6
+     - GDS, flow split into a library and block files
+     - +165.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 52,828
+     - 8,173
+     - `r07_flow_library`_
 
 The trials T1 to T5 and P6 are described in `r06_review_fixes`_; T1 and T2
 ran in a copy of the tree on P4's netlist, and T2's blockage was never
@@ -178,10 +190,13 @@ committed. P3's, P4's, the trials' and P6's figures are the flow's own, from its
 sign-off command's, from its own extraction, worst over both modes and
 the three corners. An earlier whole run (S1) on the same flow before the
 fitted layer RC is described in r04 and is not in the table, because its
-layout was rebuilt. The RC fit itself is recorded in `r03_rc_fit`_.
+layout was rebuilt. The RC fit itself is recorded in `r03_rc_fit`_. P7
+rebuilt the layout with the flow split into a library and the block's own
+files, and every stage's DEF equals that of the flow before the split.
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_placement: r02_placement.rst
 .. _r03_rc_fit: r03_rc_fit.rst
 .. _r04_first_signoff: r04_first_signoff.rst
 .. _r06_review_fixes: r06_review_fixes.rst
+.. _r07_flow_library: r07_flow_library.rst

@@ -1,0 +1,279 @@
+=========================
+flow_stage: layout flow
+=========================
+
+1. Flow
+=======
+
+The layout flow is a small Tcl library of stage scripts, driven by make,
+and a folder of files for each block. The library holds no name of a
+design, clock, instance or macro. It finds the macros, clock nets, scan
+flops and supply pins by query, and takes every name and setting that it
+cannot query from the block's files. flow_stage is the only block, in
+``blocks/flow_stage/``.
+
+One make variable names the block, and ``flow_stage`` is the default::
+
+    make final BLOCK=flow_stage THREADS=8
+
+Every generated file of a block goes to ``build/<block>/``, with the stage
+databases under the names of section 2. The placer, the tree builder and
+the router give different layouts at different thread counts, so layouts
+are compared only at one count, 8 in run P7 ("flow_stage: runs").
+
+The library lies in three places, listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``flow/``
+     - Stage scripts, set-up and stage checks, hand-off views and their
+       check, and the make rules of the stages, checks and bad inputs
+   * - ``scripts/``
+     - Technology set-up, the own checks, RC fit and extraction, GDS merge
+       and picture
+   * - ``tools/``
+     - Tool commands and the synthesis script
+
+2. Stages
+=========
+
+Each stage reads the database of the stage before it and writes its own
+database and DEF. The stages, their scripts and the block files that they
+read are listed below. Every stage also reads ``flow/setup.tcl``, the
+technology set-up and the block's ``setup.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Database
+     - Library script
+     - Block files
+   * - ``synth``
+     - ``1_synth.v``
+     - ``tools/synth.tcl``
+     - ``block.mk``
+   * - ``floorplan``
+     - ``2_floorplan.odb``
+     - ``flow/frame.tcl``, ``flow/scan.tcl``
+     - ``floorplan.tcl``, ``macros.tcl``, ``pdn.tcl``
+   * - ``place``
+     - ``3_1_place_gp_skip_io.odb`` to ``3_5_place_dp.odb``,
+       ``scan_chains.txt``, ``3_place.v``
+     - ``flow/place.tcl``, ``flow/scan.tcl``
+     - ``setup.tcl``
+   * - ``cts``
+     - ``4_cts.odb``
+     - ``flow/cts.tcl``
+     - ``clock.tcl``
+   * - ``route``
+     - ``5_1_grt.odb``, ``5_2_route.odb`` with its SPEF
+     - ``flow/route.tcl``
+     - ``setup.tcl``
+   * - ``eco``
+     - ``5_3_eco.odb`` with its SPEF and netlist
+     - ``flow/eco.tcl``
+     - ``eco.tcl``
+   * - ``final``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.gds``
+     - ``flow/finish.tcl``, ``scripts/gds_merge.py``
+     - ``block.mk``
+   * - ``handoff``
+     - ``handoff/<block>.*``
+     - ``flow/handoff.tcl``, ``flow/check_handoff.tcl``
+     - ``setup.tcl``
+
+The final stage takes the ECO stage's database, or with ``ECO=0`` the
+routed one. The floorplan stage runs the block's floorplan, then swaps the
+scan flops, builds the block's supply grid, blocks the M7 bands and checks
+macros, supplies and constraints. From the clock tree on, every stage
+times the functional and the scan shift mode at the slow, typical and fast
+corners.
+
+A stage is redone when the content of one of its inputs changes, not its
+date. Each stage depends on a digest file in ``build/<block>/digests/``,
+which holds the SHA-256 sum of every input: the stage and set-up scripts,
+the block's files, the technology set-up, the constraints and the previous
+stage's database. The file is rewritten only when a sum
+changes, so a touched file redoes nothing, while a changed one redoes its
+stage and every stage whose database then changes. The thread count is
+not part of the digest. Synthesis and the checks still follow dates.
+
+3. Block files
+==============
+
+A new block writes the files below into ``blocks/<block>/``. The
+constraints stay in ``constraints/`` and the sign-off configuration in
+``signoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``block.mk``
+     - Top name (``TOP``), clocks, the SDC file of each mode, macros and
+       the trimmed macro copy, macros left empty in the GDS, synthesis
+       reserve clock and kept modules, ports held in the scan shift, and
+       the block's bad-input cases
+   * - ``setup.tcl``
+     - Design name, clocks with the main clock first, reset ports and
+       synchronizers, pin sides and layers, scan chains per clock, and the
+       placement, routing, check and hand-off settings
+   * - ``floorplan.tcl``
+     - Outline, macro placement (``macros.tcl``), taps and pin placement
+   * - ``macros.tcl``
+     - Macro rows, pin channels and keep-outs
+   * - ``pdn.tcl``
+     - Supply grid, from the cell rails to the top-layer pins
+   * - ``clock.tcl``
+     - Setup reserve, hold margin and skew of the tree, and the plan of the
+       macros' early clock branch
+   * - ``eco.tcl``
+     - Repair margins of the routed block
+   * - ``check_floorplan.tcl``
+     - Macro pairs and rows for the floorplan check
+
+The floorplan files are ordinary stage code with the names of the block.
+``setup.tcl``, ``clock.tcl`` and ``eco.tcl`` hold only settings, so that
+the checks and the hand-off can read them on their own.
+
+The library gives the block the steps below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Taken from the block
+   * - Kit views, corners, modes, constraints, layer RC
+     - ``flow/setup.tcl``
+     - design name, SDC files
+   * - Scan swap and chains stitched by location
+     - ``flow/scan.tcl``
+     - chains per clock, reset synchronizers, chain tail pattern
+   * - M7 band blockages
+     - ``flow/frame.tcl``
+     - none
+   * - Global placement, buffers at macro pins, repair, legalization
+     - ``flow/place.tcl``
+     - density, setup reserve, pins to buffer
+   * - Clock trees, macro clock branch, repair
+     - ``flow/cts.tcl``
+     - ``clock.tcl``
+   * - Global and detailed route with their gates, extraction
+     - ``flow/route.tcl``
+     - track adjustment, margins, near miss
+   * - Repair of the routed block, rerouted in place
+     - ``flow/eco.tcl``
+     - ``eco.tcl``
+   * - Fill, row and DRC gates, final outputs
+     - ``flow/finish.tcl``
+     - none
+   * - Abstract, timing models, netlist, M7 band list, their check
+     - ``flow/handoff.tcl``, ``flow/check_handoff.tcl``
+     - design name, clocks, pin sides, unclocked ports
+
+The scan ports are ``scan_in``, ``scan_out`` and ``scan_en`` and the supply
+nets ``VDD`` and ``VSS`` in every block.
+
+4. Technology set-up
+====================
+
+``scripts/tech_setup.py`` reads the installed ASAP7 platform and writes
+``build/<block>/tech/``: the cell lists, the don't-use lists, the library
+and LEF lists, the layer rules and the M7 band rule. The block names its
+macros, and a macro whose LEF supply stripes it trims to those of a model
+macro of the same width. The trimmed copy is written there at run time and
+never kept in the repository. The cell lists of run P7 are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - List
+     - Cells
+     - Content
+   * - logic
+     - 196
+     - RVT and LVT cells that synthesis may map to, with the flops that
+       have a scan twin and the asynchronous-clear flop of the reset
+       synchronizers
+   * - clock
+     - 21
+     - LVT buffers and inverters of the clock trees
+   * - clock_gate
+     - 5
+     - RVT clock gates
+   * - hold
+     - 3
+     - RVT buffers x2 to x4 for hold repair
+   * - tie, tap
+     - 2, 1
+     - RVT tie cells and the tap cell
+   * - fill
+     - 14
+     - RVT and LVT fill and decap cells
+   * - scan
+     - 6
+     - scan twins (SDFH) of the mapped flops
+   * - slvt_swap
+     - 97
+     - SLVT twins of the logic cells, for a later swap by slack
+
+Everything that is not on a list is barred: 201 cells for synthesis and
+195 for the layout, among the RVT and LVT cells, and all 202 SLVT cells
+until a swap step frees ``slvt_swap``. The platform's own bars hold as
+well, except on scan flops, clock gates and fill. SLVT cells are capped at
+32% of the standard cells, which ``make slvt`` checks on the placed DEF.
+
+Signals are routed on M2 to M7, and M8 and M9 carry supplies only. Of the
+M7 tracks, bands of 32 tracks, one in every 96 and evenly spread over the
+die, are reserved for the chip's buses, so a third of the tracks is free
+of the block. Each band runs over the full height under an M7 routing
+blockage, and the abstract leaves it open.
+
+5. Own checks
+=============
+
+The checks of the project that the sign-off command does not make are
+listed below. Each prints one PASS or FAIL line per item and fails on a
+failed item, a crash or a missing verdict, and each has bad inputs in
+``tests/cases`` that must make it fail with its message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Bad inputs
+   * - ``check-floorplan``
+     - utilization, aspect, keep-outs, macro pairs and rows, pin sides,
+       scan chains, routing layers and M7 bands
+     - ``test-layout-cases``
+   * - stage gates
+     - macros, supplies and constraints at the floorplan; M7 blockages,
+       global-route overflow, timing near miss, signal layers and detailed
+       route violations at routing; row gaps and DRC after fill
+     - ``test-layout-cases``, ``test-route-cases``
+   * - ``check-targets``
+     - setup reserves and hold, SLVT share, cell lists, M7 use, size, port
+       clocks, RC correlation
+     - ``test-target-cases``
+   * - ``check-scan-shift``, ``check-reset-known``, ``check-reset-paths``
+     - scan shift, control outputs after reset, reset paths
+     - ``test-netlist-cases``
+   * - ``handoff``
+     - pins, sides, supply pins, obstructions, timing models
+     - ``test-handoff-cases``
+   * - ``synth``, ``slvt``, ``equivalence``, ``sim``
+     - unmapped and unapproved cells, SLVT cap, equivalence, failing bench
+     - ``test-checks``
+
+``make test`` runs the placement checks and the cases that need no more
+than the placed database. ``make signoff`` runs the rest on the final
+layout, the route cases among them. Three gates have no bad input: the
+detailed route's violation count, which the stage reads from the router
+before a case can act, and the ECO stage's overflow and violation gates.

@@ -91,13 +91,15 @@ cases of the project's own checks. Its last line is
 and then the project's own checks on the final layout (floorplan and M7
 bands, setup reserves, cell lists, M7 use, size, port clocks, RC
 correlation, scan shift, reset, reset paths, equivalence of the final
-netlist) and builds and checks the hand-off views. Other targets:
+netlist), builds and checks the hand-off views and runs the bad inputs of
+the routing and final stages' gates. Other targets:
 `make synth`, `make place`, `make final`, `make handoff` (GDS, abstract,
 timing models, netlist, SPEF and SDC for the top), `make image`,
 `make congestion`, `make sim`, `make model` (the Murphi models, outside CI).
 
 `build/` holds every generated file. In a working copy it may be a link to
-a cache folder, and CI starts with it empty.
+a cache folder, and CI starts with it empty. A layout stage is redone only
+when the content of its inputs changes.
 
 ## Tools
 
@@ -105,7 +107,10 @@ The project needs the sign-off command `signoff` (version 1.6d), which
 judges the design with `signoff/flow_stage.toml`. Synthesis, place and
 route, simulation and equivalence run through the commands in `tools/`,
 whose `README.rst` gives their versions and which tool runs each step.
-Layout scripts in `flow/` use OpenROAD's commands. The ASAP7 kit and the
+The layout flow is a library of stage scripts in `flow/` and `scripts/`,
+which use OpenROAD's commands, and the block's own files in
+`blocks/flow_stage/`, as "flow_stage: layout flow" (`doc/flow.rst`)
+describes. The ASAP7 kit and the
 OpenROAD flow's platform files are read where they are installed
 (`$FLOW_HOME/platforms/asap7`). The Murphi models need Debian's `rumur`.
 
@@ -118,10 +123,11 @@ OpenROAD flow's platform files are read where they are installed
 | `tb/` | Testbench and reference model |
 | `model/` | Murphi models of the ring and the context pipeline |
 | `constraints/` | SDC by mode (func, shift) |
-| `flow/` | Layout stages, netlist and target checks, make rules |
+| `flow/` | Layout stage library, netlist and target checks, make rules |
+| `blocks/` | Each block's names, settings, floorplan, grid, clock plan and ECO margins |
 | `scripts/` | Technology set-up, own checks, RC fit, GDS merge, picture |
 | `tools/` | Tool commands, synthesis script, equivalence |
 | `signoff/` | Sign-off configuration, limits, open items |
-| `doc/` | Specification, plan, design review, protocol models, integration notes |
+| `doc/` | Specification, plan, layout flow, design review, protocol models, integration notes |
 | `runs/` | Run table, run records, recorded sign-off figures |
 | `tests/` | Bad inputs for the project's own checks, reset bench |
