@@ -6,16 +6,23 @@ FLOW_SDC    ?= $(SDC_FUNC)
 REPORT_DIR  := $(BUILD)/reports
 LOG_DIR     := $(BUILD)/logs
 CASE_DIR    := $(BUILD)/cases
+DIGEST_DIR  := $(BUILD)/digests
 SCAN_CHAINS := $(BUILD)/scan_chains.txt
 PLACED_DB   := $(BUILD)/3_5_place_dp.odb
 
 export PLATFORM_DIR REPORT_DIR
 export TECH_DIR := $(TECH)
 
-SETUP_SCRIPTS := flow/setup.tcl flow/scan.tcl scripts/layer_rc.tcl
+SETUP_SCRIPTS := flow/setup.tcl flow/scan.tcl scripts/layer_rc.tcl $(BLOCK_DIR)/setup.tcl
 STAGE_INPUTS  := $(SETUP_SCRIPTS) $(TECH)/cells.tcl $(FLOW_SDC)
 
-.PHONY: check-floorplan image congestion test-layout-cases
+FLOORPLAN_INPUTS := flow/frame.tcl $(TECH)/m7_bands.tcl \
+  $(addprefix $(BLOCK_DIR)/,floorplan.tcl macros.tcl pdn.tcl)
+FLOORPLAN_CHECK_INPUTS := scripts/check_floorplan.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/check_floorplan.tcl
+
+$(TECH)/m7_bands.tcl: $(TECH)/cells.tcl
+
+.PHONY: check-floorplan image congestion test-layout-cases test-route-cases
 
 # Run one stage script; the log is kept and its end shown on failure.
 # $(1) stage name, $(2) script, $(3) environment
@@ -29,25 +36,48 @@ define run_stage
 endef
 
 # ============================================================================
+# Input digests
+# ============================================================================
+# Each stage depends on a digest of its inputs' content, the previous
+# stage's database included. The digest file is rewritten only when the
+# digest changes, so a touched but unchanged input redoes nothing.
+# $(1) stage name, $(2) input files
+define stage_digest
+$(DIGEST_DIR)/$(1).sha256: $(2) FORCE
+	@mkdir -p $(DIGEST_DIR)
+	@sha256sum $(2) > $$@.new || { rm -f $$@.new; exit 1; }
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+digest = $(DIGEST_DIR)/$(1).sha256
+
+# ============================================================================
 # Stages
 # ============================================================================
-$(BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) $(STAGE_INPUTS) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl
-	$(call run_stage,2_floorplan,flow/floorplan.tcl,DESIGN_NETLIST=$(SYNTH_NETLIST) STAGE_OUTPUT=$@)
+$(eval $(call stage_digest,2_floorplan,$(SYNTH_NETLIST) $(STAGE_INPUTS) $(FLOORPLAN_INPUTS)))
+$(eval $(call stage_digest,3_1_place_gp_skip_io,$(BUILD)/2_floorplan.odb $(STAGE_INPUTS) flow/place.tcl))
+$(eval $(call stage_digest,3_2_scan,$(BUILD)/3_1_place_gp_skip_io.odb $(STAGE_INPUTS) flow/place.tcl))
+$(eval $(call stage_digest,3_3_place_gp,$(BUILD)/3_2_scan.odb $(STAGE_INPUTS) flow/place.tcl))
+$(eval $(call stage_digest,3_4_resized,$(BUILD)/3_3_place_gp.odb $(STAGE_INPUTS) flow/place.tcl))
+$(eval $(call stage_digest,3_5_place_dp,$(BUILD)/3_4_resized.odb $(STAGE_INPUTS) flow/place.tcl))
 
-$(BUILD)/3_1_place_gp_skip_io.odb: $(BUILD)/2_floorplan.odb $(STAGE_INPUTS) flow/place.tcl
-	$(call run_stage,3_1_place_gp_skip_io,flow/place.tcl,PLACE_STEP=gp_skip_io STAGE_INPUT=$< STAGE_OUTPUT=$@)
+$(BUILD)/2_floorplan.odb: $(call digest,2_floorplan)
+	$(call run_stage,2_floorplan,flow/frame.tcl,DESIGN_NETLIST=$(SYNTH_NETLIST) STAGE_OUTPUT=$@)
 
-$(BUILD)/3_2_scan.odb: $(BUILD)/3_1_place_gp_skip_io.odb $(STAGE_INPUTS) flow/place.tcl
-	$(call run_stage,3_2_scan,flow/place.tcl,PLACE_STEP=scan SCAN_CHAIN_FILE=$(SCAN_CHAINS) STAGE_INPUT=$< STAGE_OUTPUT=$@)
+$(BUILD)/3_1_place_gp_skip_io.odb: $(call digest,3_1_place_gp_skip_io)
+	$(call run_stage,3_1_place_gp_skip_io,flow/place.tcl,PLACE_STEP=gp_skip_io STAGE_INPUT=$(BUILD)/2_floorplan.odb STAGE_OUTPUT=$@)
 
-$(BUILD)/3_3_place_gp.odb: $(BUILD)/3_2_scan.odb $(STAGE_INPUTS) flow/place.tcl
-	$(call run_stage,3_3_place_gp,flow/place.tcl,PLACE_STEP=gp STAGE_INPUT=$< STAGE_OUTPUT=$@)
+$(BUILD)/3_2_scan.odb: $(call digest,3_2_scan)
+	$(call run_stage,3_2_scan,flow/place.tcl,PLACE_STEP=scan SCAN_CHAIN_FILE=$(SCAN_CHAINS) STAGE_INPUT=$(BUILD)/3_1_place_gp_skip_io.odb STAGE_OUTPUT=$@)
 
-$(BUILD)/3_4_resized.odb: $(BUILD)/3_3_place_gp.odb $(STAGE_INPUTS) flow/place.tcl
-	$(call run_stage,3_4_resized,flow/place.tcl,PLACE_STEP=resize STAGE_INPUT=$< STAGE_OUTPUT=$@)
+$(BUILD)/3_3_place_gp.odb: $(call digest,3_3_place_gp)
+	$(call run_stage,3_3_place_gp,flow/place.tcl,PLACE_STEP=gp STAGE_INPUT=$(BUILD)/3_2_scan.odb STAGE_OUTPUT=$@)
 
-$(PLACED_DB): $(BUILD)/3_4_resized.odb $(STAGE_INPUTS) flow/place.tcl
-	$(call run_stage,3_5_place_dp,flow/place.tcl,PLACE_STEP=dp STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/3_place.v)
+$(BUILD)/3_4_resized.odb: $(call digest,3_4_resized)
+	$(call run_stage,3_4_resized,flow/place.tcl,PLACE_STEP=resize STAGE_INPUT=$(BUILD)/3_3_place_gp.odb STAGE_OUTPUT=$@)
+
+$(PLACED_DB): $(call digest,3_5_place_dp)
+	$(call run_stage,3_5_place_dp,flow/place.tcl,PLACE_STEP=dp STAGE_INPUT=$(BUILD)/3_4_resized.odb STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/3_place.v)
 
 $(BUILD)/3_place.v: $(PLACED_DB)
 
@@ -69,31 +99,32 @@ FINAL_GDS := $(BUILD)/6_final.gds
 
 .PHONY: cts route eco final
 
-$(CTS_DB): $(PLACED_DB) $(LATE_INPUTS) flow/cts.tcl
-	$(call run_stage,4_cts,flow/cts.tcl,STAGE_INPUT=$< STAGE_OUTPUT=$@)
-
-$(GRT_DB): $(CTS_DB) $(LATE_INPUTS) flow/route.tcl
-	$(call run_stage,5_1_grt,flow/route.tcl,ROUTE_STEP=global STAGE_INPUT=$< STAGE_OUTPUT=$@)
-
-$(ROUTED_DB): $(GRT_DB) $(LATE_INPUTS) flow/route.tcl
-	$(call run_stage,5_2_route,flow/route.tcl,ROUTE_STEP=detailed STAGE_INPUT=$< STAGE_OUTPUT=$@)
-
 # Repairs what routing left, on a copy of the routed block. The final
-# stage takes this copy, or with ECO=0 the routed block itself.
+# stage takes this copy, or with ECO=0 the routed block itself, whose
+# name and content its digest then holds.
 ECO ?= 1
 FINAL_INPUT := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTED_DB))
 
-$(ECO_DB): $(ROUTED_DB) $(LATE_INPUTS) flow/eco.tcl
-	$(call run_stage,5_3_eco,flow/eco.tcl,STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/5_3_eco.v)
+$(eval $(call stage_digest,4_cts,$(PLACED_DB) $(LATE_INPUTS) flow/cts.tcl $(BLOCK_DIR)/clock.tcl))
+$(eval $(call stage_digest,5_1_grt,$(CTS_DB) $(LATE_INPUTS) flow/route.tcl))
+$(eval $(call stage_digest,5_2_route,$(GRT_DB) $(LATE_INPUTS) flow/route.tcl))
+$(eval $(call stage_digest,5_3_eco,$(ROUTED_DB) $(LATE_INPUTS) flow/eco.tcl $(BLOCK_DIR)/eco.tcl))
+$(eval $(call stage_digest,6_final,$(FINAL_INPUT) $(LATE_INPUTS) flow/finish.tcl))
 
-# The final stage runs again when its input changes between the two
-$(BUILD)/6_final.key: FORCE
-	@mkdir -p $(BUILD)
-	@echo "$(FINAL_INPUT)" > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+$(CTS_DB): $(call digest,4_cts)
+	$(call run_stage,4_cts,flow/cts.tcl,STAGE_INPUT=$(PLACED_DB) STAGE_OUTPUT=$@)
 
-$(FINAL_DB): $(FINAL_INPUT) $(BUILD)/6_final.key $(LATE_INPUTS) flow/finish.tcl
-	$(call run_stage,6_final,flow/finish.tcl,STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/6_final.v)
+$(GRT_DB): $(call digest,5_1_grt)
+	$(call run_stage,5_1_grt,flow/route.tcl,ROUTE_STEP=global STAGE_INPUT=$(CTS_DB) STAGE_OUTPUT=$@)
+
+$(ROUTED_DB): $(call digest,5_2_route)
+	$(call run_stage,5_2_route,flow/route.tcl,ROUTE_STEP=detailed STAGE_INPUT=$(GRT_DB) STAGE_OUTPUT=$@)
+
+$(ECO_DB): $(call digest,5_3_eco)
+	$(call run_stage,5_3_eco,flow/eco.tcl,STAGE_INPUT=$(ROUTED_DB) STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/5_3_eco.v)
+
+$(FINAL_DB): $(call digest,6_final)
+	$(call run_stage,6_final,flow/finish.tcl,STAGE_INPUT=$(FINAL_INPUT) STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/6_final.v)
 	@cp $(FLOW_SDC) $(BUILD)/6_final.sdc
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(FINAL_DB)
@@ -108,7 +139,7 @@ $(FINAL_GDS): $(FINAL_DB) $(TECH)/cells.tcl scripts/gds_merge.py
 	  && QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_merge.py \
 	  -rd design_def=$(BUILD)/6_final.def -rd gds_out=$@ -rd top=$(TOP) \
 	  -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$$lefs" -rd gds="$(GDS_FILES)" \
-	  -rd empty_allowed='fake(regfile|ram).*' > $(LOG_DIR)/6_final_gds.log 2>&1 \
+	  -rd empty_allowed='$(GDS_EMPTY_MACROS)' > $(LOG_DIR)/6_final_gds.log 2>&1 \
 	  || { tail -n 20 $(LOG_DIR)/6_final_gds.log; echo "layout: GDS merge failed, see $(LOG_DIR)/6_final_gds.log"; exit 1; }
 	@grep -E '^gds: ' $(LOG_DIR)/6_final_gds.log
 
@@ -120,7 +151,7 @@ final: $(FINAL_DB) $(FINAL_GDS)
 # ============================================================================
 # Floorplan check, congestion and picture
 # ============================================================================
-check-floorplan: $(PLACED_DB) scripts/check_floorplan.tcl
+check-floorplan: $(PLACED_DB) $(FLOORPLAN_CHECK_INPUTS)
 	@CHECK_DB=$(PLACED_DB) SCAN_CHAIN_FILE=$(SCAN_CHAINS) $(PNR) scripts/check_floorplan.tcl \
 	  > $(LOG_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|INFO|check_floorplan)' $(LOG_DIR)/check_floorplan.log; \
@@ -142,34 +173,20 @@ doc/layout_placed.png: $(PLACED_DB) scripts/layout_image.tcl
 # ============================================================================
 # Bad inputs
 # ============================================================================
-# Each case must stop the floorplan stage or fail the floorplan check, with
-# the message of the check that it targets.
-FLOORPLAN_CASES := \
-  layout_sdc_missing_port.sdc:were.not.found \
-  layout_sdc_unconstrained.sdc:unconstrained.endpoints \
-  layout_macro_off_grid.tcl:off.the.placement.grid \
-  layout_macro_overlap.tcl:overlaps \
-  layout_supply_open.tcl:without.a.global.connection
-
-CHECK_CASES := \
-  floorplan_under_sized.tcl:FAIL..utilization \
-  floorplan_banks_swapped.tcl:FAIL..macro_rows \
-  floorplan_pin_moved.tcl:FAIL..pin_sides \
-  floorplan_chain_cut.tcl:FAIL..scan_chain_count \
-  floorplan_m7_strap.tcl:FAIL..m7_bands_empty \
-  floorplan_signal_wires.tcl:FAIL..routing_layers
-
-test-layout-cases: $(SYNTH_NETLIST) $(STAGE_INPUTS) $(PLACED_DB) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl
+# Each case of the block's FLOORPLAN_CASES and CHECK_CASES must stop the
+# floorplan stage or fail the floorplan check, with the message of the
+# check that it targets.
+test-layout-cases: $(SYNTH_NETLIST) $(STAGE_INPUTS) $(PLACED_DB) $(FLOORPLAN_INPUTS) $(FLOORPLAN_CHECK_INPUTS)
 	@mkdir -p $(CASE_DIR); passed=0; failed=0; \
 	for case in $(FLOORPLAN_CASES) $(CHECK_CASES); do \
 	  file=$${case%%:*}; pattern=$${case#*:}; name=$${file%.*}; log=$(CASE_DIR)/$$name.log; \
 	  case $$file in \
 	    *.sdc) env DESIGN_NETLIST=$(SYNTH_NETLIST) DESIGN_SDC=tests/cases/$$file \
 	             STAGE_OUTPUT=$(CASE_DIR)/$$name.odb REPORT_DIR=$(CASE_DIR)/$$name \
-	             $(PNR) flow/floorplan.tcl > $$log 2>&1 ;; \
+	             $(PNR) flow/frame.tcl > $$log 2>&1 ;; \
 	    layout_*) env DESIGN_NETLIST=$(SYNTH_NETLIST) DESIGN_SDC=$(FLOW_SDC) CASE_SCRIPT=tests/cases/$$file \
 	             STAGE_OUTPUT=$(CASE_DIR)/$$name.odb REPORT_DIR=$(CASE_DIR)/$$name \
-	             $(PNR) flow/floorplan.tcl > $$log 2>&1 ;; \
+	             $(PNR) flow/frame.tcl > $$log 2>&1 ;; \
 	    *) env CHECK_DB=$(PLACED_DB) SCAN_CHAIN_FILE=$(SCAN_CHAINS) CASE_SCRIPT=tests/cases/$$file \
 	             $(PNR) scripts/check_floorplan.tcl > $$log 2>&1 ;; \
 	  esac; \
@@ -181,4 +198,32 @@ test-layout-cases: $(SYNTH_NETLIST) $(STAGE_INPUTS) $(PLACED_DB) flow/floorplan.
 	  fi; \
 	done; \
 	echo "layout cases: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Each case of the block's ROUTE_CASES (file:step:pattern) must stop the
+# routing or final stage at the gate that it targets, with the gate's
+# message. The global step starts from the clock tree's database, the
+# detailed step from the global route's and the final step from its usual
+# input, so the cases run with the own checks on the final layout.
+test-route-cases: $(CTS_DB) $(GRT_DB) $(FINAL_INPUT) $(LATE_INPUTS) flow/route.tcl flow/finish.tcl
+	@mkdir -p $(CASE_DIR); passed=0; failed=0; \
+	for case in $(ROUTE_CASES); do \
+	  file=$${case%%:*}; rest=$${case#*:}; step=$${rest%%:*}; pattern=$${rest#*:}; \
+	  name=$${file%.*}; log=$(CASE_DIR)/$$name.log; \
+	  case $$step in \
+	    global) run="ROUTE_STEP=global STAGE_INPUT=$(CTS_DB) $(PNR) flow/route.tcl" ;; \
+	    detailed) run="ROUTE_STEP=detailed STAGE_INPUT=$(GRT_DB) $(PNR) flow/route.tcl" ;; \
+	    *) run="STAGE_INPUT=$(FINAL_INPUT) STAGE_NETLIST=$(CASE_DIR)/$$name.v $(PNR) flow/finish.tcl" ;; \
+	  esac; \
+	  env DESIGN_SDC=$(FLOW_SDC) SHIFT_SDC=$(SDC_SHIFT) CASE_SCRIPT=tests/cases/$$file \
+	    STAGE_OUTPUT=$(CASE_DIR)/$$name.odb REPORT_DIR=$(CASE_DIR)/$$name $$run > $$log 2>&1; \
+	  status=$$?; \
+	  rm -f $(CASE_DIR)/$$name.odb $(CASE_DIR)/$$name.def $(CASE_DIR)/$$name.failed.odb $(CASE_DIR)/$$name.v; \
+	  if [ $$status -ne 0 ] && grep -qE "$$pattern" $$log; then \
+	    passed=$$((passed + 1)); echo "route case $$name: failed as expected ($$(grep -m1 -oE "$$pattern.*" $$log | cut -c1-70))"; \
+	  else \
+	    failed=$$((failed + 1)); echo "route case $$name: exit $$status without '$$pattern', see $$log"; \
+	  fi; \
+	done; \
+	echo "route cases: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
