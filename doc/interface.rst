@@ -663,6 +663,105 @@ action words and all registers are kept, CONTEXT_DATA included. The clear
 is made on every such write, even one that writes the value already in
 effect.
 
+5.5 Access timing
+-----------------
+
+An access is timed from edge ``n``, the rising edge of ``cfg_clk`` that
+takes the last byte of a request that the node consumes. The node raises
+the request to the core side on edge ``n+1``. The request and the
+acknowledge that ends the access each pass a two-stage synchronizer of the
+receiving clock, so each is seen on the second or third receiving edge after
+it changes, the third when the first edge meets the change. The bounds
+below hold while the core is out of reset and sweep, and while the core side
+is not still making an access that it captured before a ring reset (4.4).
+A register access below is any access other than an ACTION read, an ACTION
+word 7 write, a CONTEXT_INDEX write, a HASH_SEED write and a KEY_SELECT12
+write.
+
+The table gives the steps of an access. Each step is counted in rising
+edges of the clock named, from the step in the second column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - From
+     - ``core_clk``
+     - ``cfg_clk``
+   * - Request raised
+     - edge ``n``
+     -
+     - 1
+   * - Request captured by the core side
+     - request raised
+     - 3 or 4
+     -
+   * - Last vector issued before the access
+     - capture
+     - 2
+     -
+   * - Last vector taken on ``hdr_in`` (HASH_SEED, KEY_SELECT12)
+     - capture
+     - 3
+     -
+   * - Access made, pipeline empty
+     - capture
+     - 4
+     -
+   * - Access made, block empty (HASH_SEED, KEY_SELECT12)
+     - capture
+     - 6
+     -
+   * - Access ended, register access
+     - access made
+     - 0
+     -
+   * - Access ended, ACTION read, ACTION word 7 write, CONTEXT_INDEX write
+     - access made
+     - 3
+     -
+   * - Access ended, HASH_SEED or KEY_SELECT12 write
+     - access made
+     - 130
+     -
+   * - First response byte offered on ``ring_out``
+     - access ended
+     -
+     - 5 or 6
+
+Over every phase of the two clocks, the capture therefore follows edge ``n``
+by at most one ``cfg_clk`` and four ``core_clk`` cycles (14.7 ns). The first
+response byte of a register access to an empty pipeline follows the capture
+by at most four ``core_clk`` and six ``cfg_clk`` cycles (64.7 ns). At the
+clock periods of section 1 such an access ends within eight ``core_clk``
+cycles (9.41 ns) of edge ``n+1``, before edge ``n+2`` in every phase, and its
+first response byte is offered from edge ``n+6``. That of an ACTION read, an
+ACTION word 7 write or a CONTEXT_INDEX write is offered from edge ``n+7``,
+and that of a HASH_SEED or KEY_SELECT12 write from edge ``n+22`` while no
+vector is inside the block or offered to it. A frame that passes through
+the node delays the response, because the node sends only between frames
+(5.2), and so does a byte that ``ring_out_ready`` still holds in the node.
+
+An access that finds vectors in the pipeline waits for them to leave it. The
+access is made on the second edge after the pipeline has become empty, but
+not before the fourth edge after the capture. A vector leaves the pipeline
+for the output stage six cycles after it issued, not counting the cycles in
+which processing stops because the output register and its skid entry are
+both full (4.3). With no such cycle, the access is therefore made at most
+ten edges after the capture, and a register access offers its first response
+byte by edge ``n+7``. With ``hdr_out_tready`` held low the access waits
+until the next stage takes vectors again.
+
+A HASH_SEED or KEY_SELECT12 write also holds ingress, and issue goes on
+until the packet buffer is empty, which is when the last vector in it has
+issued. A flow index issues at most once in five cycles (4.2), so the
+vectors of a single flow index leave the buffer at one per five cycles.
+Issue is then withheld, and the access is made on the eighth edge after that
+last issue if processing does not stop, or on the sixth edge after the
+capture if that is later. The context clear follows, and the access ends 130
+edges after it was made. ``hdr_in_tready`` rises on the edge after the
+access ends.
+
 6. Resets
 =========
 
