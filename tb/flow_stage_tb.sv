@@ -682,6 +682,49 @@ module flow_stage_tb;
     @(posedge cfg_clk);
   endtask
 
+  // Access timing (section 5.5), in edges after the one that takes the last
+  // byte of a request, or after its capture
+  localparam int CAPTURE_CFG_EDGES      = 1;
+  localparam int CAPTURE_CORE_EDGES     = 4;
+  localparam int INGRESS_CLOSE_EDGES    = 3;
+  localparam int RESPONSE_EDGES         = 6;
+  localparam int MACRO_RESPONSE_EDGES   = 7;
+  localparam int CLEAR_RESPONSE_EDGES   = 22;
+  localparam int FLOWING_RESPONSE_EDGES = 7;
+
+  // Returns once the core side has captured the request whose last byte the
+  // current cfg_clk edge took
+  task automatic wait_capture();
+    cfg_cycles(CAPTURE_CFG_EDGES);
+    core_cycles(CAPTURE_CORE_EDGES);
+  endtask
+
+  // One request through the scoreboard, with the edges from the one that
+  // takes its last byte to the first that offers its response
+  task automatic timed_request(logic [3:0] command, logic [15:0] addr, logic [31:0] data,
+                               int first, int last);
+    logic [31:0] ignored;
+    longint      count;
+    int          edges;
+    count = u_ring.bytes_in;
+    edges = 0;
+    fork
+      ring_request(command, addr, data, ignored);
+      begin
+        wait_ring_byte(count, 7);
+        @(negedge cfg_clk);
+        while (!(ring_out_valid === 1'b1 && ring_out_start === 1'b1 && ring_out_data[7] === 1'b1)
+               && edges < 200) begin
+          edges++;
+          @(negedge cfg_clk);
+        end
+      end
+    join
+    if (edges < first || edges > last)
+      fail($sformatf("command %0h at %04h: first response byte offered %0d edges after the last request byte, expected %0d to %0d (section 5.5)",
+                     command, addr, edges, first, last));
+  endtask
+
   // A read outside the scoreboard, for values that only the ports can settle
   task automatic read_raw(logic [15:0] addr, output logic [31:0] value);
     ring_response_t response;
@@ -1061,9 +1104,9 @@ module flow_stage_tb;
     fork
       u_ring.access(dut_node, CMD_WRITE, ADDR_HASH_SEED, value, response, answered);
       begin
-        while (u_ring.bytes_in < count + 8)
-          @(posedge cfg_clk);
-        core_cycles(100);
+        wait_ring_byte(count, 7);
+        wait_capture();
+        core_cycles(INGRESS_CLOSE_EDGES);
         taken_before = accepted_total;
         send_auto(flows, 20);
         core_cycles(300);
@@ -1486,6 +1529,38 @@ module flow_stage_tb;
         fail($sformatf("command %0h was not refused with data 0 (section 5.2)", commands[i]));
     end
     reg_check(ADDR_GLOBAL);
+
+    section("access timing");
+    // Register, macro and clear accesses to an empty block, then register
+    // writes while vectors flow into a ready sink
+    timed_request(CMD_READ, ADDR_GLOBAL, 32'h0, RESPONSE_EDGES, RESPONSE_EDGES);
+    timed_request(CMD_WRITE, ADDR_GLOBAL + 16'd1, rng.next(), RESPONSE_EDGES, RESPONSE_EDGES);
+    timed_request(CMD_READ, ADDR_VECTORS_IN, 32'h0, RESPONSE_EDGES, RESPONSE_EDGES);
+    timed_request(CMD_WRITE, ADDR_INFO, rng.next(), RESPONSE_EDGES, RESPONSE_EDGES);
+    timed_request(CMD_READ, 16'h0040, 32'h0, RESPONSE_EDGES, RESPONSE_EDGES);
+    timed_request(CMD_READ, ADDR_TRANSITION + 16'd6, 32'h0, RESPONSE_EDGES, RESPONSE_EDGES);
+    timed_request(CMD_WRITE, ADDR_TRANSITION + 16'd7, rng.next(), RESPONSE_EDGES, RESPONSE_EDGES);
+    timed_request(CMD_WRITE, ADDR_ACTION + 16'(8*3), rng.next(), RESPONSE_EDGES, RESPONSE_EDGES);
+    timed_request(CMD_READ, ADDR_ACTION + 16'(8*3 + 2), 32'h0, MACRO_RESPONSE_EDGES,
+                  MACRO_RESPONSE_EDGES);
+    timed_request(CMD_WRITE, ADDR_ACTION + 16'(8*3 + 7), rng.next(), MACRO_RESPONSE_EDGES,
+                  MACRO_RESPONSE_EDGES);
+    timed_request(CMD_WRITE, ADDR_CONTEXT_INDEX, rng.next(), MACRO_RESPONSE_EDGES,
+                  MACRO_RESPONSE_EDGES);
+    timed_request(CMD_WRITE, ADDR_HASH_SEED, rng.next(), CLEAR_RESPONSE_EDGES, CLEAR_RESPONSE_EDGES);
+    timed_request(CMD_WRITE, ADDR_KEY_SELECT + 16'(KEY_BYTES - 1), sb.latest().key_select[KEY_BYTES - 1],
+                  CLEAR_RESPONSE_EDGES, CLEAR_RESPONSE_EDGES);
+    flows = new(sb.latest().key_select);
+    flows.add_random(rng, 16);
+    sink_mode = SINK_READY;
+    send_auto(flows, 100000);
+    for (int i = 0; i < 8; i++) begin
+      core_cycles(20 + rng.below(40));
+      timed_request(CMD_WRITE, ADDR_GLOBAL + 16'(i), rng.next(), RESPONSE_EDGES,
+                    FLOWING_RESPONSE_EDGES);
+    end
+    auto_remaining = 0;
+    drain();
 
     section("busy node");
     // A node busy with a request bounces the next one with BUSY
@@ -2374,7 +2449,7 @@ module flow_stage_tb;
     count = u_ring.bytes_in;
     u_ring.send_frame(u_ring.request_frame(dut_node, CMD_WRITE, first_addr, first_value));
     wait_ring_byte(count, 7);
-    cfg_cycles(6);
+    wait_capture();
     assert_cfg_reset();
     cfg_cycles(4);
     release_cfg_reset();
@@ -2683,8 +2758,7 @@ module flow_stage_tb;
     count = u_ring.bytes_in;
     u_ring.send_frame(u_ring.request_frame(dut_node, CMD_WRITE, first_addr, first_value));
     wait_ring_byte(count, 7);
-    cfg_cycles(2);
-    core_cycles(60);
+    wait_capture();
 
     // Ring reset alone, then enumeration
     answers = u_ring.response_count;
