@@ -649,6 +649,40 @@ vector shows the count it saw.
      - Both vectors leave with their data.
      - ``latency`` run, section "sequences under a stopped sink", with the sink
        started 0 to 20 cycles after the first vector
+   * - pipeline-r1-ready, pipeline-r1-lost-update, pipeline-early-issue,
+       pipeline-no-w-bypass, pipeline-no-shadow
+     - Idle block, sink ready. Flow A in cycle 1 and again in cycle
+       1 + d, for d from 1 to 9, alone and with flows C and D in turn in
+       every cycle between.
+     - A shows counts 1 and 2, and C and D each count from 1. The second A
+       leaves at least five cycles after the first.
+     - ``latency`` run, section "one flow after a recent issue", sequences
+       recent-issue-alone and recent-issue-between. The second A enters as
+       the first issues (d = 1), one to four advances after it (d = 2 to
+       5) or later, which extends the same-advance compare of
+       pipeline-r1-ready to the recent issues. It takes its context from
+       the W register, the shadow or the memory (plan, section 4.3)
+   * - pipeline-no-stall, pipeline-no-w-bypass, pipeline-no-shadow
+     - Sink stopped. Flows C and D in cycles 1 and 2, flow A in cycle
+       2 + l and again 1 to 9 cycles later, for l from 1 to 8. The sink
+       starts 15 cycles after the second A.
+     - C and D fill the output register and its skid entry, so processing
+       stops before, as or after the second A enters. Counts 1, 1, 1 and 2,
+       with the A vectors in order.
+     - ``latency`` run, section "one flow after a recent issue", sequence
+       recent-issue-stopped. It also covers the decision of section 5 that
+       a descriptor entering in a cycle without an advance counts down in
+       advances
+
+The ``random`` run ends with the section "header edits". Its program gives
+each of ten actions four header edits, so that every edit slot (0 to 3)
+replaces every vector word (0 to 7), and two actions put all four edits on
+one word. Forty vectors pass a random sink, and each output must carry its
+four edits as well as match the reference model. The section covers no
+model finding, because the pipeline model replaces the EFSM, header edits
+included, by a counter (section 3.3). The directed runs above show their
+counts through edits of words 4 to 7 only, and this section covers the
+other words and slots.
 
 5. Decisions
 ============
