@@ -33,8 +33,11 @@ if {$step eq "scan"} {
 # Global placement on timing and routes
 # ============================================================================
 if {$step eq "gp"} {
+  if {![info exists place_routability_target]} {
+    set place_routability_target 1.0
+  }
   global_placement -skip_initial_place -timing_driven -routability_driven \
-    -density $place_density
+    -density $place_density -routability_target_rc_metric $place_routability_target
   check_macros
   check_supplies 0
 }

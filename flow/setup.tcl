@@ -56,6 +56,24 @@ set tech  [ord::get_db_tech]
 # Cells that no step may add
 set_dont_use $tech_dont_use_layout
 
+# Empty sites kept beside the cells that the block names by pattern
+if {[info exists place_padding]} {
+  foreach {pattern left right} $place_padding {
+    set padded {}
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [$inst getName]]} {
+        lappend padded [$inst getName]
+      }
+    }
+    if {[llength $padded] == 0 && [info exists ::env(STAGE_INPUT)]} {
+      error "setup: no instance matches the padding pattern $pattern"
+    }
+    if {[llength $padded] > 0} {
+      set_placement_padding -instances $padded -left $left -right $right
+    }
+  }
+}
+
 # ============================================================================
 # Constraints and wire values
 # ============================================================================

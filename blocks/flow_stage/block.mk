@@ -27,8 +27,15 @@ GDS_EMPTY_MACROS := fake(regfile|ram).*
 # Synthesis and netlist checks
 # ============================================================================
 SYNTH_RESERVE_CLOCK := core_clk
-SYNTH_KEEP_MODULES  := fs_reset_sync fs_sync
+# The synchronizers keep their borders for the reset bypass. The key
+# extractors keep theirs, so that the front and the back extractor each
+# decode the key selections beside their own byte crossbar instead of
+# sharing one decoder across the band below the north macro row.
+SYNTH_KEEP_MODULES  := fs_reset_sync fs_sync fs_key_extract
 EQ_CLOCKS           := $(CLOCKS)
+
+# Planned placed instances, taps left out (plan, section 8.1)
+PLANNED_INSTANCES := 50700
 
 # Ports held during the scan shift, beside scan_en at 1
 SCAN_SHIFT_TIES := core_rst_n=1 cfg_rst_n=1 test_mode=1

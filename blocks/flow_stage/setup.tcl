@@ -38,6 +38,20 @@ set scan_tail_pattern {first_stage}
 # ============================================================================
 set place_density 0.55
 
+# The byte crossbars of the two key extractors take every bit of the
+# vector to 13 selects. Packed at the placement density below the packet
+# buffer they asked for 113% of the horizontal tracks there, so their
+# cells keep two empty sites on each side (instance pattern, left, right).
+set place_padding {
+  {^u_ingress\.u_key_extract\.} 2 2
+  {^u_back\.u_key\.}           2 2
+}
+
+# Routing demand that global placement aims at, against the capacity that
+# it finds. At the tool's 1.0 the band below the north macro row still
+# asked for up to 107% of the tracks that detailed routing fills.
+set place_routability_target 0.9
+
 # Repair aims at the specification's setup reserve after placement (ps),
 # which the clock tree, wires and hold cells use up later
 set place_setup_reserve 118
@@ -51,13 +65,12 @@ set place_pin_buffers {wen_in BUFx6f_ASAP7_75t_L write_enable}
 # ============================================================================
 # Routing
 # ============================================================================
-# Part of each layer's tracks is kept back for detailed routing. At the
-# platform's quarter, about 20 gcell edges stayed one track over the kept
-# capacity, with free tracks beside them, and at a fifth still 2 to 9 edges
-# of M2 or M4 below the buffer macros, where the vector read data fan out
-# to the back extractor. Detailed routing has ended without violations in
-# every run, so 15% is kept back.
-set route_adjustment 0.15
+# Part of each layer's tracks is kept back for detailed routing. With 15%
+# kept back, global routing filled the band below the north macro row to
+# 107 to 113% of what detailed routing fills with ease. With the
+# platform's quarter it spreads those wires instead, and the tightest
+# area stays at or under 100% without overflow.
+set route_adjustment 0.25
 
 # Margins kept at global route for the change to extracted wires, which
 # moved hold by -9 to +1 ps in trials (the ECO stage repairs what falls
