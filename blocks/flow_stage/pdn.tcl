@@ -10,25 +10,29 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # Strap sizes
 # ============================================================================
-# Each M8 strap lies over an M6 strap of its net: ground over the first M6
-# strap of every third period, power over the power strap of the next one.
-# At every fourth period the rows and macros along the north edge hung on
-# M5 alone for up to 19 um, and the static drop reached 5.7%. Every second
-# period is closer than the grid generator allows for a pair of 1.6 um straps.
+# Each M8 strap lies over an M6 strap of its net. The two nets' M6 straps
+# are half a period apart, so that an M8 strap of each net fits in every
+# M6 period, and both nets reach within 3 um of the north and south edges,
+# where the macro rows draw most of the current. The M9 pairs start with
+# power at the west edge, so that VDD reaches the north-west corner as
+# closely as VSS does. With M8 over every third period, ground first, the
+# north-west buffer macros hung on one VDD via stack 12 um of M8 away from
+# the nearest VDD M9 strap, and the static drop there reached 4.7%.
 set m5_width   0.12
 set m5_spacing 0.072
 set m5_pitch   4.32
 set m6_width   0.288
-set m6_spacing 0.096
 set m6_pitch   5.4
+set m6_spacing [expr {$m6_pitch / 2 - $m6_width}]
 set m6_offset  1.0
 set m8_width   1.6
-set m8_pitch   [expr {3 * $m6_pitch}]
-set m8_spacing [expr {$m6_pitch + $m6_width + $m6_spacing - $m8_width}]
-set m8_offset  $m6_offset
+set m8_pitch   $m6_pitch
+set m8_spacing [expr {$m6_pitch / 2 - $m8_width}]
+set m8_offset  [expr {$m6_offset + $m6_width / 2 - $m8_width / 2}]
 set m9_width   1.6
-set m9_pitch   21.6
+set m9_pitch   10.8
 set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
+set m9_offset  0.4
 
 # ============================================================================
 # Core grid
@@ -39,7 +43,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset \
+  -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -51,9 +56,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ============================================================================
 # Macro grid
 # ============================================================================
-# The macros' supply pins run across them on M4 and meet the M5 straps.
+# The macros' supply pins run across them on M4. The core's M5 straps
+# crossed some of them only once per net, or under an M7 band where no
+# via stack can stand (u_buffer.u_macro2). Four M5 pairs of the macro's
+# own, 2.4 um apart with the outer ones within 0.5 um of its ends, take
+# every pin to the M6 straps, which carry the current to the via columns
+# beside the bands.
+set macro_m5_pitch  2.4
+set macro_m5_offset 0.35
 define_pdn_grid -name macro -macro -default -voltage_domains CORE
+add_pdn_stripe -grid macro -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch \
+  -offset $macro_m5_offset -starts_with POWER
 add_pdn_connect -grid macro -layers {M4 M5}
+add_pdn_connect -grid macro -layers {M5 M6}
 
 pdngen
 
