@@ -13,7 +13,7 @@ STAGE_DB_final   := $(FINAL_DB)
 STAGE_SPEF_route := $(RC_DIR)/5_2_route.spef
 STAGE_SPEF_final := $(RC_DIR)/6_final.spef
 
-CHECK_ENV = DESIGN_SDC=$(FLOW_SDC)
+CHECK_ENV = DESIGN_SDC=$(FLOW_SDC) PLANNED_INSTANCES=$(PLANNED_INSTANCES)
 
 .PHONY: check-targets check-reserve-place check-reserve-cts check-reserve-route check-reserve-final \
   check-slvt-final check-cells check-m7 check-size check-port-clocks rc-fit check-rc test-target-cases
@@ -86,8 +86,8 @@ check-m7: $(FINAL_DB) $(TECH)/cells.tcl scripts/check_m7.tcl $(FLOORPLAN_CHECK_I
 	  done
 
 check-size: $(PLACED_DB) $(FINAL_DB) $(TECH)/cells.tcl scripts/check_size.tcl
-	$(call run_check,check_size_place,env CHECK_STAGE=place CHECK_DB=$(PLACED_DB) $(PNR) scripts/check_size.tcl)
-	$(call run_check,check_size_final,env CHECK_STAGE=final CHECK_DB=$(FINAL_DB) $(PNR) scripts/check_size.tcl)
+	$(call run_check,check_size_place,env $(CHECK_ENV) CHECK_STAGE=place CHECK_DB=$(PLACED_DB) $(PNR) scripts/check_size.tcl)
+	$(call run_check,check_size_final,env $(CHECK_ENV) CHECK_STAGE=final CHECK_DB=$(FINAL_DB) $(PNR) scripts/check_size.tcl)
 
 # ============================================================================
 # Clock arrival at the port registers

@@ -15,11 +15,14 @@ apply_case
 # ============================================================================
 # Targets
 # ============================================================================
-# The planned count is about 49,000 placed instances. One update ALU, the
-# step by which the count is tuned, is about 1,500 cells.
+# The block gives its planned count of placed instances. One update ALU,
+# the step by which the count is tuned, is about 1,500 cells.
+if {![info exists ::env(PLANNED_INSTANCES)]} {
+  error "check_size: PLANNED_INSTANCES is not set"
+}
 set utilization_target    52.0
 set utilization_tolerance 0.5
-set planned_instances     49000
+set planned_instances     $::env(PLANNED_INSTANCES)
 set instance_tolerance    1500
 
 proc area_um2 {master} {
