@@ -82,9 +82,12 @@ own-checks-final: $(FINAL_DB) $(FINAL_GDS)
 	echo "own checks on the final layout: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Runs the command even when an own check fails, and fails if either does
+# Runs the command even when an own check fails, and fails if either does.
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL_DB) $(FINAL_GDS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-final || status=1; \
 	exit $$status
