@@ -283,14 +283,67 @@ clock domain, and no chain ends on the first stage of a synchronizer.
 6.3 Power grid and routing layers
 ---------------------------------
 
-M1 and M2 carry the cell rails, M5 and M6 the core straps (M5 also crosses
-the macros' M4 supply pins), and M8 and M9 form the mesh that carries the
-block's supply pins, on M9. Signals use M1 to M7. A third of the M7 tracks,
-in evenly spaced vertical bands, is reserved for the chip's buses over the
-block, as routing blockage that the abstract exports as free tracks.
+M1 and M2 carry the cell rails, M5 and M6 the core straps, and M8 and M9
+form the mesh that carries the block's supply pins, on M9. Signals use M1
+to M7. A third of the M7 tracks, in 34 evenly spaced vertical bands of 32
+tracks (2.0 um wide, 6.1 um apart), is reserved for the chip's buses over
+the block, as routing blockage that the abstract exports as free tracks.
 Nothing of the block lies in M7 inside a band, and M7 carries no supply
 stripe. Each M8 strap lies over an M6 strap of its net, and the stacked vias
-from M6 to M8 stand in short arrays on fixed columns between the bands.
+from M6 to M8 stand in 4 x 4 cut arrays on 33 fixed columns, one in the
+middle of each free stretch between the bands.
+
+The grid is laid out from the macro rows, which draw most of the current.
+The 21 macros take 6.2 mW each for a register file and 3.9 mW for the
+action memory in the drop analysis (their modelled power plus 1.5 mW),
+against about 42 mW for all the cells, and they sit along the north and
+south edges. The straps are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of one net (um)
+     - Placement
+   * - M5, core
+     - vertical
+     - 0.12
+     - 4.32
+     - pairs, 0.072 um apart
+   * - M5, over each macro
+     - vertical
+     - 0.12
+     - 2.4
+     - four pairs, the outer ones within 0.5 um of the macro's ends
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - the two nets half a period apart
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - over each M6 strap
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - the two nets half a period apart, power first at the west edge
+
+Each macro's supply pins run across it on M4. The macro's own M5 pairs
+meet every pin near both of its ends, also under an M7 band where no via
+stack can stand, and carry the current to the M6 straps, which reach a via
+column within 3 um. With M8 over every M6 strap, both nets have a via stack
+every 5.4 um along each column and reach within 3 um of the north and
+south edges. The M9 straps of both nets lie 5.4 um apart, so that VDD
+reaches the north-west corner as closely as VSS does. The grid that this
+one replaced had M8 over every third M6 period, ground first, and the
+core's M5 alone over the macros. It left the north-west buffer macros on
+one VDD via stack 12 um of M8 away from the first VDD M9 strap, with a
+static drop of 4.68% on VDD.
 
 The specification's limit on static IR drop is under 3% of the supply per
 rail, taking 1.5 mW per SRAM macro. The drop is analyzed at the power of
@@ -330,8 +383,12 @@ area is derived below from the kit's LEF sizes.
      - 6,987
 
 With the planned 7,200 um2 of cells the core is (7,200 + 6,987) / 0.52 =
-27,280 um2, or about 202 x 135 um. The floorplan script computes the size
-again from the synthesized netlist and finds every macro by query.
+27,280 um2, or about 202 x 135 um. At the freeze of the RTL the
+synthesized netlist gave a core of 202.122 x 136.08 um (3,743 sites by 63
+steps of eight rows), inside a margin of 2.16 um, so the die is 206.442 x
+140.4 um (28,985 um2). The outline is kept from then on, and the
+utilization of later netlists is reported against it. The floorplan script
+finds every macro by query.
 
 Data flows from west to east. Ingress, the front extractor, the hash and
 the scheduler sit in the west, beside the ``hdr_in`` pins, under the four
@@ -349,6 +406,25 @@ the output stage take the east. The ring node and the crossing sit in the
 south-west beside their pins. Header input pins are on the west edge,
 output pins on the east edge, and the ring, clock, reset and test pins on
 the south edge.
+
+The band below the north macro row carries the most horizontal wire. The
+buffer's 256 read data bits leave its two pin channels at the west end of
+the row and fan out to the back extractor's byte crossbar (13 selects of 32
+bytes), to the five word selects and to the C-stage vector register, so
+the vector runs east under the row. The layout keeps room there in four
+ways:
+
+* The two key extractors are synthesized as modules of their own. With the
+  design flattened, synthesis shared one decoder of the key selections
+  between the front and the back extractor, and about 150 of its outputs
+  crossed the band between them.
+* The cells of both byte crossbars keep two empty sites on each side in
+  placement.
+* Global placement aims the routing demand at 90% of what the global route
+  finds, instead of 100%.
+* Global routing keeps a quarter of each layer's tracks back for detailed
+  routing, so that the router spreads wires out of the band instead of
+  filling it.
 
 8. Budgets
 ==========
@@ -409,10 +485,15 @@ to bring the placed count nearest 49,000. One ALU with its operand muxes
 is about 1,500 cells. If the count is still off by more than that step,
 the planned size is corrected here and nothing is padded or cut.
 
-The planned size of about 49,000 placed instances is held by the
-project's own count after placement. The sign-off limit on cells is a
-ceiling on the synthesized netlist at twice that figure, so that
-synthesis settings alone cannot fail it.
+ALU_COUNT stands at 6, the lowest count accepted. The placed netlist of
+run P6 had 49,541 instances, taps left out. Keeping the two key extractors apart
+in synthesis added 736 cells, and the padding of their crossbars about 440
+repair cells (section 7), which brought the count to 50,716, more than one
+ALU's step above 49,000. The planned size is therefore corrected to 50,700
+placed instances, held by the project's own count after placement with the
+same step of 1,500 as its tolerance. The sign-off limit on cells is a
+ceiling on the synthesized netlist at 98,000, twice the specification's
+estimate of 49,000, so that synthesis settings alone cannot fail it.
 
 8.2 Timing
 ----------
