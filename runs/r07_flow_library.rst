@@ -29,11 +29,11 @@ byte for byte the same.
 
 Run P7 is ``make final THREADS=8`` from an empty build folder on commit
 9b86af4. The baseline is a build of the flow before the split at 8 threads,
-from the tree of commit c8217c0. Its floorplan log prints the utilization
-line without the words "against 52 % planned" that c8217c0's floorplan
-script adds, so the baseline's script differed from c8217c0 in that
-message. Every DEF and the netlists of P7 are byte for byte equal to the
-baseline's, header lines included, as listed below.
+on commit c29d82c, whose floorplan still sized the die from the netlist.
+Commit c8217c0 fixes the outline at the same figures, and its floorplan
+stage gave a ``2_floorplan.def`` equal to the baseline's. Every DEF and the
+netlists of P7 are byte for byte equal to the baseline's, header lines
+included, as listed below.
 
 .. list-table::
    :header-rows: 1
