@@ -183,6 +183,102 @@ until the stage that measures them is reached.
      - 52,828
      - 8,173
      - `r07_flow_library`_
+   * - C1
+     - c8217c0, trial
+     - 6
+     - global route, key extractors kept apart
+     - +147.9
+     - 0
+     - +10.0
+     - 0
+     - -
+     - -
+     - -
+     - `r08_routing_room_and_grid`_
+   * - C2
+     - c8217c0, trial
+     - 6
+     - global route, C1 with crossbar padding
+     - +136.0
+     - 0
+     - +11.1
+     - 1
+     - -
+     - -
+     - -
+     - `r08_routing_room_and_grid`_
+   * - C3
+     - c8217c0, trial
+     - 6
+     - global route, C2 aimed at 90% demand
+     - +93.6
+     - 0
+     - +11.0
+     - 1
+     - -
+     - -
+     - -
+     - `r08_routing_room_and_grid`_
+   * - C4
+     - c8217c0, trial
+     - 6
+     - global route, C1 aimed at 90% demand
+     - +123.7
+     - 0
+     - +9.1
+     - 0
+     - -
+     - -
+     - -
+     - `r08_routing_room_and_grid`_
+   * - C5
+     - c8217c0, trial
+     - 6
+     - global route, C3 with the new grid
+     - +104.2
+     - 0
+     - +9.7
+     - 0
+     - -
+     - -
+     - -
+     - `r08_routing_room_and_grid`_
+   * - C6
+     - c8217c0, trial
+     - 6
+     - global route, C2 with the new grid
+     - +103.3
+     - 0
+     - +10.0
+     - 1
+     - -
+     - -
+     - -
+     - `r08_routing_room_and_grid`_
+   * - C8
+     - c8217c0, trial
+     - 6
+     - global route, C5's settings on P6's grid
+     - +96.5
+     - 0
+     - +10.0
+     - 0
+     - -
+     - -
+     - -
+     - `r08_routing_room_and_grid`_
+   * - C5, 25% kept back
+     - c8217c0, trial
+     - 6
+     - GDS, C5 with a quarter of the tracks kept back
+     - +104.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 53,291
+     - -
+     - `r08_routing_room_and_grid`_
 
 The trials T1 to T5 and P6 are described in `r06_review_fixes`_; T1 and T2
 ran in a copy of the tree on P4's netlist, and T2's blockage was never
@@ -193,6 +289,9 @@ fitted layer RC is described in r04 and is not in the table, because its
 layout was rebuilt. The RC fit itself is recorded in `r03_rc_fit`_. P7
 rebuilt the layout with the flow split into a library and the block's own
 files, and every stage's DEF equals that of the flow before the split.
+The trials C1 to C8 ran in copies of the tree of commit c8217c0 with the
+changes that `r08_routing_room_and_grid`_ lists. Their WNS, hold and
+overflow are those after the repair at global route. C7 was not run.
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_placement: r02_placement.rst
@@ -200,3 +299,4 @@ files, and every stage's DEF equals that of the flow before the split.
 .. _r04_first_signoff: r04_first_signoff.rst
 .. _r06_review_fixes: r06_review_fixes.rst
 .. _r07_flow_library: r07_flow_library.rst
+.. _r08_routing_room_and_grid: r08_routing_room_and_grid.rst
