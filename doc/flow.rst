@@ -149,9 +149,9 @@ The library gives the block the steps below.
    * - Step
      - Script
      - Taken from the block
-   * - Kit views, corners, modes, constraints, layer RC
+   * - Kit views, corners, modes, constraints, layer RC, placement padding
      - ``flow/setup.tcl``
-     - design name, SDC files
+     - design name, SDC files, cells to pad by name pattern
    * - Scan swap and chains stitched by location
      - ``flow/scan.tcl``
      - chains per clock, reset synchronizers, chain tail pattern
@@ -160,7 +160,7 @@ The library gives the block the steps below.
      - none
    * - Global placement, buffers at macro pins, repair, legalization
      - ``flow/place.tcl``
-     - density, setup reserve, pins to buffer
+     - density, routing demand aimed at, setup reserve, pins to buffer
    * - Clock trees, macro clock branch, repair
      - ``flow/cts.tcl``
      - ``clock.tcl``
