@@ -10,10 +10,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # Strap sizes
 # ============================================================================
-# Each M8 strap lies over an M6 strap of its net. The two nets' M6 straps
-# are half a period apart, so that an M8 strap of each net fits in every
-# M6 period, and both nets reach within 3 um of the north and south edges,
-# where the macro rows draw most of the current. The M9 pairs start with
+# Each M8 strap lies centred over an M6 strap of its net. The two nets' M6
+# straps are half a period apart, so that an M8 strap of each net fits in
+# every M6 period, and both nets reach within 3.7 um of the north and south
+# edges, where the macro rows draw most of the current. The M9 pairs start with
 # power at the west edge, so that VDD reaches the north-west corner as
 # closely as VSS does. With M8 over every third period, ground first, the
 # north-west buffer macros hung on one VDD via stack 12 um of M8 away from
@@ -28,7 +28,7 @@ set m6_offset  1.0
 set m8_width   1.6
 set m8_pitch   $m6_pitch
 set m8_spacing [expr {$m6_pitch / 2 - $m8_width}]
-set m8_offset  [expr {$m6_offset + $m6_width / 2 - $m8_width / 2}]
+set m8_offset  $m6_offset
 set m9_width   1.6
 set m9_pitch   10.8
 set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
