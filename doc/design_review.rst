@@ -173,3 +173,98 @@ test and run on the design as it stood. The table gives the result.
      - Testbench run ``tables`` (also alone as ``+test=keys``), which
        failed on the design before the fix, with a HASH_SEED write and the
        selections rewritten one by one during traffic.
+
+3. Review of the changed floorplan and grid
+===========================================
+
+The outline was frozen, the supply grid was laid out again from the macro
+rows, and the layout gained room below the north macro row (plan, sections
+6.3 and 7). One reviewer who had no part in these changes was given the
+requirements and the changed plan, with the trial layout C5 that
+implements it, and worked cases through them. The table gives each fault
+that was shown and its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - major
+     - The new grid has 51 M8 straps, 1.6 um wide with gaps of 1.1 um. A
+       top-level M8 wire of 1 um or more needs about 1.0 um of spacing on
+       each side over a run of 1.8 um, so no M8 of the top fits between
+       the straps. The integration notes still listed the old M9 pins and
+       offered M8 between the straps, so a top grid drawn from them would
+       break the spacing rules against the abstract.
+     - The plan states that M8 and M9 over the block belong to its grid,
+       that the top draws no M8 over the block and connects on the M9
+       pins, and that the top's signals cross in the M7 bands. The
+       integration notes were rewritten from the new abstract.
+     - Plan, section 6.3. Integration notes, supply pins and routing over
+       the block, from run S4's views, and the views' own check.
+   * - S2
+     - minor
+     - The plan said that both nets reach within 3 um of the north and
+       south edges. The generator starts the M6 and M8 pairs with ground,
+       so VDD's southernmost strap lies 3.7 um above the core's south edge,
+       and the south row's lowest VDD pins reach it over 3.3 um of M5.
+     - The plan gives the distances of each net from both edges (1.0 and
+       3.7 um at the south, 0.08 and 2.78 um at the north). The grid was
+       not changed, because the drop stays far under the limit.
+     - Plan, section 6.3. Sign-off IR check in run S4.
+   * - S3
+     - minor
+     - The M8 offset was computed as a strap edge, while the generator
+       takes it as the centre line, so each M8 strap lay 0.656 um south of
+       its M6 strap and the via stack's M8 pad ended exactly at the strap's
+       edge. The bottom VSS strap reached 0.456 um into the core margin.
+     - The M8 straps take the M6 offset and lie centred over their M6
+       straps. Signal routing does not see M8, so the routed layout is
+       otherwise the same.
+     - Sign-off grid, DRC and IR checks in run S4.
+   * - S4
+     - minor
+     - The plan said that four M5 pairs lie over each macro with the outer
+       ones within 0.5 um of its ends. The action memory gets 14 pairs,
+       and the register files' last strap ends 0.56 um from their east end.
+       The action memory's top VDD M6 strap overlaps it by 0.044 um only,
+       so the generator leaves 14 M5 to M6 vias out there.
+     - The plan gives the real counts and distances. The action memory is
+       fed by its other M6 straps, and its drop is not the worst.
+     - Plan, section 6.3. Sign-off IR check in run S4.
+   * - S5
+     - minor
+     - The plan said that the M6 straps reach a via column within 3 um.
+       The columns are 6.08 um apart, so the worst point inside the core is
+       3.04 um away, and at the west and east ends of the core 3.9 um, for
+       example for the west M5 pair of ``u_buffer.u_macro0``.
+     - The plan gives 3.04 um inside the core and 3.9 um at its ends.
+     - Plan, section 6.3.
+   * - S6
+     - minor
+     - The height of the middle band was not updated to the frozen core:
+       135 - 67.2 = 67.8 um should be 136.08 - 67.2 = 68.88 um, and 74.48
+       um under the packet buffer.
+     - Recomputed in the plan.
+     - Plan, section 7.
+   * - S7
+     - minor
+     - "2.0 um wide, 6.1 um apart" for the M7 bands reads as a gap of
+       6.1 um, which would take 34 x 8.1 = 275 um, wider than the die. The
+       bands are 2.016 um wide at a pitch of 6.08 um, with gaps of 4.0 to
+       4.06 um, 1,088 of 3,226 tracks.
+     - The plan gives width, pitch and gaps.
+     - Plan, section 6.3. Own M7 check on the final database.
+
+The reviewer also worked the case of the two key extractors, now separate
+modules, seeing different key selections while KEY_SELECT0 to 12 are
+written. It does not fail: both read the same committed selections, the
+commit waits for every buffer slot to be free and for stages R to W to be
+empty, and the clear sweep ends before ingress resumes. The area,
+utilization, aspect ratio, planned size, timing reserves, via columns and
+M8 and M9 use of C5 were recomputed and held.

@@ -286,7 +286,8 @@ clock domain, and no chain ends on the first stage of a synchronizer.
 M1 and M2 carry the cell rails, M5 and M6 the core straps, and M8 and M9
 form the mesh that carries the block's supply pins, on M9. Signals use M1
 to M7. A third of the M7 tracks, in 34 evenly spaced vertical bands of 32
-tracks (2.0 um wide, 6.1 um apart), is reserved for the chip's buses over
+tracks (2.016 um wide at a pitch of 6.08 um, with gaps of 4.0 to 4.06
+um), is reserved for the chip's buses over
 the block, as routing blockage that the abstract exports as free tracks.
 Nothing of the block lies in M7 inside a band, and M7 carries no supply
 stripe. Each M8 strap lies over an M6 strap of its net, and the stacked vias
@@ -316,7 +317,9 @@ south edges. The straps are listed below.
      - vertical
      - 0.12
      - 2.4
-     - four pairs, the outer ones within 0.5 um of the macro's ends
+     - from 0.35 um inside the west end, four pairs over a register file
+       (the last within 0.56 um of its east end) and 14 over the action
+       memory
    * - M6
      - horizontal
      - 0.288
@@ -326,7 +329,7 @@ south edges. The straps are listed below.
      - horizontal
      - 1.6
      - 5.4
-     - over each M6 strap
+     - centred over each M6 strap, 1.1 um apart
    * - M9
      - vertical
      - 1.6
@@ -336,14 +339,21 @@ south edges. The straps are listed below.
 Each macro's supply pins run across it on M4. The macro's own M5 pairs
 meet every pin near both of its ends, also under an M7 band where no via
 stack can stand, and carry the current to the M6 straps, which reach a via
-column within 3 um. With M8 over every M6 strap, both nets have a via stack
-every 5.4 um along each column and reach within 3 um of the north and
-south edges. The M9 straps of both nets lie 5.4 um apart, so that VDD
+column within 3.04 um inside the core and within 3.9 um at its west and
+east ends. With M8 over every M6 strap, both nets have a via stack every
+5.4 um along each column. The nearest straps of VSS and VDD lie 1.0 and 3.7
+um from the south edge of the core and 0.08 and 2.78 um from its north
+edge. The M9 straps of both nets lie 5.4 um apart, so that VDD
 reaches the north-west corner as closely as VSS does. The grid that this
 one replaced had M8 over every third M6 period, ground first, and the
 core's M5 alone over the macros. It left the north-west buffer macros on
 one VDD via stack 12 um of M8 away from the first VDD M9 strap, with a
 static drop of 4.68% on VDD.
+
+M8 and M9 over the block belong to its grid. The gaps between the M8
+straps are 1.1 um, narrower than a wire of the top with its spacing, so the
+top draws no M8 over the block and connects to the M9 pins. The top's
+signals cross the block in the M7 bands.
 
 The specification's limit on static IR drop is under 3% of the supply per
 rail, taking 1.5 mW per SRAM macro. The drop is analyzed at the power of
@@ -399,7 +409,8 @@ edges face a shared channel of 8 um, with 2 um between pairs. Each row
 spans 4 x 24.72 + 3 x 2 = 104.9 um. The north row starts east of the buffer
 macros. Banks 0 and 1 are in the north row and banks 2 and 3 in the south
 row, so that each 64-bit slice of the four banks meets in the middle band
-(135 - 2 x 33.6 = 67.8 um high), where the R stage, the condition units and
+(136.08 - 2 x 33.6 = 68.88 um high, 74.48 um under the packet buffer),
+where the R stage, the condition units and
 the transition table sit. The action memory ends the south row at the east,
 with its pins facing the ALU array. The ALUs, the header-action unit and
 the output stage take the east. The ring node and the crossing sit in the
