@@ -41,16 +41,28 @@ report_stage_timing 5_3_eco_routed
 set setup [worst_slack -max -scene slow]
 set hold [worst_hold]
 
+# The scan_en tree is held constant by case analysis in both modes, so
+# repair sees its slew only with scan_en free. Its routed wires once took
+# eight pins to 425 ps against a limit of 320 ps.
+unset_case_analysis [get_ports scan_en]
+tee -quiet -variable scan_enable_report {report_check_types -violators -max_slew -max_capacitance -max_fanout}
+set scan_enable_faults [regexp -all -line {VIOLATED} $scan_enable_report]
+read_constraints
+
 # ============================================================================
 # Repair
 # ============================================================================
 # New and resized cells are placed legally and their nets routed again,
 # incrementally, on the routed block.
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
+if {$setup >= $setup_margin && $hold >= $hold_margin && $scan_enable_faults == 0} {
   puts [format "eco: nothing to repair, slow setup WNS %+.1f ps, hold WNS %+.1f ps" $setup $hold]
 } else {
-  puts [format "eco: repairing slow setup WNS %+.1f ps, hold WNS %+.1f ps" $setup $hold]
+  puts [format "eco: repairing slow setup WNS %+.1f ps, hold WNS %+.1f ps, %d design rule faults with scan_en free" \
+    $setup $hold $scan_enable_faults]
   global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  read_constraints
   repair_timing -setup -setup_margin $setup_margin
 
   # Only the ends under the margin get delay cells, which keeps the patch

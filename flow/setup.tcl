@@ -332,6 +332,12 @@ proc report_stage_timing {stage} {
   }
   report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/${stage}_electrical.rpt
 
+  # Case analysis holds scan_en in both modes and hides its tree from the
+  # report, so the tree is reported once more with scan_en free
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -violators -max_slew -max_capacitance -max_fanout >> $report_dir/${stage}_electrical.rpt
+  read_constraints
+
   foreach scene $timing_scenes {
     puts [format "timing: %s %-13s setup WNS %+7.1f TNS %8.1f ps, hold WNS %+6.1f TNS %7.1f ps" \
       $stage $scene [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
