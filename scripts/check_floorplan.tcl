@@ -62,7 +62,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [area_um2 $master]}]
-  } elseif {![string match TAPCELL* [$master getName]]} {
+  } elseif {[lsearch -exact [concat $tech_tap_cells $tech_fill_cells] [$master getName]] < 0
+            && [$master getType] ne "CORE_SPACER"} {
     set placed_area [expr {$placed_area + [area_um2 $master]}]
   }
 }
@@ -78,7 +79,7 @@ if {$cell_property eq "NULL" || $target_property eq "NULL"} {
     [format "starting %.2f %% (cells after scan swap and macros), target %.0f +- %.1f %%" \
       $start $utilization_target $utilization_tolerance]
 }
-puts [format "INFO  %-18s  %.2f %% (cells without taps and macros over the core)" \
+puts [format "INFO  %-18s  %.2f %% (cells without taps and fill, and macros, over the core)" \
   placed_utilization [expr {100.0 * ($placed_area + $macro_area) / $core_area}]]
 
 set aspect [expr {double([$core dx]) / [$core dy]}]
