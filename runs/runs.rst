@@ -279,6 +279,30 @@ until the stage that measures them is reached.
      - 53,291
      - -
      - `r08_routing_room_and_grid`_
+   * - S4
+     - ed52bd2
+     - 6
+     - whole sign-off from a clean checkout, FAIL on slew
+     - +108.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 53,291
+     - 8,113
+     - `r09_whole_signoff`_
+   * - S5
+     - b59a3f4
+     - 6
+     - whole sign-off from a clean checkout, PASS
+     - +108.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 53,292
+     - 8,113
+     - `r09_whole_signoff`_
 
 The trials T1 to T5 and P6 are described in `r06_review_fixes`_; T1 and T2
 ran in a copy of the tree on P4's netlist, and T2's blockage was never
@@ -292,6 +316,9 @@ files, and every stage's DEF equals that of the flow before the split.
 The trials C1 to C8 ran in copies of the tree of commit c8217c0 with the
 changes that `r08_routing_room_and_grid`_ lists. Their WNS, hold and
 overflow are those after the repair at global route. C7 was not run.
+S4 and S5 are whole runs of ``make signoff`` from clean checkouts. Their
+figures are the sign-off command's, worst over both modes and the three
+corners, and their layouts are the same up to the ECO of S5.
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_placement: r02_placement.rst
@@ -300,3 +327,4 @@ overflow are those after the repair at global route. C7 was not run.
 .. _r06_review_fixes: r06_review_fixes.rst
 .. _r07_flow_library: r07_flow_library.rst
 .. _r08_routing_room_and_grid: r08_routing_room_and_grid.rst
+.. _r09_whole_signoff: r09_whole_signoff.rst
