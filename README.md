@@ -7,67 +7,79 @@ contexts, runs the flow's extended state machine (four condition units, a
 16-entry ternary transition table, a 64-entry action memory and six update
 ALUs), writes the context back, edits the vector and sends it on. Tables
 are loaded over a byte-wide configuration ring on its own 100 MHz clock.
-The block has 21 SRAM macros and about 49,100 placed cells.
+The block has 21 SRAM macros and 50,716 placed cells.
 
 ![Placed layout](doc/layout_placed.png)
 
-The placed layout above (run P6) shows the context register files in two
+The placed layout above (run S5) shows the context register files in two
 rows along the north and south edges, the packet buffer at the north-west
-and the action memory at the east end of the south row.
+and the action memory at the east end of the south row. The back
+extractor's byte crossbar, whose cells are padded, lies in the band below
+the north row.
 
 ## Targets and results
 
-The table gives the specification's targets against the latest measured
-figures and the run that measured them (`runs/runs.rst`). S3 is the whole
-sign-off run on commit 975edf0, whose layout is run P6. Figures rest on the
-kit's typical-only SRAM views, derated by 10%, so timing, power and drop
-that involve the macros are estimates.
+The table gives the specification's targets against the figures of run
+S5, the whole sign-off run of `make signoff` from a clean checkout of
+commit b59a3f4 (`runs/r09_whole_signoff.rst`). Timing, drop and power
+figures are the sign-off command's, worst over both modes and the three
+corners; the others come from the project's own checks in the same run.
+Figures rest on the kit's typical-only SRAM views, derated by 10%, so
+timing, power and drop that involve the macros are estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Vectors per cycle, many flows | at least 0.99 | 1.00 | S3 bench |
-| Idle latency | at most 12 cycles | 10 cycles | S3 bench |
-| Issue interval of one flow | at most 5 cycles | 5 cycles | S3 bench |
-| Placed cells | about 49,000 | 49,541 after placement, 52,828 final | P6, own check |
-| Starting utilization | 52% | 52.00% | P6 |
-| Die aspect | 3:2 | 1.485 (core 202.12 x 136.08 um) | P6 |
-| Setup after placement, SS | reserve 118 ps | +171.3 ps | P6, own check |
-| Setup after clock tree, SS | reserve 70 ps | +128.5 ps | P6, own check |
-| Setup after routing, SS, sign-off | 0 | +174.6 ps | S3 |
-| Hold from clock tree on, SS and FF, both modes | met | +7.6 ps | S3 |
-| SLVT share | at most 32% | 0% | P6 |
-| M7 use, reserved bands | two-thirds, bands empty | 6.8%, bands empty | P6 |
-| GR stage delay within 10% of extracted | 90% of nets over 20 um | 97.8% | P6 |
-| GR WNS against extracted WNS | within 30 ps | 17.8 ps | P6 |
-| Static IR drop | under 3% per rail, 1.5 mW per SRAM macro | 4.68% VDD, 2.35% VSS, **missed** | S3, sign-off ir |
-| Power at the workload | none | 139.2 mW | S3, sign-off power |
+| Target | Specification | Measured in S5 |
+|---|---|---|
+| Vectors per cycle, many flows | at least 0.99 | 1.00 |
+| Idle latency | at most 12 cycles | 10 cycles |
+| Issue interval of one flow | at most 5 cycles | 5 cycles |
+| Placed cells | about 49,000 (planned 50,700) | 50,716 after placement, 53,292 final |
+| Starting utilization | 52% | 52.15% |
+| Die | 3:2, at most 28,985 um2 | 206.442 x 140.4 um (core 1.485 wide), 28,984 um2 |
+| Setup after placement, SS | reserve 118 ps | +172.0 ps |
+| Setup after clock tree, SS | reserve 70 ps | +92.9 ps |
+| Setup after routing, SS | 0 | +108.5 ps (TNS 0) |
+| Hold from clock tree on, SS and FF, both modes | met | +9.8 ps after the tree, +7.8 ps final |
+| SLVT share | at most 32% | 0.0% (no SLVT cell needed) |
+| M7 use, reserved bands | two-thirds, a third reserved, bands empty | 9.4% used, 1,088 of 3,226 tracks in 34 bands, bands empty |
+| GR stage delay within 10% of extracted | 90% of nets over 20 um | 98.4% |
+| GR WNS against extracted WNS | within 30 ps | 3.5 ps |
+| Static IR drop | under 3% per rail, 1.5 mW per SRAM macro | 1.04% VDD, 0.95% VSS |
+| Slew at SS | 320 ps | 299.9 ps |
+| Power at the workload | none | 139.2 mW |
 
-## Status at commit 975edf0 and after
+## Status at commit b59a3f4
 
-The whole sign-off run S3 ended `SIGNOFF OPEN`, with 27 checks passed and
-one open: static IR drop on VDD. The block is not signed off. Open items
-with their figures stand in `signoff/pending`:
-
-- static IR drop on VDD against 3%: 4.68% in run S3, at the workload's
-  power with 1.5 mW added to each SRAM macro's modelled power. Grids
-  estimated at 2.0 to 2.3% stopped the layout at the global-route gate by
-  one to three tracks, so the block keeps the grid of run P4
-  (`runs/r05_ir_drop.rst`).
+The whole sign-off run S5 ended `SIGNOFF PASS`, with 28 checks passed and
+six not applicable (no level below the block, no antenna rules in the kit,
+no frozen ECO, no committed views, no project faults, and the record
+written in this run), and every own check of `make signoff` passed. The
+block is signed off. `signoff/pending` is empty.
 
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
-the design review with its second review (`doc/design_review.rst`, R1 to
-R11), the protocol models (`doc/models.rst`), the RTL (frozen at commit
-3fe7b47, and changed since only for the review cases R10 and R11), the
-testbench with its reference model (12 runs, 99.4% line and 98.9% branch
-coverage in S3; 29 of 30 and 20 of 20 mutants caught by the sign-off
-command's mutants check on commit d6d936d, 27 of 30 in S3), constraints by
-mode, synthesis, floorplan, power grid, scan, placement, clock trees,
-routing, ECO, fill and GDS, the hand-off views (`doc/integration.rst`), and
-the project's own checks. One mutant survives: a stuck bit in the upper
-half of the REPLACEMENTS counter, which needs 2^25 events. The two others
-that survived in S3 (a header edit of word 1, and the scheduler's compare
-with the index issued four advances before) are caught by testbench
-sequences added since.
+the design review with its second review and the review of the changed
+floorplan and grid (`doc/design_review.rst`, R1 to R11 and S1 to S7), the
+protocol models (`doc/models.rst`), the RTL (frozen at commit 3fe7b47, and
+changed since only for the review cases R10 and R11), the testbench with
+its reference model (12 runs, 99.4% line and 98.9% branch coverage, 29 of
+30 and 20 of 20 mutants caught in S5), constraints by mode, synthesis,
+floorplan, power grid, scan, placement, clock trees, routing, ECO, fill and
+GDS, the hand-off views (`doc/integration.rst`), the layout flow as a
+library with the block's own files (`doc/flow.rst`), and the project's own
+checks.
+
+Open or left as they are:
+
+- One mutant survives: a stuck bit in the upper half of a REPLACEMENTS
+  counter, which needs 2^25 events.
+- The layer RC values were fitted to an earlier routed layout of the block
+  (`runs/r03_rc_fit.rst`). They meet both correlation limits on S5, and a
+  fit to S5's layout gave wire values within 5% of them, so they were kept
+  (`runs/r09_whole_signoff.rst`).
+- The planned size was corrected from 49,000 to 50,700 placed instances
+  under the plan's size rule, after the routing fixes of run record r08
+  added about 1,180 cells with ALU_COUNT at its lowest value of 6.
+- The testbench's runs take about 41 s in all, against the sign-off
+  command's guidance of 40 s.
 
 ## Use
 
@@ -80,8 +92,8 @@ mutants, coverage), synthesis from an empty build, floorplan and
 placement, the floorplan and scan check, the SLVT cap, equivalence of the
 placed netlist with the RTL, the scan shift and reset simulations of the
 placed netlist, the reset path check of the synthesized netlist, the early
-sign-off on the placed DEF, and the bad-input
-cases of the project's own checks. Its last line is
+sign-off on the placed DEF, and the bad-input cases of the project's own
+checks. It takes about 16 minutes at 8 threads. Its last line is
 `checks: N passed, N failed`.
 
 `make signoff` rebuilds everything to GDS, runs the whole sign-off command
@@ -89,7 +101,10 @@ and then the project's own checks on the final layout (floorplan and M7
 bands, setup reserves, cell lists, M7 use, size, port clocks, RC
 correlation, scan shift, reset, reset paths, equivalence of the final
 netlist), builds and checks the hand-off views and runs the bad inputs of
-the routing and final stages' gates. Other targets:
+the routing and final stages' gates. `SIGNOFF_FLAGS=--record` writes the
+run's main figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release`
+applies the release bars. It takes about 75 minutes at 8 threads. Other
+targets:
 `make synth`, `make place`, `make final`, `make handoff` (GDS, abstract,
 timing models, netlist, SPEF and SDC for the top), `make image`,
 `make congestion`, `make sim`, `make model` (the Murphi models, outside CI).
