@@ -193,7 +193,7 @@ that was shown and its fix.
      - Failing case
      - Fix
      - Covered by
-   * - S1
+   * - R12
      - major
      - The new grid has 51 M8 straps, 1.6 um wide with gaps of 1.1 um. A
        top-level M8 wire of 1 um or more needs about 1.0 um of spacing on
@@ -206,8 +206,8 @@ that was shown and its fix.
        pins, and that the top's signals cross in the M7 bands. The
        integration notes were rewritten from the new abstract.
      - Plan, section 6.3. Integration notes, supply pins and routing over
-       the block, from run S4's views, and the views' own check.
-   * - S2
+       the block, from run S5's views, and the views' own check.
+   * - R13
      - minor
      - The plan said that both nets reach within 3 um of the north and
        south edges. The generator starts the M6 and M8 pairs with ground,
@@ -216,8 +216,8 @@ that was shown and its fix.
      - The plan gives the distances of each net from both edges (1.0 and
        3.7 um at the south, 0.08 and 2.78 um at the north). The grid was
        not changed, because the drop stays far under the limit.
-     - Plan, section 6.3. Sign-off IR check in run S4.
-   * - S3
+     - Plan, section 6.3. Sign-off IR check in runs S4 and S5.
+   * - R14
      - minor
      - The M8 offset was computed as a strap edge, while the generator
        takes it as the centre line, so each M8 strap lay 0.656 um south of
@@ -226,8 +226,8 @@ that was shown and its fix.
      - The M8 straps take the M6 offset and lie centred over their M6
        straps. Signal routing does not see M8, so the routed layout is
        otherwise the same.
-     - Sign-off grid, DRC and IR checks in run S4.
-   * - S4
+     - Sign-off grid, DRC and IR checks in runs S4 and S5.
+   * - R15
      - minor
      - The plan said that four M5 pairs lie over each macro with the outer
        ones within 0.5 um of its ends. The action memory gets 14 pairs,
@@ -236,8 +236,8 @@ that was shown and its fix.
        so the generator leaves 14 M5 to M6 vias out there.
      - The plan gives the real counts and distances. The action memory is
        fed by its other M6 straps, and its drop is not the worst.
-     - Plan, section 6.3. Sign-off IR check in run S4.
-   * - S5
+     - Plan, section 6.3. Sign-off IR check in runs S4 and S5.
+   * - R16
      - minor
      - The plan said that the M6 straps reach a via column within 3 um.
        The columns are 6.08 um apart, so the worst point inside the core is
@@ -245,14 +245,14 @@ that was shown and its fix.
        example for the west M5 pair of ``u_buffer.u_macro0``.
      - The plan gives 3.04 um inside the core and 3.9 um at its ends.
      - Plan, section 6.3.
-   * - S6
+   * - R17
      - minor
      - The height of the middle band was not updated to the frozen core:
        135 - 67.2 = 67.8 um should be 136.08 - 67.2 = 68.88 um, and 74.48
        um under the packet buffer.
      - Recomputed in the plan.
      - Plan, section 7.
-   * - S7
+   * - R18
      - minor
      - "2.0 um wide, 6.1 um apart" for the M7 bands reads as a gap of
        6.1 um, which would take 34 x 8.1 = 275 um, wider than the die. The

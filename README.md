@@ -57,7 +57,7 @@ block is signed off. `signoff/pending` is empty.
 
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
 the design review with its second review and the review of the changed
-floorplan and grid (`doc/design_review.rst`, R1 to R11 and S1 to S7), the
+floorplan and grid (`doc/design_review.rst`, R1 to R18), the
 protocol models (`doc/models.rst`), the RTL (frozen at commit 3fe7b47, and
 changed since only for the review cases R10 and R11), the testbench with
 its reference model (12 runs, 99.4% line and 98.9% branch coverage, 29 of
