@@ -6,19 +6,19 @@ flow_stage: integration notes
 ========
 
 flow_stage is delivered to the SmartNIC top as one hard block on ASAP7,
-and the top places eight copies of it. Each copy has its own clocks, its
-own node on the configuration ring and its own supply pins on M9. A third
-of the M7 tracks over the block is left free for the chip's buses. Ports,
-formats and behaviour are given in "flow_stage: interface and registers",
-and the implementation in "flow_stage: design plan".
+and the top places eight copies of it, one for each stage of the chip's
+flow pipeline. Each copy has its own clocks and resets, its own node on
+the configuration ring, its own eight scan chains and its own supply pins
+on M9. A third of the M7 tracks over the block is left free for the chip's
+buses. Ports, formats and behaviour are given in "flow_stage: interface
+and registers", and the implementation in "flow_stage: design plan".
 
-The views were first built from the final database of run P4 (commit
-2b848a9, "flow_stage: runs"), and most figures below come from P4's views
-and from one-off sessions on them. They were built again from run P6
-(commit 975edf0), the layout of the whole sign-off run S3, and all nine
-items of their check passed. P6's die is 0.27 um wider than P4's, because
-the floorplan follows the synthesized cell area, and its grid and pin
-rules are P4's. Every figure names the run or session that gave it.
+The views are built from the final database of the whole sign-off run S5
+(commit b59a3f4). Every figure below names S5, S5's views, or the one-off
+session on copies of S5's views that gave it. No top has been
+floorplanned, routed or signed off with the block. The placement rules of
+section 3 and the top's share of the IR limit in section 5 are derived
+from the views and were not tried at a top.
 
 The main figures of the block are listed below.
 
@@ -30,29 +30,33 @@ The main figures of the block are listed below.
      - Source
    * - Die
      - 206.442 x 140.400 um
-     - P6, final DEF
+     - S5's abstract
    * - Cells without fill and taps
-     - 52,828, of which 21 macros
-     - P6, final stage
+     - 53,292, of which 21 macros
+     - S5, final stage
    * - Clocks
      - ``core_clk`` 1.176 ns, ``cfg_clk`` 10 ns, asynchronous
      - the specification
    * - Setup WNS, hold WNS, both modes, SS, TT and FF
-     - +174.6 ps, +7.6 ps
-     - S3, sign-off command (slack)
+     - +108.5 ps, +7.8 ps
+     - S5, sign-off command (slack)
    * - Power at the workload
      - 139.2 mW
-     - S3, sign-off command (power)
-   * - Static drop on VDD
-     - 4.68%, against the block's share of 3%
-     - S3, sign-off command (ir)
+     - S5, sign-off command (power)
+   * - Static drop
+     - 1.04% on VDD, 0.95% on VSS, against 3%
+     - S5, sign-off command (ir)
+   * - Verdict
+     - PASS, 28 checks passed and the other six did not apply
+     - S5, sign-off command
 
 2. Views
 ========
 
 ``make handoff`` builds the views from the final database into
 ``build/flow_stage/handoff/`` and then checks them. A view is rebuilt only
-when one of its inputs changes. The views are listed below.
+when one of its inputs changes. In S5 the views were built by the own
+checks that follow the sign-off command. The views are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -90,16 +94,19 @@ The reports ``handoff_abstract.rpt`` (pins and obstructions),
 (clock arrival at the port registers) and ``check_handoff.rpt`` (the check
 of the views) are written to ``build/flow_stage/reports/``.
 
-3. Pins
-=======
+3. Placing the copies
+=====================
 
-3.1 Signal pins
----------------
+3.1 Outline and signal pins
+---------------------------
 
+The die is 206.442 x 140.4 um, a core of 202.122 x 136.08 um inside a
+margin of 2.16 um on every side ("flow_stage: design plan", section 7).
 There is one pin for every bit of every port of the specification, 560 in
 all, each a 0.024 x 0.084 um shape at the die edge on a track of its
-layer. The sides follow the floorplan and are listed below, with the spans
-from the abstract report of P4.
+layer. The north edge has no pin. The pins are listed below, with the
+spans from S5's abstract report and the two south groups from S5's final
+DEF.
 
 .. list-table::
    :header-rows: 1
@@ -113,32 +120,104 @@ from the abstract report of P4.
      - west
      - M4
      - 258
-     - 82.032 to 109.128
+     - 74.928 to 108.840
    * - ``hdr_out_tdata``, ``hdr_out_tvalid``, ``hdr_out_tready``
      - east
      - M4
      - 258
-     - 84.912 to 113.256
-   * - All other ports
+     - 85.680 to 115.752
+   * - ``ring_*``, ``cfg_clk``, ``cfg_rst_n``, ``scan_in[0]``,
+       ``scan_out[0]``
      - south
      - M5
-     - 44
-     - 3.216 to 203.016
+     - 26
+     - 3.216 to 19.368
+   * - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[1]`` to ``[7]``, ``scan_out[1]`` to ``[7]``
+     - south
+     - M5
+     - 18
+     - 161.712 to 203.208
 
-The south pins form two groups. The ring ports, ``cfg_clk``,
-``cfg_rst_n``, ``scan_in[0]`` and ``scan_out[0]`` lie west of the south
-macro row, and the other clock, reset, test and scan pins east of it.
+The bits of ``hdr_out_tdata`` on the east edge and of ``hdr_in_tdata`` on
+the west edge are not in the same order, because the pins of each
+side were placed for the wires inside the block. Of the 32,640 pairs of bits,
+17,651 lie in opposite order on the two edges (one-off count on S5's final
+DEF). The top must therefore permute the vector between neighbouring
+copies.
+
+3.2 Spacing
+-----------
+
+The abstract closes M1 to M6 over the whole die, the pins included, so the
+top reaches every signal pin from outside the die and routes nothing
+across a copy below M7. The margins that the top must leave follow from
+the pins:
+
+* West and east. The header vector from one copy's east edge to the next
+  copy's west edge, 258 nets, runs in the gap between them. Because the
+  bit order differs, each net needs a vertical track of its own in the
+  gap. On M3 alone (pitch 0.036 um) 258 tracks take 9.29 um, and with M3
+  and M5 sharing them about 5.3 um. The gap must span the pins of both
+  edges, from 74.9 to 115.8 um above the copies' south edge.
+* South. The 44 south pins need a channel below the copy, into which the
+  ring, scan, clock and reset nets leave on M5.
+* North. A copy flipped north to south (MX) above another meets it with
+  its own pinless edge, so the two can abut there (section 3.3).
+
+A step of 216.0 um between the origins of neighbouring copies keeps the
+tracks and the supply pins of every copy on the top's grids (sections 3.3
+and 3.4) and leaves a gap of 9.558 um, which holds 265 M3 tracks.
+
+3.3 Tracks and M7 bands
+-----------------------
 
 The tracks of the block start from its origin as the platform's track
-set-up gives them. With the same set-up at the top, a copy placed with its
-x a multiple of 0.192 um and its y a multiple of 0.048 um has its M4, M5
-and M7 tracks on the top's.
+set-up gives them: M4 every 0.048 um from y = 0.012 um, M5 every 0.048 um
+and M7 every 0.064 um from x = 0.012 and 0.016 um. With the same set-up
+at the top, a copy placed unflipped (R0) with its origin at x a multiple
+of 0.192 um and y a multiple of 0.048 um has its M4, M5 and M7 tracks on
+the top's.
 
-3.2 Supply pins
+The M7 bands are fixed relative to the die's west edge, as
+``flow_stage.m7_bands.txt`` lists them. There are 34 bands of 32 tracks,
+each 2.016 um wide, the first from x = 1.984 um and the last to 204.448
+um. Thirty of the 33 steps between them are 6.08 um and three are 6.016
+um, so the bands are not symmetric about the middle of the die. They hold
+1,088 of the die's 3,226 M7 tracks, 33.7% (S5's views). M7 runs north to
+south, so a chip bus follows one band over every copy placed at the same
+x. The orientations below keep a copy's tracks on the top's and its bands
+in line with those of an R0 copy at x0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Origin for the tracks
+     - Bands
+   * - R0
+     - x a multiple of 0.192 um, y a multiple of 0.048 um
+     - in line at x = x0
+   * - MX, flipped north to south
+     - x a multiple of 0.192 um, y 0.024 um past a multiple of 0.048 um
+     - in line at x = x0
+   * - MY, flipped east to west
+     - M7 only, at x 0.054 um past a multiple of 0.064 um. M5 is then at
+       least 0.008 um off the top's tracks.
+     - at x = x0 - 0.010 um, 32 bands in line and two one track west
+
+The offset of 0.024 um for an MX copy means that an MX copy abutted on an
+R0 copy's north edge has its M4 pins half a track off, and must stand
+0.024 um higher to bring them back. An MY copy also has its ``hdr_in``
+pins on the east and its ``hdr_out`` pins on the west. The abstract has no
+SYMMETRY statement, so it declares no flipped orientation, and no flipped
+copy was tried.
+
+3.4 Supply pins
 ---------------
 
 The supply pins are the M9 straps of the block's grid, listed below from
-the abstract report of P4.
+S5's abstract report.
 
 .. list-table::
    :header-rows: 1
@@ -148,31 +227,41 @@ the abstract report of P4.
      - Straps
      - Width (um)
      - Pitch (um)
-     - First strap at x (um)
+     - West edge of the first strap (um)
      - Extent in y (um)
    * - VDD
      - M9
-     - 9
+     - 19
      - 1.6
-     - 21.6
-     - 17.16
+     - 10.8
+     - 1.76
      - 2.151 to 138.249
    * - VSS
      - M9
-     - 10
+     - 19
      - 1.6
-     - 21.6
-     - 6.36
-     - 2.151 to 138.249
+     - 10.8
+     - 7.16
+     - 2.151 to 138.960
 
-VDD and VSS straps alternate 10.8 um apart. Under them the block has 17
-horizontal M8 straps of 1.6 um, which the abstract carries as
-obstructions.
+VDD and VSS straps alternate 5.4 um apart with power first at the west
+edge, on centre lines at x = 2.56 um and 7.96 um plus multiples of 10.8
+um. Under them lie the block's 51 horizontal M8 straps, 1.6 um wide and
+1.1 um apart, which the abstract closes. The gaps are narrower than a wire
+of the top with its spacing, so the top draws no M8 over the block and
+connects its grid to the M9 pins ("flow_stage: design plan", section 6.3).
+It reaches each pin on M9, in line with it, from the channels north and
+south of the copy.
+
+A top grid with M9 straps every 10.8 um for each net meets the pins of
+every R0 copy whose origin lies a multiple of 10.8 um from the first one's.
+With the track step of 0.192 um this gives a step of 43.2 um, so copies
+side by side at 216.0 um keep both.
 
 4. Routing over the block
 =========================
 
-The abstract closes the layers as listed below.
+The abstract closes the layers as listed below (S5's abstract report).
 
 .. list-table::
    :header-rows: 1
@@ -187,46 +276,80 @@ The abstract closes the layers as listed below.
      - 35 rectangles between the bands
      - The 34 bands
    * - M8
-     - The block's 17 M8 straps
-     - M8 between the straps
+     - 51 rectangles, the block's M8 straps
+     - None
    * - M9
      - None
-     - M9 clear of the supply pins
+     - The supply pins, for the top's grid
 
 The signal pins stay under the obstruction of their layer, as the abstract
-writer leaves them. A trial top was routed by the router with one copy,
-its 560 ports taken to the top's edges and 16 nets from the north to the
-south edge across it, on the P4 views and without a supply grid. It routed
-with no violation, and the 16 nets crossed the block on M7 inside the
-bands. With a clearance of one pitch cut around each pin instead, the
-router drew vias into the clearances and left 259 violations.
+writer leaves them. The top's signals cross the block in the M7 bands and
+nowhere else. In the abstract the M7 obstruction stops 0.032 um (the M7
+spacing) short of each band, at the edge of the block's last track beside
+it, so a bus on a band's outer track keeps its spacing. The floorplan puts
+a routing blockage over each band, and after S5's detailed route and its
+ECO no signal wire of the block lay in a band or on M8 and M9 (S5, routing
+and ECO stages).
 
-A band holds 32 adjacent M7 tracks (pitch 0.064 um). There is one band
-for every 96 tracks of the die, rounded, and the bands are spread evenly
-over its width, so 34 bands of 3,222 tracks (33.8%) are reserved. The rule
-is the technology set-up's, from the kit's M7 track values. The floorplan
-puts a routing blockage over each band, and ``flow/handoff.tcl`` writes the
-x range of each band, from the left edge of its first track to the right
-edge of its last, to ``build/flow_stage/handoff/flow_stage.m7_bands.txt``.
-In the abstract the M7 obstruction stops 0.032 um (the M7 spacing) short
-of each band, at the edge of the block's last track beside it.
+The bands follow the technology set-up's rule, from the kit's M7 track
+values: one band of 32 adjacent tracks for every 96 tracks of the die,
+rounded, spread evenly over its width. ``flow/handoff.tcl`` writes the x
+range of each band, from the left edge of its first track to the right
+edge of its last, to ``flow_stage.m7_bands.txt``.
 
 The top's supply grid must stay out of the obstructions, because the
 sign-off command counts a supply wire in a macro's obstruction as a short.
-Over the block it can use M9 on the supply pins and M8 between the
-block's straps.
 
-5. Timing
-=========
+5. Supply and IR drop
+=====================
 
-5.1 Clocks
+The block draws 139.2 mW at the workload (S5, sign-off command, TT
+corner), about 199 mA at 0.70 V, so the eight copies draw 1.11 W and
+1.59 A.
+
+The drops of the levels of a hierarchy add, so the specification's limit
+on static IR drop, under 3% of the supply per rail, is divided between the
+block and the top. The block's drop is measured from its M9 pins, each
+held at the supply over its whole length, at the workload's power with
+1.5 mW added to each SRAM macro's modelled power. The top must hold the
+drop from its sources to the M9 pins of every copy within the rest. The
+shares are listed below at 0.70 V, with the block's drop from S5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop in S5
+     - Worst point in the block
+     - Left to the top
+   * - VDD
+     - 1.04% (7.27 mV)
+     - ``macro_clock_buffer_8`` at (95.526, 136.35) um
+     - 1.96% (13.7 mV)
+   * - VSS
+     - 0.95% (6.68 mV)
+     - ``u_buffer.u_macro0`` at (6.34, 124.128) um
+     - 2.05% (14.3 mV)
+
+When the top feeds each M9 pin from its ends (section 3.4), the drop along
+the pins themselves counts in the top's share. At the top the sign-off
+command counts each copy by the power of the block's own run. The top's
+share holds only while the block's drop stays as in S5. A rebuilt block
+with a larger drop takes the difference from the top.
+
+6. Clocks and timing
+====================
+
+6.1 Clocks
 ----------
 
 ``core_clk`` (1.176 ns) and ``cfg_clk`` (10 ns) are asynchronous, and
-each has its own tree from its port. The timing models give the tree's
-delay from the port to the registers as clock tree paths. Their values for
-a sharp clock edge at the port are listed below in ps, without derates
-(P4, check of the views).
+each has its own tree from its own port on the south edge, ``core_clk`` at
+x = 162.108 um and ``cfg_clk`` at 19.356 um (S5's final DEF). Every copy
+needs both clocks. The timing models give each tree's insertion delay
+from the port as clock tree paths. Their values for a sharp clock edge at
+the port are listed below in ps, without derates (S5's views, check of
+the views).
 
 .. list-table::
    :header-rows: 1
@@ -237,25 +360,27 @@ a sharp clock edge at the port are listed below in ps, without derates
      - ``cfg_clk`` least
      - ``cfg_clk`` most
    * - slow
-     - 160.4
-     - 250.2
-     - 85.6
-     - 93.4
+     - 165.4
+     - 262.6
+     - 88.4
+     - 94.3
    * - typical
-     - 120.2
-     - 188.0
-     - 65.8
-     - 73.3
+     - 125.6
+     - 197.2
+     - 70.3
+     - 75.0
    * - fast
-     - 97.7
-     - 154.0
-     - 54.4
-     - 61.7
+     - 103.3
+     - 160.8
+     - 59.6
+     - 63.6
 
-The port budgets count from the mean clock arrival at the registers behind
-the ports. In the sessions that wrote the models, with the block's 5%
-derates and a sharp edge at the clock port, these registers saw the
-arrivals listed below in ps (P6, clock arrival reports).
+Every copy has the same tree, so copies whose clock ports see the same
+edge at the same time have their registers in step within the block's own
+skew. The port budgets count from the mean clock arrival at the registers
+behind the ports. In the sessions that wrote the models, with the block's
+5% derates and a sharp edge at the clock port, these registers saw the
+arrivals listed below in ps (S5, clock arrival reports of the views).
 
 .. list-table::
    :header-rows: 1
@@ -270,47 +395,57 @@ arrivals listed below in ps (P6, clock arrival reports).
    * - slow
      - ``core_clk``
      - 610
-     - 197.6
-     - 232.8
-     - 243.1
-     - 252.5
+     - 217.4
+     - 252.3
+     - 265.4
+     - 273.9
    * - slow
      - ``cfg_clk``
      - 99
-     - 108.0
-     - 124.6
-     - 125.6
-     - 126.4
+     - 84.0
+     - 97.4
+     - 98.2
+     - 99.0
    * - typical
      - ``core_clk``
      - 610
-     - 150.2
-     - 176.6
-     - 183.3
-     - 190.7
+     - 163.0
+     - 189.6
+     - 199.2
+     - 206.8
    * - typical
      - ``cfg_clk``
      - 99
-     - 82.6
-     - 94.9
-     - 96.6
-     - 97.5
+     - 66.8
+     - 77.1
+     - 78.0
+     - 78.8
    * - fast
      - ``core_clk``
      - 610
-     - 120.6
-     - 141.7
-     - 149.5
-     - 155.7
+     - 132.0
+     - 152.6
+     - 161.9
+     - 167.9
    * - fast
      - ``cfg_clk``
      - 99
-     - 68.1
-     - 77.9
-     - 80.0
-     - 81.3
+     - 56.6
+     - 65.1
+     - 66.0
+     - 66.8
 
-5.2 Port budgets
+The sign-off command and the flow's stage reports drive every input, the
+clock ports included, with the BUFx4 of the specification's limits. That
+puts the registers later than a sharp edge does, by about 31 ps on
+``cfg_clk`` and 11 ps on ``core_clk`` at the slow corner without derates
+(one-off OpenSTA session on S5's views, one port register of each clock).
+With that driver the sign-off command measured a mean arrival at the port
+registers of 262.6 ps on ``core_clk`` and 123.9 ps on ``cfg_clk`` at SS,
+and a port skew of at most 10.8 ps against its limit of 58.8 ps (S5,
+sign-off command, clocks).
+
+6.2 Port budgets
 ----------------
 
 The specification shares each port's period between the top and the block
@@ -345,31 +480,90 @@ at the block's port registers, and the least delay on every port is 0.
      - 530 ps in, 470 ps out
      - 646 ps in, 706 ps out
 
+Counted from a copy's ``core_clk`` port at the slow corner, with the late
+mean of section 6.1, a header input must therefore arrive within
+530 + 265.4 = 795.4 ps of the edge. The block met its own shares in S5,
+with an output setup slack of +253.1 ps (``scan_out[2]``) and an output
+hold slack of +60.1 ps (``hdr_out_tdata[197]``, FF) as its worst port
+figures (S5, sign-off command, slack).
+
 In the shift mode every clock has a period of 10 ns, and the scan ports
 and resets have 5.0 ns. ``core_rst_n`` and ``cfg_rst_n`` are asynchronous
 and reach only the reset synchronizers, within 1.176 ns and without a
 hold check. ``test_mode`` and ``scan_en`` are held at 0 in functional
 operation.
 
-5.3 Timing models
+6.3 Timing models
 -----------------
 
 Each model is written by ``write_timing_model`` in a session of its own,
 with only its corner's libraries loaded (SS at 0.63 V and 100 C, TT at
 0.70 V and 25 C, FF at 0.77 V and 0 C, the macros by their typical views).
 A fast model written with several corners loaded takes the slow
-clock-to-output, which hides hold misses at the top. Each session
-reads the final database, the SPEF of the views and the functional
-constraints without ``set_driving_cell``, because the writer would count
-the clock port's driving cell into every arc.
+clock-to-output, which hides hold misses at the top. Each session reads
+the final database, the SPEF of the views and the functional constraints
+without ``set_driving_cell``, because the writer would count the clock
+port's driving cell into every arc.
 
-The models carry no derate. On ``hdr_out_tdata[0]`` at the slow corner and
-2.88 fF, the model gives 381.0 ps from the clock port, a flat session of
-the block without derates 381.6 ps, and the same session with the block's
-5% derates 400.7 ps (one-off sessions on P4). The top's own derates on the
-block's cell therefore stand in for the block's. Every port is registered
-at the boundary, so no port arc passes a macro and the macros' 10% derate
-does not apply to them.
+In a one-off OpenSTA session on copies of S5's views, one copy was timed
+from its model and flat from its netlist, SPEF and the kit's libraries,
+under the same constraints: a sharp edge at the clock ports, propagated
+clocks, zero input and output delays, 2.88 fF on the outputs, no derates
+and no uncertainty. The results are listed below in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - Model
+     - Flat
+   * - ``hdr_out_tdata`` clock-to-output
+     - slow
+     - 398.6 to 475.0
+     - 398.1 to 474.6
+   * - ``hdr_in_tready`` clock-to-output
+     - slow
+     - 561.9
+     - 561.7
+   * - ``hdr_in_tdata`` setup slack
+     - slow
+     - +1,214.5
+     - +1,234.8
+   * - ``hdr_in_tdata`` hold slack
+     - slow
+     - -160.3
+     - -141.5
+   * - ``hdr_out_tdata`` clock-to-output
+     - fast
+     - 220.3 to 253.2
+     - 220.1 to 253.0
+   * - ``hdr_in_tdata`` setup slack
+     - fast
+     - +1,225.5
+     - +1,236.7
+   * - ``hdr_in_tdata`` hold slack
+     - fast
+     - -117.6
+     - -107.0
+
+The models give the clock-to-output within 0.5 ps of the flat block, and
+are 10 to 30 ps pessimistic on setup and hold at the inputs,
+``hdr_in_tvalid`` and ``hdr_out_tready`` included. The hold slacks are
+negative because the inputs change at the edge at the clock port, which
+the registers see some 250 ps later. Between two copies the same delay on
+both sides cancels (section 6.4).
+
+With ideal clocks OpenSTA takes a model's clock tree path for the delay
+that the top's tree will make up, and removes it from the model's arcs.
+In the same session the clock-to-output of ``hdr_out_tdata`` became 136.0
+to 212.4 ps at the slow corner. The top must therefore time the copies
+with propagated clocks, and ideal ones only before its own tree is built.
+
+The models carry no derate. The top's own derates on the block's cell
+therefore stand in for the block's. Every port is registered at the
+boundary, so no port arc passes a macro and the macros' 10% derate does
+not apply to them.
 
 The writer warns that it leaves out exceptions given with ``-to``. Here
 these are the bounds between ``core_clk`` and ``cfg_clk``, and no pin of
@@ -377,45 +571,206 @@ the models has arcs to both clocks, so no port arc depends on them. Only
 the functional mode is modelled. The scan ports have their functional
 arcs, and the top times the shift mode with the same models.
 
-In a one-off OpenSTA session on the P4 models, two copies joined from
-``hdr_out`` to ``hdr_in`` without wire, with ideal clocks at both ports,
-had a setup slack of +557.9 ps at the slow corner and a hold slack of
-+133.1 ps at the fast corner. The fast copy's clock-to-output was 216 to
-226 ps, against 408 to 430 ps at the slow corner.
+6.4 Two copies joined
+---------------------
 
-6. Supply and IR drop
-=====================
+In a one-off OpenSTA session on S5's models, two copies were joined port
+to port without wire: ``hdr_out`` of the first to ``hdr_in`` of the second
+with ``hdr_in_tready`` back, ``ring_out`` to ``ring_in`` with
+``ring_in_ready`` back, and each ``scan_out`` bit to the ``scan_in`` bit of
+the same chain. The clock ports of both copies took the same edge of
+propagated clocks at the functional periods, with the block's
+uncertainty of 35 ps for setup and 8 ps for hold. Each corner had a
+session of its own with only its model loaded. The worst slacks are
+listed below in ps.
 
-The block draws 139.2 mW at the workload (S3, sign-off command), about
-199 mA at 0.70 V, so the eight copies draw 1.11 W.
+.. list-table::
+   :header-rows: 1
 
-The drops of the levels of a hierarchy add, so the IR-drop limit is divided
-between them. The specification gives the block 3% of the supply,
-measured from its M9 pins. In S3 the sign-off command measured 4.68% on
-VDD (32.8 mV, worst at ``u_buffer.u_macro0`` on the north macro row), and
-2.35% on VSS. The block therefore misses its share by 1.68 points, which
-stands as one of its open items. The drop is taken at the workload's
-power with 1.5 mW added to each SRAM macro's modelled power, about 6.2 mW
-for a register file.
+   * - Join
+     - Nets
+     - Clock
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - Header
+     - 258
+     - ``core_clk``
+     - +455.4
+     - +202.3
+     - +810.9
+     - +83.9
+   * - Ring
+     - 11
+     - ``cfg_clk``
+     - +8,769.2
+     - +371.0
+     - +9,388.2
+     - +182.5
+   * - Scan chain 0
+     - 1
+     - ``cfg_clk``
+     - +9,463.1
+     - +416.0
+     - +9,718.5
+     - +194.8
+   * - Scan chains 1 to 7
+     - 7
+     - ``core_clk``
+     - +571.7
+     - +271.6
+     - +872.5
+     - +121.4
 
-At the top the sign-off command sees the drop on the top's grid down to
-the block's M9 pins, and counts the block by its power alone. The top must
-hold the drop from its sources to the M9 pins of every copy within the
-chip's limit less the block's own drop. With the P4 block that is the
-limit less 4.69% (32.8 mV), and with a block that meets its share the
-limit less 3% (21 mV). Under the sign-off command's default limit of 5%,
-the top is left with 0.31% (2.2 mV) with the P4 block, and 2% (14 mV)
-with a block that meets its share.
+The worst setup path of the header runs from the second copy's
+``hdr_in_tready`` to the first copy's ``hdr_out_tready``. The hold slack
+bounds how much later the receiving copy's clock port may see the edge
+than the sending copy's, less the delay of the wire between them, so the
+top's skew between neighbouring copies must stay under 83.9 ps at the
+fast corner. With ideal clocks the same session gave +552.6 ps of setup
+(slow) and +141.3 ps of hold (fast) on the header. These are larger by the
+spread of the clock tree path in the model, which OpenSTA takes at its
+most for the sending copy and at its least for the receiving one.
 
-7. Netlist and parasitics
+7. Configuration ring and resets
+================================
+
+7.1 Ring order
+--------------
+
+The ring nodes of the eight copies are chained in the order of the
+stages, as a daisy chain. The ports of stage k, for k = 1 to 7, connect as
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port of stage k
+     - Connected to
+   * - ``ring_in_data``, ``ring_in_start``, ``ring_in_valid``
+     - ``ring_out_data``, ``ring_out_start``, ``ring_out_valid`` of stage
+       k-1
+   * - ``ring_in_ready``
+     - ``ring_out_ready`` of stage k-1
+
+The ``ring_in`` ports of stage 0 and the ``ring_out`` ports of stage 7 go
+to the top's ring master, which closes the ring. The master sends
+requests into stage 0 and receives responses and passed-on frames from
+stage 7. It must take every byte that stage 7 offers as soon as it can,
+because a node that cannot pass a byte on stalls every node before it.
+While it has nothing to send, the master holds ``ring_in_valid`` of stage 0
+low. The ring pins of a copy lie together on the south edge, the
+``ring_out`` pins from x = 17.148 um and the ``ring_in`` pins to 19.164 um
+(pin centres, S5's final DEF), so a hop is about one copy step long, and the two-copy
+session leaves it 8.8 ns of setup at the slow corner.
+
+After power-up and after any ring reset the master numbers the nodes with
+one ENUMERATE to node 0x7F whose data byte 7 is 0. Each node takes that
+byte as its number and passes the frame on with the byte increased by 1,
+so stage k becomes node k and the frame returns to the master with 8.
+Numbers follow the position in the ring, so a later ENUMERATE gives every
+node its old number.
+
+7.2 Resets
+----------
+
+Each copy has a core reset (``core_rst_n``, at x = 163.068 um) and a ring
+reset (``cfg_rst_n``, at 19.260 um), both active low and asynchronous.
+Each copy synchronizes its own resets, so the top can share one reset net
+of each domain among the copies or drive each copy alone. The effect of a
+reset of one domain of stage k alone is listed below ("flow_stage:
+interface and registers", section 6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset of stage k
+     - Stage k
+     - Rest of the chip
+   * - ``core_rst_n``
+     - Drops its vectors and clears its tables. ``hdr_in_tready`` and
+       ``hdr_out_tvalid`` stay low until the sweep ends, 133 to 135 edges
+       after the release. The ring node keeps working and answers
+       requests to this node with status RESET.
+     - Stage k-1 holds its output vector and stalls, and stage k+1
+       receives none. The ring goes on.
+   * - ``cfg_rst_n``
+     - Clears the ring node, its number and any pending request.
+       ``ring_in_ready`` and ``ring_out_valid`` stay low, and
+       ``ring_in_ready`` rises within ten edges of the release. Vector
+       processing goes on.
+     - The whole ring stalls until the node is out of reset. The master
+       must enumerate the nodes again.
+
+The bytes held in the node at a ring reset are cleared with it, so a frame
+that was passing through is cut, and the master's time-out retries the
+request. In the shift mode ``test_mode`` bypasses the synchronizers, and
+the reset ports act directly within their 5.0 ns.
+
+8. Test
+=======
+
+Scan is full. Each copy has eight chains, stitched by placement within one
+clock domain. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the
+pins lie on the south edge (section 3.1). The chains of S5 are listed
+below (S5, scan stitching, and the floorplan check on the final
+database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Output inverted
+   * - 0
+     - ``cfg_clk``
+     - 106
+     - no
+   * - 1 to 3
+     - ``core_clk``
+     - 1,347
+     - yes
+   * - 4 to 7
+     - ``core_clk``
+     - 1,346
+     - no
+
+The scan flop has only QN, and each QN drives the next scan input, so the
+data inverts at every position, and a chain of odd length returns its
+input inverted. The two stages of each reset synchronizer, four flops in
+all, are left out of the chains.
+
+Across the eight stages, ``scan_out[i]`` of stage k drives ``scan_in[i]``
+of stage k+1, and the top drives ``scan_in`` of stage 0 and reads
+``scan_out`` of stage 7. The chip then has eight chains through all
+copies, each on one clock: chain 0 of 848 flops on ``cfg_clk``, and chains
+1 to 7 of 10,776 or 10,768 flops on ``core_clk``. No chip-level chain
+inverts, because eight copies of a chain give an even count. At the shift
+period of 10 ns one load of the longest chain takes 107.8 us. The top can
+instead bring the 64 chains out on pins of their own for a shorter shift.
+
+The hold slack of the joined chains, +121.4 ps on ``core_clk`` and +194.8
+ps on ``cfg_clk`` at the fast corner (section 6.4), bounds the clock skew
+between neighbouring copies in the shift mode as well. A lock-up latch
+between copies is needed only if the top's skew exceeds it. In the shift
+mode ``test_mode`` and ``scan_en`` are 1 in every copy, and both clocks
+run at 10 ns on their own ports. ``test_mode`` may change only while both
+resets of the copy have been asserted for at least four edges of each
+clock. The order of each chain is held in the netlist view only.
+
+9. Netlist and parasitics
 =========================
 
-The netlist is the final database written without its 87,253 fill, decap
-and tap cells (P4). These cells have no signal pin and no Liberty view in
-the kit, so a top that times the block flat or simulates its netlist
-could not link them. Apart from them the netlist equals the final stage's
-own, and it has no supply connections. The sign-off command's LVS
-compares the GDS with the database, so a top's LVS reads neither netlist.
+The netlist is the final database written without its 89,338 fill, decap
+and tap cells (84,364 fill and decap, 4,974 taps), and holds 53,292
+instances (S5, final stage, and a count of S5's netlist view). These cells
+have no signal pin and no Liberty view in the kit, so a top that times the
+block flat or simulates its netlist could not link them. Apart from them
+the netlist equals the final stage's own, and it has no supply
+connections. The sign-off command's LVS compares the GDS with the
+database, so a top's LVS reads neither netlist.
 
 The SPEF is OpenRCX's extraction of the final DEF with the kit's rules,
 the same file that the flow's setup-reserve check of the final stage
@@ -423,8 +778,8 @@ reads. The final stage writes a SPEF of its own as well, but that one
 prices resistance by the layer values in force in its session, so it is
 not handed over. Net and instance names match the netlist.
 
-8. Check of the views
-=====================
+10. Check of the views
+======================
 
 ``make handoff`` ends with ``flow/check_handoff.tcl``, which reads the
 views, the final database and the specification's port table. Its items
@@ -461,26 +816,31 @@ are listed below.
    * - ``liberty_pins``
      - each model has the abstract's signal pins with their directions
 
-On P4 every item passed. ``make test-handoff-cases`` plants one fault for
-each item in copies of the views and passes only if every item fails,
-which it did. Both targets need the final database, so they are not part
-of ``make test``.
+On S5's views every item passed. ``make test-handoff-cases`` plants one
+fault for each item in copies of the views and passes only if every item
+fails, which all nine did in S5. Both targets need the final database, so
+they are not part of ``make test``.
 
-9. Not checked
-==============
+11. Not checked
+===============
 
 The following was not checked.
 
-* No top was floorplanned, given a supply grid or signed off. The trial
-  top had one copy and no grid, and the two-copy timing ran in OpenSTA
-  alone.
-* The sign-off command's check ``levels`` at a top needs a whole run of
-  the block that ends in PASS on the same GDS and RTL. The last whole run
-  (S2) ended in FAIL on the drop, and P4 had only the power, drop and grid
-  checks, so a top with the P4 block cannot pass that check.
-* Mirrored or rotated copies of the block.
+* No top was floorplanned, given a supply grid, routed or signed off. The
+  spacing, the placement steps, the width of the channel for the header
+  vector and the top's share of the IR limit are derived here and were not
+  tried. The timing of joined copies ran in OpenSTA alone, on two copies
+  and without wires.
+* The sign-off command's check ``levels`` at a top. It needs a run of the
+  block that ends in PASS on the same GDS and RTL, as S5 did, and was not
+  run with S5's views.
+* Flipped or rotated copies. The abstract declares no symmetry.
 * The GDS against the abstract, beyond both coming from the same database.
-* The models against flat timing of a top with the block's netlist and
-  SPEF.
-* The drop on VSS, whose figure is not recorded, and the drop figures
-  rest on estimated macro power and typical-only macro views.
+* The models against flat timing beyond the header ports of one copy at
+  the slow and fast corners, and a top timed flat with the block's netlist
+  and SPEF.
+* The shift mode at a top, which the models do not describe apart from the
+  functional arcs of the scan ports.
+* The drop along the M9 pins when the top feeds them from their ends. The
+  drop figures rest on estimated macro power and typical-only macro views,
+  as the sign-off command notes.
