@@ -303,6 +303,18 @@ until the stage that measures them is reached.
      - 53,292
      - 8,113
      - `r09_whole_signoff`_
+   * - REL1
+     - 44a7d42
+     - 6
+     - release run of v1.0 from a clean checkout, PASS
+     - +108.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 53,292
+     - 8,113
+     - `r10_release`_
 
 The trials T1 to T5 and P6 are described in `r06_review_fixes`_; T1 and T2
 ran in a copy of the tree on P4's netlist, and T2's blockage was never
@@ -318,7 +330,8 @@ changes that `r08_routing_room_and_grid`_ lists. Their WNS, hold and
 overflow are those after the repair at global route. C7 was not run.
 S4 and S5 are whole runs of ``make signoff`` from clean checkouts. Their
 figures are the sign-off command's, worst over both modes and the three
-corners, and their layouts are the same up to the ECO of S5.
+corners, and their layouts are the same up to the ECO of S5. REL1 is the
+release run of release 1.0, whose final DEF equals S5's.
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_placement: r02_placement.rst
@@ -328,3 +341,4 @@ corners, and their layouts are the same up to the ECO of S5.
 .. _r07_flow_library: r07_flow_library.rst
 .. _r08_routing_room_and_grid: r08_routing_room_and_grid.rst
 .. _r09_whole_signoff: r09_whole_signoff.rst
+.. _r10_release: r10_release.rst

@@ -81,6 +81,24 @@ Open or left as they are:
 - The testbench's runs take about 41 s in all, against the sign-off
   command's guidance of 40 s.
 
+## Release 1.0
+
+Release 1.0 is commit 44a7d42, tagged `v1.0`. Its release run REL1, `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of the tag, ended
+`SIGNOFF PASS` under the sign-off command's release bars, with every own
+check passed (`runs/r10_release.rst`). Its final layout equals that of S5,
+so the figures above hold for the release.
+
+The hand-off views for the NIC top are built from the final layout by
+`make handoff` (or as part of `make signoff`) into
+`build/flow_stage/handoff/`, and checked there: the GDS, the abstract
+(LEF, with the M7 bands free), timing models at the slow, typical and fast
+corners (Liberty), the netlist, its extracted parasitics (SPEF) and the SDC
+by mode. "flow_stage: integration notes" (`doc/integration.rst`) tells the
+top how to place eight copies and what each view holds. The layout flow,
+which the next block takes up, is described in "flow_stage: layout flow"
+(`doc/flow.rst`).
+
 ## Use
 
 The test command, which CI runs:
