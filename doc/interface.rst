@@ -780,7 +780,10 @@ the release. ``hdr_in_tready`` and ``hdr_out_tvalid`` are low from the
 reset until the sweep ends. ``hdr_in_tready`` rises between 133 and 135
 edges after the release of ``core_rst_n`` (between 129 and 131 in test
 mode). The ring node keeps working, and answers requests to this node with
-status RESET while the core is in reset or in its sweep.
+status RESET while the core is in reset or in its sweep. The node learns of
+both through a two-stage synchronizer on ``cfg_clk``, so its view lags the
+core's by two or three ``cfg_clk`` edges at the start of the reset and at
+the end of the sweep.
 
 6.2 Ring reset
 --------------
