@@ -144,6 +144,7 @@ module flow_stage
 
   fs_packet_buffer u_buffer (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .write_enable (buffer_write),
     .write_slot   (buffer_write_slot),
     .write_data   (buffer_write_data),

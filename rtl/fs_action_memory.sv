@@ -5,6 +5,7 @@ module fs_action_memory
   import fs_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        scan_en,
   // Pipeline read at the end of M
   input  logic                        pipeline_read,
   input  logic [ACTION_ADDR_BITS-1:0] pipeline_address,
@@ -27,6 +28,7 @@ module fs_action_memory
   logic [ACTION_ADDR_BITS-1:0] other_address;
   logic [ACTION_ADDR_BITS-1:0] ram_address;
   logic [ACTION_BITS-1:0]      ram_write_data;
+  logic                        ram_clock;
 
   // The sweep and configuration accesses come only with the pipeline empty,
   // so they simply take over the port
@@ -38,12 +40,20 @@ module fs_action_memory
   assign ram_address = (sweep_write || config_access) ? other_address : pipeline_address;
   assign ram_write_data = sweep_write ? '0 : config_write_data;
 
+  // The RAM is clocked only on an access
+  fs_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ram_enable),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clock)
+  );
+
   fakeram7_64x256 u_macro (
     .rd_out  (read_data),
     .addr_in (ram_address),
     .we_in   (ram_write),
     .wd_in   (ram_write_data),
-    .clk     (clk),
+    .clk     (ram_clock),
     .ce_in   (ram_enable)
   );
 

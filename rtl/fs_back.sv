@@ -203,6 +203,7 @@ module fs_back
 
   fs_context_banks u_context (
     .clk            (clk),
+    .scan_en        (scan_en),
     .pipeline_read  (advance && issue_valid),
     .read_index     (issue_index),
     .pipeline_write (advance && w_valid),
@@ -401,6 +402,7 @@ module fs_back
 
   fs_action_memory u_actions (
     .clk               (clk),
+    .scan_en           (scan_en),
     .pipeline_read     (advance && m_valid && transition_hit),
     .pipeline_address  (transition_action),
     .read_data         (action_word),

@@ -5,6 +5,7 @@ module fs_context_banks
   import fs_pkg::*;
 (
   input  logic                                 clk,
+  input  logic                                 scan_en,
 
   // Pipeline read at issue and write at the end of W
   input  logic                                 pipeline_read,
@@ -27,6 +28,8 @@ module fs_context_banks
   logic [6:0]              read_row;
   logic [6:0]              write_row;
   logic [CONTEXT_BITS-1:0] macro_write_data;
+  logic [3:0][3:0]         read_clock;
+  logic [3:0][3:0]         write_clock;
 
   // A configuration read only comes while nothing issues, so it takes the port
   assign read_row = config_read ? config_index[6:0] : read_index[6:0];
@@ -42,6 +45,27 @@ module fs_context_banks
   assign write_row = sweep_write ? sweep_row : write_index[6:0];
   assign macro_write_data = sweep_write ? '0 : write_data;
 
+  // Macro clock gates
+  // Each macro clock pin has its own gate beside it, so that a bank that is
+  // neither read nor written on an edge sees no clock edge on that port.
+  for (genvar b = 0; b < 4; b++) begin : g_bank_clock
+    for (genvar m = 0; m < 4; m++) begin : g_macro_clock
+      fs_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (bank_read[b]),
+        .test_enable (scan_en),
+        .gated_clk   (read_clock[b][m])
+      );
+
+      fs_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (bank_write[b]),
+        .test_enable (scan_en),
+        .gated_clk   (write_clock[b][m])
+      );
+    end
+  end
+
   // Macros, four to a bank. The write mask follows the write enable, so no
   // tie cell is needed on its 64 pins.
   fakeregfile_128x64 u_bank0_macro0 (
@@ -52,8 +76,8 @@ module fs_context_banks
     .wmask_in  ({64{bank_write[0]}}),
     .wen_in    (bank_write[0]),
     .ren_in    (bank_read[0]),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[0][0]),
+    .rclk      (read_clock[0][0])
   );
 
   fakeregfile_128x64 u_bank0_macro1 (
@@ -64,8 +88,8 @@ module fs_context_banks
     .wmask_in  ({64{bank_write[0]}}),
     .wen_in    (bank_write[0]),
     .ren_in    (bank_read[0]),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[0][1]),
+    .rclk      (read_clock[0][1])
   );
 
   fakeregfile_128x64 u_bank0_macro2 (
@@ -76,8 +100,8 @@ module fs_context_banks
     .wmask_in  ({64{bank_write[0]}}),
     .wen_in    (bank_write[0]),
     .ren_in    (bank_read[0]),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[0][2]),
+    .rclk      (read_clock[0][2])
   );
 
   fakeregfile_128x64 u_bank0_macro3 (
@@ -88,8 +112,8 @@ module fs_context_banks
     .wmask_in  ({64{bank_write[0]}}),
     .wen_in    (bank_write[0]),
     .ren_in    (bank_read[0]),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[0][3]),
+    .rclk      (read_clock[0][3])
   );
 
   fakeregfile_128x64 u_bank1_macro0 (
@@ -100,8 +124,8 @@ module fs_context_banks
     .wmask_in  ({64{bank_write[1]}}),
     .wen_in    (bank_write[1]),
     .ren_in    (bank_read[1]),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[1][0]),
+    .rclk      (read_clock[1][0])
   );
 
   fakeregfile_128x64 u_bank1_macro1 (
@@ -112,8 +136,8 @@ module fs_context_banks
     .wmask_in  ({64{bank_write[1]}}),
     .wen_in    (bank_write[1]),
     .ren_in    (bank_read[1]),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[1][1]),
+    .rclk      (read_clock[1][1])
   );
 
   fakeregfile_128x64 u_bank1_macro2 (
@@ -124,8 +148,8 @@ module fs_context_banks
     .wmask_in  ({64{bank_write[1]}}),
     .wen_in    (bank_write[1]),
     .ren_in    (bank_read[1]),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[1][2]),
+    .rclk      (read_clock[1][2])
   );
 
   fakeregfile_128x64 u_bank1_macro3 (
@@ -136,8 +160,8 @@ module fs_context_banks
     .wmask_in  ({64{bank_write[1]}}),
     .wen_in    (bank_write[1]),
     .ren_in    (bank_read[1]),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[1][3]),
+    .rclk      (read_clock[1][3])
   );
 
   fakeregfile_128x64 u_bank2_macro0 (
@@ -148,8 +172,8 @@ module fs_context_banks
     .wmask_in  ({64{bank_write[2]}}),
     .wen_in    (bank_write[2]),
     .ren_in    (bank_read[2]),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[2][0]),
+    .rclk      (read_clock[2][0])
   );
 
   fakeregfile_128x64 u_bank2_macro1 (
@@ -160,8 +184,8 @@ module fs_context_banks
     .wmask_in  ({64{bank_write[2]}}),
     .wen_in    (bank_write[2]),
     .ren_in    (bank_read[2]),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[2][1]),
+    .rclk      (read_clock[2][1])
   );
 
   fakeregfile_128x64 u_bank2_macro2 (
@@ -172,8 +196,8 @@ module fs_context_banks
     .wmask_in  ({64{bank_write[2]}}),
     .wen_in    (bank_write[2]),
     .ren_in    (bank_read[2]),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[2][2]),
+    .rclk      (read_clock[2][2])
   );
 
   fakeregfile_128x64 u_bank2_macro3 (
@@ -184,8 +208,8 @@ module fs_context_banks
     .wmask_in  ({64{bank_write[2]}}),
     .wen_in    (bank_write[2]),
     .ren_in    (bank_read[2]),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[2][3]),
+    .rclk      (read_clock[2][3])
   );
 
   fakeregfile_128x64 u_bank3_macro0 (
@@ -196,8 +220,8 @@ module fs_context_banks
     .wmask_in  ({64{bank_write[3]}}),
     .wen_in    (bank_write[3]),
     .ren_in    (bank_read[3]),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[3][0]),
+    .rclk      (read_clock[3][0])
   );
 
   fakeregfile_128x64 u_bank3_macro1 (
@@ -208,8 +232,8 @@ module fs_context_banks
     .wmask_in  ({64{bank_write[3]}}),
     .wen_in    (bank_write[3]),
     .ren_in    (bank_read[3]),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[3][1]),
+    .rclk      (read_clock[3][1])
   );
 
   fakeregfile_128x64 u_bank3_macro2 (
@@ -220,8 +244,8 @@ module fs_context_banks
     .wmask_in  ({64{bank_write[3]}}),
     .wen_in    (bank_write[3]),
     .ren_in    (bank_read[3]),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[3][2]),
+    .rclk      (read_clock[3][2])
   );
 
   fakeregfile_128x64 u_bank3_macro3 (
@@ -232,8 +256,8 @@ module fs_context_banks
     .wmask_in  ({64{bank_write[3]}}),
     .wen_in    (bank_write[3]),
     .ren_in    (bank_read[3]),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[3][3]),
+    .rclk      (read_clock[3][3])
   );
 
 endmodule

@@ -5,6 +5,7 @@ module fs_packet_buffer
   import fs_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   scan_en,
 
   // Write port from ingress
   input  logic                   write_enable,
@@ -18,9 +19,28 @@ module fs_packet_buffer
 );
 
   logic [63:0] write_mask;
+  logic [3:0]  read_clock;
+  logic [3:0]  write_clock;
 
   // The write mask follows the write enable, so no tie cell is needed
   assign write_mask = {64{write_enable}};
+
+  // Macro clock gates, one beside each clock pin
+  for (genvar m = 0; m < 4; m++) begin : g_macro_clock
+    fs_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_enable),
+      .test_enable (scan_en),
+      .gated_clk   (read_clock[m])
+    );
+
+    fs_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (write_clock[m])
+    );
+  end
 
   // Macro j holds bits 64j+63:64j of every slot
   fakeregfile_64x64 u_macro0 (
@@ -31,8 +51,8 @@ module fs_packet_buffer
     .wmask_in  (write_mask),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[0]),
+    .rclk      (read_clock[0])
   );
 
   fakeregfile_64x64 u_macro1 (
@@ -43,8 +63,8 @@ module fs_packet_buffer
     .wmask_in  (write_mask),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[1]),
+    .rclk      (read_clock[1])
   );
 
   fakeregfile_64x64 u_macro2 (
@@ -55,8 +75,8 @@ module fs_packet_buffer
     .wmask_in  (write_mask),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[2]),
+    .rclk      (read_clock[2])
   );
 
   fakeregfile_64x64 u_macro3 (
@@ -67,8 +87,8 @@ module fs_packet_buffer
     .wmask_in  (write_mask),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock[3]),
+    .rclk      (read_clock[3])
   );
 
 endmodule
