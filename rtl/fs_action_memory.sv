@@ -57,6 +57,10 @@ module fs_action_memory
     .ce_in   (ram_enable)
   );
 
+  // Each gated edge comes with an access
+  a_ram_clock_gated : assert property (@(posedge ram_clock)
+    !(ram_enable === 1'b0 && scan_en === 1'b0));
+
   // A configuration read is taken from the RAM output, which holds until the
   // next access, because issue stays held until the data is captured
   assign config_read_data = read_data;

@@ -63,6 +63,13 @@ module fs_context_banks
         .test_enable (scan_en),
         .gated_clk   (write_clock[b][m])
       );
+
+      // Each gated edge comes with its port's own enable
+      a_read_clock_gated : assert property (@(posedge read_clock[b][m])
+        !(bank_read[b] === 1'b0 && scan_en === 1'b0));
+
+      a_write_clock_gated : assert property (@(posedge write_clock[b][m])
+        !(bank_write[b] === 1'b0 && scan_en === 1'b0));
     end
   end
 

@@ -40,6 +40,13 @@ module fs_packet_buffer
       .test_enable (scan_en),
       .gated_clk   (write_clock[m])
     );
+
+    // Each gated edge comes with its port's own enable
+    a_read_clock_gated : assert property (@(posedge read_clock[m])
+      !(read_enable === 1'b0 && scan_en === 1'b0));
+
+    a_write_clock_gated : assert property (@(posedge write_clock[m])
+      !(write_enable === 1'b0 && scan_en === 1'b0));
   end
 
   // Macro j holds bits 64j+63:64j of every slot
