@@ -34,19 +34,64 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A macro clock pin either sits on the clock's net, or behind a clock gate
+# of its own that drives nothing but macro clock pins. Such a gate comes off
+# the clock with its pins and is sized to drive them.
+proc macro_gate_pins {iterm} {
+  set inst [$iterm getInst]
+  set pins {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {$load eq $output} {
+        continue
+      }
+      if {![[[$load getInst] getMaster] isBlock]} {
+        return {}
+      }
+      lappend pins $load
+    }
+  }
+  return $pins
+}
+
 set macro_branch [info exists macro_branch_clock]
 if {$macro_branch} {
   set branch_clock_net [[$block findBTerm $macro_branch_clock] getNet]
   set macro_clock_pins {}
+  set macro_gates {}
   foreach iterm [$branch_clock_net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       lappend macro_clock_pins $iterm
+      set branch_sink($iterm) $iterm
+      continue
+    }
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isCore]} {
+      continue
+    }
+    set gated_pins [macro_gate_pins $iterm]
+    if {[llength $gated_pins] == 0} {
+      continue
+    }
+    lappend macro_gates [$iterm getInst]
+    foreach pin $gated_pins {
+      lappend macro_clock_pins $pin
+      set branch_sink($pin) $iterm
     }
   }
-  foreach iterm $macro_clock_pins {
+  set branch_inputs [lsort -unique [lmap pin $macro_clock_pins {set branch_sink($pin)}]]
+  foreach iterm $branch_inputs {
     $iterm disconnect
   }
-  puts "clock: [llength $macro_clock_pins] macro clock pins taken off $macro_branch_clock"
+  if {[llength $macro_gates] > 0 && [info exists macro_gate_cell]} {
+    set gate_master [[ord::get_db] findMaster $macro_gate_cell]
+    foreach gate $macro_gates {
+      $gate swapMaster $gate_master
+    }
+  }
+  puts "clock: [llength $macro_clock_pins] macro clock pins, [llength $macro_gates] of them behind their own gates, taken off $macro_branch_clock"
 
   # Pins of a pair of macros face one channel and form one group
   set macro_groups {}
@@ -83,6 +128,7 @@ read_constraints
 # ============================================================================
 # Nets of a clock's tree that carry the clock in its own sense, from the
 # port down through buffers and inverters but not through the clock gates
+# or into the macro branches
 proc tree_nets {root} {
   set found {}
   set queue [list [list $root 0]]
@@ -98,6 +144,9 @@ proc tree_nets {root} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
+      if {[string match macro_clock_* [$inst getName]]} {
+        continue
+      }
       if {[regexp {^(BUF|INV)} $master]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
@@ -152,9 +201,10 @@ proc branch_source {x y aim} {
 
 # A small tap buffer at the tree net's driver keeps the tree's load short,
 # so that several branches may share a net, and drives the long wire to a
-# strong buffer at the pins. A macro clock pin loads 25 fF, so the strong
-# buffer must sit next to the pins.
+# buffer at the pins. That buffer drives the macro clock pins, or their
+# gates, over a few microns of wire.
 proc hang_branch {tap x y aim} {
+  global block macro_repeater_cell macro_feed_span feed_repeaters
   set input [$tap findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
@@ -163,10 +213,54 @@ proc hang_branch {tap x y aim} {
   $input connect $net
   $tap setLocation $driver_x $driver_y
   $tap setPlacementStatus PLACED
+
+  # A long wire from the tap gets repeaters, evenly spaced on the way to
+  # the pins. Those of an earlier source go first.
+  set output [$tap findITerm Y]
+  set name [$tap getName]
+  if {[info exists feed_repeaters($name)] && [llength $feed_repeaters($name)] > 0} {
+    set last [lindex $feed_repeaters($name) end]
+    set far_net [[$last findITerm Y] getNet]
+    foreach repeater $feed_repeaters($name) {
+      set inner [[$repeater findITerm A] getNet]
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $inner
+    }
+    $output connect $far_net
+  }
+  set feed_repeaters($name) {}
+  if {![info exists macro_feed_span]} {
+    return
+  }
+  set far_net [$output getNet]
+  set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  set count [expr {$distance / $macro_feed_span}]
+  if {$count == 0} {
+    return
+  }
+  $output disconnect
+  set previous $output
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $macro_repeater_cell] ${name}_repeater_$index]
+    $repeater setLocation [expr {int($driver_x + $fraction * ($x - $driver_x))}] [expr {int($driver_y + $fraction * ($y - $driver_y))}]
+    $repeater setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block ${name}_feed_$index]
+    $inner setSigType CLOCK
+    $previous connect $inner
+    [$repeater findITerm A] connect $inner
+    set previous [$repeater findITerm Y]
+    lappend feed_repeaters($name) $repeater
+  }
+  $previous connect $far_net
 }
 
-if {$macro_branch} {
-  # Mean slow arrival at the registers of the branch clock
+# Mean slow arrival at the registers of the branch clock, and each tree
+# net's place and arrival. The branches' own load moves both, so they are
+# measured again on every pass.
+proc measure_tree {} {
+  global macro_branch_clock macro_clock_advance branch_clock_net
+  global register_arrival branch_target candidates
   set register_pins [all_registers -clock $macro_branch_clock -clock_pins]
   set arrival_sum 0.0
   foreach pin $register_pins {
@@ -179,6 +273,10 @@ if {$macro_branch} {
   foreach net [tree_nets $branch_clock_net] {
     lappend candidates [concat [list $net] [tree_driver $net]]
   }
+}
+
+if {$macro_branch} {
+  measure_tree
 
   # Each group gets a tap on a tree net that arrives early enough for the
   # branch's two buffers and wire. Later passes move the aim of each branch
@@ -204,21 +302,28 @@ if {$macro_branch} {
       set x [expr {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? $x + $away : $x - $away}]
     }
 
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_cell] macro_clock_buffer_$group_index]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    # With no buffer at the pins the tap's wire runs straight to them,
+    # which suits sinks of a few femtofarads such as clock gates
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $macro_tap_cell] macro_clock_tap_$group_index]
     set branch [odb::dbNet_create $block macro_clock_$group_index]
     $branch setSigType CLOCK
-    [$buffer findITerm Y] connect $branch
-    foreach iterm $group {
-      $iterm connect $branch
+    if {$macro_clock_cell ne ""} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_cell] macro_clock_buffer_$group_index]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm Y] connect $branch
+      set feed [odb::dbNet_create $block macro_clock_feed_$group_index]
+      $feed setSigType CLOCK
+      [$tap findITerm Y] connect $feed
+      [$buffer findITerm A] connect $feed
+    } else {
+      [$tap findITerm Y] connect $branch
     }
-
-    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $macro_tap_cell] macro_clock_tap_$group_index]
-    set feed [odb::dbNet_create $block macro_clock_feed_$group_index]
-    $feed setSigType CLOCK
-    [$tap findITerm Y] connect $feed
-    [$buffer findITerm A] connect $feed
+    foreach iterm $group {
+      if {[$branch_sink($iterm) getNet] eq "NULL"} {
+        $branch_sink($iterm) connect $branch
+      }
+    }
 
     set aim [expr {$branch_target - $macro_branch_delay}]
     hang_branch $tap $x $y $aim
@@ -229,6 +334,7 @@ if {$macro_branch} {
   estimate_parasitics -placement
 
   for {set pass 1} {$pass < $macro_branch_passes} {incr pass} {
+    measure_tree
     set moved 0
     for {set index 0} {$index < [llength $branches]} {incr index} {
       lassign [lindex $branches $index] tap group x y aim
@@ -250,6 +356,8 @@ if {$macro_branch} {
     }
     estimate_parasitics -placement
   }
+
+  global_connect
 
   set macro_arrivals {}
   for {set index 0} {$index < [llength $branches]} {incr index} {

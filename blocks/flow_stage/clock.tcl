@@ -17,17 +17,27 @@ set max_skew      40
 # ============================================================================
 # The tree builder would balance the macros' clock pins with the registers.
 # They are taken off core_clk and hang on an early branch after the tree,
-# so that hold into their 50 ps windows costs few delay cells.
+# so that hold into their 50 ps windows costs few delay cells. Each pin has
+# its own clock gate beside it, and the branch clocks the gates. The kit's
+# ICGx1 would give a 25 fF macro pin over 320 ps of slew at SS, so the
+# gates are sized up to ICGx5, which gives about 90 ps and takes 70 ps.
+# That delay puts the far channels out of reach of the tree's lower nets,
+# so a tap may sit anywhere on the block and its wire gets a repeater every
+# 80 um. The tap is small to keep the load off the tree's root, and no
+# buffer is needed at the gates, which load 2 fF each.
 set macro_branch_clock core_clk
 
 # Advance on the registers' mean arrival (ps), cells, and the first guess
 # of a branch's delay from its tree net to the pins (ps)
 set macro_clock_advance     50
 set macro_clock_tolerance   12
-set macro_clock_cell        BUFx24_ASAP7_75t_L
-set macro_tap_cell          BUFx6f_ASAP7_75t_L
-set macro_branch_delay      100
+set macro_clock_cell        {}
+set macro_gate_cell         ICGx5_ASAP7_75t_R
+set macro_tap_cell          BUFx4f_ASAP7_75t_L
+set macro_repeater_cell     BUFx12f_ASAP7_75t_L
+set macro_branch_delay      130
 set macro_branch_wire_delay 0.2
-set macro_branch_passes     5
-set macro_branch_reach      [ord::microns_to_dbu 150.0]
+set macro_branch_passes     8
+set macro_branch_reach      [ord::microns_to_dbu 300.0]
+set macro_feed_span         [ord::microns_to_dbu 80.0]
 set macro_group_reach       [ord::microns_to_dbu 12.0]
