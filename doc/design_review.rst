@@ -268,3 +268,91 @@ commit waits for every buffer slot to be free and for stages R to W to be
 empty, and the clear sweep ends before ingress resumes. The area,
 utilization, aspect ratio, planned size, timing reserves, via columns and
 M8 and M9 use of C5 were recomputed and held.
+
+4. Review of the gated macro clocks
+===================================
+
+Release 1.1 gives every macro clock pin its own clock gate and changes the
+macro clock branch (plan, sections 5 and 6.1). One reviewer who had no
+part in the change was given the requirements and the changed plan
+sections, read the RTL, the branch scripts and the kit's Liberty, and
+timed the clock-tree database of the first layout with the gates. The
+table gives each fault that was shown and its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R19
+     - major
+     - Every one of the 41 gate enables is tied high in a copy of the RTL,
+       which is the fault that the gates exist to remove. All 12 testbench
+       runs still pass, because each macro's own read or write enable still
+       decides the access. A gate held open, and any mutant of a gate's
+       enable, therefore passes the testbench.
+     - An assertion at each gated clock requires its port's enable or
+       ``scan_en`` on every edge. A committed fault holds the context
+       read gates open and must fail the testbench.
+     - The sign-off command's faults check (the fault fails all 12 runs
+       through the assertions), its bench, mutants and gatesim checks, and
+       the power figure of each whole sign-off run.
+   * - R20
+     - minor
+     - The plan's enable budget put the gate's clock 125 ps ahead and its
+       setup at 66 ps, and left 950 ps. At the worst gate the clock is
+       145.6 ps ahead of the launching register and the setup is 90.7 ps at
+       the enable's 152 ps slew, which leaves 912 ps after the clock tree.
+       The enable passes the bank decode and five repeaters of the write
+       enable, which also drives the 256 mask pins, and meets setup by
+       about 200 ps, not by a "wide" margin.
+     - The budget table is restated from the routed run G1 (907.9 ps left,
+       234.2 ps of slack). The enable logic is kept, since it meets setup
+       by more than the setup reserves.
+     - Plan, section 6.1. The setup checks of each stage and of the
+       sign-off command, which time the gates' enables.
+   * - R21
+     - minor
+     - After the clock tree the branch's target was 228.0 ps with a
+       tolerance of 12 ps, but branch 4 ended at 208.5 ps and branch 9 at
+       248.1 ps, and the stage went on. After routing the macro pins are
+       33.5 to 74.5 ps ahead of the registers, not 50.
+     - The plan states the reached range and why the taps cannot do
+       better. No stop was added, because setup and hold at every stage
+       judge the effect of the spread.
+     - Plan, section 6.1. The clock line of each stage's log and report,
+       and hold from the clock tree on.
+   * - R22
+     - minor
+     - The plan gave ICGx5 74 ps of slew and 75 ps of delay into 23 fF,
+       where a macro clock pin alone loads 25 fF, and said that almost all
+       of the macros' 128.1 mW was clock-pin energy, where 41 pins at
+       2.29 mW are 93.9 mW.
+     - The figures are taken from the Liberty and the run.
+     - Plan, section 6.1.
+   * - R23
+     - minor
+     - The plan said that the reset is ORed into the enable of every clock
+       gate, but the macro gates have none. It said that the sweep opens
+       the action memory's gate for 128 cycles, but the sweep writes the
+       action memory only in its first 64, and every context write gate is
+       also open through the reset itself.
+     - Both sentences are qualified.
+     - Plan, sections 5 and 6.1. The ``reset`` testbench run.
+
+The reviewer also worked these cases through, and they held: unknown
+enables at reset (unknown macro clocks only before the first reset edges,
+none after the release), the first access after a core reset, a ring
+reset or both, configuration reads of contexts and actions during traffic
+(the read gate opens on the access's edge, and the data is held while
+issue is held), back-pressure (every pipeline read enable includes
+``advance``), the same-flow loop at distances 5 and 6, a read and a write
+of one or two banks on one edge, scan shift and capture, glitches on a
+gated clock (the latch passes the enable only while the clock is low),
+hold at the gates, the choice of ICGx5 and the power arithmetic. The
+timing of the enables on the routed database and the power and drop
+after the change were left to the runs G1 and S6.

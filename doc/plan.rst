@@ -238,7 +238,9 @@ logic, enables the clock gates during reset and gates the ports, so the
 internal reset rises and falls on a clock edge and both edges are timed.
 The RTL uses synchronous resets everywhere else, because no ASAP7 scan
 flip-flop has an asynchronous reset. The reset is ORed into the enable of
-every clock gate, so that gated registers are cleared too. In test mode
+every register clock gate, so that gated registers are cleared too. The
+macro clock gates (section 6.1) have no reset term, because the macros
+have no reset and the sweep clears them. In test mode
 the reset ports bypass the synchronizers and the two flip-flops.
 
 6. Clocks, scan and power
@@ -260,7 +262,7 @@ The clocks of the block are listed below.
      - 1.176 ns (func), 10 ns (shift)
      - about 9,000 flip-flops and the 21 macros
      - one gate per back-end stage, per transition entry and per
-       configuration register group
+       configuration register group, and one per macro clock pin
    * - ``cfg_clk``
      - 10 ns
      - about 300 flip-flops
@@ -270,6 +272,126 @@ The clock gates are the kit's ICG cells, whose test enable is ``scan_en``.
 The macros' clock pins hang on an early branch of the ``core_clk`` tree, so
 that hold into their 50 ps windows costs few delay cells and their read
 paths gain the same time.
+
+Every macro clock pin has a clock gate of its own, so that a macro port is
+clocked only on the cycles that it is accessed. This was added in release
+1.1, after the RTL freeze, for a reason taken from the power report of
+release 1.0's sign-off run (S5). That run gave 128.1 of its 139.2 mW to
+the 21 macros. Of that, 31.5 mW is the 1.5 mW per macro that the sign-off
+command adds, and 93.9 mW is clock-pin energy. The macro models charge
+1.345 pJ on each edge of a clock pin whatever the enables, which is
+2.29 mW per pin at 850 MHz, and all 41 clock pins ran on every cycle. A
+vector reads one context bank of four and writes one back, so 24 of the 32
+context clock pins toggled for nothing.
+
+Each gate is the clock gate wrapper with ``scan_en`` as its test enable,
+and its enable is the port's own enable, listed below. A macro whose enable
+is low keeps its contents and its read data, so the gates change nothing
+that is seen at the ports or registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Clock pin
+     - Gate enable
+     - Gates
+   * - Context bank *b*, 4 macros
+     - ``rclk``
+     - a pipeline read or a configuration read of bank *b*
+     - 16
+   * - Context bank *b*, 4 macros
+     - ``wclk``
+     - a pipeline write to bank *b*, or the reset sweep (all banks)
+     - 16
+   * - Packet buffer, 4 macros
+     - ``rclk``
+     - a vector issued
+     - 4
+   * - Packet buffer, 4 macros
+     - ``wclk``
+     - a vector stored
+     - 4
+   * - Action memory
+     - ``clk``
+     - a pipeline read, a configuration access or the reset sweep
+     - 1
+
+Each gate sits beside its pin. The other choice, one gate per bank port at
+the branch's tap, does not fit the floorplan. The macro rows interleave the
+banks, so each pin channel holds the ``rclk`` and ``wclk`` of two banks. A
+gate per bank port would drive a gated wire into four channels and need
+four buffers in each channel in place of one. With a gate at each pin the
+branch keeps its grouping by channel, its load falls from 41 macro pins of
+25 fF to 41 gate clock pins of 2 fF, and each gated wire is a few microns
+long.
+
+A macro clock pin loads 25 fF. The wrapper's ICGx1 gives 329 ps of slew
+into 23 fF at SS, over the 320 ps limit. The layout sizes each macro gate
+to ICGx5, the largest approved gate, so that no buffer is needed behind
+it. In run G1 the gates take 74 to 77 ps at SS and give the macro pins 64
+to 69 ps of slew, with extracted parasitics.
+
+The branch still aims the macro pins 50 ps ahead of the registers' mean
+arrival. A register's clock-to-output covers most of a macro's 50 ps hold
+window, and the advance covers the rest, so hold into the macros costs few
+delay cells while the read paths gain the same time. The gates' delay puts
+their clock pins about 125 ps ahead of the registers, which the lower nets
+of the tree cannot serve in the far channels. Each channel's tap (a
+BUFx4f, small to keep load off the root) may therefore sit on any net of
+the tree, the port's net included, and its wire to the gates gets a
+BUFx12f repeater every 80 um. The branch is measured again on each pass of
+its placement, together with the registers' mean arrival, which the taps'
+load moves.
+
+The taps can only choose among tree nets whose arrivals lie tens of ps
+apart, so a branch ends up to about 20 ps off its aim, where the loop's
+tolerance is 12 ps. In run G1 the macro pins arrive at 202.9 to 243.9 ps
+after routing (SS), 33.5 to 74.5 ps ahead of the registers' mean of
+277.4 ps. Each stage's clock line gives this range, and the stage's setup
+and hold results judge its effect.
+
+The enable budget is counted from the launching register's clock to the
+gate's ``ENA`` pin at SS. The table takes the worst gate of run G1 after
+routing, a write gate of context bank 0 fed from the W stage's valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Time (ps)
+   * - Period
+     - 1,176
+   * - Setup uncertainty
+     - -35
+   * - Gate clock pin ahead of the launching register's clock (131.3
+       against 281.2 ps)
+     - -149.9
+   * - Clock reconvergence pessimism removed
+     - +7.4
+   * - Gate setup (ICGx5 ``ENA``, at 151 ps of enable slew)
+     - -90.6
+   * - Left for clock-to-output and the enable's logic and wire
+     - 907.9
+
+The enable takes 673.7 ps there, through the bank decode and the repeaters
+of the bank's write enable, which also drives 256 mask pins, so the gate
+meets setup by 234.2 ps. This is about 140 ps less than into a macro's own
+enable pin, which the same signal drives. The worst read gate and the
+action memory's gate meet setup by 281.1 ps and 259.3 ps. Hold at a gate is
+met by construction, because its clock arrives before the launching
+registers' and its hold time is negative.
+
+A gate holds no state beyond one cycle, since its latch follows the enable
+while the clock is low. During a core reset and the 128 cycles of the
+sweep every write gate of the context banks is open, and the action
+memory's gate is open during the reset and the first 64 cycles of the
+sweep, which write its 64 rows. The first access after the sweep opens
+only the gates that it needs. In
+shift, ``scan_en`` opens every macro gate, so the macros see every shift
+edge, as they did without the gates. An assertion at each gated clock
+checks that every edge comes with its port's enable or ``scan_en``, since
+a gate held open changes no value at the ports.
 
 6.2 Scan
 --------
@@ -544,6 +666,42 @@ Inputs arrive 530 ps and outputs must leave 470 ps before the next
 port is registered at the boundary, so these paths hold one input buffer
 or one output buffer and wire. Ring ports have 5.5 ns against ``cfg_clk``.
 Both budgets count from the mean clock arrival at the registers.
+
+8.4 Power
+---------
+
+Power is judged over the vector phase of the workload run, at sustained
+traffic. Most of the run is the ring loading the tables and reading the
+counters, and an average over it would hide a macro gate that never
+closes. The run on the netlist, as the sign-off command builds it, ends
+the table load at 42,058.7 ns, sends its 10,000 vectors back to back and
+starts the counter reads at 53,838.7 ns, so power is taken from 42,100 to
+53,780 ns (11.68 us). The times were read from that run with ``+verbose``
+added, which prints the end of each ring access, and each access takes
+240 ns. The figure, the static
+drop and the integration notes' supply current are all taken over this
+window.
+
+The goal follows from the gated clock pins. At one vector per cycle a
+vector reads one context bank and writes one, so 8 of the 32 context
+clock pins run and 24 stop, 54.9 mW at 2.29 mW each. The packet buffer's
+8 pins and the action memory's pin run on nearly every cycle of the
+window. The 41 gates and the taps' repeaters add well under 1 mW. The
+goal in the sign-off configuration is 50 mW below release 1.0's figure over
+the same window, which leaves about 4 mW for the gates and for differences
+between the layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Power (mW)
+   * - Release 1.0 (tag v1.0) over the window, run B1
+     - 149.4
+   * - Stopped context clock pins, 24 x 2.29
+     - -54.9
+   * - Goal for release 1.1
+     - at most 99.4
 
 9. Implementation status
 ========================
