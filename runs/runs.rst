@@ -315,6 +315,90 @@ until the stage that measures them is reached.
      - 53,292
      - 8,113
      - `r10_release`_
+   * - B1
+     - 44a7d42
+     - 6
+     - GDS (power and drop only)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 53,292
+     - 8,113
+     - `r11_gated_macro_clocks`_
+   * - K0
+     - 0d0ef77
+     - 6
+     - clock tree
+     - +100.0
+     - 0
+     - +9.2
+     - 
+     - 
+     - 
+     - 
+     - `r11_gated_macro_clocks`_
+   * - K4
+     - 0d0ef77
+     - 6
+     - clock tree
+     - +106.6
+     - 0
+     - +9.7
+     - 
+     - 
+     - 
+     - 
+     - `r11_gated_macro_clocks`_
+   * - K5
+     - 0d0ef77
+     - 6
+     - clock tree
+     - +96.2
+     - 0
+     - +9.6
+     - 
+     - 
+     - 
+     - 
+     - `r11_gated_macro_clocks`_
+   * - K6
+     - 0d0ef77
+     - 6
+     - clock tree
+     - +125.4
+     - 0
+     - +9.2
+     - 
+     - 
+     - 
+     - 
+     - `r11_gated_macro_clocks`_
+   * - K7
+     - 0d0ef77
+     - 6
+     - clock tree
+     - +102.4
+     - 0
+     - +9.5
+     - 
+     - 
+     - 
+     - 
+     - `r11_gated_macro_clocks`_
+   * - G1
+     - 8750e20
+     - 6
+     - GDS
+     - +126.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 53,667
+     - 
+     - `r11_gated_macro_clocks`_
 
 The trials T1 to T5 and P6 are described in `r06_review_fixes`_; T1 and T2
 ran in a copy of the tree on P4's netlist, and T2's blockage was never
@@ -332,6 +416,12 @@ S4 and S5 are whole runs of ``make signoff`` from clean checkouts. Their
 figures are the sign-off command's, worst over both modes and the three
 corners, and their layouts are the same up to the ECO of S5. REL1 is the
 release run of release 1.0, whose final DEF equals S5's.
+B1 is tag v1.0 rebuilt and measured for power and drop only, over the
+workload's vector phase. K0 to K7 are trials of the clock-tree stage on
+the gated netlist (K1 to K3 did not finish the stage and have no
+figures), and G1 is the first whole layout with the gated macro clocks,
+whose figures are the flow's own. All are described in
+`r11_gated_macro_clocks`_.
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_placement: r02_placement.rst
@@ -342,3 +432,4 @@ release run of release 1.0, whose final DEF equals S5's.
 .. _r08_routing_room_and_grid: r08_routing_room_and_grid.rst
 .. _r09_whole_signoff: r09_whole_signoff.rst
 .. _r10_release: r10_release.rst
+.. _r11_gated_macro_clocks: r11_gated_macro_clocks.rst
