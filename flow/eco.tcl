@@ -49,6 +49,12 @@ tee -quiet -variable scan_enable_report {report_check_types -violators -max_slew
 set scan_enable_faults [regexp -all -line {VIOLATED} $scan_enable_report]
 read_constraints
 
+# A test case may disturb the routed block or the repair settings here to
+# show that a check fails.
+if {[info exists ::env(CASE_SCRIPT)]} {
+  source $::env(CASE_SCRIPT)
+}
+
 # ============================================================================
 # Repair
 # ============================================================================

@@ -201,11 +201,13 @@ test-layout-cases: $(SYNTH_NETLIST) $(STAGE_INPUTS) $(PLACED_DB) $(FLOORPLAN_INP
 	[ $$failed -eq 0 ]
 
 # Each case of the block's ROUTE_CASES (file:step:pattern) must stop the
-# routing or final stage at the gate that it targets, with the gate's
+# routing, ECO or final stage at the gate that it targets, with the gate's
 # message. The global step starts from the clock tree's database, the
-# detailed step from the global route's and the final step from its usual
-# input, so the cases run with the own checks on the final layout.
-test-route-cases: $(CTS_DB) $(GRT_DB) $(FINAL_INPUT) $(LATE_INPUTS) flow/route.tcl flow/finish.tcl
+# detailed step from the global route's, the ECO step from the routed
+# block and the final step from its usual input, so the cases run with
+# the own checks on the final layout.
+test-route-cases: $(CTS_DB) $(GRT_DB) $(ROUTED_DB) $(FINAL_INPUT) $(LATE_INPUTS) flow/route.tcl flow/eco.tcl \
+  $(BLOCK_DIR)/eco.tcl flow/finish.tcl
 	@mkdir -p $(CASE_DIR); passed=0; failed=0; \
 	for case in $(ROUTE_CASES); do \
 	  file=$${case%%:*}; rest=$${case#*:}; step=$${rest%%:*}; pattern=$${rest#*:}; \
@@ -213,12 +215,14 @@ test-route-cases: $(CTS_DB) $(GRT_DB) $(FINAL_INPUT) $(LATE_INPUTS) flow/route.t
 	  case $$step in \
 	    global) run="ROUTE_STEP=global STAGE_INPUT=$(CTS_DB) $(PNR) flow/route.tcl" ;; \
 	    detailed) run="ROUTE_STEP=detailed STAGE_INPUT=$(GRT_DB) $(PNR) flow/route.tcl" ;; \
+	    eco) run="STAGE_INPUT=$(ROUTED_DB) STAGE_NETLIST=$(CASE_DIR)/$$name.v $(PNR) flow/eco.tcl" ;; \
 	    *) run="STAGE_INPUT=$(FINAL_INPUT) STAGE_NETLIST=$(CASE_DIR)/$$name.v $(PNR) flow/finish.tcl" ;; \
 	  esac; \
 	  env DESIGN_SDC=$(FLOW_SDC) SHIFT_SDC=$(SDC_SHIFT) CASE_SCRIPT=tests/cases/$$file \
 	    STAGE_OUTPUT=$(CASE_DIR)/$$name.odb REPORT_DIR=$(CASE_DIR)/$$name $$run > $$log 2>&1; \
 	  status=$$?; \
-	  rm -f $(CASE_DIR)/$$name.odb $(CASE_DIR)/$$name.def $(CASE_DIR)/$$name.failed.odb $(CASE_DIR)/$$name.v; \
+	  rm -f $(CASE_DIR)/$$name.odb $(CASE_DIR)/$$name.def $(CASE_DIR)/$$name.failed.odb $(CASE_DIR)/$$name.v \
+	    $(CASE_DIR)/$$name.spef; \
 	  if [ $$status -ne 0 ] && grep -qE "$$pattern" $$log; then \
 	    passed=$$((passed + 1)); echo "route case $$name: failed as expected ($$(grep -m1 -oE "$$pattern.*" $$log | cut -c1-70))"; \
 	  else \

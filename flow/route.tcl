@@ -88,14 +88,20 @@ if {$step eq "global"} {
 # Detailed route
 # ============================================================================
 if {$step eq "detailed"} {
+  # A test case may disturb the block here, before the router runs, or
+  # leave a proc case_routed that disturbs the routed block, to show that
+  # a check fails. The router drops wires of nets without pins, so those
+  # are drawn after it.
+  if {[info exists ::env(CASE_SCRIPT)]} {
+    source $::env(CASE_SCRIPT)
+  }
+
   tee -variable log [list detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1]
   set violations [route_violations $log]
   puts "route: detailed route, $violations violations"
 
-  # A test case may disturb the routed block here to show that a check
-  # fails.
-  if {[info exists ::env(CASE_SCRIPT)]} {
-    source $::env(CASE_SCRIPT)
+  if {[info exists ::env(CASE_SCRIPT)] && [info procs case_routed] ne ""} {
+    case_routed
   }
 
   check_routed_layers

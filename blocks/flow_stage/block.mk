@@ -81,11 +81,14 @@ TARGET_CASES := \
 # Hand-off views, one fault for each item of their check
 HANDOFF_CASE := tests/cases/handoff_views_broken.tcl
 
-# Gates of the routing and final stages, as file:step:pattern
+# Gates of the routing, ECO and final stages, as file:step:pattern
 ROUTE_CASES := \
   route_m7_unblocked.tcl:global:route:.only.33.of.34.M7.bands \
   route_overflow.tcl:global:route:.the.global.route.overflows.by \
   route_near_miss.tcl:global:route:.timing.misses.by.more.than.12.ps \
   route_signal_wires.tcl:detailed:route:.[0-9]+.signal.wires.on.reserved.M7.tracks \
+  route_blocked_pins.tcl:detailed:route:.[0-9]+.routing.violations.left \
+  eco_overflow.tcl:eco:eco:.the.incremental.global.route.overflows.by \
+  eco_blocked_pins.tcl:eco:eco:.[0-9]+.routing.violations.left \
   final_row_gap.tcl:final:fill:.1.gaps.left.in.the.rows \
   final_short.tcl:final:route:.[0-9]+.violations.after.fill
