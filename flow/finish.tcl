@@ -14,6 +14,10 @@ set_routing_layers -signal $tech_min_signal_layer-$tech_max_signal_layer -clock 
 
 set extraction_rules $platform_dir/rcx_patterns.rules
 
+if {![info exists ::env(SETUP_RESERVE)] || ![string is integer -strict $::env(SETUP_RESERVE)]} {
+  error "final: SETUP_RESERVE, the block's setup reserve of the final layout in whole ps, is not set"
+}
+
 # ============================================================================
 # Fill
 # ============================================================================
@@ -127,4 +131,4 @@ foreach scene $timing_scenes {
 read_constraints
 report_stage_timing 6_final
 report_stage_clocks 6_final
-report_stage_targets 6_final 0
+report_stage_targets 6_final $::env(SETUP_RESERVE)

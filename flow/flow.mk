@@ -118,13 +118,14 @@ $(GRT_DB): $(call digest,5_1_grt)
 	$(call run_stage,5_1_grt,flow/route.tcl,ROUTE_STEP=global STAGE_INPUT=$(CTS_DB) STAGE_OUTPUT=$@)
 
 $(ROUTED_DB): $(call digest,5_2_route)
-	$(call run_stage,5_2_route,flow/route.tcl,ROUTE_STEP=detailed STAGE_INPUT=$(GRT_DB) STAGE_OUTPUT=$@)
+	$(call run_stage,5_2_route,flow/route.tcl,ROUTE_STEP=detailed SETUP_RESERVE=$(SETUP_RESERVE_route) STAGE_INPUT=$(GRT_DB) STAGE_OUTPUT=$@)
 
 $(ECO_DB): $(call digest,5_3_eco)
 	$(call run_stage,5_3_eco,flow/eco.tcl,STAGE_INPUT=$(ROUTED_DB) STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/5_3_eco.v)
 
 $(FINAL_DB): $(call digest,6_final)
-	$(call run_stage,6_final,flow/finish.tcl,STAGE_INPUT=$(FINAL_INPUT) STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/6_final.v)
+	$(call run_stage,6_final,flow/finish.tcl,SETUP_RESERVE=$(SETUP_RESERVE_final) STAGE_INPUT=$(FINAL_INPUT) STAGE_OUTPUT=$@ \
+	  STAGE_NETLIST=$(BUILD)/6_final.v)
 	@cp $(FLOW_SDC) $(BUILD)/6_final.sdc
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(FINAL_DB)
@@ -214,9 +215,10 @@ test-route-cases: $(CTS_DB) $(GRT_DB) $(ROUTED_DB) $(FINAL_INPUT) $(LATE_INPUTS)
 	  name=$${file%.*}; log=$(CASE_DIR)/$$name.log; \
 	  case $$step in \
 	    global) run="ROUTE_STEP=global STAGE_INPUT=$(CTS_DB) $(PNR) flow/route.tcl" ;; \
-	    detailed) run="ROUTE_STEP=detailed STAGE_INPUT=$(GRT_DB) $(PNR) flow/route.tcl" ;; \
+	    detailed) run="ROUTE_STEP=detailed SETUP_RESERVE=$(SETUP_RESERVE_route) STAGE_INPUT=$(GRT_DB) $(PNR) flow/route.tcl" ;; \
 	    eco) run="STAGE_INPUT=$(ROUTED_DB) STAGE_NETLIST=$(CASE_DIR)/$$name.v $(PNR) flow/eco.tcl" ;; \
-	    *) run="STAGE_INPUT=$(FINAL_INPUT) STAGE_NETLIST=$(CASE_DIR)/$$name.v $(PNR) flow/finish.tcl" ;; \
+	    *) run="SETUP_RESERVE=$(SETUP_RESERVE_final) STAGE_INPUT=$(FINAL_INPUT) STAGE_NETLIST=$(CASE_DIR)/$$name.v \
+	         $(PNR) flow/finish.tcl" ;; \
 	  esac; \
 	  env DESIGN_SDC=$(FLOW_SDC) SHIFT_SDC=$(SDC_SHIFT) CASE_SCRIPT=tests/cases/$$file \
 	    STAGE_OUTPUT=$(CASE_DIR)/$$name.odb REPORT_DIR=$(CASE_DIR)/$$name $$run > $$log 2>&1; \

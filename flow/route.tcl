@@ -88,6 +88,10 @@ if {$step eq "global"} {
 # Detailed route
 # ============================================================================
 if {$step eq "detailed"} {
+  if {![info exists ::env(SETUP_RESERVE)] || ![string is integer -strict $::env(SETUP_RESERVE)]} {
+    error "route: SETUP_RESERVE, the block's setup reserve after routing in whole ps, is not set"
+  }
+
   # A test case may disturb the block here, before the router runs, or
   # leave a proc case_routed that disturbs the routed block, to show that
   # a check fails. The router drops wires of nets without pins, so those
@@ -126,5 +130,5 @@ if {$step eq "detailed"} {
   read_constraints
   report_stage_timing 5_2_route
   report_stage_clocks 5_2_route
-  report_stage_targets 5_2_route 0
+  report_stage_targets 5_2_route $::env(SETUP_RESERVE)
 }

@@ -13,7 +13,10 @@ STAGE_DB_final   := $(FINAL_DB)
 STAGE_SPEF_route := $(RC_DIR)/5_2_route.spef
 STAGE_SPEF_final := $(RC_DIR)/6_final.spef
 
-CHECK_ENV = DESIGN_SDC=$(FLOW_SDC) PLANNED_INSTANCES=$(PLANNED_INSTANCES)
+# Targets of the block; each stage's setup reserve goes with its check
+CHECK_ENV = DESIGN_SDC=$(FLOW_SDC) PLANNED_INSTANCES=$(PLANNED_INSTANCES) \
+  PLANNED_INSTANCE_TOLERANCE=$(PLANNED_INSTANCE_TOLERANCE) PORT_CLOCK_SHARE=$(PORT_CLOCK_SHARE) \
+  PORT_CLOCK_LIMIT_PS=$(PORT_CLOCK_LIMIT_PS)
 
 .PHONY: check-targets check-reserve-place check-reserve-cts check-reserve-route check-reserve-final \
   check-slvt-final check-cells check-m7 check-size check-port-clocks rc-fit check-rc test-target-cases
@@ -50,7 +53,7 @@ $(RC_DIR)/%.spef: $(BUILD)/%.def $(TECH)/cells.tcl scripts/extract_rc.tcl
 # ============================================================================
 # Setup reserve and hold
 # ============================================================================
-reserve_check = $(call run_check,check_reserve_$(1),env $(CHECK_ENV) CHECK_STAGE=$(1) \
+reserve_check = $(call run_check,check_reserve_$(1),env $(CHECK_ENV) CHECK_STAGE=$(1) SETUP_RESERVE=$(SETUP_RESERVE_$(1)) \
   CHECK_DB=$(STAGE_DB_$(1)) CHECK_SPEF=$(STAGE_SPEF_$(1)) $(PNR) scripts/check_reserve.tcl)
 
 check-reserve-place: $(PLACED_DB) scripts/check_reserve.tcl scripts/check_common.tcl
@@ -69,7 +72,7 @@ check-reserve-final: $(FINAL_DB) $(STAGE_SPEF_final) scripts/check_reserve.tcl s
 # SLVT share, cell lists, M7 and size of the final database
 # ============================================================================
 check-slvt-final: $(BUILD)/6_final.def
-	$(PYTHON) scripts/slvt_share.py $(BUILD)/6_final.def
+	$(PYTHON) scripts/slvt_share.py --cap $(SLVT_CAP) $(BUILD)/6_final.def
 
 check-cells: $(FINAL_DB) $(TECH)/cells.tcl scripts/check_cells.tcl
 	$(call run_check,check_cells,env CHECK_DB=$(FINAL_DB) $(PNR) scripts/check_cells.tcl)
@@ -138,15 +141,15 @@ test-target-cases: $(PLACED_DB) $(CTS_DB) $(ROUTED_DB) $(STAGE_SPEF_route) $(TEC
 	  stage=$${rest%%:*}; patterns=$$(echo $${rest#*:} | tr ',' ' '); \
 	  name=$${file%.*}; log=$(CASE_DIR)/$$name.log; \
 	  case $$stage in \
-	    place) db=$(PLACED_DB) ;; \
-	    cts) db=$(CTS_DB) ;; \
-	    route) db=$(ROUTED_DB) ;; \
+	    place) db=$(PLACED_DB); reserve=$(SETUP_RESERVE_place) ;; \
+	    cts) db=$(CTS_DB); reserve=$(SETUP_RESERVE_cts) ;; \
+	    route) db=$(ROUTED_DB); reserve=$(SETUP_RESERVE_route) ;; \
 	  esac; \
 	  case $$script in \
 	    correlate_rc) input="RC_VALUES=tests/cases/$$file" ;; \
 	    *) input="CASE_SCRIPT=tests/cases/$$file" ;; \
 	  esac; \
-	  env $(CHECK_ENV) $$input CHECK_STAGE=$$stage CHECK_DB=$$db CHECK_SPEF=$(STAGE_SPEF_route) \
+	  env $(CHECK_ENV) $$input CHECK_STAGE=$$stage SETUP_RESERVE=$$reserve CHECK_DB=$$db CHECK_SPEF=$(STAGE_SPEF_route) \
 	    FIT_DIR=$(CASE_DIR)/$$name REPORT_DIR=$(CASE_DIR)/$$name $(PNR) scripts/$$script.tcl > $$log 2>&1; \
 	  status=$$?; missing=""; \
 	  for pattern in $$patterns; do \

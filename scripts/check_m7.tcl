@@ -16,10 +16,14 @@ apply_case
 # ============================================================================
 # Targets
 # ============================================================================
-# The block may fill two thirds of the M7 tracks, because a third is
-# reserved for the chip's buses
-set usage_limit    [expr {2.0 / 3.0}]
-set reserved_share [expr {1.0 / 3.0}]
+# The block's band rule reserves m7_band_tracks in every m7_band_period
+# for the chip's buses, and the block may fill the rest of the M7 tracks.
+# Whole bands leave the reserved share up to 1% short of the rule.
+if {![info exists m7_band_period]} {
+  error "check_m7: $::env(TECH_DIR)/m7_bands.tcl gives no band period, run the technology set-up again"
+}
+set reserved_share [expr {double($m7_band_tracks) / $m7_band_period}]
+set usage_limit    [expr {1.0 - $reserved_share}]
 set share_tolerance 0.01
 
 proc um {dbu} {
@@ -92,8 +96,8 @@ foreach net [$block getNets] {
 # ============================================================================
 set share [expr {double($reserved) / [llength $tracks]}]
 item m7_reserved_share [expr {$share >= $reserved_share - $share_tolerance}] \
-  [format "%d of %d M7 tracks in %d bands (%.1f %%), a third reserved" \
-    $reserved [llength $tracks] [llength $bands] [expr {100.0 * $share}]]
+  [format "%d of %d M7 tracks in %d bands (%.1f %%), %d in every %d reserved" \
+    $reserved [llength $tracks] [llength $bands] [expr {100.0 * $share}] $m7_band_tracks $m7_band_period]
 item m7_usage [expr {$used <= $usage_limit * $capacity}] \
   [format "%.0f um of M7 wire in %d segments on %d nets, %.1f %% of %.0f um over the die, limit %.1f %%" \
     $used $segments $nets [expr {100.0 * $used / $capacity}] $capacity [expr {100.0 * $usage_limit}]]

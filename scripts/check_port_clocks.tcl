@@ -9,11 +9,17 @@ source $script_dir/check_common.tcl
 # Targets
 # ============================================================================
 # Port budgets count from the mean clock arrival at the registers, so the
-# registers on port paths must sit within 5% of the period or 30 ps of that
-# mean at every corner. The smaller of the two bounds is taken here. The
-# ports are those of the block's port_clock_patterns.
-set period_share    0.05
-set deviation_limit 30.0
+# registers on port paths must sit near that mean at every corner. The
+# block bounds the distance by a share of the period and by a time (ps),
+# and the smaller bound is taken here. The ports are those of the block's
+# port_clock_patterns.
+foreach name {PORT_CLOCK_SHARE PORT_CLOCK_LIMIT_PS} {
+  if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+    error "check_port_clocks: $name, the block's bound on the port registers' clock arrival, is not set"
+  }
+}
+set period_share    $::env(PORT_CLOCK_SHARE)
+set deviation_limit $::env(PORT_CLOCK_LIMIT_PS)
 set corners         {slow fast typical}
 
 # ============================================================================

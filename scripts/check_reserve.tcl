@@ -8,15 +8,16 @@ source $script_dir/check_common.tcl
 # ============================================================================
 # Targets
 # ============================================================================
-# Setup reserve at the slow corner by stage (ps). Hold must be met at the
-# slow and fast corners from the clock tree on.
-set setup_reserves {place 118 cts 70 route 0 final 0}
-
+# The block gives the stage's setup reserve at the slow corner (ps). Hold
+# must be met at the slow and fast corners from the clock tree on.
 set stage $::env(CHECK_STAGE)
-if {![dict exists $setup_reserves $stage]} {
+if {[lsearch -exact {place cts route final} $stage] < 0} {
   error "check_reserve: unknown stage $stage"
 }
-set setup_reserve [dict get $setup_reserves $stage]
+if {![info exists ::env(SETUP_RESERVE)] || ![string is integer -strict $::env(SETUP_RESERVE)]} {
+  error "check_reserve: SETUP_RESERVE, the block's setup reserve of stage $stage in whole ps, is not set"
+}
+set setup_reserve $::env(SETUP_RESERVE)
 set check_hold [expr {$stage ne "place"}]
 
 # ============================================================================

@@ -5,6 +5,7 @@
 set script_dir [file dirname [info script]]
 source $script_dir/check_common.tcl
 source $::env(TECH_DIR)/cells.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -15,15 +16,15 @@ apply_case
 # ============================================================================
 # Targets
 # ============================================================================
-# The block gives its planned count of placed instances. One update ALU,
-# the step by which the count is tuned, is about 1,500 cells.
-if {![info exists ::env(PLANNED_INSTANCES)]} {
-  error "check_size: PLANNED_INSTANCES is not set"
+# The block gives its planned count of placed instances with a tolerance,
+# and its starting utilization in its set-up
+foreach name {PLANNED_INSTANCES PLANNED_INSTANCE_TOLERANCE} {
+  if {![info exists ::env($name)] || ![string is integer -strict $::env($name)]} {
+    error "check_size: the block sets no $name, of its planned count of placed instances"
+  }
 }
-set utilization_target    52.0
-set utilization_tolerance 0.5
-set planned_instances     $::env(PLANNED_INSTANCES)
-set instance_tolerance    1500
+set planned_instances  $::env(PLANNED_INSTANCES)
+set instance_tolerance $::env(PLANNED_INSTANCE_TOLERANCE)
 
 proc area_um2 {master} {
   return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]

@@ -9,7 +9,6 @@ import re
 import sys
 from collections import Counter
 
-CAP = 0.32
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|SRAM|L|R)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -40,8 +39,10 @@ def verilog_cells(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="a .def or a .v file")
-    parser.add_argument("--cap", type=float, default=CAP)
+    parser.add_argument("--cap", type=float, required=True, help="the block's SLVT share cap, 0 to 1")
     args = parser.parse_args()
+    if not 0.0 <= args.cap <= 1.0:
+        fail(f"--cap {args.cap} is no share between 0 and 1")
 
     try:
         with open(args.design) as handle:

@@ -27,9 +27,7 @@ PHYSICAL_VT = "R"
 # Scan twins of the flip-flops that synthesis may map to
 SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
-# Shared limits of the block
-SLVT_CAP = 0.32
-M7_BAND_TRACKS = 32
+# Routing layers
 MIN_SIGNAL_LAYER = "M2"
 MAX_SIGNAL_LAYER = "M7"
 POWER_ONLY_LAYERS = ["M8", "M9"]
@@ -213,7 +211,7 @@ def tcl_list(items, indent="  "):
     return "{\n" + "\n".join(lines) + "\n}"
 
 
-def write_cells_tcl(out, platform, macros, lists, dont_use, bars, trimmed_lefs):
+def write_cells_tcl(out, platform, macros, lists, dont_use, bars, trimmed_lefs, slvt_cap):
     lines = ["# Generated from the ASAP7 platform; do not edit", ""]
 
     lines += ["# Approved cells"]
@@ -271,7 +269,7 @@ def write_cells_tcl(out, platform, macros, lists, dont_use, bars, trimmed_lefs):
     lines.append(f"set tech_min_signal_layer {MIN_SIGNAL_LAYER}")
     lines.append(f"set tech_max_signal_layer {MAX_SIGNAL_LAYER}")
     lines.append(f"set tech_power_only_layers {{{' '.join(POWER_ONLY_LAYERS)}}}")
-    lines.append(f"set tech_slvt_cap {SLVT_CAP}")
+    lines.append(f"set tech_slvt_cap {slvt_cap}")
     lines.append("")
 
     with open(os.path.join(out, "cells.tcl"), "w") as handle:
@@ -339,47 +337,40 @@ def write_trimmed_lef(out, platform, trim):
     return {f"{trimmed_macro}.lef": path}
 
 
-def write_m7_bands(out, pitch, width, offset):
-    text = f"""# Generated from the ASAP7 technology LEF and track set-up; do not edit
+def write_m7_bands(out, pitch, width, offset, band_tracks, band_period):
+    text = f"""# Generated from the ASAP7 technology LEF, the track set-up and the
+# block's band rule; do not edit
 
-# M7 tracks
+# M7 tracks, and bands of m7_band_tracks tracks, one in every
+# m7_band_period
 set m7_pitch       {pitch}
 set m7_width       {width}
 set m7_offset      {offset}
-set m7_band_tracks {M7_BAND_TRACKS}
+set m7_band_tracks {band_tracks}
+set m7_band_period {band_period}
 
-# Bands of m7_band_tracks tracks, one in every 3 x m7_band_tracks, evenly
-# spread over the die and reserved for the chip's buses. Each interval
-# {{x0 x1}} in microns runs from the left edge of the band's first wire to
-# the right edge of its last, so a block wire on the next track keeps exactly
-# the minimum spacing to a blockage drawn over the interval.
-proc m7_bands {{die_x0 die_x1 {{tracks {M7_BAND_TRACKS}}}}} {{
-  global m7_pitch m7_width m7_offset
+# Bands evenly spread over the die and reserved for the chip's buses. Each
+# interval {{x0 x1}} in microns runs from the left edge of the band's first
+# wire to the right edge of its last, so a block wire on the next track
+# keeps exactly the minimum spacing to a blockage drawn over the interval.
+proc m7_bands {{die_x0 die_x1}} {{
+  global m7_pitch m7_width m7_offset m7_band_tracks m7_band_period
   set first [expr {{int(ceil(($m7_width / 2.0 - $m7_offset) / $m7_pitch))}}]
   set last  [expr {{int(floor(($die_x1 - $die_x0 - $m7_width / 2.0 - $m7_offset) / $m7_pitch))}}]
   set count [expr {{$last - $first + 1}}]
-  set bands [expr {{int(round($count / (3.0 * $tracks)))}}]
+  set bands [expr {{int(round($count / double($m7_band_period)))}}]
   if {{$bands < 1}} {{
     error "m7_bands: die of [expr {{$die_x1 - $die_x0}}] um is narrower than one band period"
   }}
   set spacing [expr {{double($count) / $bands}}]
   set intervals {{}}
   for {{set band 0}} {{$band < $bands}} {{incr band}} {{
-    set start [expr {{$first + int(round(($band + 0.5) * $spacing - $tracks / 2.0))}}]
+    set start [expr {{$first + int(round(($band + 0.5) * $spacing - $m7_band_tracks / 2.0))}}]
     set x0 [expr {{$die_x0 + $m7_offset + $start * $m7_pitch - $m7_width / 2.0}}]
-    set x1 [expr {{$die_x0 + $m7_offset + ($start + $tracks - 1) * $m7_pitch + $m7_width / 2.0}}]
+    set x1 [expr {{$die_x0 + $m7_offset + ($start + $m7_band_tracks - 1) * $m7_pitch + $m7_width / 2.0}}]
     lappend intervals [list [format %.3f $x0] [format %.3f $x1]]
   }}
   return $intervals
-}}
-
-# Share of the die's M7 tracks that m7_bands reserves
-proc m7_band_share {{die_x0 die_x1 {{tracks {M7_BAND_TRACKS}}}}} {{
-  global m7_pitch m7_width m7_offset
-  set first [expr {{int(ceil(($m7_width / 2.0 - $m7_offset) / $m7_pitch))}}]
-  set last  [expr {{int(floor(($die_x1 - $die_x0 - $m7_width / 2.0 - $m7_offset) / $m7_pitch))}}]
-  set bands [llength [m7_bands $die_x0 $die_x1 $tracks]]
-  return [expr {{double($bands * $tracks) / ($last - $first + 1)}}]
 }}
 """
     with open(os.path.join(out, "m7_bands.tcl"), "w") as handle:
@@ -399,9 +390,13 @@ def generate(args):
         trim = args.trim.split("=")
         if len(trim) != 2 or trim[0] not in macros or trim[1] not in macros:
             fail(f"--trim '{args.trim}' is not MACRO=MODEL of two listed macros")
+    if not 0.0 <= args.slvt_cap <= 1.0:
+        fail(f"--slvt-cap {args.slvt_cap} is no share between 0 and 1")
+    if not 0 < args.m7_band_tracks < args.m7_band_period:
+        fail(f"--m7-band-tracks {args.m7_band_tracks} does not fit in --m7-band-period {args.m7_band_period}")
     trimmed_lefs = write_trimmed_lef(os.path.abspath(args.out), platform, trim)
-    write_cells_tcl(args.out, platform, macros, lists, dont_use, bars, trimmed_lefs)
-    write_m7_bands(args.out, pitch, width, offset)
+    write_cells_tcl(args.out, platform, macros, lists, dont_use, bars, trimmed_lefs, args.slvt_cap)
+    write_m7_bands(args.out, pitch, width, offset, args.m7_band_tracks, args.m7_band_period)
     for name, cells in list(lists.items()) + [("dont_use_" + key, value) for key, value in dont_use.items()] \
             + [("macros", macros)]:
         with open(os.path.join(args.out, f"{name}.txt"), "w") as handle:
@@ -519,6 +514,9 @@ def main():
     make.add_argument("--out", required=True)
     make.add_argument("--macros", required=True, help="the block's macros, space-separated")
     make.add_argument("--trim", help="MACRO=MODEL: supply stripes of MACRO trimmed to those of MODEL")
+    make.add_argument("--slvt-cap", type=float, required=True, help="the block's SLVT share cap")
+    make.add_argument("--m7-band-tracks", type=int, required=True, help="M7 tracks in one band")
+    make.add_argument("--m7-band-period", type=int, required=True, help="M7 tracks from one band to the next")
     look = commands.add_parser("check")
     look.add_argument("--tech", required=True)
     look.add_argument("--netlist", required=True)

@@ -11,6 +11,33 @@ SDC_FUNC  := constraints/flow_stage_func.sdc
 SDC_SHIFT := constraints/flow_stage_shift.sdc
 
 # ============================================================================
+# Targets
+# ============================================================================
+# Setup reserve of each stage at the slow corner (ps)
+SETUP_RESERVE_place := 118
+SETUP_RESERVE_cts   := 70
+SETUP_RESERVE_route := 0
+SETUP_RESERVE_final := 0
+
+# Planned placed instances, taps left out, within one update ALU (plan,
+# section 8.1)
+PLANNED_INSTANCES          := 50700
+PLANNED_INSTANCE_TOLERANCE := 1500
+
+# Share of SLVT among the standard cells
+SLVT_CAP := 0.32
+
+# The chip's buses take M7 bands of 32 tracks, one in every 96, so the
+# block may use the other two thirds of the M7 tracks
+M7_BAND_TRACKS := 32
+M7_BAND_PERIOD := 96
+
+# Port registers sit within this share of the period, or this many ps if
+# fewer, of the mean clock arrival at every corner
+PORT_CLOCK_SHARE    := 0.05
+PORT_CLOCK_LIMIT_PS := 30
+
+# ============================================================================
 # Macros
 # ============================================================================
 # The kit's fakeregfile_128x64 LEF starts its VDD and VSS stripes on M4
@@ -18,7 +45,8 @@ SDC_SHIFT := constraints/flow_stage_shift.sdc
 # the signal pins' wires (about 1,450 violations). The layout reads a copy
 # whose stripes span the same x as those of fakeregfile_64x64 instead.
 TECH_MACROS     := fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256
-TECH_SETUP_ARGS := --macros "$(TECH_MACROS)" --trim fakeregfile_128x64=fakeregfile_64x64
+TECH_SETUP_ARGS := --macros "$(TECH_MACROS)" --trim fakeregfile_128x64=fakeregfile_64x64 \
+  --slvt-cap $(SLVT_CAP) --m7-band-tracks $(M7_BAND_TRACKS) --m7-band-period $(M7_BAND_PERIOD)
 
 # The kit has no drawn view of the macros, so their GDS cells stay empty
 GDS_EMPTY_MACROS := fake(regfile|ram).*
@@ -26,16 +54,16 @@ GDS_EMPTY_MACROS := fake(regfile|ram).*
 # ============================================================================
 # Synthesis and netlist checks
 # ============================================================================
+# Synthesis keeps the placement's setup reserve free on this clock
 SYNTH_RESERVE_CLOCK := core_clk
+SYNTH_RESERVE_PS    := $(SETUP_RESERVE_place)
+
 # The synchronizers keep their borders for the reset bypass. The key
 # extractors keep theirs, so that the front and the back extractor each
 # decode the key selections beside their own byte crossbar instead of
 # sharing one decoder across the band below the north macro row.
 SYNTH_KEEP_MODULES  := fs_reset_sync fs_sync fs_key_extract
 EQ_CLOCKS           := $(CLOCKS)
-
-# Planned placed instances, taps left out (plan, section 8.1)
-PLANNED_INSTANCES := 50700
 
 # Ports held during the scan shift, beside scan_en at 1
 SCAN_SHIFT_TIES := core_rst_n=1 cfg_rst_n=1 test_mode=1
