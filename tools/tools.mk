@@ -40,12 +40,19 @@ SDC_SHIFT ?= constraints/$(TOP)_shift.sdc
 # ============================================================================
 .PHONY: tech
 
-# Macros and the trimmed macro copy, as the block names them
+# Macros, the trimmed macro copy, the SLVT cap and the M7 band rule, as the
+# block gives them
 TECH_SETUP_ARGS ?=
 
 tech: $(TECH)/cells.tcl
 
-$(TECH)/cells.tcl: scripts/tech_setup.py
+# The set-up is redone when the script or the block's arguments change
+$(TECH)/setup.key: FORCE
+	@mkdir -p $(TECH)
+	@echo '$(TECH_SETUP_ARGS)' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(TECH)/cells.tcl: scripts/tech_setup.py $(TECH)/setup.key
 	$(PYTHON) scripts/tech_setup.py generate --platform $(PLATFORM_DIR) --out $(TECH) $(TECH_SETUP_ARGS)
 
 # ============================================================================
@@ -57,16 +64,15 @@ SYNTH_NETLIST := $(BUILD)/1_synth.v
 SYNTH_SDC     := $(BUILD)/1_synth.sdc
 SYNTH_STAGES  := $(BUILD)/1_synth_stages
 
-# Setup time that synthesis keeps free for placement (ps). The block's
-# settings name the clock (SYNTH_RESERVE_CLOCK) and the modules whose
-# borders synthesis keeps (SYNTH_KEEP_MODULES).
-SYNTH_RESERVE_PS ?= 118
-
+# The block's settings give the setup time that synthesis keeps free for
+# placement (SYNTH_RESERVE_PS, ps), its clock (SYNTH_RESERVE_CLOCK) and the
+# modules whose borders synthesis keeps (SYNTH_KEEP_MODULES).
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
 # The netlist is rebuilt when the sources, constraints, cell lists, script or
 # parameter change
 $(BUILD)/1_synth.key: FORCE
+	@[ -n "$(SYNTH_RESERVE_PS)" ] || { echo "synthesis: the block sets no SYNTH_RESERVE_PS"; exit 1; }
 	@mkdir -p $(BUILD)
 	@echo "$(TOP) ALU_COUNT=$(ALU_COUNT) SYNTH_RESERVE_PS=$(SYNTH_RESERVE_PS) SYNTH_RESERVE_CLOCK=$(SYNTH_RESERVE_CLOCK)" \
 	  "SYNTH_KEEP_MODULES=$(SYNTH_KEEP_MODULES) $(RTL_FILES)" > $@.new
@@ -166,7 +172,7 @@ eqcheck-place: $(PLACE_NETLIST) $(SYNTH_NETLIST)
 SLVT_DESIGN ?= $(BUILD)/3_5_place_dp.def
 
 slvt:
-	$(PYTHON) scripts/slvt_share.py $(SLVT_DESIGN)
+	$(PYTHON) scripts/slvt_share.py --cap $(SLVT_CAP) $(SLVT_DESIGN)
 
 # ============================================================================
 # Own checks on bad inputs
@@ -190,8 +196,9 @@ test-checks: $(TECH)/cells.tcl
 	  --top cases_top --netlist tests/cases/unmapped_cell.v; \
 	expect 1 "unapproved cell" $(PYTHON) scripts/tech_setup.py check --tech $(TECH) \
 	  --top cases_top --netlist tests/cases/unapproved_cell.v; \
-	expect 1 "SLVT over the cap" $(PYTHON) scripts/slvt_share.py tests/cases/slvt_over_cap.def; \
-	expect 0 "SLVT under the cap" $(PYTHON) scripts/slvt_share.py tests/cases/slvt_under_cap.v; \
+	expect 1 "SLVT over the cap" $(PYTHON) scripts/slvt_share.py --cap $(SLVT_CAP) tests/cases/slvt_over_cap.def; \
+	expect 0 "SLVT under the cap" $(PYTHON) scripts/slvt_share.py --cap $(SLVT_CAP) tests/cases/slvt_under_cap.v; \
+	expect 2 "SLVT cap not given" $(PYTHON) scripts/slvt_share.py tests/cases/slvt_under_cap.v; \
 	expect 2 "failing bench run" $(MAKE) --no-print-directory sim \
 	  DESIGN_JSON=tests/cases/sim_case.json BUILD=$(BUILD)/sim_case; \
 	expect 1 "unequal netlist" env $(EQCHECK_ENV) TOP=cases_top ALU_COUNT= STAGES= \
