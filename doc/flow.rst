@@ -7,10 +7,10 @@ flow_stage: layout flow
 
 The layout flow is a small Tcl library of stage scripts, driven by make,
 and a folder of files for each block. The library holds no name of a
-design, clock, instance or macro. It finds the macros, clock nets, scan
-flops and supply pins by query, and takes every name and setting that it
-cannot query from the block's files. flow_stage is the only block, in
-``blocks/flow_stage/``.
+design, clock, instance or macro, and no target of a block. It finds the
+macros, clock nets, scan flops and supply pins by query, and takes every
+name, setting and target that it cannot query from the block's files.
+flow_stage is the only block, in ``blocks/flow_stage/``.
 
 One make variable names the block, and ``flow_stage`` is the default::
 
@@ -115,10 +115,11 @@ constraints stay in ``constraints/`` and the sign-off configuration in
    * - File
      - Contents
    * - ``block.mk``
-     - Top name (``TOP``), clocks, the SDC file of each mode, macros and
-       the trimmed macro copy, macros left empty in the GDS, synthesis
-       reserve clock and kept modules, ports held in the scan shift, and
-       the block's bad-input cases
+     - Top name (``TOP``), clocks, the SDC file of each mode, the targets
+       of the own checks (below), macros and the trimmed macro copy,
+       macros left empty in the GDS, synthesis reserve, its clock and the
+       kept modules, ports held in the scan shift, and the block's
+       bad-input cases
    * - ``setup.tcl``
      - Design name, clocks with the main clock first, reset ports and
        synchronizers, pin sides and layers, scan chains per clock, and the
@@ -140,6 +141,40 @@ constraints stay in ``constraints/`` and the sign-off configuration in
 The floorplan files are ordinary stage code with the names of the block.
 ``setup.tcl``, ``clock.tcl`` and ``eco.tcl`` hold only settings, so that
 the checks and the hand-off can read them on their own.
+
+The targets in ``block.mk`` reach the scripts through make, as arguments
+or in the environment, and a script stops with a message naming the
+setting when it is not given. Those of flow_stage are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - flow_stage
+     - Read by
+   * - ``SETUP_RESERVE_place``, ``_cts``, ``_route``, ``_final``
+     - 118, 70, 0 and 0 ps
+     - ``check_reserve.tcl``, the routing and final stages' reports
+   * - ``SYNTH_RESERVE_PS``
+     - the placement reserve
+     - synthesis
+   * - ``PLANNED_INSTANCES``, ``PLANNED_INSTANCE_TOLERANCE``
+     - 50,700 and 1,500
+     - ``check_size.tcl``
+   * - ``SLVT_CAP``
+     - 0.32
+     - ``slvt_share.py``, ``tech_setup.py``
+   * - ``M7_BAND_TRACKS``, ``M7_BAND_PERIOD``
+     - 32 and 96 tracks
+     - ``tech_setup.py``, which writes the band rule, and ``check_m7.tcl``
+   * - ``PORT_CLOCK_SHARE``, ``PORT_CLOCK_LIMIT_PS``
+     - 0.05 of the period and 30 ps
+     - ``check_port_clocks.tcl``
+
+The M7 use limit of ``check_m7.tcl`` is the share of tracks outside the
+bands, two thirds for flow_stage. ``check_size.tcl`` takes the starting
+utilization and its tolerance from ``setup.tcl``, as the floorplan check
+does.
 
 The library gives the block the steps below.
 
@@ -227,13 +262,15 @@ Everything that is not on a list is barred: 201 cells for synthesis and
 195 for the layout, among the RVT and LVT cells, and all 202 SLVT cells
 until a swap step frees ``slvt_swap``. The platform's own bars hold as
 well, except on scan flops, clock gates and fill. SLVT cells are capped at
-32% of the standard cells, which ``make slvt`` checks on the placed DEF.
+the block's share of the standard cells (``SLVT_CAP``), which ``make slvt``
+checks on the placed DEF.
 
 Signals are routed on M2 to M7, and M8 and M9 carry supplies only. Of the
-M7 tracks, bands of 32 tracks, one in every 96 and evenly spread over the
-die, are reserved for the chip's buses, so a third of the tracks is free
-of the block. Each band runs over the full height under an M7 routing
-blockage, and the abstract leaves it open.
+M7 tracks, bands of ``M7_BAND_TRACKS`` tracks, one in every
+``M7_BAND_PERIOD`` and evenly spread over the die, are reserved for the
+chip's buses. For flow_stage these are bands of 32 tracks in every 96, a
+third of the tracks. Each band runs over the full height under an M7
+routing blockage, and the abstract leaves it open.
 
 5. Own checks
 =============
@@ -241,7 +278,8 @@ blockage, and the abstract leaves it open.
 The checks of the project that the sign-off command does not make are
 listed below. Each prints one PASS or FAIL line per item and fails on a
 failed item, a crash or a missing verdict, and each has bad inputs in
-``tests/cases`` that must make it fail with its message.
+``tests/cases`` that must make it fail with its message. The targets are
+the block's, from ``block.mk`` (section 3) and ``setup.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +294,8 @@ failed item, a crash or a missing verdict, and each has bad inputs in
    * - stage gates
      - macros, supplies and constraints at the floorplan; M7 blockages,
        global-route overflow, timing near miss, signal layers and detailed
-       route violations at routing; row gaps and DRC after fill
+       route violations at routing; overflow and violations of the ECO's
+       reroute; row gaps and DRC after fill
      - ``test-layout-cases``, ``test-route-cases``
    * - ``check-targets``
      - setup reserves and hold, SLVT share, cell lists, M7 use, size, port
@@ -274,6 +313,34 @@ failed item, a crash or a missing verdict, and each has bad inputs in
 
 ``make test`` runs the placement checks and the cases that need no more
 than the placed database. ``make signoff`` runs the rest on the final
-layout, the route cases among them. Three gates have no bad input: the
-detailed route's violation count, which the stage reads from the router
-before a case can act, and the ECO stage's overflow and violation gates.
+layout, the route cases among them.
+
+A route case is sourced by the stage through ``CASE_SCRIPT``, before the
+router in both routing steps, before the repair in the ECO stage and
+after fill in the final stage. A case that must act on the routed block,
+such as wires of nets without pins, which the router drops, defines a
+proc ``case_routed`` that the detailed step calls after the router. The
+cases of the gates that count routing faults are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Gate
+     - Bad input
+   * - ``route_blocked_pins.tcl``
+     - detailed route violations
+     - M2 and M3 blocked over the logic cell nearest the core centre,
+       whose pins the router can then reach only through the blockage
+   * - ``eco_overflow.tcl``
+     - ECO reroute overflow
+     - hold margin 1 ps over the worst hold, so that the stage repairs,
+       and every track of the signal layers kept back
+   * - ``eco_blocked_pins.tcl``
+     - ECO reroute violations
+     - the same hold margin, and M2 and M3 blocked over the worst hold
+       end's pin and 20 nm around it, which its new net must cross
+
+With four threads, ``make test-route-cases`` took 19 minutes for its nine
+cases. Of these, ``eco_blocked_pins.tcl`` took 5.5 minutes, as the
+router searches for about three minutes before it leaves the blocked pin.
