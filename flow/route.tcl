@@ -88,14 +88,24 @@ if {$step eq "global"} {
 # Detailed route
 # ============================================================================
 if {$step eq "detailed"} {
+  if {![info exists ::env(SETUP_RESERVE)] || ![string is integer -strict $::env(SETUP_RESERVE)]} {
+    error "route: SETUP_RESERVE, the block's setup reserve after routing in whole ps, is not set"
+  }
+
+  # A test case may disturb the block here, before the router runs, or
+  # leave a proc case_routed that disturbs the routed block, to show that
+  # a check fails. The router drops wires of nets without pins, so those
+  # are drawn after it.
+  if {[info exists ::env(CASE_SCRIPT)]} {
+    source $::env(CASE_SCRIPT)
+  }
+
   tee -variable log [list detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1]
   set violations [route_violations $log]
   puts "route: detailed route, $violations violations"
 
-  # A test case may disturb the routed block here to show that a check
-  # fails.
-  if {[info exists ::env(CASE_SCRIPT)]} {
-    source $::env(CASE_SCRIPT)
+  if {[info exists ::env(CASE_SCRIPT)] && [info procs case_routed] ne ""} {
+    case_routed
   }
 
   check_routed_layers
@@ -120,5 +130,5 @@ if {$step eq "detailed"} {
   read_constraints
   report_stage_timing 5_2_route
   report_stage_clocks 5_2_route
-  report_stage_targets 5_2_route 0
+  report_stage_targets 5_2_route $::env(SETUP_RESERVE)
 }
