@@ -212,6 +212,20 @@ The library gives the block the steps below.
      - ``flow/handoff.tcl``, ``flow/check_handoff.tcl``
      - design name, clocks, pin sides, unclocked ports
 
+The macro clock branch takes off the clock named by
+``macro_branch_clock`` every macro clock pin on its net, and every clock
+gate whose output drives nothing but macro clock pins, with those pins.
+Such gates are sized to ``macro_gate_cell``. Pins facing one channel
+(within ``macro_group_reach``) form a group. Each group gets a tap
+(``macro_tap_cell``) on a tree net within ``macro_branch_reach``, whose
+wire gets a repeater (``macro_repeater_cell``) every ``macro_feed_span``
+and ends at a buffer by the pins (``macro_clock_cell``), or at the pins
+themselves when that setting is empty. Up to ``macro_branch_passes``
+passes move each tap until its pins arrive within
+``macro_clock_tolerance`` of ``macro_clock_advance`` ahead of the
+registers' mean arrival, and each pass measures that mean and the tree
+nets again.
+
 The scan ports are ``scan_in``, ``scan_out`` and ``scan_en`` and the supply
 nets ``VDD`` and ``VSS`` in every block.
 
