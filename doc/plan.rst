@@ -710,6 +710,9 @@ The RTL was frozen at commit 3fe7b47. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit. The
 second review's cases R10 and R11 ("flow_stage: design review") changed
 the reset synchronizers, the key selection registers and the sweep.
+Release 1.1 added the macro clock gates of section 6.1 (commit 0d0ef77)
+and their assertions, for the reason given there, the power report of
+release 1.0's sign-off run.
 
 ALU_COUNT is 6. At 8 the placed count was 54,550 cells without taps,
 against the planned 49,000 before clock-tree and hold cells (run P1). At
