@@ -13,12 +13,13 @@ on M9. A third of the M7 tracks over the block is left free for the chip's
 buses. Ports, formats and behaviour are given in "flow_stage: interface
 and registers", and the implementation in "flow_stage: design plan".
 
-The views are built from the final database of the whole sign-off run S5
-(commit b59a3f4). Every figure below names S5, S5's views, or the one-off
-session on copies of S5's views that gave it. No top has been
-floorplanned, routed or signed off with the block. The placement rules of
-section 3 and the top's share of the IR limit in section 5 are derived
-from the views and were not tried at a top.
+The views are built from the final database of the whole sign-off run S6,
+``make signoff`` from a clean checkout of commit 0a4b0bd (release 1.1).
+Every figure below names S6, S6's views, or the one-off session on copies
+of S6's views that gave it. No top has been floorplanned, routed or signed
+off with the block. The placement rules of section 3 and the top's share
+of the IR limit in section 5 are derived from the views and were not
+tried at a top.
 
 The main figures of the block are listed below.
 
@@ -30,32 +31,32 @@ The main figures of the block are listed below.
      - Source
    * - Die
      - 206.442 x 140.400 um
-     - S5's abstract
+     - S6's abstract
    * - Cells without fill and taps
-     - 53,292, of which 21 macros
-     - S5, final stage
+     - 53,667, of which 21 macros
+     - S6, final stage
    * - Clocks
      - ``core_clk`` 1.176 ns, ``cfg_clk`` 10 ns, asynchronous
      - the specification
    * - Setup WNS, hold WNS, both modes, SS, TT and FF
-     - +108.5 ps, +7.8 ps
-     - S5, sign-off command (slack)
-   * - Power at the workload
-     - 139.2 mW
-     - S5, sign-off command (power)
+     - +133.1 ps, +7.5 ps
+     - S6, sign-off command (slack)
+   * - Power over the vector phase of the workload (section 5)
+     - 94.65 mW
+     - S6, sign-off command (power)
    * - Static drop
-     - 1.04% on VDD, 0.95% on VSS, against 3%
-     - S5, sign-off command (ir)
+     - 0.99% on VDD, 0.97% on VSS, against 3%
+     - S6, sign-off command (ir)
    * - Verdict
-     - PASS, 28 checks passed and the other six did not apply
-     - S5, sign-off command
+     - PASS, 29 checks passed and the other five did not apply
+     - S6, sign-off command
 
 2. Views
 ========
 
 ``make handoff`` builds the views from the final database into
 ``build/flow_stage/handoff/`` and then checks them. A view is rebuilt only
-when one of its inputs changes. In S5 the views were built by the own
+when one of its inputs changes. In S6 the views are built by the own
 checks that follow the sign-off command. The views are listed below.
 
 .. list-table::
@@ -94,6 +95,19 @@ The reports ``handoff_abstract.rpt`` (pins and obstructions),
 (clock arrival at the port registers) and ``check_handoff.rpt`` (the check
 of the views) are written to ``build/flow_stage/reports/``.
 
+The layout reads a copy of the kit's ``fakeregfile_128x64`` abstract in
+place of the kit's own. In the copy the M4 VDD and VSS stripes are
+shortened to the x span of those of ``fakeregfile_64x64``, from 0.048 to
+8.312 um to 0.096 to 8.264 um, at the same y and width. The kit's stripes
+start 0.048 um from the pin edge, where the router cannot keep the spacing
+to the wires of the signal pins. Without the copy the router left about
+1,450 violations. The macro settings in ``blocks/flow_stage/block.mk``
+give that figure without a run record, and it was not measured again on
+this layout. ``scripts/tech_setup.py`` writes the copy at run time. The
+sign-off command's DRC cannot see the kit's stripes, because the macros'
+GDS cells are empty. The spacing at the macro pin edges must therefore be
+checked again against a drawn view of the macro.
+
 3. Placing the copies
 =====================
 
@@ -105,7 +119,7 @@ margin of 2.16 um on every side ("flow_stage: design plan", section 7).
 There is one pin for every bit of every port of the specification, 560 in
 all, each a 0.024 x 0.084 um shape at the die edge on a track of its
 layer. The north edge has no pin. The pins are listed below, with the
-spans from S5's abstract report and the two south groups from S5's final
+spans from S6's abstract report and the two south groups from S6's final
 DEF.
 
 .. list-table::
@@ -120,12 +134,12 @@ DEF.
      - west
      - M4
      - 258
-     - 74.928 to 108.840
+     - 64.848 to 109.128
    * - ``hdr_out_tdata``, ``hdr_out_tvalid``, ``hdr_out_tready``
      - east
      - M4
      - 258
-     - 85.680 to 115.752
+     - 88.848 to 117.672
    * - ``ring_*``, ``cfg_clk``, ``cfg_rst_n``, ``scan_in[0]``,
        ``scan_out[0]``
      - south
@@ -141,9 +155,9 @@ DEF.
 
 The bits of ``hdr_out_tdata`` on the east edge and of ``hdr_in_tdata`` on
 the west edge are not in the same order, because the pins of each
-side were placed for the wires inside the block. Of the 32,640 pairs of bits,
-17,651 lie in opposite order on the two edges (one-off count on S5's final
-DEF). The top must therefore permute the vector between neighbouring
+side were placed for the wires inside the block. Of the 32,640 pairs of
+bits, 15,478 lie in opposite order on the two edges (one-off count on S6's
+final DEF). The top must therefore permute the vector between neighbouring
 copies.
 
 3.2 Spacing
@@ -159,7 +173,7 @@ the pins:
   bit order differs, each net needs a vertical track of its own in the
   gap. On M3 alone (pitch 0.036 um) 258 tracks take 9.29 um, and with M3
   and M5 sharing them about 5.3 um. The gap must span the pins of both
-  edges, from 74.9 to 115.8 um above the copies' south edge.
+  edges, from 64.8 to 117.7 um above the copies' south edge.
 * South. The 44 south pins need a channel below the copy, into which the
   ring, scan, clock and reset nets leave on M5.
 * North. A copy flipped north to south (MX) above another meets it with
@@ -184,7 +198,7 @@ The M7 bands are fixed relative to the die's west edge, as
 each 2.016 um wide, the first from x = 1.984 um and the last to 204.448
 um. Thirty of the 33 steps between them are 6.08 um and three are 6.016
 um, so the bands are not symmetric about the middle of the die. They hold
-1,088 of the die's 3,226 M7 tracks, 33.7% (S5's views). M7 runs north to
+1,088 of the die's 3,226 M7 tracks, 33.7% (S6's views). M7 runs north to
 south, so a chip bus follows one band over every copy placed at the same
 x. The orientations below keep a copy's tracks on the top's and its bands
 in line with those of an R0 copy at x0.
@@ -217,7 +231,7 @@ copy was tried.
 ---------------
 
 The supply pins are the M9 straps of the block's grid, listed below from
-S5's abstract report.
+S6's abstract report.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +275,7 @@ side by side at 216.0 um keep both.
 4. Routing over the block
 =========================
 
-The abstract closes the layers as listed below (S5's abstract report).
+The abstract closes the layers as listed below (S6's abstract report).
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +301,8 @@ writer leaves them. The top's signals cross the block in the M7 bands and
 nowhere else. In the abstract the M7 obstruction stops 0.032 um (the M7
 spacing) short of each band, at the edge of the block's last track beside
 it, so a bus on a band's outer track keeps its spacing. The floorplan puts
-a routing blockage over each band, and after S5's detailed route and its
-ECO no signal wire of the block lay in a band or on M8 and M9 (S5, routing
+a routing blockage over each band, and after S6's detailed route and its
+ECO no signal wire of the block lay in a band or on M8 and M9 (S6, routing
 and ECO stages).
 
 The bands follow the technology set-up's rule, from the kit's M7 track
@@ -303,38 +317,50 @@ sign-off command counts a supply wire in a macro's obstruction as a short.
 5. Supply and IR drop
 =====================
 
-The block draws 139.2 mW at the workload (S5, sign-off command, TT
-corner), about 199 mA at 0.70 V, so the eight copies draw 1.11 W and
-1.59 A.
+The block's power is taken over the vector phase of the sign-off
+command's workload run, from 42,100 to 53,780 ns of its 64,058.7 ns, while
+the 10,000 vectors pass back to back ("flow_stage: design plan", section
+8.4). This is the block at sustained traffic, which the top's grid must
+carry. The rest of the run is the ring loading the tables and reading the
+counters, with the macro ports mostly idle, so an average over the whole
+run would come out lower and would hide a macro clock gate that never
+closes.
+
+Over this window the block draws 94.65 mW (S6, sign-off command, TT
+corner), about 135 mA at 0.70 V, so the eight copies draw 0.76 W and
+1.08 A. Release 1.0 drew 149.4 mW over the same window (run B1). The
+difference lies almost entirely in the macros, whose idle clock pins the
+gates of section 6.1 now stop.
 
 The drops of the levels of a hierarchy add, so the specification's limit
 on static IR drop, under 3% of the supply per rail, is divided between the
 block and the top. The block's drop is measured from its M9 pins, each
-held at the supply over its whole length, at the workload's power with
-1.5 mW added to each SRAM macro's modelled power. The top must hold the
-drop from its sources to the M9 pins of every copy within the rest. The
-shares are listed below at 0.70 V, with the block's drop from S5.
+held at the supply over its whole length, at the power over the same
+window with 1.5 mW added to each SRAM macro's modelled power. The top must
+hold the drop from its sources to the M9 pins of every copy within the
+rest. The shares are listed below at 0.70 V, with the block's drop from
+S6.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop in S5
+     - Block's drop in S6
      - Worst point in the block
      - Left to the top
    * - VDD
-     - 1.04% (7.27 mV)
-     - ``macro_clock_buffer_8`` at (95.526, 136.35) um
-     - 1.96% (13.7 mV)
-   * - VSS
-     - 0.95% (6.68 mV)
+     - 0.99% (6.91 mV)
      - ``u_buffer.u_macro0`` at (6.34, 124.128) um
-     - 2.05% (14.3 mV)
+     - 2.01% (14.1 mV)
+   * - VSS
+     - 0.97% (6.77 mV)
+     - ``u_buffer.u_macro0`` at (6.34, 124.128) um
+     - 2.03% (14.2 mV)
 
 When the top feeds each M9 pin from its ends (section 3.4), the drop along
 the pins themselves counts in the top's share. At the top the sign-off
 command counts each copy by the power of the block's own run. The top's
-share holds only while the block's drop stays as in S5. A rebuilt block
+share holds only while the block's drop stays as in S6. A rebuilt block
 with a larger drop takes the difference from the top.
 
 6. Clocks and timing
@@ -345,11 +371,33 @@ with a larger drop takes the difference from the top.
 
 ``core_clk`` (1.176 ns) and ``cfg_clk`` (10 ns) are asynchronous, and
 each has its own tree from its own port on the south edge, ``core_clk`` at
-x = 162.108 um and ``cfg_clk`` at 19.356 um (S5's final DEF). Every copy
-needs both clocks. The timing models give each tree's insertion delay
-from the port as clock tree paths. Their values for a sharp clock edge at
-the port are listed below in ps, without derates (S5's views, check of
-the views).
+x = 162.012 um and ``cfg_clk`` at 19.356 um (S6's final DEF). Every copy
+needs both clocks.
+
+Each of the 41 clock pins of the 21 macros has a clock gate of its own,
+enabled by that port's access. A macro port then sees a clock edge only on
+the cycles that it is read or written ("flow_stage: design plan", section
+6.1). The gates are ICGx5 cells beside their pins, with ``scan_en`` as the
+test enable (41 in S6's netlist view). They hang on an early branch of the
+``core_clk`` tree, which aims the macro pins 50 ps ahead of the registers'
+mean arrival. The branch's taps may sit on any net of the tree, the port's
+net included, and their wires to the gates are repeated. In S6 the macro
+pins see the edge 202.9 to 243.9 ps after the port at the slow corner,
+while the 9,427 registers see it at 277.5 ps on average (S6, final stage).
+
+The gates change nothing that the top sees at the ports. No port register
+is behind a macro gate, and a macro port whose gate stays closed keeps its
+contents and its read data. The pins and the port behaviour are therefore
+those of release 1.0, the scan chains keep their lengths, and the models
+have the same arcs. In the shift mode ``scan_en`` opens every gate, so the
+macros see every shift edge. Two of the branch's taps hang on the
+``core_clk`` port's net beside the root of the tree, and the port's input
+capacitance includes them. In the slow model the input capacitance is
+3.44 fF on ``core_clk`` and 2.05 fF on ``cfg_clk`` (S6's views).
+
+The timing models give each tree's insertion delay from the port as clock
+tree paths. Their values for a sharp clock edge at the port are listed
+below in ps, without derates (S6's views, check of the views).
 
 .. list-table::
    :header-rows: 1
@@ -360,27 +408,27 @@ the views).
      - ``cfg_clk`` least
      - ``cfg_clk`` most
    * - slow
-     - 165.4
-     - 262.6
-     - 88.4
-     - 94.3
+     - 168.1
+     - 257.7
+     - 89.8
+     - 95.8
    * - typical
-     - 125.6
-     - 197.2
-     - 70.3
-     - 75.0
+     - 119.5
+     - 192.2
+     - 69.3
+     - 74.4
    * - fast
-     - 103.3
-     - 160.8
-     - 59.6
-     - 63.6
+     - 92.5
+     - 155.1
+     - 57.6
+     - 62.2
 
 Every copy has the same tree, so copies whose clock ports see the same
 edge at the same time have their registers in step within the block's own
 skew. The port budgets count from the mean clock arrival at the registers
 behind the ports. In the sessions that wrote the models, with the block's
 5% derates and a sharp edge at the clock port, these registers saw the
-arrivals listed below in ps (S5, clock arrival reports of the views).
+arrivals listed below in ps (S6, clock arrival reports of the views).
 
 .. list-table::
    :header-rows: 1
@@ -394,56 +442,57 @@ arrivals listed below in ps (S5, clock arrival reports of the views).
      - Late, most
    * - slow
      - ``core_clk``
-     - 610
-     - 217.4
-     - 252.3
-     - 265.4
-     - 273.9
+     - 609
+     - 211.7
+     - 248.3
+     - 258.4
+     - 269.9
    * - slow
      - ``cfg_clk``
      - 99
-     - 84.0
-     - 97.4
-     - 98.2
-     - 99.0
+     - 85.3
+     - 98.8
+     - 99.6
+     - 100.6
    * - typical
      - ``core_clk``
-     - 610
-     - 163.0
-     - 189.6
-     - 199.2
-     - 206.8
+     - 609
+     - 159.7
+     - 186.2
+     - 192.4
+     - 201.1
    * - typical
      - ``cfg_clk``
      - 99
-     - 66.8
-     - 77.1
-     - 78.0
-     - 78.8
+     - 65.8
+     - 76.0
+     - 77.0
+     - 78.1
    * - fast
      - ``core_clk``
-     - 610
-     - 132.0
-     - 152.6
-     - 161.9
-     - 167.9
+     - 609
+     - 129.9
+     - 150.7
+     - 155.3
+     - 162.1
    * - fast
      - ``cfg_clk``
      - 99
-     - 56.6
-     - 65.1
-     - 66.0
-     - 66.8
+     - 54.7
+     - 62.9
+     - 63.9
+     - 65.3
 
 The sign-off command and the flow's stage reports drive every input, the
 clock ports included, with the BUFx4 of the specification's limits. That
-puts the registers later than a sharp edge does, by about 31 ps on
-``cfg_clk`` and 11 ps on ``core_clk`` at the slow corner without derates
-(one-off OpenSTA session on S5's views, one port register of each clock).
+puts the registers later than a sharp edge does, by about 9 ps on
+``cfg_clk`` and 14 ps on ``core_clk`` at the slow corner without derates
+(one-off OpenSTA session on S6's views, one port register of each clock).
 With that driver the sign-off command measured a mean arrival at the port
-registers of 262.6 ps on ``core_clk`` and 123.9 ps on ``cfg_clk`` at SS,
-and a port skew of at most 10.8 ps against its limit of 58.8 ps (S5,
-sign-off command, clocks).
+registers of 258.8 ps on ``core_clk``
+and 104.0 ps on ``cfg_clk`` at SS, and
+a port skew of at most 9.9 ps against its limit of 58.8 ps
+(S6, sign-off command, clocks).
 
 6.2 Port budgets
 ----------------
@@ -482,10 +531,11 @@ at the block's port registers, and the least delay on every port is 0.
 
 Counted from a copy's ``core_clk`` port at the slow corner, with the late
 mean of section 6.1, a header input must therefore arrive within
-530 + 265.4 = 795.4 ps of the edge. The block met its own shares in S5,
-with an output setup slack of +253.1 ps (``scan_out[2]``) and an output
-hold slack of +60.1 ps (``hdr_out_tdata[197]``, FF) as its worst port
-figures (S5, sign-off command, slack).
+530 + 258.4 = 788.4 ps of the edge. The block's worst port figures in S6
+(sign-off command, slack) are an output setup slack of
++300.3 ps at ``scan_out[1]`` and an
+output hold slack of +58.4 ps at
+``hdr_out_tdata[197]`` (FF).
 
 In the shift mode every clock has a period of 10 ns, and the scan ports
 and resets have 5.0 ns. ``core_rst_n`` and ``cfg_rst_n`` are asynchronous
@@ -505,7 +555,7 @@ the final database, the SPEF of the views and the functional constraints
 without ``set_driving_cell``, because the writer would count the clock
 port's driving cell into every arc.
 
-In a one-off OpenSTA session on copies of S5's views, one copy was timed
+In a one-off OpenSTA session on copies of S6's views, one copy was timed
 from its model and flat from its netlist, SPEF and the kit's libraries,
 under the same constraints: a sharp edge at the clock ports, propagated
 clocks, zero input and output delays, 2.88 fF on the outputs, no derates
@@ -520,35 +570,35 @@ and no uncertainty. The results are listed below in ps.
      - Flat
    * - ``hdr_out_tdata`` clock-to-output
      - slow
-     - 398.6 to 475.0
-     - 398.1 to 474.6
+     - 388.4 to 471.2
+     - 387.9 to 470.7
    * - ``hdr_in_tready`` clock-to-output
      - slow
-     - 561.9
-     - 561.7
+     - 464.6
+     - 464.0
    * - ``hdr_in_tdata`` setup slack
      - slow
-     - +1,214.5
-     - +1,234.8
+     - +1,215.1
+     - +1,234.5
    * - ``hdr_in_tdata`` hold slack
      - slow
-     - -160.3
-     - -141.5
+     - -164.4
+     - -146.9
    * - ``hdr_out_tdata`` clock-to-output
      - fast
-     - 220.3 to 253.2
-     - 220.1 to 253.0
+     - 212.9 to 248.6
+     - 212.7 to 248.4
    * - ``hdr_in_tdata`` setup slack
      - fast
-     - +1,225.5
-     - +1,236.7
+     - +1,223.6
+     - +1,234.0
    * - ``hdr_in_tdata`` hold slack
      - fast
-     - -117.6
-     - -107.0
+     - -111.7
+     - -101.7
 
-The models give the clock-to-output within 0.5 ps of the flat block, and
-are 10 to 30 ps pessimistic on setup and hold at the inputs,
+The models give the clock-to-output within 0.6 ps of the flat block, and
+are 10 to 27 ps pessimistic on setup and hold at the inputs,
 ``hdr_in_tvalid`` and ``hdr_out_tready`` included. The hold slacks are
 negative because the inputs change at the edge at the clock port, which
 the registers see some 250 ps later. Between two copies the same delay on
@@ -556,8 +606,8 @@ both sides cancels (section 6.4).
 
 With ideal clocks OpenSTA takes a model's clock tree path for the delay
 that the top's tree will make up, and removes it from the model's arcs.
-In the same session the clock-to-output of ``hdr_out_tdata`` became 136.0
-to 212.4 ps at the slow corner. The top must therefore time the copies
+In the same session the clock-to-output of ``hdr_out_tdata`` became 130.8
+to 213.6 ps at the slow corner. The top must therefore time the copies
 with propagated clocks, and ideal ones only before its own tree is built.
 
 The models carry no derate. The top's own derates on the block's cell
@@ -574,7 +624,7 @@ arcs, and the top times the shift mode with the same models.
 6.4 Two copies joined
 ---------------------
 
-In a one-off OpenSTA session on S5's models, two copies were joined port
+In a one-off OpenSTA session on S6's models, two copies were joined port
 to port without wire: ``hdr_out`` of the first to ``hdr_in`` of the second
 with ``hdr_in_tready`` back, ``ring_out`` to ``ring_in`` with
 ``ring_in_ready`` back, and each ``scan_out`` bit to the ``scan_in`` bit of
@@ -597,39 +647,39 @@ listed below in ps.
    * - Header
      - 258
      - ``core_clk``
-     - +455.4
-     - +202.3
-     - +810.9
-     - +83.9
+     - +560.3
+     - +186.4
+     - +861.8
+     - +81.7
    * - Ring
      - 11
      - ``cfg_clk``
-     - +8,769.2
-     - +371.0
-     - +9,388.2
-     - +182.5
+     - +8,835.6
+     - +272.4
+     - +9,412.3
+     - +135.3
    * - Scan chain 0
      - 1
      - ``cfg_clk``
-     - +9,463.1
-     - +416.0
-     - +9,718.5
-     - +194.8
+     - +9,573.3
+     - +317.5
+     - +9,769.4
+     - +149.9
    * - Scan chains 1 to 7
      - 7
      - ``core_clk``
-     - +571.7
-     - +271.6
-     - +872.5
-     - +121.4
+     - +557.7
+     - +289.0
+     - +851.0
+     - +135.2
 
 The worst setup path of the header runs from the second copy's
 ``hdr_in_tready`` to the first copy's ``hdr_out_tready``. The hold slack
 bounds how much later the receiving copy's clock port may see the edge
 than the sending copy's, less the delay of the wire between them, so the
-top's skew between neighbouring copies must stay under 83.9 ps at the
-fast corner. With ideal clocks the same session gave +552.6 ps of setup
-(slow) and +141.3 ps of hold (fast) on the header. These are larger by the
+top's skew between neighbouring copies must stay under 81.7 ps at the
+fast corner. With ideal clocks the same session gave +649.9 ps of setup
+(slow) and +144.3 ps of hold (fast) on the header. These are larger by the
 spread of the clock tree path in the model, which OpenSTA takes at its
 most for the sending copy and at its least for the receiving one.
 
@@ -662,8 +712,8 @@ because a node that cannot pass a byte on stalls every node before it.
 While it has nothing to send, the master holds ``ring_in_valid`` of stage 0
 low. The ring pins of a copy lie together on the south edge, the
 ``ring_out`` pins from x = 17.148 um and the ``ring_in`` pins to 19.164 um
-(pin centres, S5's final DEF), so a hop is about one copy step long, and the two-copy
-session leaves it 8.8 ns of setup at the slow corner.
+(pin centres, S6's final DEF), so a hop is about one copy step long, and
+the two-copy session leaves it 8.8 ns of setup at the slow corner.
 
 After power-up and after any ring reset the master numbers the nodes with
 one ENUMERATE to node 0x7F whose data byte 7 is 0. Each node takes that
@@ -675,10 +725,11 @@ node its old number.
 7.2 Resets
 ----------
 
-Each copy has a core reset (``core_rst_n``, at x = 163.068 um) and a ring
-reset (``cfg_rst_n``, at 19.260 um), both active low and asynchronous.
-Each copy synchronizes its own resets, so the top can share one reset net
-of each domain among the copies or drive each copy alone. The effect of a
+Each copy has a core reset (``core_rst_n``, at x = 161.724 um) and a ring
+reset (``cfg_rst_n``, at 19.260 um), both active low and asynchronous (pin
+centres, S6's final DEF). Each copy synchronizes its own resets, so the
+top can share one reset net of each domain among the copies or drive each
+copy alone. The effect of a
 reset of one domain of stage k alone is listed below ("flow_stage:
 interface and registers", section 6).
 
@@ -713,8 +764,8 @@ the reset ports act directly within their 5.0 ns.
 
 Scan is full. Each copy has eight chains, stitched by placement within one
 clock domain. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the
-pins lie on the south edge (section 3.1). The chains of S5 are listed
-below (S5, scan stitching, and the floorplan check on the final
+pins lie on the south edge (section 3.1). The chains of S6 are listed
+below (S6, scan stitching, and the floorplan check on the final
 database).
 
 .. list-table::
@@ -751,7 +802,7 @@ inverts, because eight copies of a chain give an even count. At the shift
 period of 10 ns one load of the longest chain takes 107.8 us. The top can
 instead bring the 64 chains out on pins of their own for a shorter shift.
 
-The hold slack of the joined chains, +121.4 ps on ``core_clk`` and +194.8
+The hold slack of the joined chains, +135.2 ps on ``core_clk`` and +149.9
 ps on ``cfg_clk`` at the fast corner (section 6.4), bounds the clock skew
 between neighbouring copies in the shift mode as well. A lock-up latch
 between copies is needed only if the top's skew exceeds it. In the shift
@@ -763,9 +814,9 @@ clock. The order of each chain is held in the netlist view only.
 9. Netlist and parasitics
 =========================
 
-The netlist is the final database written without its 89,338 fill, decap
-and tap cells (84,364 fill and decap, 4,974 taps), and holds 53,292
-instances (S5, final stage, and a count of S5's netlist view). These cells
+The netlist is the final database written without its 89,231 fill, decap
+and tap cells (84,257 fill and decap, 4,974 taps), and holds 53,667
+instances (S6, final stage, and a count of S6's netlist view). These cells
 have no signal pin and no Liberty view in the kit, so a top that times the
 block flat or simulates its netlist could not link them. Apart from them
 the netlist equals the final stage's own, and it has no supply
@@ -816,9 +867,9 @@ are listed below.
    * - ``liberty_pins``
      - each model has the abstract's signal pins with their directions
 
-On S5's views every item passed. ``make test-handoff-cases`` plants one
+On S6's views every item passed. ``make test-handoff-cases`` plants one
 fault for each item in copies of the views and passes only if every item
-fails, which all nine did in S5. Both targets need the final database, so
+fails, which all nine did in S6. Both targets need the final database, so
 they are not part of ``make test``.
 
 11. Not checked
@@ -832,8 +883,8 @@ The following was not checked.
   tried. The timing of joined copies ran in OpenSTA alone, on two copies
   and without wires.
 * The sign-off command's check ``levels`` at a top. It needs a run of the
-  block that ends in PASS on the same GDS and RTL, as S5 did, and was not
-  run with S5's views.
+  block that ends in PASS on the same GDS and RTL, and was not run with
+  S6's views.
 * Flipped or rotated copies. The abstract declares no symmetry.
 * The GDS against the abstract, beyond both coming from the same database.
 * The models against flat timing beyond the header ports of one copy at
@@ -844,3 +895,9 @@ The following was not checked.
 * The drop along the M9 pins when the top feeds them from their ends. The
   drop figures rest on estimated macro power and typical-only macro views,
   as the sign-off command notes.
+* The power and supply current outside the vector phase, and any dynamic
+  drop. The figures of section 5 are averages over the vector phase.
+* The spacing between the block's wires and the kit's supply stripes at
+  the macro pin edges, against a drawn view of the macros (section 2).
+* The effect of the clock ports' driver beyond one port register of each
+  clock at the slow corner.
