@@ -411,6 +411,18 @@ until the stage that measures them is reached.
      - 53,667
      - 8,144
      - `r12_whole_signoff`_
+   * - REL2
+     - 8107ab5
+     - 6
+     - release run of v1.1 from a clean checkout, PASS
+     - +133.1
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 53,667
+     - 8,144
+     - `r13_release`_
 
 The trials T1 to T5 and P6 are described in `r06_review_fixes`_; T1 and T2
 ran in a copy of the tree on P4's netlist, and T2's blockage was never
@@ -434,7 +446,8 @@ the gated netlist (K1 to K3 did not finish the stage and have no
 figures), and G1 is the first whole layout with the gated macro clocks,
 whose figures are the flow's own. All are described in
 `r11_gated_macro_clocks`_. S6 is the whole sign-off run of the gated
-design (`r12_whole_signoff`_), whose layout equals G1's.
+design (`r12_whole_signoff`_), whose layout equals G1's. REL2 is the
+release run of release 1.1 (`r13_release`_), whose final DEF equals S6's.
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_placement: r02_placement.rst
@@ -447,3 +460,4 @@ design (`r12_whole_signoff`_), whose layout equals G1's.
 .. _r10_release: r10_release.rst
 .. _r11_gated_macro_clocks: r11_gated_macro_clocks.rst
 .. _r12_whole_signoff: r12_whole_signoff.rst
+.. _r13_release: r13_release.rst

@@ -106,8 +106,11 @@ Open or left as they are:
 | Release | Commit and tag | What changed | Release run |
 |---|---|---|---|
 | 1.0 | 44a7d42, `v1.0` | first signed-off block (run S5) | REL1, `SIGNOFF PASS` (`runs/r10_release.rst`) |
-| 1.1 | `v1.1` | a clock gate on every macro clock pin and a new macro clock branch, power judged over the vector phase (149.4 to 94.65 mW), the block's targets moved out of the flow library, bad inputs for the route and ECO gates | REL2, run from a clean checkout of the tag (`runs/r13_release.rst`) |
+| 1.1 | 8107ab5, `v1.1` | a clock gate on every macro clock pin and a new macro clock branch, power judged over the vector phase (149.4 to 94.65 mW), the block's targets moved out of the flow library, bad inputs for the route and ECO gates | REL2, `SIGNOFF PASS` (`runs/r13_release.rst`) |
 
+Each release run is `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of its tag, and both ended with every own check passed. REL2's
+final layout equals S6's, so the figures above hold for release 1.1.
 Release 1.0 stays buildable from its tag: run B1 rebuilt it from a fresh
 clone of `v1.0` (`runs/r11_gated_macro_clocks.rst`).
 
