@@ -76,7 +76,7 @@ own-checks-final: $(FINAL_DB) $(FINAL_GDS)
 	    "check-reset-known RESET_NETLISTS='$(SYNTH_NETLIST) $(BUILD)/6_final.v'" \
 	    "check-reset-paths RESET_PATHS_NETLIST=$(BUILD)/6_final.v" \
 	    "equivalence PLACE_NETLIST=$(BUILD)/6_final.v" \
-	    handoff test-handoff-cases test-seam-cases test-route-cases; do \
+	    handoff test-handoff-cases test-seam-cases test-route-cases check-period check-power-window; do \
 	  eval $(MAKE) -k --no-print-directory $$target || failed=$$((failed + 1)); \
 	done; \
 	echo "own checks on the final layout: $$failed failed"; \

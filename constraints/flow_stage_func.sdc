@@ -5,15 +5,17 @@
 # ============================================================================
 # Clocks
 # ============================================================================
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+source constraints/flow_stage_clocks.tcl
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-set_clock_uncertainty -setup 35 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # ============================================================================
 # Case analysis
@@ -98,8 +100,8 @@ set_output_delay {*}$outside -min 0 $core_scan_outputs
 # are bounded to one core_clk period, ignoring clock latency, so qualified
 # data settle before the synchronized qualifier can sample them. Hold does
 # not apply between the asynchronous clocks.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
@@ -112,5 +114,5 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # no hold check. The timer may also trace them through the test bypass gate
 # into the reset tree, and the same bound then holds there.
 set reset_ports [get_ports {core_rst_n cfg_rst_n}]
-set_max_delay -ignore_clock_latency 1176 -from $reset_ports
+set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 set_false_path -hold -from $reset_ports

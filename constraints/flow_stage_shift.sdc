@@ -5,6 +5,8 @@
 # ============================================================================
 # Clocks
 # ============================================================================
+source constraints/flow_stage_clocks.tcl
+
 # The tester shifts both domains at 100 MHz, each on its own port
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
@@ -13,8 +15,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-set_clock_uncertainty -setup 35 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # ============================================================================
 # Case analysis
@@ -97,7 +99,7 @@ set_output_delay {*}$outside -min 0 $ring_outputs
 # functional crossings between the asynchronous clocks keep the bound of the
 # functional mode, one core_clk period ignoring clock latency, and have no
 # hold check.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

@@ -36,7 +36,8 @@ RESET_TIMEOUT  ?= 600
 define reset_known_run
 $(if $(RESET_ITEMS),,$(error reset check: the block sets no RESET_ITEMS, the result lines of the reset bench))\
 $(PYTHON) scripts/netlist_sim.py --netlist $(1) --label $$(basename $(1) .v) --bench $(RESET_BENCH) \
-  --top reset_known_tb --items $(RESET_ITEMS) --work $(2) $(NETLIST_SIM_ARGS) --timeout $(RESET_TIMEOUT) $(3)
+  --top reset_known_tb --items $(RESET_ITEMS) --work $(2) --simulator "$(NETLIST_SIM_CMD) +period_ns=$(BENCH_PERIOD_NS)" \
+  --platform $(PLATFORM_DIR) --models models --timeout $(RESET_TIMEOUT) $(3)
 endef
 
 check-reset-known: $(RESET_NETLISTS) $(RESET_BENCH) scripts/netlist_sim.py
@@ -55,7 +56,7 @@ RESET_PATHS_INPUTS  := $(TECH)/cells.tcl flow/setup.tcl $(BLOCK_DIR)/setup.tcl s
 # $(1) netlist, $(2) constraints
 reset_paths_run = env DESIGN_NETLIST=$(1) DESIGN_SDC=$(2) $(PNR) scripts/check_reset_paths.tcl
 
-check-reset-paths: $(RESET_PATHS_NETLIST) $(SDC_FUNC) $(RESET_PATHS_INPUTS)
+check-reset-paths: $(RESET_PATHS_NETLIST) $(SDC_FUNC) $(CLOCK_FILE) $(RESET_PATHS_INPUTS)
 	$(call run_check,check_reset_paths_$(basename $(notdir $(RESET_PATHS_NETLIST))),$(call reset_paths_run,$(RESET_PATHS_NETLIST),$(SDC_FUNC)))
 
 # ============================================================================

@@ -3,6 +3,10 @@
 # ----------------------------------------------------------------------------
 
 FLOW_SDC    ?= $(SDC_FUNC)
+
+# A copy of constraints that stands alone, with the clock file written in
+# place of the line that reads it. $(1) constraints, $(2) copy
+standalone_sdc = sed -e '\|^source $(CLOCK_FILE)$$|{r $(CLOCK_FILE)' -e 'd;}' $(1) > $(2)
 REPORT_DIR  := $(BUILD)/reports
 LOG_DIR     := $(BUILD)/logs
 CASE_DIR    := $(BUILD)/cases
@@ -14,7 +18,17 @@ export PLATFORM_DIR REPORT_DIR
 export TECH_DIR := $(TECH)
 
 SETUP_SCRIPTS := flow/setup.tcl flow/scan.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/layer_rc.tcl
-STAGE_INPUTS  := $(SETUP_SCRIPTS) $(TECH)/cells.tcl $(FLOW_SDC)
+STAGE_INPUTS  := $(SETUP_SCRIPTS) $(TECH)/cells.tcl $(FLOW_SDC) $(CLOCK_FILE) $(BUILD)/stage_settings.key
+
+# Block settings that the stage scripts take from the environment. Their
+# values are kept in a key file that every stage's digest holds.
+STAGE_SETTINGS := SETUP_RESERVE_place SETUP_RESERVE_cts ROUTE_NEAR_MISS_PS
+export $(STAGE_SETTINGS)
+
+$(BUILD)/stage_settings.key: FORCE
+	@mkdir -p $(BUILD)
+	@echo '$(foreach name,$(STAGE_SETTINGS),$(name)=$($(name)))' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 FLOORPLAN_INPUTS := flow/frame.tcl $(TECH)/m7_bands.tcl \
   $(addprefix $(BLOCK_DIR)/,floorplan.tcl macros.tcl pdn.tcl)
@@ -126,7 +140,7 @@ $(ECO_DB): $(call digest,5_3_eco)
 $(FINAL_DB): $(call digest,6_final)
 	$(call run_stage,6_final,flow/finish.tcl,SETUP_RESERVE=$(SETUP_RESERVE_final) STAGE_INPUT=$(FINAL_INPUT) STAGE_OUTPUT=$@ \
 	  STAGE_NETLIST=$(BUILD)/6_final.v)
-	@cp $(FLOW_SDC) $(BUILD)/6_final.sdc
+	@$(call standalone_sdc,$(FLOW_SDC),$(BUILD)/6_final.sdc)
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(FINAL_DB)
 

@@ -116,7 +116,7 @@ SEAM_CORNERS := slow fast
 SEAM_RESULTS := $(foreach corner,$(SEAM_CORNERS),$(SEAM_DIR)/seam_$(corner).tsv)
 SEAM_LIMITS  := $(foreach mode,func shift,$(foreach clock,$(CLOCKS),$(mode) $(clock) $(SEAM_SKEW_$(mode)_$(clock))))
 SEAM_INPUTS  := flow/seam.tcl scripts/check_common.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/block.mk \
-  $(SDC_FUNC) $(SDC_SHIFT) $(LAYER_RC_FILE) $(TECH)/cells.tcl $(HANDOFF_DIR)/$(TOP).lef
+  $(SDC_FUNC) $(SDC_SHIFT) $(CLOCK_FILE) $(LAYER_RC_FILE) $(TECH)/cells.tcl $(HANDOFF_DIR)/$(TOP).lef
 
 SEAM_ENV = env HANDOFF_DIR=$(HANDOFF_DIR) SEAM_DIR=$(SEAM_DIR) SEAM_CORNERS="$(SEAM_CORNERS)" \
   SEAM_STEP_UM=$(COPY_STEP_UM) SEAM_SKEW_LIMITS="$(SEAM_LIMITS)" SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \

@@ -15,6 +15,14 @@ file mkdir $report_dir
 # slow corner comes without SLVT, which only a later swap may bring in.
 source $tech_dir/cells.tcl
 
+# A block setting that make passes in the environment
+proc block_setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "setup: make passes no $name"
+  }
+  return $::env($name)
+}
+
 # Design name, clocks and stage settings of the block
 source $block_dir/setup.tcl
 

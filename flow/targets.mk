@@ -169,3 +169,43 @@ test-target-cases: $(PLACED_DB) $(CTS_DB) $(ROUTED_DB) $(STAGE_SPEF_route) $(TEC
 	done; \
 	echo "target cases: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ============================================================================
+# Files that follow the core_clk period
+# ============================================================================
+# design.json's core clock and the power window of the sign-off
+# configuration are written from the clock file by period-files and
+# power-window, and checked against it here.
+PERIOD_ARGS = --clocks $(CLOCK_FILE) --design $(DESIGN_JSON) --config $(SIGNOFF_CONFIG)
+
+.PHONY: check-period period-files power-window check-power-window
+
+check-period:
+	$(PYTHON) scripts/period_files.py design $(PERIOD_ARGS)
+	$(PYTHON) scripts/period_files.py stamp $(PERIOD_ARGS)
+
+period-files:
+	$(PYTHON) scripts/period_files.py design $(PERIOD_ARGS) --write
+
+# The power window is read from the workload run in Verilator, which the
+# sign-off command's power check runs. Other simulators draw other random
+# traffic and end the table load at another time.
+WINDOW_DIR      := $(BUILD)/power_window
+WINDOW_PLUSARGS  = $(shell $(PYTHON) -c 'import json; print([p for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] if "workload" in p][0])')
+WINDOW_FILES     = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+  $(wildcard models/*.sv) tb/kit_cells.sv
+
+$(WINDOW_DIR)/workload.log: $(DESIGN_JSON) $(CLOCK_FILE) $(RTL_FILES) tb/flow_stage_tb.sv
+	@rm -rf $(WINDOW_DIR); mkdir -p $(WINDOW_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
+	  -Wno-ZERODLY --x-initial unique --x-assign unique --Mdir $(WINDOW_DIR)/obj --top-module $(BENCH_TOP) -o bench \
+	  -Itb -Irtl -j $(THREADS) $(WINDOW_FILES) > $(WINDOW_DIR)/build.log 2>&1 || { tail -20 $(WINDOW_DIR)/build.log; exit 1; }
+	$(WINDOW_DIR)/obj/bench +verilator+seed+1 $(WINDOW_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) +verbose > $@.new 2>&1 \
+	  || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+
+power-window: $(WINDOW_DIR)/workload.log
+	$(PYTHON) scripts/period_files.py window $(PERIOD_ARGS) --log $< --write
+
+check-power-window: $(WINDOW_DIR)/workload.log
+	$(PYTHON) scripts/period_files.py window $(PERIOD_ARGS) --log $<

@@ -11,6 +11,7 @@ mkdir -p "$log_dir"
 
 # Steps in order; a later step may need an earlier one's files
 steps=(
+  "period-files:make check-period"
   "front-signoff:make signoff-front THREADS=$threads"
   "synthesis:make synth-clean THREADS=$threads"
   "placement:make place THREADS=$threads"

@@ -5,7 +5,6 @@
 
 module reset_known_tb;
 
-  localparam real CORE_HALF_PERIOD = 0.588;
   localparam real RELEASE_NS       = 60.3;
   localparam int  FIRST_CHECKED    = 4;
   localparam int  CORE_EDGES_AFTER = 260;
@@ -24,7 +23,16 @@ module reset_known_tb;
   logic cfg_rst_n  = 1'b0;
   logic released   = 1'b0;
 
-  always #(CORE_HALF_PERIOD) core_clk = ~core_clk;
+  // The core_clk period comes from the build, as in the top-level bench
+  real core_period;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      $display("FAIL reset bench: no +period_ns given");
+      $finish;
+    end
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
 
   // The ring clock starts at an odd offset, so its edges drift across the
   // core clock's

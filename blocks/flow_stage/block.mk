@@ -10,6 +10,14 @@ CLOCKS    := core_clk cfg_clk
 SDC_FUNC  := constraints/flow_stage_func.sdc
 SDC_SHIFT := constraints/flow_stage_shift.sdc
 
+# The core_clk period of the functional mode (ps), which both modes'
+# constraints, synthesis, the benches and design.json follow
+CLOCK_FILE     := constraints/flow_stage_clocks.tcl
+CORE_PERIOD_PS := $(shell sed -n 's/^set core_period  *\([0-9][0-9]*\)$$/\1/p' $(CLOCK_FILE))
+ifeq ($(CORE_PERIOD_PS),)
+$(error $(CLOCK_FILE) sets no core_period)
+endif
+
 # ============================================================================
 # Targets
 # ============================================================================
@@ -18,6 +26,10 @@ SETUP_RESERVE_place := 118
 SETUP_RESERVE_cts   := 70
 SETUP_RESERVE_route := 0
 SETUP_RESERVE_final := 0
+
+# Detailed routing starts from global routes that miss by at most 1% of the
+# core_clk period (ps)
+ROUTE_NEAR_MISS_PS := $(shell echo $$(( ($(CORE_PERIOD_PS) + 50) / 100 )))
 
 # Planned placed instances, taps left out, within one update ALU (plan,
 # section 8.1)
@@ -155,7 +167,7 @@ SEAM_CASES := \
 ROUTE_CASES := \
   route_m7_unblocked.tcl:global:route:.only.33.of.34.M7.bands \
   route_overflow.tcl:global:route:.the.global.route.overflows.by \
-  route_near_miss.tcl:global:route:.timing.misses.by.more.than.12.ps \
+  route_near_miss.tcl:global:route:.timing.misses.by.more.than.$(ROUTE_NEAR_MISS_PS).ps \
   route_signal_wires.tcl:detailed:route:.[0-9]+.signal.wires.on.reserved.M7.tracks \
   route_blocked_pins.tcl:detailed:route:.[0-9]+.routing.violations.left \
   eco_overflow.tcl:eco:eco:.the.incremental.global.route.overflows.by \

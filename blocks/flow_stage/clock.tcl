@@ -8,7 +8,7 @@
 # The global routes' estimates took 5 to 16 ps of hold from the
 # placement's in trials on this block, so hold is repaired here with 10 ps
 # in hand, and again after global routing.
-set setup_reserve 70
+set setup_reserve [block_setting SETUP_RESERVE_cts]
 set hold_margin   10
 set max_skew      40
 

@@ -54,7 +54,10 @@ set place_routability_target 0.9
 
 # Repair aims at the specification's setup reserve after placement (ps),
 # which the clock tree, wires and hold cells use up later
-set place_setup_reserve 118
+if {![info exists ::env(SETUP_RESERVE_place)]} {
+  error "setup: make passes no SETUP_RESERVE_place"
+}
+set place_setup_reserve $::env(SETUP_RESERVE_place)
 
 # A register file's write enable also drives its 64 mask pins, so one
 # bank's enable reaches 260 pins along a whole macro row. repair_design
@@ -74,11 +77,14 @@ set route_adjustment 0.25
 
 # Margins kept at global route for the change to extracted wires, which
 # moved hold by -9 to +1 ps in trials (the ECO stage repairs what falls
-# under its own margin), and the near miss (1% of the core_clk period) that
-# detailed routing may start from
+# under its own margin), and the near miss that detailed routing may start
+# from
 set route_setup_margin 30
 set route_hold_margin  5
-set route_near_miss    -12
+if {![info exists ::env(ROUTE_NEAR_MISS_PS)]} {
+  error "setup: make passes no ROUTE_NEAR_MISS_PS"
+}
+set route_near_miss    [expr {-$::env(ROUTE_NEAR_MISS_PS)}]
 
 # ============================================================================
 # Own checks and hand-off

@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# flow_stage_clocks.tcl : core_clk period and clock uncertainty
+# ----------------------------------------------------------------------------
+# Both modes' constraints, synthesis, the benches and the layout settings
+# take the core_clk period of the functional mode from here (ps).
+set core_period       1176
+set setup_uncertainty 35
+set hold_uncertainty  8
