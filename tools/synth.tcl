@@ -28,7 +28,9 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 set_keep_hierarchy {*}$env(SYNTH_KEEP_MODULES)
 
-# Sources
+# Sources and constraints. The constraints take the core_clk period and
+# the uncertainty from the clock file, which this script reads too.
+source $env(CLOCK_FILE)
 read_rtl -top $env(TOP) -parameter ALU_COUNT=$env(ALU_COUNT) {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_CONSTRAINTS)
 
@@ -39,7 +41,6 @@ set_clock_latency 0 [all_clocks]
 
 # Synthesis leaves the placement reserve of the main clock on top of the
 # constraints' setup uncertainty. The reports count without it.
-set setup_uncertainty 35
 set_clock_uncertainty -setup [expr {$setup_uncertainty + $env(SYNTH_RESERVE_PS)}] [get_clocks $env(SYNTH_RESERVE_CLOCK)]
 
 synthesize -stages $env(SYNTH_STAGES)

@@ -78,12 +78,12 @@ $(BUILD)/1_synth.key: FORCE
 	  "SYNTH_KEEP_MODULES=$(SYNTH_KEEP_MODULES) $(RTL_FILES)" > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(SYNTH_NETLIST): $(BUILD)/1_synth.key $(RTL_FILES) $(SDC_FUNC) $(TECH)/cells.tcl tools/synth.tcl
+$(SYNTH_NETLIST): $(BUILD)/1_synth.key $(RTL_FILES) $(SDC_FUNC) $(CLOCK_FILE) $(TECH)/cells.tcl tools/synth.tcl
 	@mkdir -p $(BUILD)/logs
 	rm -rf $(SYNTH_STAGES) $(SYNTH_NETLIST)
 	TECH_DIR=$(TECH) SYNTH_OUT=$(BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_STAGES=$(SYNTH_STAGES) \
 	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	TOP=$(TOP) ALU_COUNT=$(ALU_COUNT) RTL_FILES="$(RTL_FILES)" SYNTH_CONSTRAINTS=$(SDC_FUNC) \
+	TOP=$(TOP) ALU_COUNT=$(ALU_COUNT) RTL_FILES="$(RTL_FILES)" SYNTH_CONSTRAINTS=$(SDC_FUNC) CLOCK_FILE=$(CLOCK_FILE) \
 	SYNTH_RESERVE_PS=$(SYNTH_RESERVE_PS) SYNTH_RESERVE_CLOCK=$(SYNTH_RESERVE_CLOCK) \
 	SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
 	  $(SYNTH) --run-record $(BUILD)/logs/1_synth.run.json tools/synth.tcl \
@@ -92,9 +92,9 @@ $(SYNTH_NETLIST): $(BUILD)/1_synth.key $(RTL_FILES) $(SDC_FUNC) $(TECH)/cells.tc
 	$(PYTHON) scripts/tech_setup.py check --tech $(TECH) --netlist $(SYNTH_NETLIST) \
 	  --top $(TOP) --report $(BUILD)/1_synth_cells.rpt
 
-$(SYNTH_SDC): $(SDC_FUNC)
+$(SYNTH_SDC): $(SDC_FUNC) $(CLOCK_FILE)
 	@mkdir -p $(BUILD)
-	cp $< $@
+	$(call standalone_sdc,$<,$@)
 
 # Synthesis from an empty build, for CI: fails on any unmapped cell
 synth-clean:
@@ -204,6 +204,10 @@ test-checks: $(TECH)/cells.tcl
 	expect 1 "unequal netlist" env $(EQCHECK_ENV) TOP=cases_top ALU_COUNT= STAGES= \
 	  RTL_FILES=tests/cases/equivalence_rtl.sv CLOCKS=clk NETLIST=tests/cases/equivalence_unequal.v \
 	  WORK=$(BUILD)/eqcheck/case SCAN=0 BUDGET_S=120 tools/eqcheck.sh; \
+	expect 1 "design.json off the period" $(PYTHON) scripts/period_files.py design --clocks $(CLOCK_FILE) \
+	  --design tests/cases/period_design.json; \
+	expect 1 "power window off the period" $(PYTHON) scripts/period_files.py stamp --clocks $(CLOCK_FILE) \
+	  --config tests/cases/period_window.toml; \
 	echo "test-checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
