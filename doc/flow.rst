@@ -263,7 +263,10 @@ nets ``VDD`` and ``VSS`` in every block.
 and LEF lists, the layer rules and the M7 band rule. The block names its
 macros, and a macro whose LEF supply stripes it trims to those of a model
 macro of the same width. The trimmed copy is written there at run time and
-never kept in the repository. The cell lists of run P7 are given below.
+never kept in the repository. Kit files are named by absolute path and
+files of the build folder relative to the repository root, so the stage
+digests still hold when a build folder is copied into another checkout.
+The cell lists of run P7 are given below.
 
 .. list-table::
    :header-rows: 1

@@ -394,7 +394,10 @@ def generate(args):
         fail(f"--slvt-cap {args.slvt_cap} is no share between 0 and 1")
     if not 0 < args.m7_band_tracks < args.m7_band_period:
         fail(f"--m7-band-tracks {args.m7_band_tracks} does not fit in --m7-band-period {args.m7_band_period}")
-    trimmed_lefs = write_trimmed_lef(os.path.abspath(args.out), platform, trim)
+    # Keep paths into the build folder as given (relative to the repository
+    # root, where every tool runs), so that cells.tcl and the stage digests
+    # stay the same when the build folder is copied to another checkout.
+    trimmed_lefs = write_trimmed_lef(os.path.normpath(args.out), platform, trim)
     write_cells_tcl(args.out, platform, macros, lists, dont_use, bars, trimmed_lefs, args.slvt_cap)
     write_m7_bands(args.out, pitch, width, offset, args.m7_band_tracks, args.m7_band_period)
     for name, cells in list(lists.items()) + [("dont_use_" + key, value) for key, value in dont_use.items()] \
