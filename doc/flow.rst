@@ -335,10 +335,11 @@ the block's, from ``block.mk`` (section 3) and ``setup.tcl``.
        scan chains, routing layers and M7 bands
      - ``test-layout-cases``
    * - stage gates
-     - macros, supplies and constraints at the floorplan; M7 blockages,
-       global-route overflow, timing near miss, signal layers and detailed
-       route violations at routing; overflow and violations of the ECO's
-       reroute; row gaps and DRC after fill
+     - macros, supplies and constraints at the floorplan; the macro clock
+       branch settings at the clock tree; M7 blockages, global-route
+       overflow, timing near miss, signal layers and detailed route
+       violations at routing; overflow and violations of the ECO's reroute;
+       row gaps and DRC after fill
      - ``test-layout-cases``, ``test-route-cases``
    * - ``check-targets``
      - setup reserves and hold, SLVT share, cell lists, M7 use, size, port
@@ -359,12 +360,13 @@ the block's, from ``block.mk`` (section 3) and ``setup.tcl``.
 than the placed database. ``make signoff`` runs the rest on the final
 layout, the route cases among them.
 
-A route case is sourced by the stage through ``CASE_SCRIPT``, before the
-router in both routing steps, before the repair in the ECO stage and
-after fill in the final stage. A case that must act on the routed block,
-such as wires of nets without pins, which the router drops, defines a
-proc ``case_routed`` that the detailed step calls after the router. The
-cases of the gates that count routing faults are listed below.
+A route case is sourced by the stage through ``CASE_SCRIPT``, after the
+block's clock settings in the clock tree stage, before the router in both
+routing steps, before the repair in the ECO stage and after fill in the
+final stage. A case that must act on the routed block, such as wires of
+nets without pins, which the router drops, defines a proc
+``case_routed`` that the detailed step calls after the router. The cases
+of the gates that count routing faults are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -386,5 +388,6 @@ cases of the gates that count routing faults are listed below.
        end's pin and 20 nm around it, which its new net must cross
 
 With four threads, ``make test-route-cases`` took 19 minutes for its nine
-cases. Of these, ``eco_blocked_pins.tcl`` took 5.5 minutes, as the
-router searches for about three minutes before it leaves the blocked pin.
+routing, ECO and final cases. Of these, ``eco_blocked_pins.tcl`` took 5.5
+minutes, as the router searches for about three minutes before it leaves
+the blocked pin. The clock tree case stops within 2 seconds.
