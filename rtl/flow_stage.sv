@@ -103,7 +103,7 @@ module flow_stage
   // ==========================================================================
   // Ingress, packet buffer and scheduler
   // ==========================================================================
-  logic                   buffer_write;
+  logic [BUFFER_MACROS-1:0] buffer_write;
   logic [SLOT_BITS-1:0]   buffer_write_slot;
   logic [VECTOR_BITS-1:0] buffer_write_data;
   logic [VECTOR_BITS-1:0] buffer_read_data;

@@ -23,8 +23,8 @@ module fs_ingress
   input  logic                                  slot_release,
   input  logic [SLOT_BITS-1:0]                  slot_release_id,
 
-  // Packet buffer write port
-  output logic                                  buffer_write,
+  // Packet buffer write port, one write enable for each macro
+  output logic [BUFFER_MACROS-1:0]              buffer_write,
   output logic [SLOT_BITS-1:0]                  buffer_write_slot,
   output logic [VECTOR_BITS-1:0]                buffer_write_data,
 
@@ -48,6 +48,7 @@ module fs_ingress
   logic [SLOT_BITS-1:0]   i0_slot;
 
   logic                   i1_valid;
+  logic [BUFFER_MACROS-1:0] i1_write;
   logic                   i1_clk;
   logic [VECTOR_BITS-1:0] i1_vector;
   logic [SLOT_BITS-1:0]   i1_slot;
@@ -99,6 +100,18 @@ module fs_ingress
     end
   end
 
+  // Copies of the I1 valid flag, one for each buffer macro. A single flag
+  // would drive 260 write enable and mask pins along the north edge, which
+  // repair turned into a serial buffer chain that missed the clock tree's
+  // setup reserve at 900 MHz.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      i1_write <= '0;
+    end else begin
+      i1_write <= {BUFFER_MACROS{i0_valid}};
+    end
+  end
+
   assign count_in = i0_valid;
 
   // ==========================================================================
@@ -137,7 +150,7 @@ module fs_ingress
     .key        (i1_key)
   );
 
-  assign buffer_write = i1_valid;
+  assign buffer_write = i1_write;
   assign buffer_write_slot = i1_slot;
   assign buffer_write_data = i1_vector;
 

@@ -7,8 +7,8 @@ module fs_packet_buffer
   input  logic                   clk,
   input  logic                   scan_en,
 
-  // Write port from ingress
-  input  logic                   write_enable,
+  // Write port from ingress, one enable for each macro
+  input  logic [BUFFER_MACROS-1:0] write_enable,
   input  logic [SLOT_BITS-1:0]   write_slot,
   input  logic [VECTOR_BITS-1:0] write_data,
 
@@ -18,15 +18,18 @@ module fs_packet_buffer
   output logic [VECTOR_BITS-1:0] read_data
 );
 
-  logic [63:0] write_mask;
-  logic [3:0]  read_clock;
-  logic [3:0]  write_clock;
+  logic [BUFFER_MACROS-1:0][63:0] write_mask;
+  logic [BUFFER_MACROS-1:0]        read_clock;
+  logic [BUFFER_MACROS-1:0]        write_clock;
 
-  // The write mask follows the write enable, so no tie cell is needed
-  assign write_mask = {64{write_enable}};
+  // Each write mask follows its macro's write enable, so no tie cell is
+  // needed
+  for (genvar m = 0; m < BUFFER_MACROS; m++) begin : g_write_mask
+    assign write_mask[m] = {64{write_enable[m]}};
+  end
 
   // Macro clock gates, one beside each clock pin
-  for (genvar m = 0; m < 4; m++) begin : g_macro_clock
+  for (genvar m = 0; m < BUFFER_MACROS; m++) begin : g_macro_clock
     fs_clock_gate u_read_gate (
       .clk         (clk),
       .enable      (read_enable),
@@ -36,7 +39,7 @@ module fs_packet_buffer
 
     fs_clock_gate u_write_gate (
       .clk         (clk),
-      .enable      (write_enable),
+      .enable      (write_enable[m]),
       .test_enable (scan_en),
       .gated_clk   (write_clock[m])
     );
@@ -46,7 +49,7 @@ module fs_packet_buffer
       !(read_enable === 1'b0 && scan_en === 1'b0));
 
     a_write_clock_gated : assert property (@(posedge write_clock[m])
-      !(write_enable === 1'b0 && scan_en === 1'b0));
+      !(write_enable[m] === 1'b0 && scan_en === 1'b0));
   end
 
   // Macro j holds bits 64j+63:64j of every slot
@@ -55,8 +58,8 @@ module fs_packet_buffer
     .wdata_in  (write_data[63:0]),
     .raddr_in  (read_slot),
     .waddr_in  (write_slot),
-    .wmask_in  (write_mask),
-    .wen_in    (write_enable),
+    .wmask_in  (write_mask[0]),
+    .wen_in    (write_enable[0]),
     .ren_in    (read_enable),
     .wclk      (write_clock[0]),
     .rclk      (read_clock[0])
@@ -67,8 +70,8 @@ module fs_packet_buffer
     .wdata_in  (write_data[127:64]),
     .raddr_in  (read_slot),
     .waddr_in  (write_slot),
-    .wmask_in  (write_mask),
-    .wen_in    (write_enable),
+    .wmask_in  (write_mask[1]),
+    .wen_in    (write_enable[1]),
     .ren_in    (read_enable),
     .wclk      (write_clock[1]),
     .rclk      (read_clock[1])
@@ -79,8 +82,8 @@ module fs_packet_buffer
     .wdata_in  (write_data[191:128]),
     .raddr_in  (read_slot),
     .waddr_in  (write_slot),
-    .wmask_in  (write_mask),
-    .wen_in    (write_enable),
+    .wmask_in  (write_mask[2]),
+    .wen_in    (write_enable[2]),
     .ren_in    (read_enable),
     .wclk      (write_clock[2]),
     .rclk      (read_clock[2])
@@ -91,8 +94,8 @@ module fs_packet_buffer
     .wdata_in  (write_data[255:192]),
     .raddr_in  (read_slot),
     .waddr_in  (write_slot),
-    .wmask_in  (write_mask),
-    .wen_in    (write_enable),
+    .wmask_in  (write_mask[3]),
+    .wen_in    (write_enable[3]),
     .ren_in    (read_enable),
     .wclk      (write_clock[3]),
     .rclk      (read_clock[3])

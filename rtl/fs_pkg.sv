@@ -9,6 +9,7 @@ package fs_pkg;
   localparam int VECTOR_WORDS = 8;
   localparam int SLOTS = 64;
   localparam int SLOT_BITS = 6;
+  localparam int BUFFER_MACROS = 4;
 
   // Flow key and context
   localparam int KEY_BYTES = 13;
