@@ -158,9 +158,16 @@ setting when it is not given. Those of flow_stage are listed below.
    * - Setting
      - flow_stage
      - Read by
+   * - ``CLOCK_FILE``, and from it ``CORE_PERIOD_PS``
+     - ``constraints/flow_stage_clocks.tcl``, 1,111 ps
+     - both modes' constraints, synthesis, the benches, ``period_files.py``
    * - ``SETUP_RESERVE_place``, ``_cts``, ``_route``, ``_final``
      - 118, 70, 0 and 0 ps
-     - ``check_reserve.tcl``, the routing and final stages' reports
+     - ``check_reserve.tcl``, the placement, clock tree, routing and final
+       stages
+   * - ``ROUTE_NEAR_MISS_PS``
+     - 1% of the period, rounded, 11 ps
+     - the global route's gate
    * - ``SYNTH_RESERVE_PS``
      - the placement reserve
      - synthesis
@@ -183,6 +190,17 @@ setting when it is not given. Those of flow_stage are listed below.
    * - ``RESET_ITEMS``
      - 7 result lines for one netlist
      - ``netlist_sim.py`` in ``check-reset-known``
+
+The clock file sets the ``core_clk`` period and the clock uncertainty,
+which both modes' constraints read. The settings that the layout stages
+take from the environment (``STAGE_SETTINGS`` in ``flow/flow.mk``) are
+written to a key file that every stage's digest holds, so a changed
+reserve or near miss redoes the stages that read it. ``make period-files``
+writes the period into ``design.json``, whose bench runs follow it, and
+``make power-window`` reads the power window of the sign-off
+configuration from the workload run at that period. ``make check-period``
+(in ``make test``) and ``check-power-window`` (among the own checks of
+``make signoff``) fail when either was not redone after the period moved.
 
 The M7 use limit of ``check_m7.tcl`` is the share of tracks outside the
 bands, two thirds for flow_stage. ``check_size.tcl`` takes the starting

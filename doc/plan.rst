@@ -31,7 +31,8 @@ The names below are fixed, because the specification's limits use them.
    * - Top module and sign-off name
      - ``flow_stage``
    * - Clocks
-     - ``core_clk`` (850 MHz, 1.176 ns), ``cfg_clk`` (100 MHz, asynchronous)
+     - ``core_clk`` (900 MHz grade, 1.111 ns, within the specification's
+       850 MHz), ``cfg_clk`` (100 MHz, asynchronous)
    * - Resets
      - ``core_rst_n``, ``cfg_rst_n``, active low
    * - Modes
@@ -46,7 +47,8 @@ The names below are fixed, because the specification's limits use them.
 ==============
 
 The rates that the block must carry are derived below from the
-specification's throughput rules.
+specification's throughput rules, at the specification's 850 MHz and at
+the block's 900 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -55,20 +57,20 @@ specification's throughput rules.
      - Derivation
      - Value
    * - Vector rate across flows
-     - one vector per cycle at 850 MHz
-     - 850 M vectors/s
+     - one vector per cycle at 850 or 900 MHz
+     - 850 or 900 M vectors/s
    * - 400 GbE at minimum frames
      - 400 Gb/s / ((64 + 20) bytes x 8)
      - 595 M frames/s
    * - Rate of one flow
-     - one vector every 5 cycles at 850 MHz
-     - 170 M vectors/s
+     - one vector every 5 cycles at 850 or 900 MHz
+     - 170 or 180 M vectors/s
    * - 100 GbE at minimum frames
      - 100 Gb/s / (84 bytes x 8)
      - 148.8 M frames/s
    * - Latency without contention
      - 11 stages of one cycle (section 4)
-     - 11 cycles, 12.9 ns
+     - 11 cycles, 12.9 or 12.2 ns
 
 3. Memories
 ===========
@@ -752,32 +754,129 @@ estimate of 49,000, so that synthesis settings alone cannot fail it.
 8.2 Timing
 ----------
 
-Timing is planned at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
-35 ps setup uncertainty. The setup reserves are 118 ps after placement,
-70 ps after the clock tree and 0 after routing. The logic time of a stage
-after placement follows from these figures.
+The block is closed at a speed grade of 900 MHz, a ``core_clk`` period of
+1.111 ns, within the specification's 850 MHz (1.176 ns). Everything else
+stays as the specification sets it: the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV for setup, 35 ps setup and 8 ps hold uncertainty, and setup
+reserves of 118 ps after placement, 70 ps after the clock tree and 0 after
+routing. The period is set once, in ``constraints/flow_stage_clocks.tcl``,
+and both modes' constraints, synthesis, the benches, ``design.json`` and
+the power window follow it ("flow_stage: layout flow", section 3). The
+logic time of a stage follows from these figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Time (ps)
+     - 850 MHz (ps)
+     - 900 MHz (ps)
    * - Period
      - 1,176
+     - 1,111
    * - Setup uncertainty
+     - -35
      - -35
    * - Placement reserve
      - -118
+     - -118
    * - 5% derate on about 1 ns of path
+     - -50
      - -50
    * - Left for clock-to-output, logic and setup
      - about 970
+     - about 910
 
-The tightest stages are R (macro output at 240 ps derated, bank mux,
-extractor, compare, bypass), X (operand mux, 32-bit add, write select) and
-the issue path into the macros' address pins. Each is estimated at 500 to
-650 ps. SLVT is held under 32% of the cells by mapping with LVT and RVT and
-swapping to SLVT by slack.
+The placement and clock-tree reserves bind, not routing's: release 1.2
+(run S7) had +166.6 ps after placement, +115.9 ps after the tree and
++135.2 ps after routing. At the same reserves 65 ps less period leaves
+about 48 ps after placement and 46 ps after the tree, so the tree's
+reserve sets the budget. Each stage's reserve is the stage's own target,
+and a path class is judged after placement and after the clock tree.
+
+The grade must fit the outline. The die stays 206.442 x 140.4 um, and the
+floorplan check holds the starting utilization at 52% within 0.5 points.
+S7 starts at 52.34%, so the grade's whole area budget is about 0.16 points,
+44 um2 of cells on the 202.122 x 136.08 um core, less than one more 104-bit
+compare. A netlist over 52.5% counts as a missed period. Each change's
+cell area is given in the run records, and area is first recovered on
+paths with room.
+
+The path classes below were measured on the RTL of release 1.2
+synthesized and placed at 1.111 ns (run F1),
+at the slow corner after placement and after the clock tree. Depth counts
+the cells on the worst path of each class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - After placement (ps)
+     - After the tree (ps)
+     - Depth
+     - Cause and fix
+   * - ALU operand register, adder, 32-way result select, write-back
+       register
+     - +171.1
+     - +95.8
+     - 16 to 17
+     - meets both reserves, no change
+   * - Context read, bank mux, 104-bit key compare
+     - +322.0
+     - +302.6
+     - 10 to 12
+     - meets, no change
+   * - Ternary match into the action memory's address
+     - +218.9
+     - +106.5
+     - 14 to 15
+     - meets, no change (the macro branch's advance costs it, section 6.1)
+   * - Action word into the ALU array
+     - +308.9
+     - +334.8
+     - 6 to 7
+     - meets, no change
+   * - Input ports (``hdr_in_tvalid`` into the free list)
+     - +195.4
+     - +140.1
+     - 5
+     - meets, no change
+   * - Output ports (``hdr_in_tready``)
+     - +269.9
+     - +229.2
+     - 1
+     - meets, no change
+   * - Ingress into the packet buffer's write enable and mask
+     - +342.4
+     - +60.2
+     - 9 to 14
+     - fanout of one flop to 260 macro pins along the north edge, where
+       repair built a serial chain of 14 buffers. The write flag is copied
+       once per macro.
+   * - Packet buffer read into the R stage
+     - +193.6
+     - +123.9
+     - 13 to 14
+     - meets, no change
+   * - Scheduler (key and index into the queue)
+     - +185.9
+     - +100.8
+     - 22 to 23
+     - meets, no change
+   * - Configuration registers into the back end
+     - +171.9
+     - +102.3
+     - 14 to 20
+     - meets, no change
+
+Only the packet buffer's write enable missed a reserve, after the clock
+tree by 9.8 ps. Its cause is fanout, not depth: the ingress flag that
+enables the buffer's writes also drives the 64 mask pins of each of the
+four macros, and the timing repair after the tree strung the net's
+buffers into one chain. With one copy of the flag for each macro (run F2,
+section 9) the class has +311.8 ps after placement and +273.2 ps after the
+tree, and the block +169.9 ps and +92.4 ps, worst at the free list's slot
+encoder after the tree. No logic moved between stages, so the pipeline,
+the same-flow loop and the bypass distances of section 4.3 are unchanged.
 
 8.3 Ports
 ---------
@@ -835,7 +934,11 @@ Release 1.1 added the macro clock gates of section 6.1 (commit 0d0ef77)
 and their assertions, for the reason given there, the power report of
 release 1.0's sign-off run. Release 1.2 is a new layout of the same RTL,
 constraints and testbench, with the header pins in line for chained
-copies (sections 7.3 and 7.4).
+copies (sections 7.3 and 7.4). Release 1.3 closes the block at 900 MHz
+(section 8.2). Its one RTL change copies the packet buffer's write flag
+once per macro in ingress (commit 39002f2), for the path report of run
+F1, in which that flag's 260 macro pins missed the clock tree's reserve.
+The pipeline and its loop are unchanged.
 
 ALU_COUNT is 6. At 8 the placed count was 54,550 cells without taps,
 against the planned 49,000 before clock-tree and hold cells (run P1). At
