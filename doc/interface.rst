@@ -14,8 +14,9 @@ machine (EFSM), updates the context, edits the vector and sends it on an
 AXI4-Stream output. Tables are written and read over a byte-wide
 configuration ring that runs on its own asynchronous clock.
 
-The core runs on ``core_clk`` at 850 MHz (period 1.176 ns). The ring runs on
-``cfg_clk`` at 100 MHz. The two clocks are asynchronous.
+The core runs on ``core_clk`` at up to 900 MHz (period 1.111 ns), the
+block's speed grade, and at the specification's 850 MHz (1.176 ns). The
+ring runs on ``cfg_clk`` at 100 MHz. The two clocks are asynchronous.
 
 2. Ports
 ========

@@ -261,7 +261,7 @@ The clocks of the block are listed below.
      - Sinks
      - Gating
    * - ``core_clk``
-     - 1.176 ns (func), 10 ns (shift)
+     - 1.111 ns (func), 10 ns (shift)
      - about 9,000 flip-flops and the 21 macros
      - one gate per back-end stage, per transition entry and per
        configuration register group, and one per macro clock pin
@@ -893,14 +893,16 @@ Both budgets count from the mean clock arrival at the registers.
 Power is judged over the vector phase of the workload run, at sustained
 traffic. Most of the run is the ring loading the tables and reading the
 counters, and an average over it would hide a macro gate that never
-closes. The run on the netlist, as the sign-off command builds it, ends
-the table load at 42,058.7 ns, sends its 10,000 vectors back to back and
-starts the counter reads at 53,838.7 ns, so power is taken from 42,100 to
-53,780 ns (11.68 us). The times were read from that run with ``+verbose``
-added, which prints the end of each ring access, and each access takes
-240 ns. The figure, the static
-drop and the integration notes' supply current are all taken over this
-window.
+closes. The window runs from the end of the table load to the start of
+the counter reads, each rounded inward to 100 ns, as the workload run
+prints them with ``+verbose`` (each ring access is printed at its end and
+takes 240 ns). ``make power-window`` reads them from the run in Verilator,
+as the sign-off command runs it, at the period of the clock file. At
+1.111 ns the table load ends at 42,278.7 ns and the counter reads start at
+53,418.7 ns, so power is taken from 42,300 to 53,400 ns (11.1 us). At
+1.176 ns the same run gave 42,058.7 and 53,838.7 ns, and release 1.2 took
+power from 42,100 to 53,780 ns. The figure, the static drop and the
+integration notes' supply current are all taken over this window.
 
 The goal follows from the gated clock pins. At one vector per cycle a
 vector reads one context bank and writes one, so 8 of the 32 context
@@ -922,6 +924,12 @@ between the layouts.
      - -54.9
    * - Goal for release 1.1
      - at most 99.4
+
+A goal in milliwatts would tighten by itself as the clock rises, since
+every clock pin that runs takes its energy once a cycle. From release 1.3
+the goal is the energy of one ``core_clk`` cycle over the window,
+``power_mw * period_ns``, at most 99.4 mW x 1.176 ns = 116.9 pJ. Release
+1.2 took 94.44 mW, 111.1 pJ a cycle (run S7).
 
 9. Implementation status
 ========================
