@@ -59,8 +59,10 @@ proc macro_gate_pins {iterm} {
 
 set macro_branch [info exists macro_branch_clock]
 if {$macro_branch} {
-  foreach name {macro_clock_advance macro_clock_tolerance macro_clock_cell macro_tap_cell macro_branch_delay
-                macro_branch_wire_delay macro_branch_passes macro_branch_reach macro_group_reach macro_lone_offset} {
+  foreach name {macro_clock_advance macro_clock_tolerance macro_clock_exceptions macro_clock_cell macro_tap_cell
+                macro_branch_delay macro_branch_wire_delay macro_branch_passes macro_branch_reach macro_group_reach
+                macro_lone_offset macro_gate_offset macro_trim_taps macro_trim_cell macro_trim_limit macro_trim_range
+                macro_trim_passes} {
     if {![info exists $name]} {
       error "clock: the block plans a macro clock branch but sets no $name"
     }
@@ -97,6 +99,26 @@ if {$macro_branch} {
     foreach gate $macro_gates {
       $gate swapMaster $gate_master
     }
+  }
+
+  # The placer leaves a gate near its enable logic, up to 35 um from its
+  # pin, and the gates' wires then spread a group's pins over 25 ps. Each
+  # gate goes off its own macro's pin edge instead, outside the halo.
+  foreach pin $macro_clock_pins {
+    set gate [$branch_sink($pin) getInst]
+    if {[[$gate getMaster] isBlock]} {
+      continue
+    }
+    lassign [iterm_center $pin] x y
+    set macro_box [[$pin getInst] getBBox]
+    set gate_width [[$gate getMaster] getWidth]
+    if {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+      set x [expr {[$macro_box xMax] + $macro_gate_offset}]
+    } else {
+      set x [expr {[$macro_box xMin] - $macro_gate_offset - $gate_width}]
+    }
+    $gate setLocation $x [expr {$y - [[$gate getMaster] getHeight] / 2}]
+    $gate setPlacementStatus PLACED
   }
   puts "clock: [llength $macro_clock_pins] macro clock pins, [llength $macro_gates] of them behind their own gates, taken off $macro_branch_clock"
 
@@ -266,15 +288,13 @@ proc hang_branch {tap x y aim} {
 # net's place and arrival. The branches' own load moves both, so they are
 # measured again on every pass.
 proc measure_tree {} {
-  global macro_branch_clock macro_clock_advance branch_clock_net
-  global register_arrival branch_target candidates
+  global macro_branch_clock branch_clock_net register_arrival candidates
   set register_pins [all_registers -clock $macro_branch_clock -clock_pins]
   set arrival_sum 0.0
   foreach pin $register_pins {
     set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}]
   }
   set register_arrival [expr {$arrival_sum / [llength $register_pins]}]
-  set branch_target [expr {$register_arrival - $macro_clock_advance}]
 
   set candidates {}
   foreach net [tree_nets $branch_clock_net] {
@@ -282,12 +302,86 @@ proc measure_tree {} {
   }
 }
 
+# Error of a branch's earliest and latest pin and of their middle against
+# the branch's target
+proc branch_errors {branch} {
+  global register_arrival
+  set target [expr {$register_arrival - [dict get $branch advance]}]
+  set arrivals [lsort -real [lmap iterm [dict get $branch group] {pin_arrival $iterm}]]
+  set early [expr {[lindex $arrivals 0] - $target}]
+  set late [expr {[lindex $arrivals end] - $target}]
+  return [list $early $late [expr {($early + $late) / 2}]]
+}
+
+proc measure_branches {} {
+  global branches
+  estimate_parasitics -placement
+  measure_tree
+  return [lmap branch $branches {branch_errors $branch}]
+}
+
+# Trim cells between the branch's wire and its gates, all at the branch's
+# end. The wire's last driver goes back onto the gates' net when the
+# chain is taken out.
+proc set_trims {index count} {
+  global block branches macro_trim_cell
+  set branch [lindex $branches $index]
+  set gate_net [$block findNet macro_clock_$index]
+  foreach trim [dict get $branch trims] {
+    set inner [[$trim findITerm A] getNet]
+    odb::dbInst_destroy $trim
+    odb::dbNet_destroy $inner
+  }
+  if {[llength [dict get $branch trims]] > 0} {
+    [dict get $branch driver] connect $gate_net
+  }
+  set trims {}
+  if {$count > 0} {
+    set driver {}
+    foreach iterm [$gate_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    dict set branch driver $driver
+    $driver disconnect
+    set previous $driver
+    for {set step 1} {$step <= $count} {incr step} {
+      set trim [odb::dbInst_create $block [[ord::get_db] findMaster $macro_trim_cell] macro_clock_trim_${index}_$step]
+      $trim setLocation [dict get $branch x] [dict get $branch y]
+      $trim setPlacementStatus PLACED
+      set inner [odb::dbNet_create $block macro_clock_trim_${index}_$step]
+      $inner setSigType CLOCK
+      $previous connect $inner
+      [$trim findITerm A] connect $inner
+      set previous [$trim findITerm Y]
+      lappend trims $trim
+    }
+    $previous connect $gate_net
+  }
+  dict set branch trims $trims
+  lset branches $index $branch
+}
+
+proc set_tap {index cell} {
+  global branches
+  set branch [lindex $branches $index]
+  [dict get $branch tap] swapMaster [[ord::get_db] findMaster $cell]
+  dict set branch tap_cell $cell
+  lset branches $index $branch
+}
+
+proc branch_within {errors tolerance} {
+  lassign $errors early late
+  return [expr {abs($early) <= $tolerance && abs($late) <= $tolerance}]
+}
+
 if {$macro_branch} {
   measure_tree
 
   # Each group gets a tap on a tree net that arrives early enough for the
-  # branch's two buffers and wire. Later passes move the aim of each branch
-  # by its measured error.
+  # branch's buffers and wire. Later passes move the aim of each branch by
+  # its measured error.
   set branches {}
   set group_index 0
   foreach group $macro_groups {
@@ -307,6 +401,18 @@ if {$macro_branch} {
       set macro_box [[[lindex $group 0] getInst] getBBox]
       set center [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
       set x [expr {$x > $center ? $x + $macro_lone_offset : $x - $macro_lone_offset}]
+    }
+
+    # Advance and tolerance of the group
+    set advance $macro_clock_advance
+    set tolerance $macro_clock_tolerance
+    foreach {pattern pattern_advance pattern_tolerance} $macro_clock_exceptions {
+      foreach iterm $group {
+        if {[string match $pattern [[$iterm getInst] getName]]} {
+          set advance $pattern_advance
+          set tolerance $pattern_tolerance
+        }
+      }
     }
 
     # With no buffer at the pins the tap's wire runs straight to them,
@@ -332,95 +438,178 @@ if {$macro_branch} {
       }
     }
 
-    set aim [expr {$branch_target - $macro_branch_delay}]
+    # The tree net is chosen to leave the branch early by half the trims'
+    # range, which the trims then take up
+    set aim [expr {$register_arrival - $advance - $macro_trim_range / 2.0 - $macro_branch_delay}]
     hang_branch $tap $x $y $aim
-    lappend branches [list $tap $group $x $y $aim 1]
+    lappend branches [dict create tap $tap group $group x $x y $y aim $aim aims 1 advance $advance \
+      tolerance $tolerance tap_cell $macro_tap_cell trims {} driver {}]
     incr group_index
   }
   global_connect
-  estimate_parasitics -placement
 
   # The first pass hangs every branch, and each later one that moves a
   # branch counts too
   set passes_used 1
-  set pass_target $branch_target
-  set pass_registers $register_arrival
   for {set pass 1} {$pass < $macro_branch_passes} {incr pass} {
-    measure_tree
-    set pass_target $branch_target
-    set pass_registers $register_arrival
+    set errors [measure_branches]
     set moved 0
     for {set index 0} {$index < [llength $branches]} {incr index} {
-      lassign [lindex $branches $index] tap group x y aim aims
-      set arrival 0.0
-      foreach iterm $group {
-        set arrival [expr {max($arrival, [pin_arrival $iterm])}]
-      }
-      set error [expr {$arrival - $branch_target}]
-      if {abs($error) <= $macro_clock_tolerance} {
+      set error [lindex $errors $index 2]
+      if {$error <= 0 && $error >= -$macro_trim_range} {
         continue
       }
-      set aim [expr {$aim - $error}]
-      lset branches $index 4 $aim
-      lset branches $index 5 [expr {$aims + 1}]
-      hang_branch $tap $x $y $aim
+      set branch [lindex $branches $index]
+      set aim [expr {[dict get $branch aim] - $error - $macro_trim_range / 2.0}]
+      dict set branch aim $aim
+      dict incr branch aims
+      lset branches $index $branch
+      hang_branch [dict get $branch tap] [dict get $branch x] [dict get $branch y] $aim
       incr moved
     }
     if {$moved == 0} {
       break
     }
     incr passes_used
-    estimate_parasitics -placement
   }
 
+  # ==========================================================================
+  # Branch trim
+  # ==========================================================================
+  # Each tap size is tried on every branch at once, then one and two trim
+  # cells. A branch's delay for any tap and trim count is then predicted
+  # from these, on the measured error of its own pins.
+  set tap_errors {}
+  foreach cell $macro_trim_taps {
+    for {set index 0} {$index < [llength $branches]} {incr index} {
+      set_tap $index $cell
+    }
+    lappend tap_errors [lmap errors [measure_branches] {lindex $errors 2}]
+  }
+  set trim_errors {}
+  foreach count {1 2} {
+    for {set index 0} {$index < [llength $branches]} {incr index} {
+      set_tap $index $macro_tap_cell
+      set_trims $index $count
+    }
+    lappend trim_errors [lmap errors [measure_branches] {lindex $errors 2}]
+  }
+  set base [lsearch -exact $macro_trim_taps $macro_tap_cell]
+
+  # Choice with the least predicted error, then up to macro_trim_passes
+  # corrections by the error that the choice left
+  set trim_passes 0
+  set errors {}
+  for {set index 0} {$index < [llength $branches]} {incr index} {
+    set base_error [lindex $tap_errors $base $index]
+    set first_step [expr {[lindex $trim_errors 0 $index] - $base_error}]
+    set next_step [expr {[lindex $trim_errors 1 $index] - [lindex $trim_errors 0 $index]}]
+    set choices {}
+    for {set tap 0} {$tap < [llength $macro_trim_taps]} {incr tap} {
+      for {set count 0} {$count <= $macro_trim_limit} {incr count} {
+        set predicted [lindex $tap_errors $tap $index]
+        if {$count > 0} {
+          set predicted [expr {$predicted + $first_step + ($count - 1) * $next_step}]
+        }
+        lappend choices [list [lindex $macro_trim_taps $tap] $count $predicted]
+      }
+    }
+    set branch [lindex $branches $index]
+    dict set branch choices $choices
+    dict set branch bias 0.0
+    lset branches $index $branch
+  }
+  while {1} {
+    set changed 0
+    for {set index 0} {$index < [llength $branches]} {incr index} {
+      set branch [lindex $branches $index]
+      if {[llength $errors] > 0} {
+        if {[branch_within [lindex $errors $index] [dict get $branch tolerance]]} {
+          continue
+        }
+        dict set branch bias [expr {[lindex $errors $index 2] - [dict get $branch predicted]}]
+        lset branches $index $branch
+      }
+      set best {}
+      foreach choice [dict get $branch choices] {
+        set left [expr {abs([lindex $choice 2] + [dict get $branch bias])}]
+        if {[llength $best] == 0 || $left < [lindex $best 1]} {
+          set best [list $choice $left]
+        }
+      }
+      lassign [lindex $best 0] cell count predicted
+      dict set branch predicted $predicted
+      lset branches $index $branch
+      if {$cell ne [dict get $branch tap_cell] || $count != [llength [dict get $branch trims]]} {
+        set_tap $index $cell
+        set_trims $index $count
+        incr changed
+      }
+    }
+    if {$changed == 0 && [llength $errors] > 0} {
+      break
+    }
+    set errors [measure_branches]
+    incr trim_passes
+    if {$trim_passes > $macro_trim_passes} {
+      break
+    }
+  }
   global_connect
 
-  # Final error of each branch. When the passes run out, the last moves
-  # have not been measured yet, and their load on the shared tree nets
-  # moves the registers and the other branches too, so the tree is
-  # measured once more. A branch outside the tolerance is reported, not
-  # stopped at.
-  measure_tree
+  # Final error of each branch against its own tolerance, on every pin
   set report [open $report_dir/4_cts_macro_branches.rpt w]
   puts $report [format "Macro clock branches of %s, slow corner" $macro_branch_clock]
-  puts $report [format "Registers' mean arrival %.1f ps, target %.1f ps, tolerance %s ps, up to %d passes" \
-    $register_arrival $branch_target $macro_clock_tolerance $macro_branch_passes]
-  puts $report [format "Measured at the last pass: registers %.1f ps, target %.1f ps" $pass_registers $pass_target]
+  puts $report [format "Registers' mean arrival %.1f ps, advance %s ps within %s ps, up to %d passes and %d trim passes" \
+    $register_arrival $macro_clock_advance $macro_clock_tolerance $macro_branch_passes $macro_trim_passes]
+  foreach {pattern pattern_advance pattern_tolerance} $macro_clock_exceptions {
+    puts $report [format "Macros %s: advance %s ps within %s ps" $pattern $pattern_advance $pattern_tolerance]
+  }
+  puts $report [format "Trim: tap size and up to %d %s at the branch end" $macro_trim_limit $macro_trim_cell]
   puts $report ""
-  puts $report [format "%-6s  %4s  %-18s  %10s  %6s  %-7s  %s" branch pins "arrival (ps)" "error (ps)" passes result source]
+  puts $report [format "%-6s  %4s  %-18s  %-14s  %10s  %9s  %-12s  %6s  %-7s  %s" \
+    branch pins "arrival (ps)" "advance (ps)" "error (ps)" tolerance trim passes result source]
   set macro_arrivals {}
   set outside 0
   for {set index 0} {$index < [llength $branches]} {incr index} {
-    lassign [lindex $branches $index] tap group x y aim aims
-    set arrivals [lsort -real [lmap iterm $group {pin_arrival $iterm}]]
+    set branch [lindex $branches $index]
+    lassign [lindex $errors $index] early late
+    set error [expr {abs($early) > abs($late) ? $early : $late}]
+    set arrivals [lsort -real [lmap iterm [dict get $branch group] {pin_arrival $iterm}]]
     lappend macro_arrivals {*}$arrivals
-    set error [expr {[lindex $arrivals end] - $branch_target}]
-    set result [expr {abs($error) <= $macro_clock_tolerance ? "within" : "outside"}]
+    set tolerance [dict get $branch tolerance]
+    set result [expr {[branch_within [lindex $errors $index] $tolerance] ? "within" : "outside"}]
     if {$result eq "outside"} {
       incr outside
     }
-    set source [[[$tap findITerm A] getNet] getName]
+    set source [[[[dict get $branch tap] findITerm A] getNet] getName]
     set span [format "%.1f to %.1f" [lindex $arrivals 0] [lindex $arrivals end]]
-    puts $report [format "%6d  %4d  %-18s  %+10.1f  %6d  %-7s  %s" \
-      $index [llength $group] $span $error $aims $result $source]
-    puts [format "clock: macro branch %d, %d pins at %s ps, error %+.1f ps after %d passes, %s the tolerance, from %s" \
-      $index [llength $group] $span $error $aims $result $source]
+    set advance_span [format "%.1f to %.1f" [expr {$register_arrival - [lindex $arrivals end]}] \
+      [expr {$register_arrival - [lindex $arrivals 0]}]]
+    set trim [format "%s+%d" [regsub {_ASAP7.*} [dict get $branch tap_cell] {}] [llength [dict get $branch trims]]]
+    puts $report [format "%6d  %4d  %-18s  %-14s  %+10.1f  %9s  %-12s  %6d  %-7s  %s" \
+      $index [llength [dict get $branch group]] $span $advance_span $error $tolerance $trim \
+      [dict get $branch aims] $result $source]
+    puts [format "clock: macro branch %d, %d pins at %s ps, advance %s ps, error %+.1f ps, trim %s, %s the tolerance of %s ps, from %s" \
+      $index [llength [dict get $branch group]] $span $advance_span $error $trim $result $tolerance $source]
   }
   set macro_arrivals [lsort -real $macro_arrivals]
-  puts [format "clock: %d macro branches, macro clock pins at %.1f to %.1f ps, target %.1f ps, registers at %.1f ps on average (slow), %.1f and %.1f ps at the last pass" \
-    [llength $branches] [lindex $macro_arrivals 0] [lindex $macro_arrivals end] $branch_target $register_arrival \
-    $pass_target $pass_registers]
+  puts [format "clock: %d macro branches, macro clock pins at %.1f to %.1f ps, registers at %.1f ps on average (slow)" \
+    [llength $branches] [lindex $macro_arrivals 0] [lindex $macro_arrivals end] $register_arrival]
 
   if {$outside == 0} {
-    set summary "converged"
+    set summary "converged after $passes_used passes and $trim_passes trim passes"
   } else {
-    set summary [format "did not converge: %d branches outside the tolerance of %s ps after %d passes" \
-      $outside $macro_clock_tolerance $passes_used]
+    set summary [format "did not converge: %d branches outside their tolerance after %d passes and %d trim passes" \
+      $outside $passes_used $trim_passes]
   }
   puts $report ""
   puts $report "Result: $summary"
   close $report
   puts "clock: macro branches $summary"
+  if {$outside > 0} {
+    error "clock: $outside macro branches end outside their tolerance, see 4_cts_macro_branches.rpt"
+  }
 }
 
 # ============================================================================

@@ -27,10 +27,20 @@ set max_skew      40
 # buffer is needed at the gates, which load 2 fF each.
 set macro_branch_clock core_clk
 
-# Advance on the registers' mean arrival (ps), cells, and the first guess
-# of a branch's delay from its tree net to the pins (ps)
-set macro_clock_advance     50
-set macro_clock_tolerance   12
+# Advance on the registers' mean arrival and its tolerance at every pin
+# (ps). The tolerance is the narrowest half band of the advance that the
+# macros' setup at the reserve and hold at the hold margin leave at
+# 1111 ps, which the action memory's hold sets at 17 ps. The packet
+# buffer's write mask paths leave its pins 6.3 to 19.6 ps of advance, so
+# those branches aim at the middle of that band.
+set macro_clock_advance    50
+set macro_clock_tolerance  17
+set macro_clock_exceptions {
+  u_buffer.u_macro* 13 6
+}
+
+# Cells, and the first guess of a branch's delay from its tree net to the
+# pins (ps)
 set macro_clock_cell        {}
 set macro_gate_cell         ICGx5_ASAP7_75t_R
 set macro_tap_cell          BUFx4f_ASAP7_75t_L
@@ -42,5 +52,20 @@ set macro_branch_reach      [ord::microns_to_dbu 300.0]
 set macro_feed_span         [ord::microns_to_dbu 80.0]
 set macro_group_reach       [ord::microns_to_dbu 12.0]
 
-# A lone macro's branch ends this far off its pin edge, outside the halo
+# A lone macro's branch ends this far off its pin edge, and each gate
+# this far off its macro's pin edge, outside the 1.08 um halo
 set macro_lone_offset [ord::microns_to_dbu 3.0]
+set macro_gate_offset [ord::microns_to_dbu 1.5]
+
+# Trim of each branch after the tree net is chosen: the tap's size and a
+# chain of delay buffers at the branch end. The tree net leaves a branch
+# early by up to macro_trim_range (ps), which five trim cells of about
+# 15 ps at SS cover.
+set macro_trim_taps {
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L
+}
+set macro_trim_cell   BUFx2_ASAP7_75t_L
+set macro_trim_limit  5
+set macro_trim_range  50
+set macro_trim_passes 3
