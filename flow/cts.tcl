@@ -497,7 +497,9 @@ if {$macro_branch} {
   set base [lsearch -exact $macro_trim_taps $macro_tap_cell]
 
   # Choice with the least predicted error, then up to macro_trim_passes
-  # corrections by the error that the choice left
+  # corrections by the error that the choice left. A branch is corrected
+  # until it lies within half its tolerance, which keeps room for
+  # legalization and routing.
   set trim_passes 0
   set errors {}
   for {set index 0} {$index < [llength $branches]} {incr index} {
@@ -524,7 +526,7 @@ if {$macro_branch} {
     for {set index 0} {$index < [llength $branches]} {incr index} {
       set branch [lindex $branches $index]
       if {[llength $errors] > 0} {
-        if {[branch_within [lindex $errors $index] [dict get $branch tolerance]]} {
+        if {[branch_within [lindex $errors $index] [expr {[dict get $branch tolerance] / 2.0}]]} {
           continue
         }
         dict set branch bias [expr {[lindex $errors $index 2] - [dict get $branch predicted]}]
