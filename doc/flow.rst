@@ -232,25 +232,36 @@ The library gives the block the steps below.
 The macro clock branch takes off the clock named by
 ``macro_branch_clock`` every macro clock pin on its net, and every clock
 gate whose output drives nothing but macro clock pins, with those pins.
-Such gates are sized to ``macro_gate_cell``. Pins facing one channel
-(within ``macro_group_reach``) form a group. Each group gets a tap
-(``macro_tap_cell``) on a tree net within ``macro_branch_reach``, whose
-wire gets a repeater (``macro_repeater_cell``) every ``macro_feed_span``
-and ends at a buffer by the pins (``macro_clock_cell``), or at the pins
-themselves when that setting is empty. A lone macro's branch ends
+Such gates are sized to ``macro_gate_cell`` and placed
+``macro_gate_offset`` off their own macro's pin edge. Pins facing one
+channel (within ``macro_group_reach``) form a group. Each group gets a
+tap (``macro_tap_cell``) on a tree net within ``macro_branch_reach``, whose wire gets a
+repeater (``macro_repeater_cell``) every ``macro_feed_span`` and ends at
+a buffer by the pins (``macro_clock_cell``), or at the pins themselves
+when that setting is empty. A lone macro's branch ends
 ``macro_lone_offset`` off its pin edge, and a pair's in the channel
-between them. Up to ``macro_branch_passes`` passes move each tap until
-its pins arrive within ``macro_clock_tolerance`` of
-``macro_clock_advance`` ahead of the registers' mean arrival, and each
-pass measures that mean and the tree nets again.
+between them.
 
-The stage then measures the branches once more and writes each one's
-pin arrivals, final error against the target, passes and source net to
-``4_cts_macro_branches.rpt`` in the report folder and to its log, beside
-the target as the last pass measured it. A last line says ``converged``
-when every branch lies within the tolerance, or how many lie outside it
-after how many passes. A branch outside the tolerance does not stop the
-stage.
+A group aims its pins ``macro_clock_advance`` ahead of the registers'
+mean arrival, within ``macro_clock_tolerance`` at every pin, unless one
+of its macros matches a pattern of ``macro_clock_exceptions``, which
+gives that group's own advance and tolerance. Up to
+``macro_branch_passes`` passes move each tap among the tree nets until
+its pins arrive between the target and ``macro_trim_range`` ahead of it,
+and each pass measures the registers' mean and the tree nets again. The
+trim then tries every tap cell of ``macro_trim_taps`` and one and two
+trim cells (``macro_trim_cell``) at the branch end on all branches at
+once, picks for each branch the tap and trim count, up to
+``macro_trim_limit``, with the least predicted error, and corrects that
+choice in up to ``macro_trim_passes`` passes until each branch lies
+within half its tolerance.
+
+The stage then writes each branch's pin arrivals and advances, its
+worst pin error against the target, its tolerance, its tap cell and trim
+count, its passes and source net to ``4_cts_macro_branches.rpt`` in the
+report folder and to its log. A last line says ``converged`` when every
+pin of every branch lies within its tolerance. Otherwise the stage stops
+with the number of branches outside.
 
 The scan ports are ``scan_in``, ``scan_out`` and ``scan_en`` and the supply
 nets ``VDD`` and ``VSS`` in every block.
@@ -334,7 +345,8 @@ the block's, from ``block.mk`` (section 3) and ``setup.tcl``.
    * - stage gates
      - macros, supplies and constraints at the floorplan; M7 blockages,
        global-route overflow, timing near miss, signal layers and detailed
-       route violations at routing; overflow and violations of the ECO's
+       route violations at routing; macro clock branches outside their
+       tolerance at the clock tree; overflow and violations of the ECO's
        reroute; row gaps and DRC after fill
      - ``test-layout-cases``, ``test-route-cases``
    * - ``check-targets``
@@ -356,8 +368,9 @@ the block's, from ``block.mk`` (section 3) and ``setup.tcl``.
 than the placed database. ``make signoff`` runs the rest on the final
 layout, the route cases among them.
 
-A route case is sourced by the stage through ``CASE_SCRIPT``, before the
-router in both routing steps, before the repair in the ECO stage and
+A route case is sourced by the stage through ``CASE_SCRIPT``, after the
+block's clock settings in the clock tree stage, before the router in
+both routing steps, before the repair in the ECO stage and
 after fill in the final stage. A case that must act on the routed block,
 such as wires of nets without pins, which the router drops, defines a
 proc ``case_routed`` that the detailed step calls after the router. The
