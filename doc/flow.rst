@@ -248,7 +248,8 @@ of its macros matches a pattern of ``macro_clock_exceptions``, which
 gives that group's own advance and tolerance. Up to
 ``macro_branch_passes`` passes move each tap among the tree nets until
 its pins arrive between the target and ``macro_trim_range`` ahead of it,
-and each pass measures the registers' mean and the tree nets again. The
+or until no other net lies nearer, and each pass measures the registers'
+mean and the tree nets again. The
 trim then tries every tap cell of ``macro_trim_taps`` and one and two
 trim cells (``macro_trim_cell``) at the branch end on all branches at
 once, picks for each branch the tap and trim count, up to

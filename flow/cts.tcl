@@ -449,7 +449,8 @@ if {$macro_branch} {
   global_connect
 
   # The first pass hangs every branch, and each later one that moves a
-  # branch counts too
+  # branch counts too. A branch whose new aim picks its own tree net again
+  # has no nearer net and stays, which the trim then takes up.
   set passes_used 1
   for {set pass 1} {$pass < $macro_branch_passes} {incr pass} {
     set errors [measure_branches]
@@ -461,6 +462,10 @@ if {$macro_branch} {
       }
       set branch [lindex $branches $index]
       set aim [expr {[dict get $branch aim] - $error - $macro_trim_range / 2.0}]
+      set source [lindex [branch_source [dict get $branch x] [dict get $branch y] $aim] 0]
+      if {$source eq [[[dict get $branch tap] findITerm A] getNet]} {
+        continue
+      }
       dict set branch aim $aim
       dict incr branch aims
       lset branches $index $branch
