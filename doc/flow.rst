@@ -344,11 +344,11 @@ the block's, from ``block.mk`` (section 3) and ``setup.tcl``.
        scan chains, routing layers and M7 bands
      - ``test-layout-cases``
    * - stage gates
-     - macros, supplies and constraints at the floorplan; M7 blockages,
-       global-route overflow, timing near miss, signal layers and detailed
-       route violations at routing; macro clock branches outside their
-       tolerance at the clock tree; overflow and violations of the ECO's
-       reroute; row gaps and DRC after fill
+     - macros, supplies and constraints at the floorplan; the macro clock
+       branch settings at the clock tree; M7 blockages, global-route
+       overflow, timing near miss, signal layers and detailed route
+       violations at routing; overflow and violations of the ECO's reroute;
+       row gaps and DRC after fill
      - ``test-layout-cases``, ``test-route-cases``
    * - ``check-targets``
      - setup reserves and hold, SLVT share, cell lists, M7 use, size, port
@@ -370,12 +370,12 @@ than the placed database. ``make signoff`` runs the rest on the final
 layout, the route cases among them.
 
 A route case is sourced by the stage through ``CASE_SCRIPT``, after the
-block's clock settings in the clock tree stage, before the router in
-both routing steps, before the repair in the ECO stage and
-after fill in the final stage. A case that must act on the routed block,
-such as wires of nets without pins, which the router drops, defines a
-proc ``case_routed`` that the detailed step calls after the router. The
-cases of the gates that count routing faults are listed below.
+block's clock settings in the clock tree stage, before the router in both
+routing steps, before the repair in the ECO stage and after fill in the
+final stage. A case that must act on the routed block, such as wires of
+nets without pins, which the router drops, defines a proc
+``case_routed`` that the detailed step calls after the router. The cases
+of the gates that count routing faults are listed below.
 
 .. list-table::
    :header-rows: 1

@@ -202,14 +202,14 @@ test-layout-cases: $(SYNTH_NETLIST) $(STAGE_INPUTS) $(PLACED_DB) $(FLOORPLAN_INP
 	[ $$failed -eq 0 ]
 
 # Each case of the block's ROUTE_CASES (file:step:pattern) must stop the
-# clock tree, routing, ECO or final stage at the gate that it targets,
-# with the gate's message. The clock tree step starts from the placed
-# block, the global step from the clock tree's database, the detailed
-# step from the global route's, the ECO step from the routed block and
-# the final step from its usual input, so the cases run with the own
-# checks on the final layout.
-test-route-cases: $(PLACED_DB) $(CTS_DB) $(GRT_DB) $(ROUTED_DB) $(FINAL_INPUT) $(LATE_INPUTS) flow/cts.tcl \
-  $(BLOCK_DIR)/clock.tcl flow/route.tcl flow/eco.tcl $(BLOCK_DIR)/eco.tcl flow/finish.tcl
+# routing, ECO or final stage at the gate that it targets, with the gate's
+# message. The global step starts from the clock tree's database, the
+# detailed step from the global route's, the ECO step from the routed
+# block and the final step from its usual input, so the cases run with
+# the own checks on the final layout. A clock tree case stops that stage
+# from the placed database.
+test-route-cases: $(CTS_DB) $(GRT_DB) $(ROUTED_DB) $(FINAL_INPUT) $(LATE_INPUTS) flow/route.tcl flow/eco.tcl \
+  $(BLOCK_DIR)/eco.tcl flow/finish.tcl flow/cts.tcl $(BLOCK_DIR)/clock.tcl
 	@mkdir -p $(CASE_DIR); passed=0; failed=0; \
 	for case in $(ROUTE_CASES); do \
 	  file=$${case%%:*}; rest=$${case#*:}; step=$${rest%%:*}; pattern=$${rest#*:}; \

@@ -151,10 +151,8 @@ SEAM_CASES := \
   seam_net_open.tcl:fast:FAIL..seam_endpoints.+552.of.554 \
   seam_unrepeated.tcl:slow:FAIL..slew_load_func.+[1-9][0-9]*.slew,
 
-# Gates of the clock tree, routing, ECO and final stages, as
-# file:step:pattern
+# Gates of the clock tree, routing, ECO and final stages, as file:step:pattern
 ROUTE_CASES := \
-  cts_branch_outside.tcl:cts:clock:.[0-9]+.macro.branches.end.outside.their.tolerance \
   route_m7_unblocked.tcl:global:route:.only.33.of.34.M7.bands \
   route_overflow.tcl:global:route:.the.global.route.overflows.by \
   route_near_miss.tcl:global:route:.timing.misses.by.more.than.12.ps \
@@ -163,4 +161,5 @@ ROUTE_CASES := \
   eco_overflow.tcl:eco:eco:.the.incremental.global.route.overflows.by \
   eco_blocked_pins.tcl:eco:eco:.[0-9]+.routing.violations.left \
   final_row_gap.tcl:final:fill:.1.gaps.left.in.the.rows \
-  final_short.tcl:final:route:.[0-9]+.violations.after.fill
+  final_short.tcl:final:route:.[0-9]+.violations.after.fill \
+  cts_branch_outside.tcl:cts:clock:.[0-9]+.macro.branches.end.outside.their.tolerance
