@@ -252,10 +252,10 @@ or until no other net lies nearer, and each pass measures the registers'
 mean and the tree nets again. The
 trim then tries every tap cell of ``macro_trim_taps`` and one and two
 trim cells (``macro_trim_cell``) at the branch end on all branches at
-once, picks for each branch the tap and trim count, up to
-``macro_trim_limit``, with the least predicted error, and corrects that
-choice in up to ``macro_trim_passes`` passes until each branch lies
-within half its tolerance.
+once, and picks for each branch the tap and trim count, up to
+``macro_trim_limit``, with the least predicted error. It measures that
+choice and corrects it until each branch lies within half its
+tolerance, in up to ``macro_trim_passes`` measured passes.
 
 The stage then writes each branch's pin arrivals and advances, its
 worst pin error against the target, its tolerance, its tap cell and trim

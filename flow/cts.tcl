@@ -501,10 +501,10 @@ if {$macro_branch} {
   }
   set base [lsearch -exact $macro_trim_taps $macro_tap_cell]
 
-  # Choice with the least predicted error, then up to macro_trim_passes
-  # corrections by the error that the choice left. A branch is corrected
-  # until it lies within half its tolerance, which keeps room for
-  # legalization and routing.
+  # Choice with the least predicted error, then corrections by the error
+  # that the choice left, in up to macro_trim_passes measured passes. A
+  # branch is corrected until it lies within half its tolerance, which
+  # keeps room for legalization and routing.
   set trim_passes 0
   set errors {}
   for {set index 0} {$index < [llength $branches]} {incr index} {
@@ -558,7 +558,7 @@ if {$macro_branch} {
     }
     set errors [measure_branches]
     incr trim_passes
-    if {$trim_passes > $macro_trim_passes} {
+    if {$trim_passes >= $macro_trim_passes} {
       break
     }
   }

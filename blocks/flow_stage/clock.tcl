@@ -68,4 +68,4 @@ set macro_trim_taps {
 set macro_trim_cell   BUFx2_ASAP7_75t_L
 set macro_trim_limit  5
 set macro_trim_range  50
-set macro_trim_passes 3
+set macro_trim_passes 4
