@@ -174,4 +174,5 @@ ROUTE_CASES := \
   eco_overflow.tcl:eco:eco:.the.incremental.global.route.overflows.by \
   eco_blocked_pins.tcl:eco:eco:.[0-9]+.routing.violations.left \
   final_row_gap.tcl:final:fill:.1.gaps.left.in.the.rows \
-  final_short.tcl:final:route:.[0-9]+.violations.after.fill
+  final_short.tcl:final:route:.[0-9]+.violations.after.fill \
+  cts_branch_outside.tcl:cts:clock:.[0-9]+.macro.branches.end.outside.their.tolerance
