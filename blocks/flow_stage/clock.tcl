@@ -30,14 +30,11 @@ set macro_branch_clock core_clk
 # Advance on the registers' mean arrival and its tolerance at every pin
 # (ps). The tolerance is the narrowest half band of the advance that the
 # macros' setup at the reserve and hold at the hold margin leave at
-# 1111 ps, which the action memory's hold sets at 17 ps. The packet
-# buffer's write mask paths leave its pins 6.3 to 19.6 ps of advance, so
-# those branches aim at the middle of that band.
+# 1111 ps, which the action memory's hold sets at 15 ps. No group has an
+# advance of its own.
 set macro_clock_advance    50
-set macro_clock_tolerance  17
-set macro_clock_exceptions {
-  u_buffer.u_macro* 13 6
-}
+set macro_clock_tolerance  15
+set macro_clock_exceptions {}
 
 # Cells, and the first guess of a branch's delay from its tree net to the
 # pins (ps)
