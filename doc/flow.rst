@@ -420,4 +420,7 @@ of the gates that count routing faults are listed below.
 With four threads, ``make test-route-cases`` took 19 minutes for its nine
 routing, ECO and final cases. Of these, ``eco_blocked_pins.tcl`` took 5.5
 minutes, as the router searches for about three minutes before it leaves
-the blocked pin. The clock tree case stops within 2 seconds.
+the blocked pin. Of the two clock tree cases, ``cts_branch_unset.tcl``
+(the block's advance left unset) stops within 2 seconds, and
+``cts_branch_outside.tcl`` (a tolerance of 0.1 ps, under a group's pin
+spread) stops after the branch's passes, in about 100 seconds.

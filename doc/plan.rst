@@ -346,15 +346,81 @@ BUFx12f repeater every 80 um. The branch is measured again on each pass of
 its placement, together with the registers' mean arrival, which the taps'
 load moves.
 
-The taps can only choose among tree nets whose arrivals lie tens of ps
-apart, so a branch ends up to about 20 ps off its aim, where the loop's
-tolerance is 12 ps. In run G1 the macro pins arrive at 202.9 to 243.9 ps
-after routing (SS), 33.5 to 74.5 ps ahead of the registers' mean of
-277.4 ps. With the header pins of release 1.2 (run S7) they arrive at
-191.7 to 262.0 ps, 31.7 to 102.0 ps ahead of the registers' mean of
-293.7 ps. Each stage's clock line gives this range, the clock tree stage's
-report gives each branch's final error and whether the loop converged,
-and the stage's setup and hold results judge its effect.
+The taps alone can only choose among tree nets whose arrivals lie tens of
+ps apart. In release 1.2 (run S7) three of eleven branches ended 15.1 to
+21.4 ps off their aim, and the macro pins saw the edge 31.7 to 102.0 ps
+ahead of the registers' mean after routing. The placer had also left some
+gates beside their enable logic, up to 35 um from their pins, which
+spread one group's pins over as much as 25 ps at 1.111 ns. From release
+1.3 each gate is placed 1.5 um off its own macro's pin edge, and each
+branch gets a finer step at its end once its tree net is chosen: the
+tap's size (BUFx2 to BUFx12f) and up to five BUFx2 trim cells, chosen by
+the measured error and measured again until the branch lies within half
+its tolerance. The stage stops when a pin of any branch ends outside its
+tolerance.
+
+The tolerance is derived from the macros' windows at the grade's period.
+An advance *A* of a macro clock pin on the registers' mean takes *A* from
+the setup slack of the address and write-data paths into the macro, and
+gives it to the read paths out of it and to hold into it. At the fast
+corner a pin's advance is about 0.6 of its slow one. A branch's band of
+advance is bounded above by the worst setup into its macros at SS less
+the clock tree's 70 ps reserve, and below by the read paths' setup at the
+same reserve and by hold into the macros at FF with the stage's 10 ps
+hold margin, each slack taken back to zero advance by its own pin's
+advance. The bands below were measured after the clock tree stage of run
+F3b at 1.111 ns, with the branches trimmed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Macros
+     - Advance (ps)
+     - Setup into (ps, SS)
+     - Setup out of (ps, SS)
+     - Hold into (ps, FF)
+     - Band of advance (ps)
+   * - 0
+     - Packet buffer 2 and 3
+     - 50.0 to 50.8
+     - +219.4
+     - +142.2
+     - +26.6
+     - 19.6 to 199.4
+   * - 1
+     - Packet buffer 0 and 1
+     - 51.0 to 51.4
+     - +275.8
+     - +130.6
+     - +22.6
+     - 26.1 to 256.9
+   * - 2 to 9
+     - Context banks, 16 macros
+     - 46.5 to 56.3
+     - +165.4
+     - +256.2
+     - +49.5
+     - below 0 to 150.7
+   * - 10
+     - Action memory
+     - 45.5
+     - +111.4
+     - +303.6
+     - +18.3
+     - 34.8 to 86.9
+
+The narrowest band around the 50 ps aim is the action memory's, whose
+hold bounds it 15.2 ps below the aim, so the tolerance is 15 ps at every
+pin. The bounds are read after the stage's repair, which answers to the
+advance, so they are measured again when the period or the floorplan
+changes. In run F1, before the packet buffer's write flag was copied per
+macro, its mask paths bounded the buffer's advance at 19.6 ps, and an
+advance of its own (13 ps) was tried and dropped (run F3a). In F3b the
+eleven branches end 46.1 to 56.2 ps ahead of the registers' mean at the
+clock tree stage, within 6.2 ps of the aim. Each stage's clock line and
+the clock tree stage's report give the range and each branch's error,
+tap and trim.
 
 The enable budget is counted from the launching register's clock to the
 gate's ``ENA`` pin at SS. The table takes the worst gate of run G1 after

@@ -165,3 +165,164 @@ so the grade spends none of its 44 um2.
      - 53,429
      - not routed
      - 54,185
+
+5. The macro clock branch (F3a, F3b)
+====================================
+
+At 1.111 ns the branch of release 1.2 left five of eleven branches
+outside its 12 ps tolerance in F1, and its pins 11.2 to 108.7 ps ahead of
+the registers' mean at the clock tree stage. Two causes were found. The
+taps alone step among tree nets tens of ps apart, and the placer had left
+some macro clock gates beside their enable logic, up to 35 um from their
+pins, which spread one group's pins over up to 25 ps. The clock tree stage
+now places each gate 1.5 um off its macro's pin edge, trims each branch
+by its tap's size and up to five BUFx2 cells, and stops when a pin ends
+outside the tolerance (commits 94f72af to 33a372f, merged in 1284c35).
+The tolerance comes from the band of advance that each branch's setup and
+hold leave (plan, section 6.1).
+
+F3a is commit 1284c35 on F2's placement, with the tolerance of 17 ps
+derived on F1's layout and the packet buffer's branches aimed at 13 ps
+within 6 ps, since F1's mask paths bounded their advance at 19.6 ps. Its
+clock tree stage stopped:
+
+.. code-block:: none
+
+   clock: macro branches did not converge: 1 branches outside their tolerance after 8 passes and 4 trim passes
+   Error: cts.tcl, 620 clock: 1 macro branches end outside their tolerance, see 4_cts_macro_branches.rpt
+
+Branch 1 (packet buffer 0 and 1) stayed at 18.3 to 19.2 ps of advance,
+6.2 ps over its 13 ps aim, because a tap on the clock port is as late as
+a branch can start. With the write flag copied per macro the exception
+has no cause left. F3b drops it, and its stage converged:
+
+.. code-block:: none
+
+   clock: 11 macro branches, macro clock pins at 234.7 to 244.8 ps, registers at 290.9 ps on average (slow)
+   clock: macro branches converged after 2 passes and 2 trim passes
+   timing: 4_cts slow          setup WNS   +95.0 TNS      0.0 ps, hold WNS  +27.5 TNS     0.0 ps
+   timing: 4_cts fast          setup WNS  +344.9 TNS      0.0 ps, hold WNS   +8.9 TNS     0.0 ps
+
+Each branch's error at the clock tree stage before and after, in ps
+against the 50 ps advance, is listed below. F1 aimed within 12 ps and F3b
+within 17 ps. The committed tolerance, 15 ps, is the band that F3b's
+layout leaves (plan, section 6.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - F1 error, advance
+     - F3b error, advance
+     - F3b tap and trim
+   * - 0
+     - +20.1, 29.9 to 31.5
+     - -2.7, 52.0 to 52.7
+     - BUFx4f
+   * - 1
+     - +38.8, 11.2 to 24.4
+     - -2.3, 51.4 to 52.3
+     - BUFx6f
+   * - 2
+     - +12.0, 38.0 to 62.8
+     - +0.9, 49.1 to 49.8
+     - BUFx12f and 1
+   * - 3
+     - -10.8, 60.8 to 66.9
+     - -2.8, 51.7 to 52.8
+     - BUFx2
+   * - 4
+     - -6.0, 56.0 to 57.0
+     - -0.8, 50.4 to 50.8
+     - BUFx4
+   * - 5
+     - +11.3, 38.7 to 40.0
+     - -0.5, 49.8 to 50.5
+     - BUFx4f and 1
+   * - 6
+     - +9.0, 41.0 to 50.0
+     - +3.6, 46.4 to 47.4
+     - BUFx3
+   * - 7
+     - -14.9, 64.9 to 65.8
+     - -3.4, 53.3 to 53.4
+     - BUFx6f and 1
+   * - 8
+     - -6.6, 56.6 to 57.5
+     - -6.2, 55.3 to 56.2
+     - BUFx2
+   * - 9
+     - +4.3, 45.7 to 47.6
+     - -3.9, 53.5 to 53.9
+     - BUFx3
+   * - 10
+     - -58.7, 108.7
+     - +3.9, 46.1
+     - BUFx12f and 4
+
+The path classes after F3b's clock tree, at the slow corner, against F1
+and F2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - F1
+     - F2
+     - F3b
+   * - ALU write-back
+     - +95.8
+     - +95.7
+     - +96.1
+   * - Context read and key compare
+     - +302.6
+     - +268.4
+     - +256.2
+   * - Ternary match into the action address
+     - +106.5
+     - +112.2
+     - +111.4
+   * - Action word into the ALUs
+     - +334.8
+     - +315.0
+     - +303.6
+   * - Input ports
+     - +140.1
+     - +160.7
+     - +157.0
+   * - Output ports
+     - +229.2
+     - +293.7
+     - +292.8
+   * - Packet buffer write
+     - +60.2
+     - +273.2
+     - +219.4
+   * - Packet buffer read
+     - +123.9
+     - +147.9
+     - +130.6
+   * - Context macro inputs
+     - +135.6
+     - +216.0
+     - +165.4
+   * - Scheduler
+     - +100.8
+     - +98.1
+     - +105.9
+   * - Configuration into the back end
+     - +102.3
+     - +99.4
+     - +95.0
+   * - Block
+     - +60.2
+     - +92.4
+     - +95.0
+
+The bad input ``tests/cases/cts_branch_outside.tcl`` sets every tolerance
+to 0.1 ps, under a group's 1 ps pin spread, and the clock tree stage
+stops on it:
+
+.. code-block:: none
+
+   route case cts_branch_outside: failed as expected (clock: 10 macro branches end outside their tolerance, see 4_cts_macro_)
