@@ -350,7 +350,7 @@ proc set_trims {index count} {
       set trim [odb::dbInst_create $block [[ord::get_db] findMaster $macro_trim_cell] macro_clock_trim_${index}_$step]
       $trim setLocation [dict get $branch x] [dict get $branch y]
       $trim setPlacementStatus PLACED
-      set inner [odb::dbNet_create $block macro_clock_trim_${index}_$step]
+      set inner [odb::dbNet_create $block macro_clock_trim_in_${index}_$step]
       $inner setSigType CLOCK
       $previous connect $inner
       [$trim findITerm A] connect $inner
