@@ -731,15 +731,20 @@ edges of the clock named, from the step in the second column.
      - 5 or 6
 
 Over every phase of the two clocks, the capture therefore follows edge ``n``
-by at most one ``cfg_clk`` and four ``core_clk`` cycles (14.7 ns). The first
-response byte of a register access to an empty pipeline follows the capture
-by at most four ``core_clk`` and six ``cfg_clk`` cycles (64.7 ns). At the
-clock periods of section 1 such an access ends within eight ``core_clk``
-cycles (9.41 ns) of edge ``n+1``, before edge ``n+2`` in every phase, and its
-first response byte is offered from edge ``n+6``. That of an ACTION read, an
-ACTION word 7 write or a CONTEXT_INDEX write is offered from edge ``n+7``,
-and that of a HASH_SEED or KEY_SELECT12 write from edge ``n+22`` while no
-vector is inside the block or offered to it. A frame that passes through
+by at most one ``cfg_clk`` and four ``core_clk`` cycles (14.4 ns at
+1.111 ns, 14.7 ns at 1.176 ns). The first response byte of a register
+access to an empty pipeline follows the capture by at most four
+``core_clk`` and six ``cfg_clk`` cycles (64.4 or 64.7 ns). At either
+``core_clk`` period of section 1 such an access ends within eight
+``core_clk`` cycles (8.9 or 9.41 ns) of edge ``n+1``, before edge ``n+2``
+in every phase, and its first response byte is offered from edge ``n+6``.
+That of an ACTION read, an ACTION word 7 write or a CONTEXT_INDEX write is
+offered from edge ``n+7``. A HASH_SEED or KEY_SELECT12 write, while no
+vector is inside the block or offered to it, ends 139 or 140 ``core_clk``
+cycles after edge ``n+1``. At 1.176 ns that is 163.5 to 164.6 ns, between
+edges ``n+17`` and ``n+18``, and its first response byte is offered from
+edge ``n+22``. At 1.111 ns it is 154.4 to 155.5 ns, between edges ``n+16``
+and ``n+17``, and the byte is offered from edge ``n+21``. A frame that passes through
 the node delays the response, because the node sends only between frames
 (5.2), and so does a byte that ``ring_out_ready`` still holds in the node.
 

@@ -507,6 +507,66 @@ until the stage that measures them is reached.
      - 53,429
      - 8,129
      - `r16_release`_
+   * - E1
+     - fdc04d5
+     - 6
+     - GDS, 1,176 ps, every stage DEF equal to S7's
+     - +131.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 53,429
+     - 
+     - `r17_speed_grade`_
+   * - F1
+     - dc7a34b
+     - 6
+     - clock tree, 1,111 ps
+     - +60.2
+     - 0
+     - +8.7
+     - 
+     - 
+     - 50,425 placed
+     - 
+     - `r17_speed_grade`_
+   * - F2
+     - 39002f2
+     - 6
+     - GDS, 1,111 ps
+     - +97.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 54,185
+     - 
+     - `r17_speed_grade`_
+   * - F3a
+     - 1284c35
+     - 6
+     - clock tree, 1,111 ps, stopped (a branch outside)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r17_speed_grade`_
+   * - F3b
+     - 1284c35
+     - 6
+     - clock tree, 1,111 ps
+     - +95.0
+     - 0
+     - +8.9
+     - 
+     - 
+     - 
+     - 
+     - `r17_speed_grade`_
 
 The trials T1 to T5 and P6 are described in `r06_review_fixes`_; T1 and T2
 ran in a copy of the tree on P4's netlist, and T2's blockage was never
@@ -542,6 +602,13 @@ S7 is the whole sign-off run of release 1.2's code (`r15_whole_signoff`_),
 whose final DEF equals M1's, with the sign-off command's figures. REL3 is
 the release run of release 1.2 (`r16_release`_), whose final DEF equals
 S7's.
+E1 rebuilt release 1.2 at 1,176 ps with the period moved into one file,
+and every stage's DEF equals S7's. F1 to F3b are the trials of the 900 MHz
+grade at 1,111 ps, with the flow's own figures: F1 on release 1.2's RTL,
+F2 with the packet buffer's write flag copied per macro, F3a and F3b with
+the trimmed macro clock branch, F3a with the packet buffer's own advance
+and F3b without it (`r17_speed_grade`_). F3a's and F3b's tolerances were
+17 ps, and F3b's branch tolerance was then set to 15 ps.
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_placement: r02_placement.rst
@@ -558,3 +625,4 @@ S7's.
 .. _r14_header_pins: r14_header_pins.rst
 .. _r15_whole_signoff: r15_whole_signoff.rst
 .. _r16_release: r16_release.rst
+.. _r17_speed_grade: r17_speed_grade.rst
