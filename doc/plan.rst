@@ -451,7 +451,11 @@ meets setup by 234.2 ps. This is about 140 ps less than into a macro's own
 enable pin, which the same signal drives. The worst read gate and the
 action memory's gate meet setup by 281.1 ps and 259.3 ps. Hold at a gate is
 met by construction, because its clock arrives before the launching
-registers' and its hold time is negative.
+registers' and its hold time is negative. At the 1.111 ns grade the period
+row is 65 ps shorter. In clock tree trials on the placement of run F1,
+the worst gate enable met setup by 107.8 ps with the gates where the
+placer had left them, and by 131.0 ps with each gate 1.5 um off its
+macro's pin edge.
 
 A gate holds no state beyond one cycle, since its latch follows the enable
 while the clock is low. During a core reset and the 128 cycles of the
