@@ -579,6 +579,17 @@ dict for {net join} $joins {
 proc mode_settings {path} {
   global design_clocks
   set text [slurp $path]
+
+  # Values that the constraints take from a file of the project, such as
+  # the clock file, are written in place of their variables
+  set values {}
+  foreach {-> file} [regexp -all -inline -line {^source ([^/\s]\S*)$} $text] {
+    foreach {-> name value} [regexp -all -inline -line {^set (\w+) +([\d.]+)$} [slurp $file]] {
+      lappend values "\$$name" $value
+    }
+  }
+  set text [string map $values $text]
+
   set settings [dict create]
   foreach {-> clock period} [regexp -all -inline -line {^create_clock -name (\S+) -period ([\d.]+) } $text] {
     dict set settings period $clock $period
