@@ -567,6 +567,42 @@ until the stage that measures them is reached.
      - 
      - 
      - `r17_speed_grade`_
+   * - S8
+     - 1f651a9
+     - 6
+     - whole sign-off, stopped (netlist unreadable)
+     - +96.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 54,024
+     - 
+     - `r18_whole_signoff`_
+   * - F4
+     - fa01e87
+     - 6
+     - GDS, 1,111 ps
+     - +96.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 54,024
+     - 
+     - `r18_whole_signoff`_
+   * - S9
+     - 63ed55f
+     - 6
+     - whole sign-off from a clean checkout, OPEN (ring run)
+     - +109.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 54,024
+     - 8,160
+     - `r18_whole_signoff`_
 
 The trials T1 to T5 and P6 are described in `r06_review_fixes`_; T1 and T2
 ran in a copy of the tree on P4's netlist, and T2's blockage was never
@@ -608,7 +644,11 @@ grade at 1,111 ps, with the flow's own figures: F1 on release 1.2's RTL,
 F2 with the packet buffer's write flag copied per macro, F3a and F3b with
 the trimmed macro clock branch, F3a with the packet buffer's own advance
 and F3b without it (`r17_speed_grade`_). F3a's and F3b's tolerances were
-17 ps, and F3b's branch tolerance was then set to 15 ps.
+17 ps, and F3b's branch tolerance was then set to 15 ps. S8 is a whole
+sign-off run of the grade that was stopped when the sign-off command could
+not read its netlist, and F4 is the layout of its fix, with the flow's own
+figures. S9 is the whole sign-off run of the grade (`r18_whole_signoff`_),
+with the sign-off command's figures.
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_placement: r02_placement.rst
@@ -626,3 +666,4 @@ and F3b without it (`r17_speed_grade`_). F3a's and F3b's tolerances were
 .. _r15_whole_signoff: r15_whole_signoff.rst
 .. _r16_release: r16_release.rst
 .. _r17_speed_grade: r17_speed_grade.rst
+.. _r18_whole_signoff: r18_whole_signoff.rst

@@ -1,20 +1,21 @@
 # flow_stage
 
 flow_stage is the stateful flow-processing stage of a 400 GbE SmartNIC,
-built as one flat hard block on ASAP7 at 850 MHz. It takes 256-bit header
-vectors on AXI4-Stream, hashes 13 configurable key bytes to one of 512 flow
+built as one flat hard block on ASAP7 for the specification's 850 MHz and
+closed at a 900 MHz speed grade. It takes 256-bit header vectors on
+AXI4-Stream, hashes 13 configurable key bytes to one of 512 flow
 contexts, runs the flow's extended state machine (four condition units, a
 16-entry ternary transition table, a 64-entry action memory and six update
 ALUs), writes the context back, edits the vector and sends it on. Tables
 are loaded over a byte-wide configuration ring on its own 100 MHz clock.
 The block has 21 SRAM macros, each clock pin of which is gated by its
-port's accesses, and 50,766 placed cells. Its header input and output
+port's accesses, and 50,929 placed cells. Its header input and output
 pins lie bit for bit on the same tracks of the west and east edges, so
 that copies chained on the chip join with straight wires.
 
 ![Placed layout](doc/layout_placed.png)
 
-The placed layout above (run S7) shows the context register files in two
+The placed layout above (run S9) shows the context register files in two
 rows along the north and south edges, the packet buffer at the north-west
 and the action memory at the east end of the south row. The back
 extractor's byte crossbar, whose cells are padded, lies in the band below
@@ -22,69 +23,93 @@ the north row.
 
 ## Targets and results
 
-The table gives the specification's targets against the figures of run
-S7, the whole sign-off run of `make signoff` from a clean checkout of
-commit 27693dc (`runs/r15_whole_signoff.rst`). Timing, drop and power
-figures are the sign-off command's, worst over both modes and the three
-corners; the others come from the project's own checks in the same run.
-Power and drop are taken over the vector phase of the workload run, from
-42,100 to 53,780 ns ("flow_stage: design plan", section 8.4). Figures rest
-on the kit's typical-only SRAM views, derated by 10%, so timing, power and
-drop that involve the macros are estimates.
+The table gives the specification's targets, and the 900 MHz grade's, against
+the figures of run S9, the whole sign-off run of `make signoff` from a
+clean checkout of commit 63ed55f (`runs/r18_whole_signoff.rst`). Timing,
+drop and power figures are the sign-off command's, worst over both modes
+and the three corners; the others come from the project's own checks in
+the same run. Power and drop are taken over the vector phase of the
+workload run at 1.111 ns, from 42,300 to 53,400 ns ("flow_stage: design
+plan", section 8.4). Figures rest on the kit's typical-only SRAM views,
+derated by 10%, so timing, power and drop that involve the macros are
+estimates. Release 1.2's figures at 850 MHz are those of run S7
+(`runs/r15_whole_signoff.rst`).
 
-| Target | Specification | Measured in S7 |
+| Target | Specification | Measured in S9 |
 |---|---|---|
+| `core_clk` | 850 MHz (1.176 ns); grade goal 900 MHz (1.111 ns) | timed and closed at 1.111 ns |
 | Vectors per cycle, many flows | at least 0.99 | 1.00 |
 | Idle latency | at most 12 cycles | 10 cycles |
 | Issue interval of one flow | at most 5 cycles | 5 cycles |
-| Placed cells | about 49,000 (planned 50,700) | 50,766 after placement, 53,429 final |
-| Starting utilization | 52% | 52.34% |
+| Testbench at 1.111 ns | every run passes | 11 of 12 runs pass; the ring run fails on a response edge fixed for 1.176 ns (below) |
+| Placed cells | about 49,000 (planned 50,700) | 50,929 after placement, 54,024 final |
+| Starting utilization | 52%, floorplan check within 0.5 points | 52.29% |
 | Die | 3:2, at most 28,985 um2 | 206.442 x 140.4 um (core 1.485 wide), 28,984 um2 |
-| Setup after placement, SS | reserve 118 ps | +166.6 ps |
-| Setup after clock tree, SS | reserve 70 ps | +115.9 ps |
-| Setup after routing, SS | 0 | +135.2 ps (TNS 0) |
-| Hold from clock tree on, SS and FF, both modes | met | +8.3 ps after the tree, +7.1 ps final |
+| Setup after placement, SS | reserve 118 ps | +169.9 ps |
+| Setup after clock tree, SS | reserve 70 ps | +95.0 ps |
+| Setup after routing, SS | 0 | +109.9 ps (TNS 0) |
+| Hold from clock tree on, SS and FF, both modes | met | +5.1 ps after the tree, +6.7 ps final |
 | SLVT share | at most 32% | 0.0% (no SLVT cell needed) |
-| M7 use, reserved bands | two-thirds, a third reserved, bands empty | 9.6% used, 1,088 of 3,226 tracks in 34 bands, bands empty |
-| GR stage delay within 10% of extracted | 90% of nets over 20 um | 98.2% |
-| GR WNS against extracted WNS | within 30 ps | 11.9 ps |
-| Static IR drop | under 3% per rail, 1.5 mW per SRAM macro | 0.99% VDD, 0.97% VSS |
-| Slew at SS | 320 ps | 278.4 ps |
-| Power over the vector phase | goal: at most 99.4 mW, 50 mW below release 1.0 | 94.44 mW (release 1.0: 149.4 mW) |
-| Header pins of chained copies | goal: each bit pair on one track | 258 of 258 pairs on one M4 track, seam check passed |
+| M7 use, reserved bands | two-thirds, a third reserved, bands empty | 9.0% used, 1,088 of 3,226 tracks in 34 bands, bands empty |
+| GR stage delay within 10% of extracted | 90% of nets over 20 um | 98.3% |
+| GR WNS against extracted WNS | within 30 ps | 19.9 ps |
+| Static IR drop | under 3% per rail, 1.5 mW per SRAM macro | 1.03% VDD, 1.01% VSS |
+| Slew at SS | 320 ps | 270.9 ps |
+| Energy per cycle over the vector phase | goal: at most 116.9 pJ (99.4 mW at 1.176 ns) | 110.33 pJ, 99.31 mW at 1.111 ns (release 1.2: 111.1 pJ, 94.44 mW) |
+| Macro clock pins ahead of the registers' mean | goal: 50 ps within 15 ps | 46.1 to 56.2 ps after the tree, 50.0 to 60.1 ps final (slow) |
+| Header pins of chained copies | goal: each bit pair on one track | 258 of 258 pairs on one M4 track |
 
-## Status at commit 27693dc
+## Status at commit 63ed55f
 
-The whole sign-off run S7 ended `SIGNOFF PASS`, with 29 checks passed and
-five not applicable (no frozen ECO, no antenna rules in the kit, no
-committed views, no level below the block, and the record written in this
-run), and every own check of `make signoff` passed, the seam check of two
-joined copies among them. Power over the vector phase is 94.44 mW against
-the goal of 99.4 mW. The block is signed off. Later commits change only
-documents and records.
+The 900 MHz grade is not signed off, and release 1.2 (850 MHz) stays the
+signed-off grade. The whole sign-off run S9 ended `SIGNOFF OPEN`, with 25
+checks passed and four open, and the open four all come from one run of
+the testbench. The testbench, locked as released, expects the first
+response byte of a HASH_SEED or KEY_SELECT12 write over the ring on edge
+n+22 of `cfg_clk`. That edge follows from the access's 140 `core_clk`
+cycles at 1.176 ns. At 1.111 ns the same cycles end 9 ns sooner, and the
+byte comes on edge n+21, as the interface's own edge counts give
+("flow_stage: interface and registers", section 5.5). So the ring run
+fails on the RTL and on both netlists (`bench`, `gatesim`), and coverage
+and mutants, which need every run to pass, were not measured (release
+1.2 reached 99.38% of lines, 98.87% of branches, and 29 of 30 and 20 of
+20 mutants). The four rows stand in `tb/pending`. They close when the
+locked testbench accepts edge n+21 at 1.111 ns, and nothing else of the
+block needs to change for that. Timing, power, drop, layout, DRC, LVS,
+equivalence, crossings and the goals passed at 1.111 ns.
+
+Of the project's own checks in S9, the seam check of two joined copies
+could not run, because it read the constraints' numbers as text and the
+period now comes from the clock file. Commit 6737fc4 reads the clock file's
+values, and the release run of tag v1.3 runs every own check again.
 
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
 the design review with its second review and the reviews of the changed
 floorplan and grid and of the gated macro clocks (`doc/design_review.rst`,
 R1 to R29), the protocol models (`doc/models.rst`), the RTL (frozen at
-commit 3fe7b47, and changed since only for the review cases R10 and R11
-and for the gated macro clocks of release 1.1, whose reason is the power
-report of release 1.0), the testbench with its reference model (12 runs,
-locked as released), constraints by mode, synthesis, floorplan, power
-grid, scan, placement, clock trees, routing, ECO, fill and GDS, the
-header pins in line for chained copies, the hand-off views with the seam
-check of two joined copies and its published skew limits
-(`doc/integration.rst`), the layout flow as a library with
-the block's own files and targets (`doc/flow.rst`), and the project's own
-checks, with a bad input for every gate of the layout stages.
+commit 3fe7b47, and changed since only for the review cases R10 and R11,
+for the gated macro clocks of release 1.1, whose reason is the power
+report of release 1.0, and for the packet buffer's write flag copied per
+macro, whose reason is the path report of run F1 at 1.111 ns), the
+testbench with its reference model (12 runs, locked as released),
+constraints by mode with the `core_clk` period in one file, synthesis,
+floorplan, power grid, scan, placement, clock trees with the trimmed
+macro clock branch, routing, ECO, fill and GDS, the header pins in line
+for chained copies, the hand-off views with the seam check of two joined
+copies and its published skew limits (`doc/integration.rst`), the layout
+flow as a library with the block's own files and targets
+(`doc/flow.rst`), and the project's own checks, with a bad input for
+every gate of the layout stages.
 
-The list of open items is `tb/pending`. It is empty: nothing is open.
+The list of open items is `tb/pending`. Its four rows are the ring run's
+at 1.111 ns, described above.
 
 Open or left as they are:
 
-- One mutant survives: a stuck bit in the upper half of a REPLACEMENTS
-  counter, which needs 2^25 events. The testbench is locked as released,
-  so no test can be added for it.
+- One mutant survived in release 1.2: a stuck bit in the upper half of a
+  REPLACEMENTS counter, which needs 2^25 events. The testbench is locked
+  as released, so no test can be added for it. Mutants were not run at
+  1.111 ns (above).
 - The layout reads a copy of the kit's fakeregfile_128x64 abstract whose
   M4 VDD and VSS stripes are shortened at both ends, from 0.048 to
   0.096 um off the macro's edges, to the x span of fakeregfile_64x64's.
@@ -95,26 +120,28 @@ Open or left as they are:
   again against a drawn view of the macro.
 - The layer RC values were fitted to an earlier routed layout of the block
   (`runs/r03_rc_fit.rst`) and were not fitted again. They meet both
-  correlation limits on S7, with the global route's WNS 11.9 ps from the
-  extracted one (2.5 ps in S6).
+  correlation limits on S9, with the global route's WNS 19.9 ps from the
+  extracted one (11.9 ps in S7).
 - The planned size was corrected from 49,000 to 50,700 placed instances
   under the plan's size rule, after the routing fixes of run record r08
   added about 1,180 cells with ALU_COUNT at its lowest value of 6. The 41
-  macro clock gates and the branch's taps and repeaters add to it.
-- The macro clock branch reaches its pins 31.7 to 102.0 ps ahead of the
-  registers' mean arrival in S7, where it aims at 50 ps within 12 ps
-  (design review R21). The clock tree stage's report
-  (`4_cts_macro_branches.rpt`) gives each branch's final error: three of
-  eleven branches end 15.1 to 21.4 ps off, and the loop does not converge.
-  No stop was added, since setup and hold judge the effect.
+  macro clock gates and the branch's taps, repeaters and trim cells add
+  to it.
+- The macro clock branch's tolerance of 15 ps was derived from the bands
+  of advance that setup and hold leave each branch on one layout (F3b,
+  plan section 6.1). The bands move with the layout and the period and
+  are measured again by hand, not by the flow.
 - The seam check times two copies from the hand-off models with seam wires
   estimated from the pins and the step, and with the top's repeaters on
   the ring and scan nets as the integration notes require. No top was
   built or routed with the block.
 - The south pins are still placed by the pin placer within their two
-  groups, and 11 of 44 moved by up to 0.67 um against release 1.1.
-- The testbench's runs take about 41 s in all, against the sign-off
+  groups.
+- The testbench's runs take about 42 s in all, against the sign-off
   command's guidance of 40 s.
+- The power window is read from the workload run in Verilator, which the
+  sign-off command runs, because the simulator of `tools/` draws other
+  random traffic from the same seed (`tools/README.rst`).
 
 ## Releases
 
@@ -123,6 +150,7 @@ Open or left as they are:
 | 1.0 | 44a7d42, `v1.0` | first signed-off block (run S5) | REL1, `SIGNOFF PASS` (`runs/r10_release.rst`) |
 | 1.1 | 8107ab5, `v1.1` | a clock gate on every macro clock pin and a new macro clock branch, power judged over the vector phase (149.4 to 94.65 mW), the block's targets moved out of the flow library, bad inputs for the route and ECO gates | REL2, `SIGNOFF PASS` (`runs/r13_release.rst`) |
 | 1.2 | 0893577, `v1.2` | header input and output pins bit for bit on one M4 track of the two edges for chained copies, the seam check of two joined copies with published skew limits, the ECO's slew margin, the block's last figures moved out of the flow library, the clock tree's branch report | REL3, `SIGNOFF PASS` (`runs/r16_release.rst`) |
+| 1.3 | see below, `v1.3` | the 900 MHz grade: the period in one file, the packet buffer's write flag copied per macro, the macro clock branch trimmed within 15 ps with a stop, energy per cycle as the power goal | not signed off: the locked testbench's ring run fails at 1.111 ns (above) |
 
 Each release run is `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of its tag, and each ended with every own check passed. REL2's
