@@ -217,3 +217,72 @@ only, so the run, the same run on the netlists, and coverage and mutants,
 which need every run to pass, stand in ``tb/pending``. Nothing was changed
 in the design or in the list of runs to pass it. They close when the
 testbench accepts edge n+21 at 1.111 ns.
+
+4. The seam check on S9's views
+===============================
+
+After S9, the seam check and its four bad inputs were run again with
+commit 6737fc4 on S9's views and final database, in S9's build folder
+(``make check-seam test-seam-cases THREADS=4``). The check passed and
+caught all four bad inputs. Its worst slacks per join with no skew
+between the copies, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Join
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - Header forward
+     - +518.1
+     - +206.3
+     - +807.1
+     - +80.6
+   * - Header tready back
+     - +496.4
+     - +238.1
+     - +789.2
+     - +107.9
+   * - Ring forward
+     - +8,672.1
+     - +494.0
+     - +9,315.0
+     - +257.5
+   * - Ring ready back
+     - +8,957.7
+     - +634.8
+     - +9,472.7
+     - +298.7
+   * - Scan chain 0
+     - +9,284.7
+     - +515.1
+     - +9,616.6
+     - +265.9
+   * - Scan chains 1-7
+     - +302.5
+     - +417.7
+     - +687.0
+     - +191.2
+
+These are the functional mode's. The shift mode has the same hold slacks
+and every setup slack of at least +8,672.1 ps. The hold bounds at FF give
+the skew limits by the rule of ``block.mk`` (least bound, rounded down,
+less 5 ps): 75 ps on ``core_clk`` (header forward, 80.6 ps) and 252 ps on
+``cfg_clk`` (ring forward, 257.5 ps), against 81 and 212 ps from S7. With
+those limits the least seam slack is +5.6 ps (``core_clk``) and +5.5 ps
+(``cfg_clk``). The release run of tag v1.3 runs the check again from a
+clean checkout (section 5).
+
+S9's other own checks passed: the floorplan check on the final layout,
+the setup reserves, cell lists, M7 use, size, port clocks and RC
+correlation, the scan shift and reset simulations, the reset paths and
+equivalence of the final netlist, the hand-off views with their check and
+its nine bad inputs, the eleven route cases (the two clock tree cases
+among them), and the period files with the power window read again from
+the workload run. S9 took 110 minutes, with a CI rehearsal and trials
+running beside it.
+
+Not run in S9: coverage and mutants (the ring run fails, section 3), and
+the seam check until the rerun above. No top was built with the block.
