@@ -177,14 +177,18 @@ The test command, which CI runs:
 
     make test
 
-It runs the sign-off command's front-end checks (lock, design, bench,
-mutants, coverage), synthesis from an empty build, floorplan and
+It checks that `design.json` and the power window follow the `core_clk`
+period of `constraints/flow_stage_clocks.tcl`, and runs the sign-off
+command's front-end checks (lock, design, bench, mutants, coverage),
+synthesis from an empty build, floorplan and
 placement, the floorplan and scan check, the SLVT cap, equivalence of the
 placed netlist with the RTL, the scan shift and reset simulations of the
 placed netlist, the reset path check of the synthesized netlist, the early
 sign-off on the placed DEF, and the bad-input cases of the project's own
-checks. It takes about 11 to 16 minutes at 8 threads. Its last line is
-`checks: N passed, N failed`.
+checks. A rehearsal of commit 63ed55f from a clean clone took 19 minutes
+at 4 threads. Its last line is `checks: N passed, N failed`. The sign-off
+command's front-end checks end `SIGNOFF PARTIAL` there, with the ring
+run's rows open.
 
 `make signoff` rebuilds everything to GDS, runs the whole sign-off command
 and then the project's own checks on the final layout (floorplan and M7
@@ -192,13 +196,15 @@ bands, setup reserves, cell lists, M7 use, size, port clocks, RC
 correlation, scan shift, reset, reset paths, equivalence of the final
 netlist), builds and checks the hand-off views, times two joined copies
 across their seam (`make check-seam`), and runs the bad inputs of the
-hand-off and seam checks and of the routing, ECO and final stages' gates. `SIGNOFF_FLAGS=--record` writes the
-run's main figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release`
-applies the release bars. It takes about 70 to 80 minutes at 8 threads. Other
+hand-off and seam checks and of the clock tree, routing, ECO and final
+stages' gates, and reads the power window again from the workload run.
+`SIGNOFF_FLAGS=--record` writes the run's main figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release`
+applies the release bars. It took 110 minutes at 8 threads in S9, beside other runs. Other
 targets:
 `make synth`, `make place`, `make final`, `make handoff` (GDS, abstract,
 timing models, netlist, SPEF and SDC for the top), `make image`,
-`make congestion`, `make sim`, `make model` (the Murphi models, outside CI).
+`make congestion`, `make sim`, `make model` (the Murphi models, outside CI),
+and after a change of the period, `make period-files power-window`.
 
 `build/` holds every generated file. In a working copy it may be a link to
 a cache folder, and CI starts with it empty. A layout stage is redone only
