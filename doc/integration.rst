@@ -13,15 +13,19 @@ on M9. A third of the M7 tracks over the block is left free for the chip's
 buses. Ports, formats and behaviour are given in "flow_stage: interface
 and registers", and the implementation in "flow_stage: design plan".
 
-The views are built from the final database of the whole sign-off run S7,
+The views are built from the final database of the whole sign-off run S9,
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of
-commit 27693dc (release 1.2). Every figure below names S7, S7's views, or
-the one-off session on copies of S7's views that gave it. Release 1.2
-places each header input pin on the same M4 track as its output pin
-(section 3.1) and adds the check of two joined copies (section 6.4). No
-top has been floorplanned, routed or signed off with the block. The
-placement rules of section 3 and the top's share of the IR limit in
-section 5 are derived from the views and were not tried at a top.
+commit 63ed55f (release 1.3). Every figure below names S9, S9's views, or
+the one-off session on copies of S9's views that gave it. Release 1.3
+closes ``core_clk`` at 1.111 ns, a speed grade of 900 MHz. It copies the
+packet buffer's write flag once per macro, places each macro clock gate
+1.5 um off its macro's pin edge and trims each macro clock branch to
+within 15 ps of its aim (section 6.1). Release 1.2 placed each header
+input pin on the same M4 track as its output pin (section 3.1) and added
+the check of two joined copies (section 6.4). No top has been
+floorplanned, routed or signed off with the block. The placement rules of
+section 3 and the top's share of the IR limit in section 5 are derived
+from the views and were not tried at a top.
 
 The main figures of the block are listed below.
 
@@ -33,33 +37,52 @@ The main figures of the block are listed below.
      - Source
    * - Die
      - 206.442 x 140.400 um
-     - S7's abstract
+     - S9's abstract
    * - Cells without fill and taps
-     - 53,429, of which 21 macros
-     - S7, final stage
+     - 54,045, of which 21 macros
+     - S9, final stage
    * - Clocks
-     - ``core_clk`` 1.176 ns, ``cfg_clk`` 10 ns, asynchronous
-     - the specification
+     - ``core_clk`` 1.111 ns (900 MHz), ``cfg_clk`` 10 ns, asynchronous
+     - the block's constraints
    * - Setup WNS, hold WNS, both modes, SS, TT and FF
-     - +135.2 ps, +7.1 ps
-     - S7, sign-off command (slack)
+     - +109.9 ps, +6.7 ps
+     - S9, sign-off command (slack)
    * - Power over the vector phase of the workload (section 5)
-     - 94.44 mW
-     - S7, sign-off command (power)
+     - 99.31 mW, 110.3 pJ a ``core_clk`` cycle
+     - S9, sign-off command (power)
    * - Static drop
-     - 0.99% on VDD, 0.97% on VSS, against 3%
-     - S7, sign-off command (ir)
+     - 1.03% on VDD, 1.01% on VSS, against 3%
+     - S9, sign-off command (ir)
    * - Verdict
-     - PASS, 29 checks passed and the other five did not apply
-     - S7, sign-off command
+     - OPEN, not signed off. 25 checks passed, four were open (bench,
+       gatesim, coverage, mutants) and the other five did not apply.
+     - S9, sign-off command
+
+The views are timed at the 900 MHz grade, a ``core_clk`` period of 1.111 ns.
+The block also serves at the specification's 850 MHz (1.176 ns). Hold does
+not depend on the period, as the seam check's FF sessions on copies of S9's
+views show: the functional mode at 1.111 ns and the shift mode at 10 ns give
+every join the same hold slack (section 6.4). Setup only gains at 1.176 ns,
+by the 65 ps of period.
+
+The four open checks all come from one run of the testbench. The
+testbench, locked as released, expects the first response byte of a
+HASH_SEED or KEY_SELECT12 write over the ring on edge n+22 of ``cfg_clk``,
+which holds at 1.176 ns only. At 1.111 ns the byte comes on edge n+21, as
+the interface's edge counts give ("flow_stage: interface and registers",
+section 5.5), so the ring run fails on the RTL and on both netlists, and
+coverage and mutants were not measured. Timing, power, drop, layout, DRC,
+LVS, equivalence, crossings and the goals passed at 1.111 ns.
 
 2. Views
 ========
 
 ``make handoff`` builds the views from the final database into
 ``build/flow_stage/handoff/`` and then checks them. A view is rebuilt only
-when one of its inputs changes. In S7 the views are built by the own
-checks that follow the sign-off command. The views are listed below.
+when one of its inputs changes. In S9 the views are built by the own
+checks that follow the sign-off command. The seam check that ends
+``make handoff`` could not run in S9 (section 6.4). The views are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +144,7 @@ margin of 2.16 um on every side ("flow_stage: design plan", section 7).
 There is one pin for every bit of every port of the specification, 560 in
 all, each a 0.024 x 0.084 um shape at the die edge on a track of its
 layer. The north edge has no pin. The pins are listed below, with the
-spans from S7's abstract report and the two south groups from S7's final
+spans from S9's abstract report and the two south groups from S9's final
 DEF.
 
 .. list-table::
@@ -161,7 +184,7 @@ one copy face the ``hdr_in`` pins of the next copy to the east ("flow_stage:
 design plan", section 7.3). The pins take every second track, 0.096 um
 apart, and fill the band from 84.432 to 109.128 um on both edges. Each
 pair has a slot from its bit index, with the handshake pins lowest. The
-slots are listed below with the y of their pin centres (S7's final DEF).
+slots are listed below with the y of their pin centres (S9's final DEF).
 
 .. list-table::
    :header-rows: 1
@@ -183,14 +206,14 @@ slots are listed below with the y of their pin centres (S7's final DEF).
      - ``hdr_out_tdata[i]``
      - 84.636 + 0.096 i, up to 109.116
 
-The floorplan check holds the plan on the placed and on the final
-database. Its item ``header_pin_pairs`` fails unless every pair lies on
-one track of one layer at both edges. It passed on S7's final database in
-the run's own checks, and on S7's placed database in a one-off run of the
-same check. The top therefore joins bit i of one copy to bit i of the next
+The floorplan check holds the plan on the placed and on the final database.
+Its item ``header_pin_pairs`` fails unless every pair lies on one track of
+one layer at both edges. It passed on S9's final database in the run's own
+checks, and on a copy of S9's placed database in a one-off run of the same
+check. The top therefore joins bit i of one copy to bit i of the next
 without permuting the vector. In release 1.1 the pin placer ordered each
-edge for the wires inside the block, and 15,478 of the 32,640 pairs of
-bits lay in opposite order on the two edges.
+edge for the wires inside the block, and 15,478 of the 32,640 pairs of bits
+lay in opposite order on the two edges.
 
 3.2 Spacing
 -----------
@@ -230,8 +253,9 @@ repeat each seam wire at least every 100 um
 (``SEAM_REPEATER_SPACING_UM``), with repeaters spaced evenly along it. The
 seam check of section 6.4 builds them with ``BUFx4f_ASAP7_75t_R``
 (``SEAM_REPEATER_CELL``). The header wires are shorter than the spacing
-and take none. The lengths at 216.0 um are listed below (seam check of
-section 6.4 on S7's views). Every seam wire lies on M4 alone.
+and take none. The lengths at 216.0 um are listed below (one-off session
+of the seam check of section 6.4 on copies of S9's views). Every seam wire
+lies on M4 alone.
 
 .. list-table::
    :header-rows: 1
@@ -268,16 +292,16 @@ section 6.4 on S7's views). Every seam wire lies on M4 alone.
      - 72.352
    * - Scan chain 0
      - 1
-     - 202.752
-     - 202.752
+     - 203.424
+     - 203.424
      - 2
-     - 67.584
+     - 67.808
    * - Scan chains 1 to 7
      - 7
      - 202.656
-     - 243.456
+     - 243.552
      - 14
-     - 81.152
+     - 81.184
 
 A top whose M9 grid follows each copy needs only the track rule. It could
 place the copies 206.592 um apart, a gap of 0.150 um, or 207.36 um apart
@@ -300,7 +324,7 @@ The M7 bands are fixed relative to the die's west edge, as
 each 2.016 um wide, the first from x = 1.984 um and the last to 204.448
 um. Thirty of the 33 steps between them are 6.08 um and three are 6.016
 um, so the bands are not symmetric about the middle of the die. They hold
-1,088 of the die's 3,226 M7 tracks, 33.7% (S7's views). M7 runs north to
+1,088 of the die's 3,226 M7 tracks, 33.7% (S9's views). M7 runs north to
 south, so a chip bus follows one band over every copy placed at the same
 x. The orientations below keep a copy's tracks on the top's and its bands
 in line with those of an R0 copy at x0.
@@ -333,7 +357,7 @@ copy was tried.
 ---------------
 
 The supply pins are the M9 straps of the block's grid, listed below from
-S7's abstract report.
+S9's abstract report.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +401,7 @@ side by side at 216.0 um keep both.
 4. Routing over the block
 =========================
 
-The abstract closes the layers as listed below (S7's abstract report).
+The abstract closes the layers as listed below (S9's abstract report).
 
 .. list-table::
    :header-rows: 1
@@ -403,8 +427,8 @@ writer leaves them. The top's signals cross the block in the M7 bands and
 nowhere else. In the abstract the M7 obstruction stops 0.032 um (the M7
 spacing) short of each band, at the edge of the block's last track beside
 it, so a bus on a band's outer track keeps its spacing. The floorplan puts
-a routing blockage over each band, and after S7's detailed route and its
-ECO no signal wire of the block lay in a band or on M8 and M9 (S7, routing
+a routing blockage over each band, and after S9's detailed route and its
+ECO no signal wire of the block lay in a band or on M8 and M9 (S9, routing
 and ECO stages).
 
 The bands follow the technology set-up's rule, from the kit's M7 track
@@ -419,20 +443,20 @@ sign-off command counts a supply wire in a macro's obstruction as a short.
 5. Supply and IR drop
 =====================
 
-The block's power is taken over the vector phase of the sign-off
-command's workload run, from 42,100 to 53,780 ns of its 64,058.7 ns, while
+The block's power is taken over the vector phase of the sign-off command's
+workload run, from 42,300 to 53,400 ns of its 63,638.7 ns at 1.111 ns, while
 the 10,000 vectors pass back to back ("flow_stage: design plan", section
 8.4). This is the block at sustained traffic, which the top's grid must
 carry. The rest of the run is the ring loading the tables and reading the
-counters, with the macro ports mostly idle, so an average over the whole
-run would come out lower and would hide a macro clock gate that never
-closes.
+counters, with the macro ports mostly idle, so an average over the whole run
+would come out lower and would hide a macro clock gate that never closes.
 
-Over this window the block draws 94.44 mW (S7, sign-off command, TT
-corner), about 135 mA at 0.70 V, so the eight copies draw 0.76 W and
-1.08 A. Release 1.0 drew 149.4 mW over the same window (run B1). The
-difference lies almost entirely in the macros, whose idle clock pins the
-gates of section 6.1 now stop.
+Over this window the block draws 99.31 mW (S9, sign-off command, TT
+corner), 110.3 pJ a ``core_clk`` cycle, about 142 mA at 0.70 V, so the
+eight copies draw 0.79 W and 1.13 A. Release 1.0 drew 149.4 mW at 1.176 ns
+over the window of that period (run B1), 175.7 pJ a cycle. The difference
+lies almost entirely in the macros, whose idle clock pins the gates of
+section 6.1 now stop.
 
 The drops of the levels of a hierarchy add, so the specification's limit
 on static IR drop, under 3% of the supply per rail, is divided between the
@@ -441,28 +465,28 @@ held at the supply over its whole length, at the power over the same
 window with 1.5 mW added to each SRAM macro's modelled power. The top must
 hold the drop from its sources to the M9 pins of every copy within the
 rest. The shares are listed below at 0.70 V, with the block's drop from
-S7.
+S9.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop in S7
+     - Block's drop in S9
      - Worst point in the block
      - Left to the top
    * - VDD
-     - 0.99% (6.92 mV)
+     - 1.03% (7.21 mV)
      - ``u_buffer.u_macro0`` at (6.34, 124.128) um
-     - 2.01% (14.1 mV)
+     - 1.97% (13.8 mV)
    * - VSS
-     - 0.97% (6.79 mV)
+     - 1.01% (7.07 mV)
      - ``u_buffer.u_macro0`` at (6.34, 124.128) um
-     - 2.03% (14.2 mV)
+     - 1.99% (13.9 mV)
 
 When the top feeds each M9 pin from its ends (section 3.4), the drop along
 the pins themselves counts in the top's share. At the top the sign-off
 command counts each copy by the power of the block's own run. The top's
-share holds only while the block's drop stays as in S7. A rebuilt block
+share holds only while the block's drop stays as in S9. A rebuilt block
 with a larger drop takes the difference from the top.
 
 6. Clocks and timing
@@ -471,39 +495,101 @@ with a larger drop takes the difference from the top.
 6.1 Clocks
 ----------
 
-``core_clk`` (1.176 ns) and ``cfg_clk`` (10 ns) are asynchronous, and
-each has its own tree from its own port on the south edge, ``core_clk`` at
-x = 162.012 um and ``cfg_clk`` at 19.356 um (S7's final DEF). Every copy
-needs both clocks.
+``core_clk`` (1.111 ns, or the specification's 1.176 ns) and ``cfg_clk``
+(10 ns) are asynchronous, and each has its own tree from its own port on
+the south edge, ``core_clk`` at x = 174.300 um and ``cfg_clk`` at
+19.356 um (S9's final DEF). Every copy needs both clocks.
 
 Each of the 41 clock pins of the 21 macros has a clock gate of its own,
 enabled by that port's access. A macro port then sees a clock edge only on
 the cycles that it is read or written ("flow_stage: design plan", section
-6.1). The gates are ICGx5 cells beside their pins, with ``scan_en`` as the
-test enable (41 in S7's netlist view). They hang on an early branch of the
-``core_clk`` tree, which aims the macro pins 50 ps ahead of the registers'
-mean arrival. The branch's taps may sit on any net of the tree, the port's
-net included, and their wires to the gates are repeated. In S7 the macro
-pins see the edge 191.7 to 262.0 ps after the port at the slow corner,
-while the 9,427 registers see it at 293.7 ps on average (S7, final stage).
-The clock tree stage left three of the eleven branches outside its
-tolerance of 12 ps, the farthest 21.4 ps off its aim (S7, clock tree
-stage), and the final stage met setup and hold with them.
+6.1). The gates are ICGx5 cells, each placed 1.5 um off its macro's pin
+edge, with ``scan_en`` as the test enable (41 in S9's netlist view). They
+hang on an early branch of the ``core_clk`` tree, which aims the macro
+pins 50 ps ahead of the registers' mean arrival, within 15 ps. Each of its
+eleven branches has a tap, which may sit on any net of the tree, the
+port's net included, and a repeated wire to its gates. The end of each
+branch is trimmed by the tap's size and up to five BUFx2 cells, and the
+clock tree stage stops when a pin ends outside the tolerance. The
+branches are listed below with their advance on the registers' mean at
+the slow corner (S9, clock tree stage's report).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Macros
+     - Advance (ps)
+     - Tap and trim
+   * - 0
+     - Packet buffer 2 and 3
+     - 52.0 to 52.7
+     - BUFx4f
+   * - 1
+     - Packet buffer 0 and 1
+     - 51.4 to 52.3
+     - BUFx6f
+   * - 2
+     - Context banks 2 and 3, macro 3
+     - 49.1 to 49.8
+     - BUFx12f and 1 BUFx2
+   * - 3
+     - Context banks 2 and 3, macro 2
+     - 51.7 to 52.8
+     - BUFx2
+   * - 4
+     - Context banks 2 and 3, macro 1
+     - 50.4 to 50.8
+     - BUFx4
+   * - 5
+     - Context banks 2 and 3, macro 0
+     - 49.8 to 50.5
+     - BUFx4f and 1 BUFx2
+   * - 6
+     - Context banks 0 and 1, macro 3
+     - 46.4 to 47.4
+     - BUFx3
+   * - 7
+     - Context banks 0 and 1, macro 2
+     - 53.3 to 53.4
+     - BUFx6f and 1 BUFx2
+   * - 8
+     - Context banks 0 and 1, macro 1
+     - 55.3 to 56.2
+     - BUFx2
+   * - 9
+     - Context banks 0 and 1, macro 0
+     - 53.5 to 53.9
+     - BUFx3
+   * - 10
+     - Action memory
+     - 46.1
+     - BUFx12f and 4 BUFx2
+
+At the clock tree stage every branch ended within 6.2 ps of its aim,
+after two passes and two trim passes, with the 9,431 registers at 290.9 ps
+on average. After routing the
+macro pins see the edge 235.3 to 245.4 ps after the port at the slow
+corner and the registers at 295.4 ps on average (S9, final stage's clock
+line), so the pins lie 50.0 to 60.1 ps ahead of the registers' mean. The
+final stage met setup and hold with them.
 
 The gates change nothing that the top sees at the ports. No port register
 is behind a macro gate, and a macro port whose gate stays closed keeps its
 contents and its read data. The port behaviour is therefore that of
 release 1.0, the scan chains keep their lengths, and the models have the
 same arcs. In the shift mode ``scan_en`` opens every gate, so the macros
-see every shift edge. Five of the branch's eleven taps hang on the
-``core_clk`` port's net beside the root of the tree (S7's netlist view),
+see every shift edge. Six of the branch's eleven taps hang on the
+``core_clk`` port's net beside the root of the tree (S9's netlist view),
 and the port's input capacitance includes them. In the slow model the
-input capacitance is 7.23 fF on ``core_clk`` and 2.04 fF on ``cfg_clk``
-(S7's views).
+input capacitance is 6.67 fF on ``core_clk`` and 11.02 fF on ``cfg_clk``
+(S9's views). The root buffer of the ``cfg_clk`` tree stands at
+x = 88.344 um, about 70 um east of its port (S9's final DEF), and the
+wire to it makes up 9.85 fF of the port's load (S9's parasitics view).
 
 The timing models give each tree's insertion delay from the port as clock
 tree paths. Their values for a sharp clock edge at the port are listed
-below in ps, without derates (S7's views, check of the views).
+below in ps, without derates (S9's views, check of the views).
 
 .. list-table::
    :header-rows: 1
@@ -514,27 +600,27 @@ below in ps, without derates (S7's views, check of the views).
      - ``cfg_clk`` least
      - ``cfg_clk`` most
    * - slow
-     - 151.1
-     - 258.9
-     - 94.6
-     - 100.3
+     - 189.8
+     - 264.4
+     - 91.5
+     - 96.7
    * - typical
-     - 109.6
-     - 194.4
-     - 73.1
-     - 77.7
+     - 132.8
+     - 200.5
+     - 71.5
+     - 75.5
    * - fast
-     - 86.0
-     - 159.0
-     - 60.7
-     - 65.0
+     - 100.4
+     - 164.3
+     - 59.9
+     - 63.3
 
 Every copy has the same tree, so copies whose clock ports see the same
 edge at the same time have their registers in step within the block's own
 skew. The port budgets count from the mean clock arrival at the registers
 behind the ports. In the sessions that wrote the models, with the block's
 5% derates and a sharp edge at the clock port, these registers saw the
-arrivals listed below in ps (S7, clock arrival reports of the views).
+arrivals listed below in ps (S9, clock arrival reports of the views).
 
 .. list-table::
    :header-rows: 1
@@ -549,57 +635,57 @@ arrivals listed below in ps (S7, clock arrival reports of the views).
    * - slow
      - ``core_clk``
      - 610
-     - 219.7
-     - 257.3
-     - 261.6
-     - 268.8
+     - 219.3
+     - 257.7
+     - 267.3
+     - 276.9
    * - slow
      - ``cfg_clk``
-     - 99
-     - 89.8
-     - 104.6
-     - 105.0
-     - 105.3
+     - 100
+     - 86.9
+     - 100.3
+     - 100.9
+     - 101.5
    * - typical
      - ``core_clk``
      - 610
-     - 161.8
-     - 189.1
-     - 194.9
-     - 199.2
+     - 166.9
+     - 195.4
+     - 201.8
+     - 210.0
    * - typical
      - ``cfg_clk``
-     - 99
-     - 69.4
-     - 80.5
-     - 81.2
-     - 81.6
+     - 100
+     - 67.9
+     - 78.1
+     - 78.7
+     - 79.3
    * - fast
      - ``core_clk``
      - 610
-     - 129.2
-     - 150.3
-     - 156.9
-     - 161.5
+     - 135.8
+     - 157.2
+     - 164.9
+     - 172.0
    * - fast
      - ``cfg_clk``
-     - 99
-     - 57.7
-     - 66.8
-     - 67.6
-     - 68.3
+     - 100
+     - 56.9
+     - 65.2
+     - 65.8
+     - 66.4
 
 The sign-off command and the flow's stage reports drive every input, the
 clock ports included, with the BUFx4 of the specification's limits. That
-puts the registers later than a sharp edge does, by about 9 ps on
-``cfg_clk`` and 24 ps on ``core_clk`` at the slow corner without derates
-(one-off session on copies of S7's views, one port register of each
-clock). The ``core_clk`` driver is slower because it also drives the five
-taps on the port's net. With that driver the sign-off command measured a
-mean arrival at the port registers of 272.7 ps on ``core_clk`` and
-109.3 ps on ``cfg_clk`` at SS, and a port skew of at most
-5.7 ps against its limit of 58.8 ps (S7, sign-off command,
-clocks).
+puts the registers later than a sharp edge does, by about 31 ps on
+``cfg_clk`` and 23 ps on ``core_clk`` at the slow corner without derates
+(one-off session on copies of S9's views, one port register of each
+clock). The ``core_clk`` driver also drives the six taps on the port's
+net, and the ``cfg_clk`` driver the long wire to the root of its tree.
+With that driver the sign-off command measured a mean arrival at the port
+registers of 276.6 ps on ``core_clk`` and 127.3 ps on ``cfg_clk`` at SS,
+and a port skew of at most 10.5 ps against its limit of 55.6 ps at
+1.111 ns (S9, sign-off command, clocks).
 
 6.2 Port budgets
 ----------------
@@ -607,6 +693,9 @@ clocks).
 The specification shares each port's period between the top and the block
 as listed below. The top's share is counted from the mean clock arrival
 at the block's port registers, and the least delay on every port is 0.
+The top's share of a ``core_clk`` port stays the same at both periods, so
+the block's share is given at 1.111 ns, with the specification's figure
+at 1.176 ns in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -618,11 +707,11 @@ at the block's port registers, and the least delay on every port is 0.
    * - ``hdr_in_tdata``, ``hdr_in_tvalid``, ``hdr_out_tready``
      - ``core_clk``
      - 530 ps after the edge
-     - 646 ps
+     - 581 ps (646 ps)
    * - ``hdr_out_tdata``, ``hdr_out_tvalid``, ``hdr_in_tready``
      - ``core_clk``
      - 470 ps before the next edge
-     - 706 ps
+     - 641 ps (706 ps)
    * - ``ring_in_*``, ``ring_out_*``
      - ``cfg_clk``
      - 5.5 ns
@@ -634,20 +723,20 @@ at the block's port registers, and the least delay on every port is 0.
    * - ``scan_in[1]`` to ``[7]``, ``scan_out[1]`` to ``[7]``
      - ``core_clk``
      - 530 ps in, 470 ps out
-     - 646 ps in, 706 ps out
+     - 581 ps in, 641 ps out (646 ps and 706 ps)
 
 Counted from a copy's ``core_clk`` port at the slow corner, with the late
 mean of section 6.1, a header input must therefore arrive within
-530 + 261.6 = 791.6 ps of the edge. The block's worst port figures in S7
-(sign-off command, slack) are an output setup slack of +251.8 ps at
-``scan_out[1]`` (SS) and an output hold slack of +60.4 ps at
-``hdr_out_tdata[25]`` (FF).
+530 + 267.3 = 797.3 ps of the edge. The block's worst port figures in S9
+at 1.111 ns (sign-off command, slack) are an output setup slack of
++203.6 ps at ``scan_out[2]`` (SS) and an output hold slack of +58.0 ps at
+``hdr_out_tdata[66]`` (FF).
 
-In the shift mode every clock has a period of 10 ns, and the scan ports
-and resets have 5.0 ns. ``core_rst_n`` and ``cfg_rst_n`` are asynchronous
-and reach only the reset synchronizers, within 1.176 ns and without a
-hold check. ``test_mode`` and ``scan_en`` are held at 0 in functional
-operation.
+In the shift mode every clock has a period of 10 ns, and the scan ports and
+resets have 5.0 ns. ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and
+reach only the reset synchronizers, within one ``core_clk`` period and
+without a hold check. ``test_mode`` and ``scan_en`` are held at 0 in
+functional operation.
 
 6.3 Timing models
 -----------------
@@ -663,10 +752,11 @@ because the writer would count the clock port's driving cell into every
 arc. These constraints hold the block's derates, 5% on cells and nets and
 10% on the macros.
 
-In a one-off session on copies of S7's views, one copy was timed from its
+In a one-off session on copies of S9's views, one copy was timed from its
 model and flat from its netlist, SPEF and the kit's libraries, under the
-same constraints: a sharp edge at the clock ports, propagated clocks, zero
-input and output delays, 2.88 fF on the outputs and no uncertainty. The
+same constraints: ``core_clk`` at 1,111 ps with a sharp edge at the clock
+ports, propagated clocks, zero input and output delays, 2.88 fF on the
+outputs and no uncertainty. The
 flat block was timed without derates and again with the block's 5%
 derates on cells and nets. The results are listed below in ps.
 
@@ -680,48 +770,48 @@ derates on cells and nets. The results are listed below in ps.
      - Flat with derates
    * - ``hdr_out_tdata`` clock-to-output
      - slow
-     - 395.6 to 462.2
-     - 395.1 to 461.7
-     - 414.8 to 484.8
+     - 395.4 to 473.0
+     - 395.0 to 472.7
+     - 414.8 to 496.4
    * - ``hdr_in_tready`` clock-to-output
      - slow
-     - 471.5
-     - 471.0
-     - 494.5
+     - 475.3
+     - 475.0
+     - 498.8
    * - ``hdr_in_tdata`` setup slack
      - slow
-     - +1,210.0
-     - +1,230.1
-     - +1,210.0
+     - +1,146.6
+     - +1,167.0
+     - +1,146.6
    * - ``hdr_in_tdata`` hold slack
      - slow
-     - -136.9
-     - -118.3
-     - -136.9
+     - -147.1
+     - -128.3
+     - -147.1
    * - ``hdr_out_tdata`` clock-to-output
      - fast
-     - 215.2 to 243.5
-     - 215.0 to 243.2
-     - 225.7 to 255.4
+     - 220.0 to 253.8
+     - 219.7 to 253.5
+     - 230.7 to 266.2
    * - ``hdr_in_tdata`` setup slack
      - fast
-     - +1,221.9
-     - +1,232.7
-     - +1,221.9
+     - +1,163.6
+     - +1,174.8
+     - +1,163.6
    * - ``hdr_in_tdata`` hold slack
      - fast
-     - -103.5
-     - -92.5
-     - -103.5
+     - -114.6
+     - -103.4
+     - -114.6
 
 The models give the clock-to-output of the flat block without derates,
-within 0.5 ps. At the inputs their setup and hold slacks equal those of
+within 0.4 ps. At the inputs their setup and hold slacks equal those of
 the flat block with the derates to the 0.1 ps printed, and lie 10 to 28 ps
 below those of the flat block without them, ``hdr_in_tvalid`` and
 ``hdr_out_tready`` included. The derates of the receiving copy are thus
 in the models' setup and hold arcs, and none are in their clock-to-output
 arcs. The hold slacks are negative because the inputs change at the edge
-at the clock port, which the registers see some 260 ps later at the slow
+at the clock port, which the registers see some 270 ps later at the slow
 corner. Between two copies the same delay on both sides cancels
 (section 6.4).
 
@@ -735,8 +825,8 @@ and the macros' 10% derate does not apply to them.
 
 With ideal clocks the timer takes a model's clock tree path for the delay
 that the top's tree will make up, and removes it from the model's arcs.
-In the same session the clock-to-output of ``hdr_out_tdata`` became 136.7
-to 203.3 ps at the slow corner. The top must therefore time the copies
+In the same session the clock-to-output of ``hdr_out_tdata`` became 131.0
+to 208.7 ps at the slow corner. The top must therefore time the copies
 with propagated clocks, and ideal ones only before its own tree is built.
 
 The writer warns that it leaves out exceptions given with ``-to``. Here
@@ -806,14 +896,15 @@ repeaters, and the header nets have none. The repeater's Liberty is taken
 from the kit's libraries of the session's corner. Each corner is timed in
 a session of its own with only its model loaded, SS with the slow model
 and FF with the fast one. Both modes are timed. In the functional mode
-``core_clk`` has a period of 1,176 ps and ``cfg_clk`` 10 ns, with
-``scan_en`` and ``test_mode`` at 0. In the shift mode both clocks have
-10 ns on their own ports, with ``scan_en`` and ``test_mode`` at 1. The
+``core_clk`` has a period of 1,111 ps and ``cfg_clk`` 10 ns, with
+``scan_en`` and ``test_mode`` at 0. In the shift mode both clocks have 10
+ns on their own ports, with ``scan_en`` and ``test_mode`` at 1. The
 periods, the uncertainty (35 ps for setup and 8 ps for hold) and the
 derates (0.95 early and 1.05 late, on cells and wires) are read from the
-block's constraint files. Both copies' clock ports see the same edge, the
-clocks are propagated through the models, and every port of the pair
-outside the joins is a false path, so only the joins are timed.
+block's constraint files and the clock file that they read. Both copies'
+clock ports see the same edge, the clocks are propagated through the
+models, and every port of the pair outside the joins is a false path, so
+only the joins are timed.
 
 The slacks are taken as the timer gives them, with no derate subtracted.
 The models carry the receiving copy's derates in their setup and hold
@@ -832,11 +923,22 @@ timer's report in each mode and corner. A line of that report that the
 check cannot read fails it. Its report is
 ``build/flow_stage/reports/seam.rpt``, and ``make test-seam-cases`` shows
 it failing on a skew 3 ps beyond the bound, a 1.5 mm header wire, an
-open seam net and south seam wires without repeaters (S7, own checks).
-In the last case 33 seam pins break their slew limit at SS, with the
-highest slew, 487.3 ps, at ``ring_in_data[6]`` of the second copy against
-its limit of 290.2 ps. The worst slacks of the functional mode on S7's
-views are listed below in ps.
+open seam net and south seam wires without repeaters.
+
+In S9 the seam check could not run. It read the period and the
+uncertainty as numbers from the text of the constraints, which now take
+them from the clock file as variables, so both corners stopped with
+``seam: constraints/flow_stage_func.sdc gives no period of core_clk``, and
+the four bad inputs failed for the same reason instead of their own (S9,
+own checks). Commit 6737fc4 reads the clock file's values in place of the
+variables and publishes the limits that S9's views give. Every seam figure
+of this section and of sections 3.2, 7.1 and 8 comes from a one-off
+session of that commit's seam check and its four bad inputs on copies of
+S9's views, with those limits. All four bad inputs failed as intended
+there. In the last one 34 seam pins break their slew limit at SS, with
+the highest slew, 572.7 ps, at ``ring_in_data[0]`` of the second copy
+against its limit of 243.0 ps. The worst slacks of the functional mode on
+S9's views are listed below in ps.
 
 .. list-table::
    :header-rows: 1
@@ -847,40 +949,41 @@ views are listed below in ps.
      - Setup, FF
      - Hold, FF
    * - Header forward
-     - +512.9
-     - +217.0
-     - +841.2
-     - +86.3
+     - +518.1
+     - +206.3
+     - +807.1
+     - +80.6
    * - Header tready back
-     - +550.1
-     - +244.6
-     - +859.9
-     - +109.6
+     - +496.4
+     - +238.1
+     - +789.2
+     - +107.9
    * - Ring forward
-     - +8,667.4
-     - +425.0
-     - +9,324.2
-     - +217.0
+     - +8,672.1
+     - +494.0
+     - +9,315.0
+     - +257.5
    * - Ring ready back
-     - +9,142.5
-     - +492.5
-     - +9,558.5
-     - +234.0
+     - +8,957.7
+     - +634.8
+     - +9,472.7
+     - +298.7
    * - Scan chain 0
-     - +9,308.9
-     - +491.8
-     - +9,654.2
-     - +232.1
+     - +9,284.7
+     - +515.1
+     - +9,616.6
+     - +265.9
    * - Scan chains 1 to 7
-     - +341.1
-     - +382.4
-     - +751.5
-     - +188.6
+     - +302.5
+     - +417.7
+     - +687.0
+     - +191.2
 
 In the shift mode the hold slacks are the same and every setup slack is
-at least +8,667.4 ps. The worst hold of the header lies on
-``hdr_in_tdata[10]`` of the second copy, and the worst setup of scan
-chains 1 to 7 on ``scan_in[1]``.
+at least +8,672.1 ps. The worst hold of the header lies on
+``hdr_in_tdata[67]`` of the second copy at FF and on its
+``hdr_in_tvalid`` at SS, and the worst setup of scan chains 1 to 7 on
+``scan_in[2]``.
 
 The worst slews on the seam nets are listed below in ps, over the pins of
 both copies and the repeaters. They are the same in both modes.
@@ -893,30 +996,29 @@ both copies and the repeaters. They are the same in both modes.
      - FF
      - Pin
    * - Header forward
-     - 31.3
-     - 14.0
-     - ``hdr_in_tdata[239]`` of the second copy
+     - 31.9
+     - 14.2
+     - ``hdr_in_tdata[188]`` of the second copy
    * - Header tready back
-     - 27.5
-     - 12.3
+     - 26.3
+     - 11.8
      - ``hdr_out_tready`` of the first copy
    * - Ring forward
-     - 121.6
-     - 71.9
-     - ``ring_in_data[6]`` of the second copy
+     - 157.9
+     - 95.7
+     - ``ring_in_data[0]`` of the second copy
    * - Ring ready back
-     - 106.9
-     - 50.5
+     - 107.2
+     - 50.6
      - input of the first repeater
    * - Scan chain 0
-     - 100.2
-     - 46.6
-     - input of the first repeater
+     - 140.3
+     - 82.9
+     - ``scan_in[0]`` of the second copy
    * - Scan chains 1 to 7
-     - 119.3
-     - 66.3
-     - input of the first repeater of chain 6 at SS, ``scan_in[2]`` of
-       the second copy at FF
+     - 124.2
+     - 72.5
+     - ``scan_in[2]`` of the second copy
 
 A receiving copy whose clock port sees the edge later than the sending
 copy's loses that much hold, so a later second copy eats the forward hold
@@ -928,7 +1030,8 @@ seam wires that are estimated rather than extracted. The check times the
 pair again with each limit applied both ways, as a source latency on the
 later copy's clock port, and checks that the clock pins and every slack
 of that clock moved by it. The limits, ``SEAM_SKEW_<mode>_<clock>`` in
-``blocks/flow_stage/block.mk``, are listed below in ps (S7's views).
+``blocks/flow_stage/block.mk``, are listed below in ps with the bounds of
+S9's views.
 
 .. list-table::
    :header-rows: 1
@@ -940,31 +1043,34 @@ of that clock moved by it. The limits, ``SEAM_SKEW_<mode>_<clock>`` in
      - Limit either way
    * - functional
      - ``core_clk``
-     - 86.3
-     - 109.6
-     - 81
+     - 80.6
+     - 107.9
+     - 75
    * - functional
      - ``cfg_clk``
-     - 217.0
-     - 234.0
-     - 212
+     - 257.5
+     - 298.7
+     - 252
    * - shift
      - ``core_clk``
-     - 86.3
-     - 109.6
-     - 81
+     - 80.6
+     - 107.9
+     - 75
    * - shift
      - ``cfg_clk``
-     - 217.0
-     - 234.0
-     - 212
+     - 257.5
+     - 298.7
+     - 252
 
 Every bound is set by hold at FF. With the limits applied, the least
-slack is +5.3 ps on ``core_clk`` (header forward) and +5.0 ps on
+slack is +5.6 ps on ``core_clk`` (header forward) and +5.5 ps on
 ``cfg_clk`` (ring forward), both hold at FF with the second copy later.
+Release 1.2 published 81 ps and 212 ps. The header's hold at FF is 5.7 ps
+lower on S9's views, so the ``core_clk`` limit fell to 75 ps, and the
+ring's hold rose, so the ``cfg_clk`` limit rose to 252 ps.
 
-In a one-off session on copies of S7's views, the same pair was timed
-flat in the functional mode: both copies' netlists with the kit's
+In a one-off session on copies of S9's views, the same pair was timed
+flat in the functional mode at 1,111 ps: both copies' netlists with the kit's
 libraries of the corner, the view's SPEF read into each copy, and the
 seam wires and repeaters as the check builds them, each seam segment
 joined with the port nets that it meets into one SPEF net. The session
@@ -981,44 +1087,45 @@ below in ps, with the check's slacks from the table above.
      - Hold FF, models
      - Hold FF, flat
    * - Header forward
-     - +512.9
-     - +513.8
-     - +86.3
-     - +86.6
+     - +518.1
+     - +518.8
+     - +80.6
+     - +80.8
    * - Header tready back
-     - +550.1
-     - +551.0
-     - +109.6
-     - +109.9
+     - +496.4
+     - +496.9
+     - +107.9
+     - +108.2
    * - Ring forward
-     - +8,667.4
-     - +8,669.6
-     - +217.0
-     - +216.9
+     - +8,672.1
+     - +8,677.3
+     - +257.5
+     - +258.8
    * - Ring ready back
-     - +9,142.5
-     - +9,144.2
-     - +234.0
-     - +233.8
+     - +8,957.7
+     - +8,960.0
+     - +298.7
+     - +299.5
    * - Scan chain 0
-     - +9,308.9
-     - +9,310.0
-     - +232.1
-     - +231.9
+     - +9,284.7
+     - +9,292.5
+     - +265.9
+     - +266.5
    * - Scan chains 1 to 7
-     - +341.1
-     - +345.2
-     - +188.6
-     - +188.5
+     - +302.5
+     - +307.8
+     - +191.2
+     - +191.2
 
-On hold at FF, which sets every skew bound, the models are within 0.3 ps
-of flat timing. On hold at SS flat timing is lower on the ring and scan
-joins, by at most 1.4 ps (ring forward), and on setup at FF the two lie
-within 0.8 ps. On setup at SS the models are up to 2.2 ps pessimistic,
-and 4.1 ps on scan chains 1 to 7. Without the derates the flat pair's
-hold slacks at FF are 18.6 to 25.9 ps above the models'. In the flat pair
-the scan inputs are timed in the functional mode too, because the scan
-flop's scan input arcs do not depend on ``scan_en``.
+On hold at FF, which sets every skew bound, the models lie at most 1.3 ps
+below flat timing (ring forward) and never above it. On hold at SS flat
+timing is lower on the ring forward and scan joins, by at most 1.7 ps (scan
+chain 0), and on setup at FF the models lie within 2.1 ps below flat timing.
+On setup at SS the models are 0.5 to 5.3 ps pessimistic, and 7.8 ps on scan
+chain 0. Without the derates the flat pair's hold slacks at FF are 20.8 to
+28.2 ps above the models'. In the flat pair the scan inputs are timed in the
+functional mode too, because the scan flop's scan input arcs do not depend
+on ``scan_en``.
 
 7. Configuration ring and resets
 ================================
@@ -1049,7 +1156,7 @@ because a node that cannot pass a byte on stalls every node before it.
 While it has nothing to send, the master holds ``ring_in_valid`` of stage 0
 low. The ring pins of a copy lie together on the south edge, the
 ``ring_out`` pins from x = 17.148 um and the ``ring_in`` pins to 19.164 um
-(pin centres, S7's final DEF), so a hop is 217.056 um long at the step of
+(pin centres, S9's final DEF), so a hop is 217.056 um long at the step of
 216.0 um, with two repeaters (section 3.2). The seam check leaves it
 8.7 ns of setup at SS (section 6.4).
 
@@ -1063,9 +1170,9 @@ node its old number.
 7.2 Resets
 ----------
 
-Each copy has a core reset (``core_rst_n``, at x = 161.724 um) and a ring
+Each copy has a core reset (``core_rst_n``, at x = 163.260 um) and a ring
 reset (``cfg_rst_n``, at 19.260 um), both active low and asynchronous (pin
-centres, S7's final DEF). Each copy synchronizes its own resets, so the
+centres, S9's final DEF). Each copy synchronizes its own resets, so the
 top can share one reset net of each domain among the copies or drive each
 copy alone. The effect of a
 reset of one domain of stage k alone is listed below ("flow_stage:
@@ -1102,8 +1209,8 @@ the reset ports act directly within their 5.0 ns.
 
 Scan is full. Each copy has eight chains, stitched by placement within one
 clock domain. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the
-pins lie on the south edge (section 3.1). The chains of S7 are listed
-below (S7, scan stitching, and the floorplan check on the final
+pins lie on the south edge (section 3.1). The chains of S9 are listed
+below (S9, scan stitching, and the floorplan check on the final
 database).
 
 .. list-table::
@@ -1117,14 +1224,10 @@ database).
      - ``cfg_clk``
      - 106
      - no
-   * - 1 to 3
+   * - 1 to 7
      - ``core_clk``
      - 1,347
      - yes
-   * - 4 to 7
-     - ``core_clk``
-     - 1,346
-     - no
 
 The scan flop has only QN, and each QN drives the next scan input, so the
 data inverts at every position, and a chain of odd length returns its
@@ -1135,13 +1238,13 @@ Across the eight stages, ``scan_out[i]`` of stage k drives ``scan_in[i]``
 of stage k+1, and the top drives ``scan_in`` of stage 0 and reads
 ``scan_out`` of stage 7. The chip then has eight chains through all
 copies, each on one clock: chain 0 of 848 flops on ``cfg_clk``, and chains
-1 to 7 of 10,776 or 10,768 flops on ``core_clk``. No chip-level chain
+1 to 7 of 10,776 flops each on ``core_clk``. No chip-level chain
 inverts, because eight copies of a chain give an even count. At the shift
 period of 10 ns one load of the longest chain takes 107.8 us. The top can
 instead bring the 64 chains out on pins of their own for a shorter shift.
 
-The hold slack of the joined chains at FF, +188.6 ps on ``core_clk`` and
-+232.1 ps on ``cfg_clk`` with their seam wires and repeaters (section
+The hold slack of the joined chains at FF, +191.2 ps on ``core_clk`` and
++265.9 ps on ``cfg_clk`` with their seam wires and repeaters (section
 6.4), is larger than that of the header and ring joins, which set the
 shift mode's skew limits. A lock-up latch between copies is needed only if
 the top's skew exceeds the chains' own slack. In the shift mode
@@ -1153,9 +1256,9 @@ order of each chain is held in the netlist view only.
 9. Netlist and parasitics
 =========================
 
-The netlist is the final database written without its 89,612 fill, decap
-and tap cells (84,638 fill and decap, 4,974 taps), and holds 53,429
-instances (S7, final stage, and a count of S7's netlist view). These cells
+The netlist is the final database written without its 89,816 fill, decap
+and tap cells (84,842 fill and decap, 4,974 taps), and holds 54,045
+instances (S9, final stage, and a count of S9's netlist view). These cells
 have no signal pin and no Liberty view in the kit, so a top that times the
 block flat or simulates its netlist could not link them. Apart from them
 the netlist equals the final stage's own, and it has no supply
@@ -1206,9 +1309,9 @@ are listed below.
    * - ``liberty_pins``
      - each model has the abstract's signal pins with their directions
 
-On S7's views every item passed. ``make test-handoff-cases`` plants one
+On S9's views every item passed. ``make test-handoff-cases`` plants one
 fault for each item in copies of the views and passes only if every item
-fails, which all nine did in S7. Both targets need the final database, so
+fails, which all nine did in S9. Both targets need the final database, so
 they are not part of ``make test``.
 
 11. Not checked
@@ -1224,8 +1327,13 @@ The following was not checked.
   from a routed top, and repeaters spaced evenly along them rather than
   placed by a top.
 * The sign-off command's check ``levels`` at a top. It needs a run of the
-  block that ends in PASS on the same GDS and RTL, and was not run with
-  S7's views.
+  block that ends in PASS on the same GDS and RTL, which S9 did not, and
+  was not run with S9's views.
+* Coverage and mutants at 1.111 ns, which need the testbench's ring run
+  to pass (section 1). The block is not signed off at the 900 MHz grade.
+* The seam check within S9 itself (section 6.4). Its figures come from a
+  one-off session on copies of S9's views.
+* The power and the drop at 850 MHz. Both were measured at 1.111 ns only.
 * Flipped or rotated copies. The abstract declares no symmetry.
 * The GDS against the abstract, beyond both coming from the same database.
 * The models against flat timing beyond the header ports of one copy at
