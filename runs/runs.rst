@@ -603,6 +603,18 @@ until the stage that measures them is reached.
      - 54,024
      - 8,160
      - `r18_whole_signoff`_
+   * - REL4
+     - 396973e
+     - 6
+     - whole run of tag v1.3 from a clean checkout, OPEN (ring run)
+     - +109.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 54,024
+     - 8,160
+     - `r19_release`_
 
 The trials T1 to T5 and P6 are described in `r06_review_fixes`_; T1 and T2
 ran in a copy of the tree on P4's netlist, and T2's blockage was never
@@ -648,7 +660,8 @@ and F3b without it (`r17_speed_grade`_). F3a's and F3b's tolerances were
 sign-off run of the grade that was stopped when the sign-off command could
 not read its netlist, and F4 is the layout of its fix, with the flow's own
 figures. S9 is the whole sign-off run of the grade (`r18_whole_signoff`_),
-with the sign-off command's figures.
+with the sign-off command's figures. REL4 is the whole run of tag v1.3
+(`r19_release`_), whose final DEF equals S9's.
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_placement: r02_placement.rst
@@ -667,3 +680,4 @@ with the sign-off command's figures.
 .. _r16_release: r16_release.rst
 .. _r17_speed_grade: r17_speed_grade.rst
 .. _r18_whole_signoff: r18_whole_signoff.rst
+.. _r19_release: r19_release.rst

@@ -2,7 +2,7 @@
 
 flow_stage is the stateful flow-processing stage of a 400 GbE SmartNIC,
 built as one flat hard block on ASAP7 for the specification's 850 MHz and
-closed at a 900 MHz speed grade. It takes 256-bit header vectors on
+timed at a 900 MHz speed grade. It takes 256-bit header vectors on
 AXI4-Stream, hashes 13 configurable key bytes to one of 512 flow
 contexts, runs the flow's extended state machine (four condition units, a
 16-entry ternary transition table, a 64-entry action memory and six update
@@ -59,12 +59,14 @@ estimates. Release 1.2's figures at 850 MHz are those of run S7
 | Macro clock pins ahead of the registers' mean | goal: 50 ps within 15 ps | 46.1 to 56.2 ps after the tree, 50.0 to 60.1 ps final (slow) |
 | Header pins of chained copies | goal: each bit pair on one track | 258 of 258 pairs on one M4 track |
 
-## Status at commit 63ed55f
+## Status at tag v1.3 (commit 396973e)
 
 The 900 MHz grade is not signed off, and release 1.2 (850 MHz) stays the
-signed-off grade. The whole sign-off run S9 ended `SIGNOFF OPEN`, with 25
-checks passed and four open, and the open four all come from one run of
-the testbench. The testbench, locked as released, expects the first
+signed-off grade. The whole sign-off run S9 of commit 63ed55f ended
+`SIGNOFF OPEN`, with 25 checks passed and four open, and so did the whole
+run REL4 of tag v1.3 (`runs/r19_release.rst`), with 26 passed, the
+recorded figures among them, and the same four open. The open four all
+come from one run of the testbench. The testbench, locked as released, expects the first
 response byte of a HASH_SEED or KEY_SELECT12 write over the ring on edge
 n+22 of `cfg_clk`. That edge follows from the access's 140 `core_clk`
 cycles at 1.176 ns. At 1.111 ns the same cycles end 9 ns sooner, and the
@@ -81,7 +83,9 @@ equivalence, crossings and the goals passed at 1.111 ns.
 Of the project's own checks in S9, the seam check of two joined copies
 could not run, because it read the constraints' numbers as text and the
 period now comes from the clock file. Commit 6737fc4 reads the clock file's
-values, and the release run of tag v1.3 runs every own check again.
+values, and in REL4 every own check passed, the seam check of two joined
+copies with its published skew limits of 75 ps (`core_clk`) and 252 ps
+(`cfg_clk`) among them.
 
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
 the design review with its second review and the reviews of the changed
@@ -150,14 +154,16 @@ Open or left as they are:
 | 1.0 | 44a7d42, `v1.0` | first signed-off block (run S5) | REL1, `SIGNOFF PASS` (`runs/r10_release.rst`) |
 | 1.1 | 8107ab5, `v1.1` | a clock gate on every macro clock pin and a new macro clock branch, power judged over the vector phase (149.4 to 94.65 mW), the block's targets moved out of the flow library, bad inputs for the route and ECO gates | REL2, `SIGNOFF PASS` (`runs/r13_release.rst`) |
 | 1.2 | 0893577, `v1.2` | header input and output pins bit for bit on one M4 track of the two edges for chained copies, the seam check of two joined copies with published skew limits, the ECO's slew margin, the block's last figures moved out of the flow library, the clock tree's branch report | REL3, `SIGNOFF PASS` (`runs/r16_release.rst`) |
-| 1.3 | see below, `v1.3` | the 900 MHz grade: the period in one file, the packet buffer's write flag copied per macro, the macro clock branch trimmed within 15 ps with a stop, energy per cycle as the power goal | not signed off: the locked testbench's ring run fails at 1.111 ns (above) |
+| 1.3 | 396973e, `v1.3` | the 900 MHz grade: the period in one file, the packet buffer's write flag copied per macro, the macro clock branch trimmed within 15 ps with a stop, energy per cycle as the power goal | REL4, `SIGNOFF OPEN`, not signed off: the locked testbench's ring run fails at 1.111 ns (above) (`runs/r19_release.rst`) |
 
-Each release run is `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of its tag, and each ended with every own check passed. REL2's
-final layout equals S6's, and REL3's equals S7's. Release 1.2 keeps the RTL, constraints
-and testbench of release 1.1 and changes the layout, and the figures
-above are those of its whole sign-off run S7. Each release builds from
-its own tag.
+The release runs of 1.0 to 1.2 are `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of their tags, and each ended with every own check
+passed. REL2's final layout equals S6's, and REL3's equals S7's. Release
+1.3's run REL4 is `make signoff` from a clean checkout of its tag, without
+the release bars, which allow nothing open, and its final layout equals
+S9's. Release 1.3 changes one module of the RTL and the constraints'
+period, keeps the testbench, and its figures above are those of S9. Each
+release builds from its own tag.
 Release 1.0 stays buildable from its tag: run B1 rebuilt it from a fresh
 clone of `v1.0` (`runs/r11_gated_macro_clocks.rst`).
 
