@@ -935,7 +935,10 @@ variables and publishes the limits that S9's views give. Every seam figure
 of this section and of sections 3.2, 7.1 and 8 comes from a one-off
 session of that commit's seam check and its four bad inputs on copies of
 S9's views, with those limits. All four bad inputs failed as intended
-there. In the last one 34 seam pins break their slew limit at SS, with
+there. The whole run REL4 of tag v1.3, whose views are built from a final
+layout equal to S9's, ran the same check with those limits from a clean
+checkout, and it passed and caught the four bad inputs again. In the last
+one 34 seam pins break their slew limit at SS, with
 the highest slew, 572.7 ps, at ``ring_in_data[0]`` of the second copy
 against its limit of 243.0 ps. The worst slacks of the functional mode on
 S9's views are listed below in ps.
