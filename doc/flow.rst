@@ -122,11 +122,12 @@ constraints stay in ``constraints/`` and the sign-off configuration in
        result count, and the block's bad-input cases
    * - ``setup.tcl``
      - Design name, clocks with the main clock first, reset ports and
-       synchronizers, pin sides and layers, scan chains per clock, and the
+       synchronizers, pin sides and layers, the south pin groups, scan
+       chains per clock, and the
        placement, routing, check and hand-off settings
    * - ``floorplan.tcl``
      - Outline, macro placement (``macros.tcl``), taps, the header pins by
-       bit index and the other pins by the pin placer
+       bit index and the south pins at the places of their groups
    * - ``macros.tcl``
      - Macro rows, pin channels and keep-outs
    * - ``pdn.tcl``
@@ -228,7 +229,8 @@ The library gives the block the steps below.
    * - Global placement, buffers at macro pins, repair, legalization
      - ``flow/place.tcl``
      - density, routing demand aimed at, setup reserve, pins to buffer
-   * - Clock trees, macro clock branch, repair
+   * - Clock trees, root buffers beside the clock ports, macro clock
+       branch, repair
      - ``flow/cts.tcl``
      - ``clock.tcl``
    * - Global and detailed route with their gates, extraction

@@ -614,9 +614,9 @@ where the R stage, the condition units and
 the transition table sit. The action memory ends the south row at the east,
 with its pins facing the ALU array. The ALUs, the header-action unit and
 the output stage take the east. The ring node and the crossing sit in the
-south-west beside their pins. Header input pins are on the west edge,
-output pins on the east edge, and the ring, clock, reset and test pins on
-the south edge.
+south-east, east of the action memory, beside their pins. Header input
+pins are on the west edge, output pins on the east edge, and the ring,
+clock, reset and test pins on the south edge (7.3).
 
 7.2 Routing room
 ----------------
@@ -640,8 +640,8 @@ ways:
   routing, so that the router spreads wires out of the band instead of
   filling it.
 
-7.3 Header pins
----------------
+7.3 Pins
+--------
 
 On the chip the copies are chained from west to east, so the ``hdr_out``
 pins of one copy face the ``hdr_in`` pins of the next. Each header input
@@ -703,9 +703,61 @@ logic and the back end's advance sit. The pin plan is summarized below.
 The floorplan check holds the plan on the placed and the final database:
 every pair lies on one track of one layer. The plan was judged at
 placement and global route against the floorplan of release 1.1 before the
-block was routed (run record r14). The ring, clock, reset and test pins
-stay in their two groups on the south edge, from 3.2 to 19.4 um and from
-161.7 to 203.2 um, where the pin placer orders them.
+block was routed (run record r14).
+
+The 44 south pins have fixed places as well, so that the wires of the top
+to eight copies stay where they are from one hand-off to the next. Each
+pin is placed beside the logic that it serves, as a placement without
+pins puts that logic (the first placement step of release 1.3's netlist,
+which ignores the pins). The ring node's 487 cells lie there between x =
+162.4 and 171.2 um, less than 9 um above the south edge, with the
+``ring_out`` registers at its west end and the ``ring_in`` logic at its
+east end. The core and ring reset synchronizers and the test-mode bypass
+lie just east of it, at x = 174.6 to 176.1 um. The ``core_clk`` tree has
+its top buffer at (119.5, 61.0) um, above the south macro row, and the
+nearest place on the south edge that no macro covers is the pin channel
+between bank 2's and bank 3's fourth macros, whose free width runs from
+110.10 to 115.94 um. The scan chains run in serpentine order through the
+whole core, and the ends of chains 1 to 7 lie 22 to 118 um above the
+south edge, so their pins join the test pins. The groups are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - First pin (um)
+     - Pins, west to east
+     - Logic beside the pins
+   * - Clock
+     - 113.004
+     - ``core_clk``
+     - root buffer of the ``core_clk`` tree at the foot of the pin channel
+   * - Ring
+     - 167.004
+     - ``scan_in[0]``, ``ring_out_data[0]`` to ``[7]``, ``ring_out_start``,
+       ``ring_out_valid``, ``ring_out_ready``, ``ring_in_ready``,
+       ``ring_in_valid``, ``ring_in_start``, ``ring_in_data[0]`` to
+       ``[7]``, ``cfg_clk``, ``cfg_rst_n``, ``scan_out[0]``
+     - ring node, the ``cfg_clk`` root buffer and chain 0
+   * - Test
+     - 175.020
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[1]`` to
+       ``[7]``, ``scan_out[1]`` to ``[7]``
+     - reset synchronizers and test-mode bypass
+
+Each group starts on the M5 track at its first place and takes every
+second M5 track eastwards, 0.096 um apart, which is the pitch of the header
+pins. The ring group ends at 169.404 um and the test group at 176.556 um.
+The floorplan script places every pin by name and stops if a port has no
+place. The floorplan check's item ``south_pin_places`` holds each pin to
+its track on the placed and the final database.
+
+Each clock's first buffer is placed on the core's nearest row beside its
+port once the tree is built, so that the port drives only that buffer's
+pin and a short wire. Before release 1.3.1 the tree builder left the
+``cfg_clk`` root buffer between the port at x = 19.356 um and the ring node
+at x = 171 um, and the port drove a wire of about 70 um (11.02 fF in the
+slow model).
 
 7.4 Step and seam
 -----------------

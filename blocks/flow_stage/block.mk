@@ -130,6 +130,7 @@ CHECK_CASES := \
   floorplan_banks_swapped.tcl:FAIL..macro_rows \
   floorplan_pin_moved.tcl:FAIL..pin_sides \
   floorplan_pins_crossed.tcl:FAIL..header_pin_pairs \
+  floorplan_south_pin_moved.tcl:FAIL..south_pin_places \
   floorplan_chain_cut.tcl:FAIL..scan_chain_count \
   floorplan_m7_strap.tcl:FAIL..m7_bands_empty \
   floorplan_signal_wires.tcl:FAIL..routing_layers

@@ -112,3 +112,49 @@ if {$pair_count == 0} {
 item header_pin_pairs [expr {[llength $pair_faults] == 0}] \
   [expr {[llength $pair_faults] ? "[llength $pair_faults] of $pair_count pairs: [join [lrange $pair_faults 0 4] {; }]" \
     : "$pair_count pairs, each on one track of one layer at both edges"}]
+
+# ============================================================================
+# South pins at their places
+# ============================================================================
+# Each south pin lies on the south edge on the M5 track that its group's
+# first place and its order in the group give
+set place_faults {}
+set place_count 0
+set south_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+foreach {group first names} $south_pin_groups {
+  set track [lsearch -exact -integer $south_tracks [ord::microns_to_dbu $first]]
+  if {$track < 0} {
+    lappend place_faults "the $group group starts off the M5 tracks at $first um"
+    continue
+  }
+  foreach name $names {
+    incr place_count
+    set x [lindex $south_tracks $track]
+    incr track 2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      lappend place_faults "no port $name"
+      continue
+    }
+    set shapes {}
+    foreach pin [$bterm getBPins] {
+      lappend shapes {*}[$pin getBoxes]
+    }
+    if {[llength $shapes] != 1} {
+      lappend place_faults "$name has [llength $shapes] pin shapes, not 1"
+      continue
+    }
+    set box [lindex $shapes 0]
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[[$box getTechLayer] getName] ne "M5" || $center != $x || [$box yMin] != [$die yMin]} {
+      lappend place_faults [format "%s at x = %.3f um on %s, planned at %.3f um on M5" \
+        $name [um $center] [[$box getTechLayer] getName] [um $x]]
+    }
+  }
+}
+if {$place_count == 0} {
+  lappend place_faults "the block plans no south pins"
+}
+item south_pin_places [expr {[llength $place_faults] == 0}] \
+  [expr {[llength $place_faults] ? "[llength $place_faults] of $place_count: [join [lrange $place_faults 0 4] {; }]" \
+    : "$place_count south pins on their planned M5 tracks"}]

@@ -148,28 +148,47 @@ puts [format "floorplan: %d header pin pairs on M4 from y = %.3f to %.3f um, eve
   [ord::dbu_to_microns [expr {[lindex $header_tracks $top_track] + $header_width / 2}]] $header_pitch]
 
 # ============================================================================
-# Other pins
+# South pins
 # ============================================================================
-# The ring, its clock and reset and chain 0 sit west of the south macro
-# row, the rest of the south pins east of it, beside the logic that uses
-# them
-set south_west_pins {}
-set south_east_pins {}
+# Each group of the block's south_pin_groups starts on the M5 track at its
+# first place and takes every second track eastwards, so every pin keeps
+# its place from run to run and nothing is left to the pin placer.
+set south_layer  [$tech findLayer M5]
+set south_grid   [$block findTrackGrid $south_layer]
+set south_tracks [$south_grid getGridX]
+set south_width  [$south_layer getWidth]
+set south_length [expr {int(ceil(double([$south_layer getArea]) / $south_width))}]
+set south_length [expr {$south_length + $south_length % 2}]
+
+set south_placed {}
+foreach {group first names} $south_pin_groups {
+  set track [lsearch -exact -integer $south_tracks [ord::microns_to_dbu $first]]
+  if {$track < 0} {
+    error "floorplan: the $group pins start at $first um, off the M5 tracks"
+  }
+  foreach name $names {
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "floorplan: no port $name for the $group pins"
+    }
+    if {[lsearch -exact $south_placed $name] >= 0} {
+      error "floorplan: port $name has two places in the south pin groups"
+    }
+    set x [ord::dbu_to_microns [lindex $south_tracks $track]]
+    place_pin -pin_name $name -layer M5 -location [list $x 0] \
+      -pin_size [list [ord::dbu_to_microns $south_width] [ord::dbu_to_microns $south_length]] -force_to_die_boundary
+    lappend south_placed $name
+    incr track 2
+  }
+  puts [format "floorplan: %d %s pins on M5 from x = %.3f um, every 2 tracks" [llength $names] $group $first]
+}
+
+# Every signal port has its place
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] ne "SIGNAL" && [$bterm getSigType] ne "CLOCK"} {
     continue
   }
-  switch -regexp -- $name {
-    {^hdr_}                                     { }
-    {^ring_|^cfg_|^scan_in\[0\]|^scan_out\[0\]} { lappend south_west_pins $name }
-    default                                     { lappend south_east_pins $name }
+  if {![string match hdr_* $name] && [lsearch -exact $south_placed $name] < 0} {
+    error "floorplan: port $name has no place in the south pin groups"
   }
 }
-
-set south_gap0 [ord::dbu_to_microns [expr {$south_x0 - $macro_halo}]]
-set south_gap1 [ord::dbu_to_microns [expr {$south_x1 + $macro_halo}]]
-set_io_pin_constraint -pin_names $south_west_pins -region bottom:[expr {$core_margin + 1}]-$south_gap0
-set_io_pin_constraint -pin_names $south_east_pins \
-  -region bottom:$south_gap1-[expr {$die_width - $core_margin - 1}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -25,6 +25,21 @@ set pin_sides {
   {.}         south M5
 }
 
+# South pin groups from west to east, each with the x of its first pin
+# (um) and its pins in order. A group takes every second M5 track from
+# there, the pitch of the header pins. The places follow the logic that
+# each group serves, as the design plan derives them.
+set south_pin_groups [list \
+  clock 113.004 {core_clk} \
+  ring  167.004 [concat {scan_in[0]} \
+    [lmap bit {0 1 2 3 4 5 6 7} {format "ring_out_data\[%d\]" $bit}] \
+    {ring_out_start ring_out_valid ring_out_ready ring_in_ready ring_in_valid ring_in_start} \
+    [lmap bit {0 1 2 3 4 5 6 7} {format "ring_in_data\[%d\]" $bit}] \
+    {cfg_clk cfg_rst_n scan_out[0]}] \
+  test  175.020 [concat {core_rst_n test_mode scan_en} \
+    [lmap chain {1 2 3 4 5 6 7} {format "scan_in\[%d\]" $chain}] \
+    [lmap chain {1 2 3 4 5 6 7} {format "scan_out\[%d\]" $chain}]]]
+
 # ============================================================================
 # Scan
 # ============================================================================
