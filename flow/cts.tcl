@@ -146,6 +146,51 @@ if {$macro_branch} {
 # ============================================================================
 clock_tree_synthesis -buf_list $tech_clock_cells -max_skew $max_skew
 
+# ============================================================================
+# Root buffers
+# ============================================================================
+# The tree builder may leave a tree's first buffer between its port and
+# its registers, where the port drives the wire to it, or may hang several
+# buffers on the port. Each port gets one root buffer on the core's
+# nearest row beside it instead, the tree's own first buffer where there is
+# one, so that the top sees a port load of one pin and a short wire.
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach clock $design_clocks {
+  set bterm [$block findBTerm $clock]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "clock: no port $clock with a net"
+  }
+  set port_net [$bterm getNet]
+  set loads [$port_net getITerms]
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set root [[lindex $loads 0] getInst]
+  } else {
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $root_buffer_cell] clock_root_$clock]
+    set root_net [odb::dbNet_create $block clock_root_${clock}_net]
+    $root_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+    [$root findITerm A] connect $port_net
+    [$root findITerm Y] connect $root_net
+  }
+  set clock_root($clock) $root
+  set port_box [$bterm getBBox]
+  set master [$root getMaster]
+  set x [expr {([$port_box xMin] + [$port_box xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$port_box yMin] + [$port_box yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  puts [format "clock: %s port drove %d cells, root buffer %s (%s) beside it at (%.3f, %.3f) um" \
+    $clock [llength $loads] [$root getName] [$master getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+global_connect
+
 # The port budgets follow the tree from here, counted from the registers'
 # mean arrival, which the constraints take from the timer as they are read
 set ::clock_tree_built 1
@@ -637,6 +682,15 @@ check_macros
 check_supplies
 
 estimate_parasitics -placement
+# Distance of each root buffer from its port after legalization
+foreach clock $design_clocks {
+  set root $clock_root($clock)
+  set port_box [[$block findBTerm $clock] getBBox]
+  set root_box [$root getBBox]
+  set distance [expr {abs(([$root_box xMin] + [$root_box xMax] - [$port_box xMin] - [$port_box xMax]) / 2) \
+    + abs(([$root_box yMin] + [$root_box yMax] - [$port_box yMin] - [$port_box yMax]) / 2)}]
+  puts [format "clock: %s root buffer %s %.2f um from its port" $clock [$root getName] [ord::dbu_to_microns $distance]]
+}
 report_stage_timing 4_cts
 report_stage_clocks 4_cts
 report_stage_targets 4_cts $setup_reserve

@@ -12,6 +12,10 @@ set setup_reserve [block_setting SETUP_RESERVE_cts]
 set hold_margin   10
 set max_skew      40
 
+# A port on which the tree builder hangs several buffers gets this root
+# buffer beside it
+set root_buffer_cell BUFx12f_ASAP7_75t_L
+
 # ============================================================================
 # Macro clock branch
 # ============================================================================
