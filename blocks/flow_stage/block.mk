@@ -75,10 +75,10 @@ SEAM_REPEATER_CELL       := BUFx4f_ASAP7_75t_R
 # Skew that the top may leave between neighbouring copies' clock ports,
 # either way, in each mode (ps).
 # Least bound of the seam check, rounded down, less 5 ps for seam wires estimated from the pins, not extracted.
-SEAM_SKEW_func_core_clk  := 75
-SEAM_SKEW_func_cfg_clk   := 252
-SEAM_SKEW_shift_core_clk := 75
-SEAM_SKEW_shift_cfg_clk  := 252
+SEAM_SKEW_func_core_clk  := 82
+SEAM_SKEW_func_cfg_clk   := 154
+SEAM_SKEW_shift_core_clk := 82
+SEAM_SKEW_shift_cfg_clk  := 154
 
 # ============================================================================
 # Macros
