@@ -144,8 +144,9 @@ margin of 2.16 um on every side ("flow_stage: design plan", section 7).
 There is one pin for every bit of every port of the specification, 560 in
 all, each a 0.024 x 0.084 um shape at the die edge on a track of its
 layer. The north edge has no pin. The pins are listed below, with the
-spans from S9's abstract report and the two south groups from S9's final
-DEF.
+header spans from the abstract report and the south groups at the places
+that the floorplan script gives them ("flow_stage: design plan", section
+7.3).
 
 .. list-table::
    :header-rows: 1
@@ -165,18 +166,122 @@ DEF.
      - M4
      - 258
      - 84.432 to 109.128
-   * - ``ring_*``, ``cfg_clk``, ``cfg_rst_n``, ``scan_in[0]``,
-       ``scan_out[0]``
+   * - ``core_clk``
+     - south
+     - M5
+     - 1
+     - 112.992 to 113.016
+   * - ``scan_in[0]``, ``ring_out_*``, ``ring_in_*``, ``cfg_clk``,
+       ``cfg_rst_n``, ``scan_out[0]``
      - south
      - M5
      - 26
-     - 3.216 to 19.368
-   * - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``,
-       ``scan_in[1]`` to ``[7]``, ``scan_out[1]`` to ``[7]``
+     - 166.992 to 169.416
+   * - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[1]`` to
+       ``[7]``, ``scan_out[1]`` to ``[7]``
      - south
      - M5
-     - 18
-     - 161.712 to 203.208
+     - 17
+     - 175.008 to 176.568
+
+The south pins have fixed places, which the floorplan check's item
+``south_pin_places`` holds on the placed and the final database. Each pin
+lies on an M5 track, every second track within its group, and its centre
+is listed below (x from the die's south-west corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pin centre x (um)
+   * - ``core_clk``
+     - 113.004
+   * - ``scan_in[0]``
+     - 167.004
+   * - ``ring_out_data[0]``
+     - 167.100
+   * - ``ring_out_data[1]``
+     - 167.196
+   * - ``ring_out_data[2]``
+     - 167.292
+   * - ``ring_out_data[3]``
+     - 167.388
+   * - ``ring_out_data[4]``
+     - 167.484
+   * - ``ring_out_data[5]``
+     - 167.580
+   * - ``ring_out_data[6]``
+     - 167.676
+   * - ``ring_out_data[7]``
+     - 167.772
+   * - ``ring_out_start``
+     - 167.868
+   * - ``ring_out_valid``
+     - 167.964
+   * - ``ring_out_ready``
+     - 168.060
+   * - ``ring_in_ready``
+     - 168.156
+   * - ``ring_in_valid``
+     - 168.252
+   * - ``ring_in_start``
+     - 168.348
+   * - ``ring_in_data[0]``
+     - 168.444
+   * - ``ring_in_data[1]``
+     - 168.540
+   * - ``ring_in_data[2]``
+     - 168.636
+   * - ``ring_in_data[3]``
+     - 168.732
+   * - ``ring_in_data[4]``
+     - 168.828
+   * - ``ring_in_data[5]``
+     - 168.924
+   * - ``ring_in_data[6]``
+     - 169.020
+   * - ``ring_in_data[7]``
+     - 169.116
+   * - ``cfg_clk``
+     - 169.212
+   * - ``cfg_rst_n``
+     - 169.308
+   * - ``scan_out[0]``
+     - 169.404
+   * - ``core_rst_n``
+     - 175.020
+   * - ``test_mode``
+     - 175.116
+   * - ``scan_en``
+     - 175.212
+   * - ``scan_in[1]``
+     - 175.308
+   * - ``scan_in[2]``
+     - 175.404
+   * - ``scan_in[3]``
+     - 175.500
+   * - ``scan_in[4]``
+     - 175.596
+   * - ``scan_in[5]``
+     - 175.692
+   * - ``scan_in[6]``
+     - 175.788
+   * - ``scan_in[7]``
+     - 175.884
+   * - ``scan_out[1]``
+     - 175.980
+   * - ``scan_out[2]``
+     - 176.076
+   * - ``scan_out[3]``
+     - 176.172
+   * - ``scan_out[4]``
+     - 176.268
+   * - ``scan_out[5]``
+     - 176.364
+   * - ``scan_out[6]``
+     - 176.460
+   * - ``scan_out[7]``
+     - 176.556
 
 Each ``hdr_in`` bit and its ``hdr_out`` bit lie on the same M4 track, at
 the same y on the west and the east edge, so that the ``hdr_out`` pins of
