@@ -153,7 +153,8 @@ clock_tree_synthesis -buf_list $tech_clock_cells -max_skew $max_skew
 # its registers, where the port drives the wire to it, or may hang several
 # buffers on the port. Each port gets one root buffer on the core's
 # nearest row beside it instead, the tree's own first buffer where there is
-# one, so that the top sees a port load of one pin and a short wire.
+# one, so that the port's wire stays short in every run. Macro branch taps
+# that later choose the port's net are placed beside it as well.
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach clock $design_clocks {
