@@ -75,10 +75,10 @@ SEAM_REPEATER_CELL       := BUFx4f_ASAP7_75t_R
 # Skew that the top may leave between neighbouring copies' clock ports,
 # either way, in each mode (ps).
 # Least bound of the seam check, rounded down, less 5 ps for seam wires estimated from the pins, not extracted.
-SEAM_SKEW_func_core_clk  := 75
-SEAM_SKEW_func_cfg_clk   := 252
-SEAM_SKEW_shift_core_clk := 75
-SEAM_SKEW_shift_cfg_clk  := 252
+SEAM_SKEW_func_core_clk  := 82
+SEAM_SKEW_func_cfg_clk   := 154
+SEAM_SKEW_shift_core_clk := 82
+SEAM_SKEW_shift_cfg_clk  := 154
 
 # ============================================================================
 # Macros
@@ -130,6 +130,7 @@ CHECK_CASES := \
   floorplan_banks_swapped.tcl:FAIL..macro_rows \
   floorplan_pin_moved.tcl:FAIL..pin_sides \
   floorplan_pins_crossed.tcl:FAIL..header_pin_pairs \
+  floorplan_south_pin_moved.tcl:FAIL..south_pin_places \
   floorplan_chain_cut.tcl:FAIL..scan_chain_count \
   floorplan_m7_strap.tcl:FAIL..m7_bands_empty \
   floorplan_signal_wires.tcl:FAIL..routing_layers
