@@ -71,7 +71,7 @@ check-floorplan-final: $(FINAL_DB) $(FLOORPLAN_CHECK_INPUTS)
 # The project's own checks on the final layout and netlist
 own-checks-final: $(FINAL_DB) $(FINAL_GDS)
 	@failed=0; \
-	for target in check-floorplan-final check-targets \
+	for target in check-floorplan-final check-targets test-target-cases \
 	    "check-scan-shift SCAN_NETLIST=$(BUILD)/6_final.v" \
 	    "check-reset-known RESET_NETLISTS='$(SYNTH_NETLIST) $(BUILD)/6_final.v'" \
 	    "check-reset-paths RESET_PATHS_NETLIST=$(BUILD)/6_final.v" \

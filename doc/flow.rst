@@ -388,7 +388,7 @@ the block's, from ``block.mk`` (section 3) and ``setup.tcl``.
 
 ``make test`` runs the placement checks and the cases that need no more
 than the placed database. ``make signoff`` runs the rest on the final
-layout, the route cases among them.
+layout, the target and route cases among them.
 
 A route case is sourced by the stage through ``CASE_SCRIPT``, after the
 block's clock settings in the clock tree stage, before the router in both
