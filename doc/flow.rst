@@ -368,8 +368,8 @@ the block's, from ``block.mk`` (section 3) and ``setup.tcl``.
      - macros, supplies and constraints at the floorplan; the macro clock
        branch settings at the clock tree; M7 blockages, global-route
        overflow, timing near miss, signal layers and detailed route
-       violations at routing; overflow and violations of the ECO's reroute;
-       row gaps and DRC after fill
+       violations at routing; the ECO's margins, and overflow and
+       violations of its reroute; row gaps and DRC after fill
      - ``test-layout-cases``, ``test-route-cases``
    * - ``check-targets``
      - setup reserves and hold, SLVT share, cell lists, M7 use, size, port
@@ -420,7 +420,9 @@ of the gates that count routing faults are listed below.
 With four threads, ``make test-route-cases`` took 19 minutes for its nine
 routing, ECO and final cases. Of these, ``eco_blocked_pins.tcl`` took 5.5
 minutes, as the router searches for about three minutes before it leaves
-the blocked pin. Of the two clock tree cases, ``cts_branch_unset.tcl``
+the blocked pin. ``eco_margin_unset.tcl`` (the block's slew margin left
+unset) stops once the routed block is timed, in under three minutes. Of
+the two clock tree cases, ``cts_branch_unset.tcl``
 (the block's advance left unset) stops within 2 seconds, and
 ``cts_branch_outside.tcl`` (a tolerance of 0.1 ps, under a group's pin
 spread) stops after the branch's passes, in about 100 seconds.

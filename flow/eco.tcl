@@ -54,7 +54,6 @@ tee -quiet -variable slew_report {report_check_types -max_slew -digits 2}
 if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $slew_report -> slew_pin slew_limit slew slew_slack]} {
   error "eco: the slew report holds no pin"
 }
-set slew_short [expr {$slew_slack < $slew_limit * $slew_margin / 100.0}]
 read_constraints
 
 # A test case may disturb the routed block or the repair settings here to
@@ -62,6 +61,13 @@ read_constraints
 if {[info exists ::env(CASE_SCRIPT)]} {
   source $::env(CASE_SCRIPT)
 }
+
+foreach name {setup_margin hold_margin slew_margin} {
+  if {![info exists $name]} {
+    error "eco: the block repairs the routed block but sets no $name"
+  }
+}
+set slew_short [expr {$slew_slack < $slew_limit * $slew_margin / 100.0}]
 
 # ============================================================================
 # Repair

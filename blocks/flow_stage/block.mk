@@ -173,6 +173,7 @@ ROUTE_CASES := \
   route_blocked_pins.tcl:detailed:route:.[0-9]+.routing.violations.left \
   eco_overflow.tcl:eco:eco:.the.incremental.global.route.overflows.by \
   eco_blocked_pins.tcl:eco:eco:.[0-9]+.routing.violations.left \
+  eco_margin_unset.tcl:eco:eco:.the.block.repairs.the.routed.block.but.sets.no.slew_margin \
   final_row_gap.tcl:final:fill:.1.gaps.left.in.the.rows \
   final_short.tcl:final:route:.[0-9]+.violations.after.fill \
   cts_branch_outside.tcl:cts:clock:.[0-9]+.macro.branches.end.outside.their.tolerance
