@@ -282,6 +282,19 @@ report folder and to its log. A last line says ``converged`` when every
 pin of every branch lies within its tolerance. Otherwise the stage stops
 with the number of branches outside.
 
+After the stage's repair, each branch's band of advance is measured on
+the stage's own timing. Its edges are the lowest and highest advance of
+the branch's pins at which every path into and out of their macros keeps
+the setup reserve at the slow corner and the hold margin at the slow and
+fast corners in both modes. A path into a macro loses setup and gains
+hold as the advance grows, and a path out of it does the opposite. At the
+fast corner a slack moves by the pin's fast advance for each ps of its
+slow one, and paths under ``set_max_delay`` are left out. The report adds
+each band, its half band (from the branch's advance setting to the nearer
+edge) and the path classes that set its edges. The stage stops, before
+it writes its database, when a branch's tolerance is wider than its half
+band.
+
 The scan ports are ``scan_in``, ``scan_out`` and ``scan_en`` and the supply
 nets ``VDD`` and ``VSS`` in every block.
 
@@ -366,10 +379,11 @@ the block's, from ``block.mk`` (section 3) and ``setup.tcl``.
      - ``test-layout-cases``
    * - stage gates
      - macros, supplies and constraints at the floorplan; the macro clock
-       branch settings at the clock tree; M7 blockages, global-route
-       overflow, timing near miss, signal layers and detailed route
-       violations at routing; the ECO's margins, and overflow and
-       violations of its reroute; row gaps and DRC after fill
+       branch settings, and the tolerance against the bands, at the clock
+       tree; M7 blockages, global-route overflow, timing near miss, signal
+       layers and detailed route violations at routing; the ECO's margins,
+       and overflow and violations of its reroute; row gaps and DRC after
+       fill
      - ``test-layout-cases``, ``test-route-cases``
    * - ``check-targets``
      - setup reserves and hold, SLVT share, cell lists, M7 use, size, port
@@ -422,7 +436,10 @@ routing, ECO and final cases. Of these, ``eco_blocked_pins.tcl`` took 5.5
 minutes, as the router searches for about three minutes before it leaves
 the blocked pin. ``eco_margin_unset.tcl`` (the block's slew margin left
 unset) stops once the routed block is timed, in under three minutes. Of
-the two clock tree cases, ``cts_branch_unset.tcl``
-(the block's advance left unset) stops within 2 seconds, and
+the three clock tree cases, ``cts_branch_unset.tcl`` (the block's
+advance left unset) stops within 2 seconds,
 ``cts_branch_outside.tcl`` (a tolerance of 0.1 ps, under a group's pin
-spread) stops after the branch's passes, in about 100 seconds.
+spread) stops after the branch's passes, in about 100 seconds, and
+``cts_tolerance_over_band.tcl`` (a tolerance of 20 ps, over the action
+memory's half band of about 15 ps) stops after the repair, in about four
+minutes.

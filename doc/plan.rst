@@ -363,7 +363,8 @@ The tolerance is derived from the macros' windows at the grade's period.
 An advance *A* of a macro clock pin on the registers' mean takes *A* from
 the setup slack of the address and write-data paths into the macro, and
 gives it to the read paths out of it and to hold into it. At the fast
-corner a pin's advance is about 0.6 of its slow one. A branch's band of
+corner a pin's advance is 0.50 to 0.82 of its slow one (S9's clock tree
+stage), and a slack at FF moves by that ratio. A branch's band of
 advance is bounded above by the worst setup into its macros at SS less
 the clock tree's 70 ps reserve, and below by the read paths' setup at the
 same reserve and by hold into the macros at FF with the stage's 10 ps
@@ -412,15 +413,58 @@ F3b at 1.111 ns, with the branches trimmed.
 
 The narrowest band around the 50 ps aim is the action memory's, whose
 hold bounds it 15.2 ps below the aim, so the tolerance is 15 ps at every
-pin. The bounds are read after the stage's repair, which answers to the
-advance, so they are measured again when the period or the floorplan
-changes. In run F1, before the packet buffer's write flag was copied per
-macro, its mask paths bounded the buffer's advance at 19.6 ps, and an
-advance of its own (13 ps) was tried and dropped (run F3a). In F3b the
-eleven branches end 46.1 to 56.2 ps ahead of the registers' mean at the
-clock tree stage, within 6.2 ps of the aim. Each stage's clock line and
-the clock tree stage's report give the range and each branch's error,
-tap and trim.
+pin. In run F1, before the packet buffer's write flag was copied per macro,
+its mask paths bounded the buffer's advance at 19.6 ps, and an advance of
+its own (13 ps) was tried and dropped (run F3a). In F3b the eleven
+branches end 46.1 to 56.2 ps ahead of the registers' mean at the clock
+tree stage, within 6.2 ps of the aim. Each stage's clock line and the
+clock tree stage's report give the range and each branch's error, tap,
+trim and band.
+
+The bounds are read after the stage's repair, which answers to the
+advance, and they move with the period and the floorplan. The clock tree
+stage therefore measures each branch's band on its own layout once the
+repair is done, from the worst path of each class at each pin of the
+branch, with hold out of the macros at SS and FF as a fourth bound. Its
+branch report gives the band, the half band (from the aim to the nearer
+edge) and the two path classes that set the edges. The stage stops when
+a branch's tolerance is wider than its half band. The bands that the
+stage gave on S9's clock tree layout are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Macros
+     - Band of advance (ps)
+     - Half band (ps)
+     - Set by
+   * - 0
+     - Packet buffer 2 and 3
+     - 19.7 to 199.4
+     - 30.3
+     - hold into at FF, setup into at SS
+   * - 1
+     - Packet buffer 0 and 1
+     - 26.1 to 222.2
+     - 23.9
+     - hold into at FF, hold out of at SS
+   * - 2 to 9
+     - Context banks, 16 macros
+     - -9.2 to 150.7 in branch 8, the narrowest
+     - 59.2 to 110.8
+     - hold into at FF, setup into or hold out of at SS
+   * - 10
+     - Action memory
+     - 34.7 to 86.9
+     - 15.3
+     - hold into at FF, setup into at SS
+
+These agree with F3b's bands within 0.1 ps, except that hold out of
+packet buffer 0 and 1 now sets the top of branch 1. The 15 ps tolerance
+lies 0.3 ps inside the action memory's half band, so the stage stops on a
+layout that leaves that macro a little less hold at FF, until the
+tolerance is derived again.
 
 The enable budget is counted from the launching register's clock to the
 gate's ``ENA`` pin at SS. The table takes the worst gate of run G1 after

@@ -205,6 +205,12 @@ proc pin_arrival {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
+proc write_lines {path lines} {
+  set file [open $path w]
+  puts $file [join $lines "\n"]
+  close $file
+}
+
 # Tree net for a branch at x y, arriving close to the aim once the wire to
 # the pins is added, the nearer the better
 proc branch_source {x y aim} {
@@ -564,18 +570,19 @@ if {$macro_branch} {
   }
   global_connect
 
-  # Final error of each branch against its own tolerance, on every pin
-  set report [open $report_dir/4_cts_macro_branches.rpt w]
-  puts $report [format "Macro clock branches of %s, slow corner" $macro_branch_clock]
-  puts $report [format "Registers' mean arrival %.1f ps, advance %s ps within %s ps, up to %d passes and %d trim passes" \
-    $register_arrival $macro_clock_advance $macro_clock_tolerance $macro_branch_passes $macro_trim_passes]
+  # Final error of each branch against its own tolerance, on every pin. The
+  # report's table waits for the bands after the repair, unless a branch
+  # ends outside and the stage stops here.
+  set report_head [list [format "Macro clock branches of %s, slow corner" $macro_branch_clock] \
+    [format "Registers' mean arrival %.1f ps, advance %s ps within %s ps, up to %d passes and %d trim passes" \
+      $register_arrival $macro_clock_advance $macro_clock_tolerance $macro_branch_passes $macro_trim_passes]]
   foreach {pattern pattern_advance pattern_tolerance} $macro_clock_exceptions {
-    puts $report [format "Macros %s: advance %s ps within %s ps" $pattern $pattern_advance $pattern_tolerance]
+    lappend report_head [format "Macros %s: advance %s ps within %s ps" $pattern $pattern_advance $pattern_tolerance]
   }
-  puts $report [format "Trim: tap size and up to %d %s at the branch end" $macro_trim_limit $macro_trim_cell]
-  puts $report ""
-  puts $report [format "%-6s  %4s  %-18s  %-14s  %10s  %9s  %-12s  %6s  %-7s  %s" \
+  lappend report_head [format "Trim: tap size and up to %d %s at the branch end" $macro_trim_limit $macro_trim_cell] ""
+  set report_columns [format "%-6s  %4s  %-18s  %-14s  %10s  %9s  %-12s  %6s  %-7s  %-20s" \
     branch pins "arrival (ps)" "advance (ps)" "error (ps)" tolerance trim passes result source]
+  set report_rows {}
   set macro_arrivals {}
   set outside 0
   for {set index 0} {$index < [llength $branches]} {incr index} {
@@ -594,7 +601,7 @@ if {$macro_branch} {
     set advance_span [format "%.1f to %.1f" [expr {$register_arrival - [lindex $arrivals end]}] \
       [expr {$register_arrival - [lindex $arrivals 0]}]]
     set trim [format "%s+%d" [regsub {_ASAP7.*} [dict get $branch tap_cell] {}] [llength [dict get $branch trims]]]
-    puts $report [format "%6d  %4d  %-18s  %-14s  %+10.1f  %9s  %-12s  %6d  %-7s  %s" \
+    lappend report_rows [format "%6d  %4d  %-18s  %-14s  %+10.1f  %9s  %-12s  %6d  %-7s  %-20s" \
       $index [llength [dict get $branch group]] $span $advance_span $error $tolerance $trim \
       [dict get $branch aims] $result $source]
     puts [format "clock: macro branch %d, %d pins at %s ps, advance %s ps, error %+.1f ps, trim %s, %s the tolerance of %s ps, from %s" \
@@ -610,11 +617,11 @@ if {$macro_branch} {
     set summary [format "did not converge: %d branches outside their tolerance after %d passes and %d trim passes" \
       $outside $passes_used $trim_passes]
   }
-  puts $report ""
-  puts $report "Result: $summary"
-  close $report
   puts "clock: macro branches $summary"
   if {$outside > 0} {
+    write_lines $report_dir/4_cts_macro_branches.rpt \
+      [concat $report_head [list [string trimright $report_columns]] [lmap row $report_rows {string trimright $row}] \
+        [list "" "Result: $summary"]]
     error "clock: $outside macro branches end outside their tolerance, see 4_cts_macro_branches.rpt"
   }
 }
@@ -640,5 +647,149 @@ estimate_parasitics -placement
 report_stage_timing 4_cts
 report_stage_clocks 4_cts
 report_stage_targets 4_cts $setup_reserve
+
+# ============================================================================
+# Bands of advance of the macro branches
+# ============================================================================
+# Moving a macro clock pin a ps further ahead takes a from the setup of the
+# paths into its macro and from hold out of it, and gives a to setup out of
+# it and hold into it. A branch's band is the advance of its pins over which
+# every such path keeps the setup reserve at the slow corner and the hold
+# margin at the slow and fast corners in both modes. At the fast corner a
+# slack moves by the pin's fast advance for each ps of its slow one. Paths
+# under set_max_delay ignore the clock latency, so they are left out.
+proc pin_worst {key slack} {
+  upvar worst worst
+  if {![info exists worst($key)] || $slack < $worst($key)} {
+    set worst($key) $slack
+  }
+}
+
+proc mean_arrival {pins property} {
+  return [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin $property}]] / [llength $pins]}]
+}
+
+if {$macro_branch} {
+  set register_pins [all_registers -clock $macro_branch_clock -clock_pins]
+  set slow_mean [mean_arrival $register_pins arrival_max_rise]
+  set fast_mean [mean_arrival $register_pins arrival_min_rise]
+  set band_checks {slow max}
+  foreach scene $timing_scenes {
+    if {[regexp {(^|_)(slow|fast)$} $scene]} {
+      lappend band_checks $scene min
+    }
+  }
+
+  set band_rows {}
+  set narrowest {}
+  set wide {}
+  for {set index 0} {$index < [llength $branches]} {incr index} {
+    set branch [lindex $branches $index]
+    set pin_names [lmap iterm [dict get $branch group] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    set macros [lsort -unique [lmap iterm [dict get $branch group] {[$iterm getInst] getName}]]
+    array unset worst
+
+    # Worst slack of each pin's paths, by direction and scene
+    foreach {scene delay} $band_checks {
+      foreach macro $macros {
+        set inputs [get_pins -filter "direction == input" $macro/*]
+        foreach end [find_timing_paths -to $inputs -path_delay $delay -scenes $scene \
+                       -group_path_count [llength $inputs] -endpoint_path_count 1] {
+          if {![$end is_check]} {
+            continue
+          }
+          set pin [get_full_name [[$end target_clk_path] pin]]
+          if {[lsearch -exact $pin_names $pin] >= 0} {
+            pin_worst "into $scene $delay $pin" [get_property $end slack]
+          }
+        }
+      }
+      foreach pin $pin_names {
+        foreach end [find_timing_paths -from [get_pins $pin] -path_delay $delay -scenes $scene \
+                       -group_path_count 100 -endpoint_path_count 1] {
+          if {![$end is_path_delay]} {
+            pin_worst "out $scene $delay $pin" [get_property $end slack]
+          }
+        }
+      }
+    }
+    if {[array size worst] == 0} {
+      error "clock: no timed path into or out of the macros of branch $index"
+    }
+
+    # Bounds of each pin, and the branch's band where all of them hold
+    set low -Inf
+    set high Inf
+    set low_by none
+    set high_by none
+    foreach pin $pin_names {
+      set advance [expr {$slow_mean - [get_property [get_pins $pin] arrival_max_rise]}]
+      set fast_advance [expr {$fast_mean - [get_property [get_pins $pin] arrival_min_rise]}]
+      set fast_scale [expr {$advance > 0 ? $fast_advance / $advance : 1.0}]
+      foreach {scene delay} $band_checks {
+        set scale [expr {[string match *fast $scene] ? $fast_scale : 1.0}]
+        set check [expr {$delay eq "max" ? "setup" : "hold"}]
+        set margin [expr {$delay eq "max" ? $setup_reserve : $hold_margin}]
+        foreach direction {into out} {
+          set key "$direction $scene $delay $pin"
+          if {![info exists worst($key)]} {
+            continue
+          }
+          set room [expr {($worst($key) - $margin) / $scale}]
+          if {($direction eq "into") == ($check eq "setup")} {
+            if {$advance + $room < $high} {
+              set high [expr {$advance + $room}]
+              set high_by "$check $direction $scene"
+            }
+          } elseif {$advance - $room > $low} {
+            set low [expr {$advance - $room}]
+            set low_by "$check $direction $scene"
+          }
+        }
+      }
+    }
+    set aim [dict get $branch advance]
+    set half [expr {min($aim - $low, $high - $aim)}]
+    set tolerance [dict get $branch tolerance]
+    if {$tolerance > $half} {
+      lappend wide [list $index $tolerance $half]
+    }
+    if {[llength $narrowest] == 0 || $half < [lindex $narrowest 1]} {
+      set narrowest [list $index $half]
+    }
+    set band [format "%s to %s" [expr {$low == -Inf ? "none" : [format %.1f $low]}] \
+      [expr {$high == Inf ? "none" : [format %.1f $high]}]]
+    lappend band_rows [format "%-16s  %9.1f  %s, %s" $band $half $low_by $high_by]
+    puts [format "clock: macro branch %d, band of advance %s ps, half band %.1f ps, bounded by %s and %s" \
+      $index $band $half $low_by $high_by]
+  }
+
+  lassign $narrowest narrowest_index narrowest_half
+  set band_summary [format "narrowest half band %.1f ps at branch %d" $narrowest_half $narrowest_index]
+  if {[llength $wide] == 0} {
+    append band_summary ", every tolerance within its branch's half band"
+  } else {
+    lassign [lindex [lsort -real -index 3 [lmap entry $wide {list {*}$entry [expr {[lindex $entry 2] - [lindex $entry 1]}]}]] 0] \
+      wide_index wide_tolerance wide_half
+    append band_summary [format ", %d of %d branches with a tolerance wider than their half band" \
+      [llength $wide] [llength $branches]]
+  }
+  puts "clock: macro branch bands, $band_summary"
+
+  set rows {}
+  for {set index 0} {$index < [llength $branches]} {incr index} {
+    lappend rows "[lindex $report_rows $index]  [lindex $band_rows $index]"
+  }
+  write_lines $report_dir/4_cts_macro_branches.rpt [concat $report_head \
+    [list [format "%s  %-16s  %9s  %s" $report_columns "band (ps)" "half band" "bounded by"]] $rows \
+    [list "" "Result: $summary" \
+      [format "Bands after repair, setup reserve %s ps at slow, hold margin %s ps at slow and fast, both modes: %s" \
+        $setup_reserve $hold_margin $band_summary]]]
+  if {[llength $wide] > 0} {
+    error [format "clock: the tolerance of %s ps is wider than the half band of advance of branch %d, %.1f ps, see 4_cts_macro_branches.rpt" \
+      $wide_tolerance $wide_index $wide_half]
+  }
+}
+
 report_design_area
 write_stage

@@ -176,4 +176,5 @@ ROUTE_CASES := \
   eco_margin_unset.tcl:eco:eco:.the.block.repairs.the.routed.block.but.sets.no.slew_margin \
   final_row_gap.tcl:final:fill:.1.gaps.left.in.the.rows \
   final_short.tcl:final:route:.[0-9]+.violations.after.fill \
-  cts_branch_outside.tcl:cts:clock:.[0-9]+.macro.branches.end.outside.their.tolerance
+  cts_branch_outside.tcl:cts:clock:.[0-9]+.macro.branches.end.outside.their.tolerance \
+  cts_tolerance_over_band.tcl:cts:clock:.the.tolerance.of.20.ps.is.wider.than.the.half.band.of.advance
