@@ -467,8 +467,10 @@ layout that leaves that macro a little less hold at FF, until the
 tolerance is derived again.
 
 The enable budget is counted from the launching register's clock to the
-gate's ``ENA`` pin at SS. The table takes the worst gate of run G1 after
-routing, a write gate of context bank 0 fed from the W stage's valid.
+gate's ``ENA`` pin at SS. The table takes the worst gate of run S9 at
+1.111 ns, on its final layout with the flow's extraction, a write gate of
+packet buffer macro 2 fed from that macro's copy of the write flag
+(``u_ingress.i1_write[2]``).
 
 .. list-table::
    :header-rows: 1
@@ -476,29 +478,33 @@ routing, a write gate of context bank 0 fed from the W stage's valid.
    * - Item
      - Time (ps)
    * - Period
-     - 1,176
+     - 1,111
    * - Setup uncertainty
      - -35
-   * - Gate clock pin ahead of the launching register's clock (131.3
-       against 281.2 ps)
-     - -149.9
+   * - Gate clock pin ahead of the launching register's clock (139.3
+       against 295.1 ps)
+     - -155.8
    * - Clock reconvergence pessimism removed
-     - +7.4
+     - 0.0
    * - Gate setup (ICGx5 ``ENA``, at 151 ps of enable slew)
-     - -90.6
+     - -90.7
    * - Left for clock-to-output and the enable's logic and wire
-     - 907.9
+     - 829.5
 
-The enable takes 673.7 ps there, through the bank decode and the repeaters
-of the bank's write enable, which also drives 256 mask pins, so the gate
-meets setup by 234.2 ps. This is about 140 ps less than into a macro's own
-enable pin, which the same signal drives. The worst read gate and the
-action memory's gate meet setup by 281.1 ps and 259.3 ps. Hold at a gate is
-met by construction, because its clock arrives before the launching
-registers' and its hold time is negative. At the 1.111 ns grade the period
-row is 65 ps shorter. In clock tree trials on the placement of run F1,
-the worst gate enable met setup by 107.8 ps with the gates where the
-placer had left them, and by 131.0 ps with each gate 1.5 um off its
+The enable takes 714.7 ps there, through the repeaters of the flag's copy,
+which also drive the macro's write enable and mask pins, so the gate meets
+setup by 114.8 ps. This is about 107 ps less than into the macro's own
+write enable pin (221.4 ps), which the same signal drives. The gate's
+branch taps the clock port's net, so its clock path shares nothing with
+the register's but the port, and no pessimism is removed. The sign-off
+command times the same path at 109.9 ps, the block's worst setup at SS.
+The worst read gate and the action memory's gate meet setup by 244.2 ps
+and 206.5 ps. Hold at a gate is met by construction, because its clock
+arrives before the launching registers' and its hold time is negative.
+At 1.176 ns the worst gate of run G1, a write gate of context bank 0, met
+setup by 234.2 ps. In clock tree trials on the placement of run F1 at
+1.111 ns, the worst gate enable met setup by 107.8 ps with the gates where
+the placer had left them, and by 131.0 ps with each gate 1.5 um off its
 macro's pin edge.
 
 A gate holds no state beyond one cycle, since its latch follows the enable
