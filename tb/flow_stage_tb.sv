@@ -10,15 +10,25 @@ module flow_stage_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  real  core_period = 1.176;
-  logic core_clk    = 1'b0;
-  logic cfg_clk     = 1'b0;
+  localparam longint CFG_PERIOD_PS = 10000;
 
+  real    core_period = 1.176;
+  longint core_period_ps;
+  logic   core_clk    = 1'b0;
+  logic   cfg_clk     = 1'b0;
+
+  // Half of an odd period in ps would round at the 1 ps precision (1.112 ns
+  // driven for 1.111), so the two halves differ by 1 ps and the period is
+  // driven exactly.
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.176;
+    core_period_ps = longint'(core_period * 1000.0);
     /* verilator lint_off ZERODLY */
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(real'(core_period_ps / 2) / 1000.0) core_clk = 1'b1;
+      #(real'(core_period_ps - core_period_ps / 2) / 1000.0) core_clk = 1'b0;
+    end
     /* verilator lint_on ZERODLY */
   end
 
@@ -26,7 +36,7 @@ module flow_stage_tb;
   // core clock's
   initial begin
     #3.7;
-    forever #5.0 cfg_clk = ~cfg_clk;
+    forever #(real'(CFG_PERIOD_PS / 2) / 1000.0) cfg_clk = ~cfg_clk;
   end
 
   // ==========================================================================
@@ -682,15 +692,69 @@ module flow_stage_tb;
     @(posedge cfg_clk);
   endtask
 
-  // Access timing (section 5.5), in edges after the one that takes the last
-  // byte of a request, or after its capture
-  localparam int CAPTURE_CFG_EDGES      = 1;
-  localparam int CAPTURE_CORE_EDGES     = 4;
-  localparam int INGRESS_CLOSE_EDGES    = 3;
-  localparam int RESPONSE_EDGES         = 6;
-  localparam int MACRO_RESPONSE_EDGES   = 7;
-  localparam int CLEAR_RESPONSE_EDGES   = 22;
-  localparam int FLOWING_RESPONSE_EDGES = 7;
+  // Access steps (section 5.5), in edges of the step's clock. A step of N or
+  // N+1 edges through a synchronizer is given as N+1.
+  localparam int CAPTURE_CFG_EDGES   = 1;
+  localparam int CAPTURE_CORE_EDGES  = 4;
+  localparam int INGRESS_CLOSE_EDGES = 3;
+  localparam int ISSUE_STOP_EDGES    = 2;
+  localparam int ACCESS_EDGES        = 4;
+  localparam int CLEAR_ACCESS_EDGES  = 6;
+  localparam int MACRO_END_EDGES     = 3;
+  localparam int CLEAR_END_EDGES     = 130;
+  localparam int RESPONSE_CFG_EDGES  = 6;
+
+  // Register access behind flowing vectors
+  localparam int PIPELINE_EXIT_EDGES = 6;
+  localparam int EMPTY_ACCESS_EDGES  = 2;
+
+  // Both clocks move on the 1 ps grid, so an edge that does not meet a
+  // change comes at least 1 ps after it
+  localparam longint TIME_STEP_PS = 1;
+
+  // Response edges after edge n
+  typedef struct {
+    int first;
+    int last;
+  } edge_window_t;
+
+  // A synchronized step ends on the first edge later than N-1 periods after
+  // the change, so an access that ends end_ps after edge n+1 is answered on
+  // edge n+6 plus the whole cfg_clk periods in end_ps.
+  function automatic int response_edge(longint end_ps);
+    return CAPTURE_CFG_EDGES + int'(end_ps / CFG_PERIOD_PS) + RESPONSE_CFG_EDGES - 1;
+  endfunction
+
+  // Window over every phase for an access that ends least to most core_clk
+  // edges after its capture. The capture follows edge n+1 by more than two
+  // core_clk periods and by at most three.
+  function automatic edge_window_t access_window(int least, int most);
+    edge_window_t window;
+    longint       earliest_ps;
+    longint       latest_ps;
+    earliest_ps  = longint'(CAPTURE_CORE_EDGES - 2 + least) * core_period_ps + TIME_STEP_PS;
+    latest_ps    = longint'(CAPTURE_CORE_EDGES - 1 + most) * core_period_ps;
+    window.first = response_edge(earliest_ps);
+    window.last  = response_edge(latest_ps);
+    return window;
+  endfunction
+
+  function automatic edge_window_t register_window();
+    return access_window(ACCESS_EDGES, ACCESS_EDGES);
+  endfunction
+
+  function automatic edge_window_t macro_window();
+    return access_window(ACCESS_EDGES + MACRO_END_EDGES, ACCESS_EDGES + MACRO_END_EDGES);
+  endfunction
+
+  function automatic edge_window_t clear_window();
+    return access_window(CLEAR_ACCESS_EDGES + CLEAR_END_EDGES, CLEAR_ACCESS_EDGES + CLEAR_END_EDGES);
+  endfunction
+
+  // Last issue, pipeline exit, access
+  function automatic edge_window_t flowing_window();
+    return access_window(ACCESS_EDGES, ISSUE_STOP_EDGES + PIPELINE_EXIT_EDGES + EMPTY_ACCESS_EDGES);
+  endfunction
 
   // Returns once the core side has captured the request whose last byte the
   // current cfg_clk edge took
@@ -702,7 +766,7 @@ module flow_stage_tb;
   // One request through the scoreboard, with the edges from the one that
   // takes its last byte to the first that offers its response
   task automatic timed_request(logic [3:0] command, logic [15:0] addr, logic [31:0] data,
-                               int first, int last);
+                               edge_window_t window);
     logic [31:0] ignored;
     longint      count;
     int          edges;
@@ -720,9 +784,9 @@ module flow_stage_tb;
         end
       end
     join
-    if (edges < first || edges > last)
+    if (edges < window.first || edges > window.last)
       fail($sformatf("command %0h at %04h: first response byte offered %0d edges after the last request byte, expected %0d to %0d (section 5.5)",
-                     command, addr, edges, first, last));
+                     command, addr, edges, window.first, window.last));
   endtask
 
   // A read outside the scoreboard, for values that only the ports can settle
@@ -1533,31 +1597,31 @@ module flow_stage_tb;
     section("access timing");
     // Register, macro and clear accesses to an empty block, then register
     // writes while vectors flow into a ready sink
-    timed_request(CMD_READ, ADDR_GLOBAL, 32'h0, RESPONSE_EDGES, RESPONSE_EDGES);
-    timed_request(CMD_WRITE, ADDR_GLOBAL + 16'd1, rng.next(), RESPONSE_EDGES, RESPONSE_EDGES);
-    timed_request(CMD_READ, ADDR_VECTORS_IN, 32'h0, RESPONSE_EDGES, RESPONSE_EDGES);
-    timed_request(CMD_WRITE, ADDR_INFO, rng.next(), RESPONSE_EDGES, RESPONSE_EDGES);
-    timed_request(CMD_READ, 16'h0040, 32'h0, RESPONSE_EDGES, RESPONSE_EDGES);
-    timed_request(CMD_READ, ADDR_TRANSITION + 16'd6, 32'h0, RESPONSE_EDGES, RESPONSE_EDGES);
-    timed_request(CMD_WRITE, ADDR_TRANSITION + 16'd7, rng.next(), RESPONSE_EDGES, RESPONSE_EDGES);
-    timed_request(CMD_WRITE, ADDR_ACTION + 16'(8*3), rng.next(), RESPONSE_EDGES, RESPONSE_EDGES);
-    timed_request(CMD_READ, ADDR_ACTION + 16'(8*3 + 2), 32'h0, MACRO_RESPONSE_EDGES,
-                  MACRO_RESPONSE_EDGES);
-    timed_request(CMD_WRITE, ADDR_ACTION + 16'(8*3 + 7), rng.next(), MACRO_RESPONSE_EDGES,
-                  MACRO_RESPONSE_EDGES);
-    timed_request(CMD_WRITE, ADDR_CONTEXT_INDEX, rng.next(), MACRO_RESPONSE_EDGES,
-                  MACRO_RESPONSE_EDGES);
-    timed_request(CMD_WRITE, ADDR_HASH_SEED, rng.next(), CLEAR_RESPONSE_EDGES, CLEAR_RESPONSE_EDGES);
+    $display("access windows at core_clk %0d ps: register %0d to %0d, macro %0d to %0d, clear %0d to %0d, flowing %0d to %0d",
+             core_period_ps, register_window().first, register_window().last,
+             macro_window().first, macro_window().last, clear_window().first, clear_window().last,
+             flowing_window().first, flowing_window().last);
+    timed_request(CMD_READ, ADDR_GLOBAL, 32'h0, register_window());
+    timed_request(CMD_WRITE, ADDR_GLOBAL + 16'd1, rng.next(), register_window());
+    timed_request(CMD_READ, ADDR_VECTORS_IN, 32'h0, register_window());
+    timed_request(CMD_WRITE, ADDR_INFO, rng.next(), register_window());
+    timed_request(CMD_READ, 16'h0040, 32'h0, register_window());
+    timed_request(CMD_READ, ADDR_TRANSITION + 16'd6, 32'h0, register_window());
+    timed_request(CMD_WRITE, ADDR_TRANSITION + 16'd7, rng.next(), register_window());
+    timed_request(CMD_WRITE, ADDR_ACTION + 16'(8*3), rng.next(), register_window());
+    timed_request(CMD_READ, ADDR_ACTION + 16'(8*3 + 2), 32'h0, macro_window());
+    timed_request(CMD_WRITE, ADDR_ACTION + 16'(8*3 + 7), rng.next(), macro_window());
+    timed_request(CMD_WRITE, ADDR_CONTEXT_INDEX, rng.next(), macro_window());
+    timed_request(CMD_WRITE, ADDR_HASH_SEED, rng.next(), clear_window());
     timed_request(CMD_WRITE, ADDR_KEY_SELECT + 16'(KEY_BYTES - 1), sb.latest().key_select[KEY_BYTES - 1],
-                  CLEAR_RESPONSE_EDGES, CLEAR_RESPONSE_EDGES);
+                  clear_window());
     flows = new(sb.latest().key_select);
     flows.add_random(rng, 16);
     sink_mode = SINK_READY;
     send_auto(flows, 100000);
     for (int i = 0; i < 8; i++) begin
       core_cycles(20 + rng.below(40));
-      timed_request(CMD_WRITE, ADDR_GLOBAL + 16'(i), rng.next(), RESPONSE_EDGES,
-                    FLOWING_RESPONSE_EDGES);
+      timed_request(CMD_WRITE, ADDR_GLOBAL + 16'(i), rng.next(), flowing_window());
     end
     auto_remaining = 0;
     drain();
@@ -3063,7 +3127,8 @@ module flow_stage_tb;
     rng = new(seed);
     u_ring.rng = new(seed ^ 32'h5A5A_0001);
     sb  = new();
-    $display("flow_stage_tb: test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period);
+    $display("flow_stage_tb: test %s, seed %0d, core_clk %0.3f ns", test_name, seed,
+             real'(core_period_ps) / 1000.0);
 
     fork
       begin
