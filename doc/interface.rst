@@ -672,7 +672,8 @@ takes the last byte of a request that the node consumes. The node raises
 the request to the core side on edge ``n+1``. The request and the
 acknowledge that ends the access each pass a two-stage synchronizer of the
 receiving clock, so each is seen on the second or third receiving edge after
-it changes, the third when the first edge meets the change. The bounds
+it changes, the third when the first edge meets the change. In time, that is
+the first receiving edge later than one period after the change. The bounds
 below hold while the core is out of reset and sweep, and while the core side
 is not still making an access that it captured before a ring reset (4.4).
 A register access below is any access other than an ACTION read, an ACTION
@@ -730,23 +731,52 @@ edges of the clock named, from the step in the second column.
      -
      - 5 or 6
 
-Over every phase of the two clocks, the capture therefore follows edge ``n``
-by at most one ``cfg_clk`` and four ``core_clk`` cycles (14.4 ns at
-1.111 ns, 14.7 ns at 1.176 ns). The first response byte of a register
-access to an empty pipeline follows the capture by at most four
-``core_clk`` and six ``cfg_clk`` cycles (64.4 or 64.7 ns). At either
-``core_clk`` period of section 1 such an access ends within eight
-``core_clk`` cycles (8.9 or 9.41 ns) of edge ``n+1``, before edge ``n+2``
-in every phase, and its first response byte is offered from edge ``n+6``.
-That of an ACTION read, an ACTION word 7 write or a CONTEXT_INDEX write is
-offered from edge ``n+7``. A HASH_SEED or KEY_SELECT12 write, while no
-vector is inside the block or offered to it, ends 139 or 140 ``core_clk``
-cycles after edge ``n+1``. At 1.176 ns that is 163.5 to 164.6 ns, between
-edges ``n+17`` and ``n+18``, and its first response byte is offered from
-edge ``n+22``. At 1.111 ns it is 154.4 to 155.5 ns, between edges ``n+16``
-and ``n+17``, and the byte is offered from edge ``n+21``. A frame that passes through
-the node delays the response, because the node sends only between frames
-(5.2), and so does a byte that ``ring_out_ready`` still holds in the node.
+The request is captured on the first ``core_clk`` edge later than two
+periods after edge ``n+1``. The capture therefore follows edge ``n+1`` by
+more than two and at most three ``core_clk`` cycles, and edge ``n`` by at
+most one ``cfg_clk`` and three ``core_clk`` cycles (13.3 ns at 1.111 ns,
+13.5 ns at 1.176 ns). The first response byte is offered on the first
+``cfg_clk`` edge later than four periods after the access ends. An access
+that ends ``k`` whole ``cfg_clk`` periods and less than one more after edge
+``n+1`` is thus answered from edge ``n+6+k``, and the first response byte
+of a register access to an empty pipeline follows the capture by at most
+four ``core_clk`` and five ``cfg_clk`` cycles (54.4 or 54.7 ns). Phases are
+counted on the 1 ps grid of the simulation, so a ``core_clk`` edge that
+does not meet edge ``n+1`` follows it by at least 1 ps.
+
+The table below gives the end of each access after edge ``n+1``, while no
+vector is inside the block or offered to it, and the first edge that offers
+its response, over every phase of the two clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - End after edge ``n+1`` (``core_clk`` cycles)
+     - At 1.111 ns
+     - At 1.176 ns
+   * - Register access
+     - over 6, at most 7
+     - 6.667 to 7.777 ns, ``n+6``
+     - 7.057 to 8.232 ns, ``n+6``
+   * - ACTION read, ACTION word 7 write, CONTEXT_INDEX write
+     - over 9, at most 10
+     - 10.000 to 11.110 ns, ``n+7``
+     - 10.585 to 11.760 ns, ``n+7``
+   * - HASH_SEED or KEY_SELECT12 write
+     - over 138, at most 139
+     - 153.319 to 154.429 ns, ``n+21``
+     - 162.289 to 163.464 ns, ``n+22``
+
+At 1.111 ns the earliest end of an ACTION read, an ACTION word 7 write or a
+CONTEXT_INDEX write falls on edge ``n+2``, which then meets the change, so
+its first response byte is offered from edge ``n+7`` as at 1.176 ns. The
+response of a HASH_SEED or KEY_SELECT12 write moves with the period. It is
+offered from edge ``n+21`` from 1.111 to 1.151 ns, from edge ``n+22`` from
+1.160 to 1.176 ns, and from either edge in between. A frame that passes
+through the node delays the response, because the node sends only between
+frames (5.2), and so does a byte that ``ring_out_ready`` still holds in the
+node.
 
 An access that finds vectors in the pipeline waits for them to leave it. The
 access is made on the second edge after the pipeline has become empty, but
@@ -754,9 +784,10 @@ not before the fourth edge after the capture. A vector leaves the pipeline
 for the output stage six cycles after it issued, not counting the cycles in
 which processing stops because the output register and its skid entry are
 both full (4.3). With no such cycle, the access is therefore made at most
-ten edges after the capture, and a register access offers its first response
-byte by edge ``n+7``. With ``hdr_out_tready`` held low the access waits
-until the next stage takes vectors again.
+ten edges after the capture. It then ends at most 13 ``core_clk`` cycles
+after edge ``n+1`` (14.4 or 15.3 ns), and a register access offers its
+first response byte from edge ``n+6`` or ``n+7``. With ``hdr_out_tready``
+held low the access waits until the next stage takes vectors again.
 
 A HASH_SEED or KEY_SELECT12 write also holds ingress, and issue goes on
 until the packet buffer is empty, which is when the last vector in it has
@@ -767,6 +798,12 @@ last issue if processing does not stop, or on the sixth edge after the
 capture if that is later. The context clear follows, and the access ends 130
 edges after it was made. ``hdr_in_tready`` rises on the edge after the
 access ends.
+
+The testbench drives ``core_clk`` at exactly the period it is given, on the
+1 ps grid, with half periods 1 ps apart where the period is an odd number
+of ps (555 and 556 ps at 1.111 ns, the period of the design's description).
+``cfg_clk`` runs at 10 ns. The testbench derives the window of response
+edges of each access from these two periods and the steps above.
 
 6. Resets
 =========

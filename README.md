@@ -196,6 +196,10 @@ at 4 threads. Its last line is `checks: N passed, N failed`. The sign-off
 command's front-end checks end `SIGNOFF PARTIAL` there, with the ring
 run's rows open.
 
+The testbench runs at the `core_clk` period of `design.json` (1.111 ns),
+which the sign-off command passes to it, and drives that period exactly on
+its 1 ps grid ("flow_stage: interface and registers", section 5.5).
+
 `make signoff` rebuilds everything to GDS, runs the whole sign-off command
 and then the project's own checks on the final layout (floorplan and M7
 bands, setup reserves, cell lists, M7 use, size, port clocks, RC
