@@ -431,15 +431,14 @@ of the gates that count routing faults are listed below.
      - the same hold margin, and M2 and M3 blocked over the worst hold
        end's pin and 20 nm around it, which its new net must cross
 
-With four threads, ``make test-route-cases`` took 19 minutes for its nine
-routing, ECO and final cases. Of these, ``eco_blocked_pins.tcl`` took 5.5
-minutes, as the router searches for about three minutes before it leaves
-the blocked pin. ``eco_margin_unset.tcl`` (the block's slew margin left
-unset) stops once the routed block is timed, in under three minutes. Of
-the three clock tree cases, ``cts_branch_unset.tcl`` (the block's
-advance left unset) stops within 2 seconds,
-``cts_branch_outside.tcl`` (a tolerance of 0.1 ps, under a group's pin
-spread) stops after the branch's passes, in about 100 seconds, and
+With four threads, ``make test-route-cases`` took 35 minutes for its 13
+cases on a copy of S9's build, beside other jobs. Of these,
+``eco_blocked_pins.tcl`` took 9.8 minutes, as the router searches for
+minutes before it leaves the blocked pin, and ``eco_margin_unset.tcl``
+(the block's slew margin left unset) stops once the routed block is
+timed, after 2.9 minutes. Of the three clock tree cases,
+``cts_branch_unset.tcl`` (the block's advance left unset) stops within 2
+seconds, ``cts_branch_outside.tcl`` (a tolerance of 0.1 ps, under a
+group's pin spread) stops after the branch's passes, in 1.5 minutes, and
 ``cts_tolerance_over_band.tcl`` (a tolerance of 20 ps, over the action
-memory's half band of about 15 ps) stops after the repair, in about four
-minutes.
+memory's half band of about 15 ps) stops after the repair, in 4 minutes.

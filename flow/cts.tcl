@@ -657,7 +657,8 @@ report_stage_targets 4_cts $setup_reserve
 # every such path keeps the setup reserve at the slow corner and the hold
 # margin at the slow and fast corners in both modes. At the fast corner a
 # slack moves by the pin's fast advance for each ps of its slow one. Paths
-# under set_max_delay ignore the clock latency, so they are left out.
+# under set_max_delay are left out, as a bound that ignores the clock
+# latency does not move with the advance.
 proc pin_worst {key slack} {
   upvar worst worst
   if {![info exists worst($key)] || $slack < $worst($key)} {
