@@ -429,48 +429,60 @@ branch, with hold out of the macros at SS and FF as a fourth bound. Its
 branch report gives the band, the half band (from the aim to the nearer
 edge) and the two path classes that set the edges. The stage stops when
 a branch's tolerance is wider than its half band. The bands that the
-stage gave on S9's clock tree layout are listed below.
+stage gave on S9's clock tree layout, and on S10's with the clock roots
+beside their ports (release 1.3.1), are listed below.
 
 .. list-table::
    :header-rows: 1
 
    * - Branch
      - Macros
-     - Band of advance (ps)
-     - Half band (ps)
+     - Band of advance, S9 (ps)
+     - Half band, S9 (ps)
+     - Band of advance, S10 (ps)
+     - Half band, S10 (ps)
      - Set by
    * - 0
      - Packet buffer 2 and 3
      - 19.7 to 199.4
      - 30.3
+     - 19.8 to 187.6
+     - 30.2
      - hold into at FF, setup into at SS
    * - 1
      - Packet buffer 0 and 1
      - 26.1 to 222.2
      - 23.9
+     - 20.0 to 226.2
+     - 30.0
      - hold into at FF, hold out of at SS
    * - 2 to 9
      - Context banks, 16 macros
      - -9.2 to 150.7 in branch 8, the narrowest
      - 59.2 to 110.8
+     - -10.3 to 81.8 in branch 8, the narrowest
+     - 31.8 to 127.8
      - hold into at FF, setup into or hold out of at SS
    * - 10
      - Action memory
      - 34.7 to 86.9
      - 15.3
+     - 32.0 to 90.7
+     - 18.0
      - hold into at FF, setup into at SS
 
-These agree with F3b's bands within 0.1 ps, except that hold out of
-packet buffer 0 and 1 now sets the top of branch 1. The 15 ps tolerance
-lies 0.3 ps inside the action memory's half band, so the stage stops on a
-layout that leaves that macro a little less hold at FF, until the
-tolerance is derived again.
+S9's bands agree with F3b's within 0.1 ps, except that hold out of
+packet buffer 0 and 1 sets the top of branch 1. On S9 the 15 ps tolerance
+lay 0.3 ps inside the action memory's half band. On S10 it lies 3.0 ps
+inside, and the narrowest half band is again the action memory's. The
+stage stops on a layout that leaves that macro less hold at FF than the
+tolerance needs, until the tolerance is derived again.
 
 The enable budget is counted from the launching register's clock to the
-gate's ``ENA`` pin at SS. The table takes the worst gate of run S9 at
+gate's ``ENA`` pin at SS. The table takes the worst gate of run S10 at
 1.111 ns, on its final layout with the flow's extraction, a write gate of
 packet buffer macro 2 fed from that macro's copy of the write flag
-(``u_ingress.i1_write[2]``).
+(``u_ingress.i1_write[2]``), as in S9.
 
 .. list-table::
    :header-rows: 1
@@ -481,25 +493,26 @@ packet buffer macro 2 fed from that macro's copy of the write flag
      - 1,111
    * - Setup uncertainty
      - -35
-   * - Gate clock pin ahead of the launching register's clock (139.3
-       against 295.1 ps)
-     - -155.8
+   * - Gate clock pin ahead of the launching register's clock (115.1
+       against 270.5 ps)
+     - -155.4
    * - Clock reconvergence pessimism removed
      - 0.0
-   * - Gate setup (ICGx5 ``ENA``, at 151 ps of enable slew)
-     - -90.7
+   * - Gate setup (ICGx5 ``ENA``, at 115 ps of enable slew)
+     - -85.2
    * - Left for clock-to-output and the enable's logic and wire
-     - 829.5
+     - 835.4
 
-The enable takes 714.7 ps there, through the repeaters of the flag's copy,
+The enable takes 725.1 ps there, through the repeaters of the flag's copy,
 which also drive the macro's write enable and mask pins, so the gate meets
-setup by 114.8 ps. This is about 107 ps less than into the macro's own
-write enable pin (221.4 ps), which the same signal drives. The gate's
+setup by 110.3 ps. This is about 103 ps less than into the macro's own
+write enable pin (213.0 ps), which the same signal drives. The gate's
 branch taps the clock port's net, so its clock path shares nothing with
-the register's but the port, and no pessimism is removed. The sign-off
-command times the same path at 109.9 ps, the block's worst setup at SS.
-The worst read gate and the action memory's gate meet setup by 244.2 ps
-and 206.5 ps. Hold at a gate is met by construction, because its clock
+the register's but the port, and no pessimism is removed. The worst read
+gate and the action memory's gate meet setup by 219.0 ps and 193.0 ps.
+On S9's layout the same gate met setup by 114.8 ps (the sign-off
+command: 109.9 ps), with 155.8 ps of gate clock ahead and 90.7 ps of gate
+setup. Hold at a gate is met by construction, because its clock
 arrives before the launching registers' and its hold time is negative.
 At 1.176 ns the worst gate of run G1, a write gate of context bank 0, met
 setup by 234.2 ps. In clock tree trials on the placement of run F1 at
