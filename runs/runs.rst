@@ -615,6 +615,30 @@ until the stage that measures them is reached.
      - 54,024
      - 8,160
      - `r19_release`_
+   * - Q1
+     - bb58b8c
+     - 6
+     - GDS, trial of the fixed south pins and clock roots
+     - +92.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 53,483
+     - 
+     - `r20_whole_signoff`_
+   * - S10
+     - 056d22a
+     - 6
+     - whole sign-off from a clean checkout, PASS
+     - +100.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 53,483
+     - 8,145
+     - `r20_whole_signoff`_
 
 The trials T1 to T5 and P6 are described in `r06_review_fixes`_; T1 and T2
 ran in a copy of the tree on P4's netlist, and T2's blockage was never
@@ -661,7 +685,10 @@ sign-off run of the grade that was stopped when the sign-off command could
 not read its netlist, and F4 is the layout of its fix, with the flow's own
 figures. S9 is the whole sign-off run of the grade (`r18_whole_signoff`_),
 with the sign-off command's figures. REL4 is the whole run of tag v1.3
-(`r19_release`_), whose final DEF equals S9's.
+(`r19_release`_), whose final DEF equals S9's. Q1 is the trial of release
+1.3.1's south pins and clock roots, with the flow's own figures, and S10
+is the whole sign-off run of release 1.3.1 (`r20_whole_signoff`_), whose
+final DEF equals Q1's, with the sign-off command's figures.
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_placement: r02_placement.rst
@@ -681,3 +708,4 @@ with the sign-off command's figures. REL4 is the whole run of tag v1.3
 .. _r17_speed_grade: r17_speed_grade.rst
 .. _r18_whole_signoff: r18_whole_signoff.rst
 .. _r19_release: r19_release.rst
+.. _r20_whole_signoff: r20_whole_signoff.rst

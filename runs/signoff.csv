@@ -2,17 +2,17 @@ name,figure,value
 flow_stage,bench_flow_interval_cycles,5
 flow_stage,bench_idle_latency_cycles,10
 flow_stage,bench_vectors_per_cycle,1
-flow_stage,cell_area_um2,8159.99
+flow_stage,cell_area_um2,8145.28
 flow_stage,core_area_um2,27504.8
 flow_stage,die_area_um2,28984.5
-flow_stage,energy_per_cycle_pj,110.33
+flow_stage,energy_per_cycle_pj,110.214
 flow_stage,excepted_endpoints,356
 flow_stage,exceptions,14
-flow_stage,hold_slack_ns,0.006652
+flow_stage,hold_slack_ns,0.006036
 flow_stage,max_delays_ns,1.111
 flow_stage,period_ns,1.111
-flow_stage,power_mw,99.3069
-flow_stage,setup_slack_ns,0.109933
+flow_stage,power_mw,99.2026
+flow_stage,setup_slack_ns,0.100262
 flow_stage,synth_cells,46281
 flow_stage,timed_endpoints,45202
-flow_stage,wire_length_um,548154
+flow_stage,wire_length_um,543956

@@ -2,20 +2,21 @@
 
 flow_stage is the stateful flow-processing stage of a 400 GbE SmartNIC,
 built as one flat hard block on ASAP7 for the specification's 850 MHz and
-timed at a 900 MHz speed grade. It takes 256-bit header vectors on
+signed off at a 900 MHz speed grade. It takes 256-bit header vectors on
 AXI4-Stream, hashes 13 configurable key bytes to one of 512 flow
 contexts, runs the flow's extended state machine (four condition units, a
 16-entry ternary transition table, a 64-entry action memory and six update
 ALUs), writes the context back, edits the vector and sends it on. Tables
 are loaded over a byte-wide configuration ring on its own 100 MHz clock.
 The block has 21 SRAM macros, each clock pin of which is gated by its
-port's accesses, and 50,929 placed cells. Its header input and output
+port's accesses, and 50,219 placed cells. Its header input and output
 pins lie bit for bit on the same tracks of the west and east edges, so
-that copies chained on the chip join with straight wires.
+that copies chained on the chip join with straight wires, and every south
+pin has a fixed place beside the logic that it serves.
 
 ![Placed layout](doc/layout_placed.png)
 
-The placed layout above (run S9) shows the context register files in two
+The placed layout above (run S10) shows the context register files in two
 rows along the north and south edges, the packet buffer at the north-west
 and the action memory at the east end of the south row. The back
 extractor's byte crossbar, whose cells are padded, lies in the band below
@@ -24,68 +25,73 @@ the north row.
 ## Targets and results
 
 The table gives the specification's targets, and the 900 MHz grade's, against
-the figures of run S9, the whole sign-off run of `make signoff` from a
-clean checkout of commit 63ed55f (`runs/r18_whole_signoff.rst`). Timing,
-drop and power figures are the sign-off command's, worst over both modes
-and the three corners; the others come from the project's own checks in
-the same run. Power and drop are taken over the vector phase of the
-workload run at 1.111 ns, from 42,300 to 53,400 ns ("flow_stage: design
-plan", section 8.4). Figures rest on the kit's typical-only SRAM views,
-derated by 10%, so timing, power and drop that involve the macros are
-estimates. Release 1.2's figures at 850 MHz are those of run S7
-(`runs/r15_whole_signoff.rst`).
+the figures of run S10, the whole sign-off run of
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+056d22a (`runs/r20_whole_signoff.rst`). Timing, drop and power figures are
+the sign-off command's, worst over both modes and the three corners; the
+others come from the project's own checks in the same run. Power and drop
+are taken over the vector phase of the workload run at 1.111 ns, from
+42,300 to 53,400 ns ("flow_stage: design plan", section 8.4). Figures rest
+on the kit's typical-only SRAM views, derated by 10%, so timing, power and
+drop that involve the macros are estimates. Release 1.3's figures are
+those of run S9 (`runs/r18_whole_signoff.rst`), and release 1.2's at
+850 MHz those of run S7 (`runs/r15_whole_signoff.rst`).
 
-| Target | Specification | Measured in S9 |
+| Target | Specification | Measured in S10 |
 |---|---|---|
 | `core_clk` | 850 MHz (1.176 ns); grade goal 900 MHz (1.111 ns) | timed and closed at 1.111 ns |
 | Vectors per cycle, many flows | at least 0.99 | 1.00 |
 | Idle latency | at most 12 cycles | 10 cycles |
 | Issue interval of one flow | at most 5 cycles | 5 cycles |
-| Testbench at 1.111 ns | every run passes | 11 of 12 runs pass; the ring run fails on a response edge fixed for 1.176 ns (below) |
-| Placed cells | about 49,000 (planned 50,700) | 50,929 after placement, 54,024 final |
+| Testbench at 1.111 ns | every run passes | 12 of 12 runs pass on the RTL and on both netlists |
+| Placed cells | about 49,000 (planned 50,700) | 50,219 after placement, 53,483 final |
 | Starting utilization | 52%, floorplan check within 0.5 points | 52.29% |
 | Die | 3:2, at most 28,985 um2 | 206.442 x 140.4 um (core 1.485 wide), 28,984 um2 |
-| Setup after placement, SS | reserve 118 ps | +169.9 ps |
-| Setup after clock tree, SS | reserve 70 ps | +95.0 ps |
-| Setup after routing, SS | 0 | +109.9 ps (TNS 0) |
-| Hold from clock tree on, SS and FF, both modes | met | +5.1 ps after the tree, +6.7 ps final |
+| Setup after placement, SS | reserve 118 ps | +166.0 ps |
+| Setup after clock tree, SS | reserve 70 ps | +94.1 ps |
+| Setup after routing, SS | 0 | +100.3 ps (TNS 0) |
+| Hold from clock tree on, SS and FF, both modes | met | +2.1 ps after the tree, +6.0 ps final |
 | SLVT share | at most 32% | 0.0% (no SLVT cell needed) |
-| M7 use, reserved bands | two-thirds, a third reserved, bands empty | 9.0% used, 1,088 of 3,226 tracks in 34 bands, bands empty |
-| GR stage delay within 10% of extracted | 90% of nets over 20 um | 98.3% |
-| GR WNS against extracted WNS | within 30 ps | 19.9 ps |
+| M7 use, reserved bands | two-thirds, a third reserved, bands empty | 9.3% used, 1,088 of 3,226 tracks in 34 bands, bands empty |
+| GR stage delay within 10% of extracted | 90% of nets over 20 um | 98.6% |
+| GR WNS against extracted WNS | within 30 ps | 8.2 ps |
 | Static IR drop | under 3% per rail, 1.5 mW per SRAM macro | 1.03% VDD, 1.01% VSS |
-| Slew at SS | 320 ps | 270.9 ps |
-| Energy per cycle over the vector phase | goal: at most 116.9 pJ (99.4 mW at 1.176 ns) | 110.33 pJ, 99.31 mW at 1.111 ns (release 1.2: 111.1 pJ, 94.44 mW) |
-| Macro clock pins ahead of the registers' mean | goal: 50 ps within 15 ps | 46.1 to 56.2 ps after the tree, 50.0 to 60.1 ps final (slow) |
+| Slew at SS | 320 ps | 270.8 ps |
+| Energy per cycle over the vector phase | goal: at most 116.9 pJ (99.4 mW at 1.176 ns) | 110.21 pJ, 99.20 mW at 1.111 ns (release 1.2: 111.1 pJ, 94.44 mW) |
+| Macro clock pins ahead of the registers' mean | goal: 50 ps within 15 ps, inside each branch's band | 44.6 to 57.3 ps after the tree, narrowest half band 18.0 ps; 51.1 to 62.2 ps final (slow) |
 | Header pins of chained copies | goal: each bit pair on one track | 258 of 258 pairs on one M4 track |
+| South pins | goal: fixed places, clock root beside its port | 44 of 44 on their planned tracks; root buffers 3.30 um (`core_clk`) and 3.46 um (`cfg_clk`) from their ports |
 
-## Status at tag v1.3 (commit 396973e)
+## Status at tag v1.3.1
 
-The 900 MHz grade is not signed off, and release 1.2 (850 MHz) stays the
-signed-off grade. The whole sign-off run S9 of commit 63ed55f ended
-`SIGNOFF OPEN`, with 25 checks passed and four open, and so did the whole
-run REL4 of tag v1.3 (`runs/r19_release.rst`), with 26 passed, the
-recorded figures among them, and the same four open. The open four all
-come from one run of the testbench. The testbench, locked as released, expects the first
-response byte of a HASH_SEED or KEY_SELECT12 write over the ring on edge
-n+22 of `cfg_clk`. That edge follows from the access's 140 `core_clk`
-cycles at 1.176 ns. At 1.111 ns the same cycles end 9 ns sooner, and the
-byte comes on edge n+21, as the interface's own edge counts give
-("flow_stage: interface and registers", section 5.5). So the ring run
-fails on the RTL and on both netlists (`bench`, `gatesim`), and coverage
-and mutants, which need every run to pass, were not measured (release
-1.2 reached 99.38% of lines, 98.87% of branches, and 29 of 30 and 20 of
-20 mutants). The four rows stand in `tb/pending`. They close when the
-locked testbench accepts edge n+21 at 1.111 ns, and nothing else of the
-block needs to change for that. Timing, power, drop, layout, DRC, LVS,
-equivalence, crossings and the goals passed at 1.111 ns.
+The 900 MHz grade is signed off. The whole sign-off run S10 of commit
+056d22a ended `SIGNOFF PASS` with 29 checks passed and every own check
+passed (`runs/r20_whole_signoff.rst`). The release run REL5 of tag v1.3.1
+from a clean checkout is recorded after the tag.
 
-Of the project's own checks in S9, the seam check of two joined copies
-could not run, because it read the constraints' numbers as text and the
-period now comes from the clock file. Commit 6737fc4 reads the clock file's
-values, and in REL4 every own check passed, the seam check of two joined
-copies with its published skew limits of 75 ps (`core_clk`) and 252 ps
-(`cfg_clk`) among them.
+Release 1.3 (S9, REL4) ended `SIGNOFF OPEN` on the ring run of the
+testbench at 1.111 ns, which expected the response to a HASH_SEED or
+KEY_SELECT12 write on a `cfg_clk` edge that holds at 1.176 ns only.
+Release 1.3.1 changes the testbench and no part of the block's RTL. The
+testbench now drives `core_clk` at exactly the period it is given and
+derives the window of response edges of every timed access from the
+steps of "flow_stage: interface and registers", section 5.5, and the two
+clock periods. The ring run expects edge n+21 at 1.111 ns and n+22 at
+1.176 ns, and the section's times were corrected. A bad input that starts
+the context clear of such a write one `cfg_clk` period late fails the
+ring run at both periods. The whole bench also passes at 1.150, 1.160 and
+1.176 ns, and gatesim at 1.176 ns (one-off runs, run record r20).
+Coverage is 99.39% of lines and 98.88% of branches, and mutants are
+caught 29 of 30 and 20 of 20.
+
+The layout of release 1.3.1 places every south pin at a fixed place that
+the plan derives from the logic it serves (plan, section 7.3), and the
+clock tree stage puts each clock's root buffer beside its port. In S9 the
+`cfg_clk` root buffer stood 70 um from its port, because the ring node
+lies east of the action memory while the pin placer had put its pins in
+the west. The seam check's skew limits were derived again (82 ps on
+`core_clk`, 154 ps on `cfg_clk`). The clock tree stage now measures each
+macro branch's band of advance and stops on a tolerance wider than it.
 
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
 the design review with its second review and the reviews of the changed
@@ -95,25 +101,29 @@ commit 3fe7b47, and changed since only for the review cases R10 and R11,
 for the gated macro clocks of release 1.1, whose reason is the power
 report of release 1.0, and for the packet buffer's write flag copied per
 macro, whose reason is the path report of run F1 at 1.111 ns), the
-testbench with its reference model (12 runs, locked as released),
-constraints by mode with the `core_clk` period in one file, synthesis,
-floorplan, power grid, scan, placement, clock trees with the trimmed
-macro clock branch, routing, ECO, fill and GDS, the header pins in line
-for chained copies, the hand-off views with the seam check of two joined
-copies and its published skew limits (`doc/integration.rst`), the layout
-flow as a library with the block's own files and targets
-(`doc/flow.rst`), and the project's own checks, with a bad input for
-every gate of the layout stages.
+testbench with its reference model (12 runs, windows derived from the
+periods), constraints by mode with the `core_clk` period in one file,
+synthesis, floorplan with fixed header and south pins, power grid, scan,
+placement, clock trees with root buffers beside their ports and the
+trimmed macro clock branch, routing, ECO, fill and GDS, the hand-off views
+with the seam check of two joined copies and its published skew limits
+(`doc/integration.rst`), the layout flow as a library with the block's own
+files and targets (`doc/flow.rst`), and the project's own checks, with a
+bad input for every gate of the layout stages.
 
-The list of open items is `tb/pending`. Its four rows are the ring run's
-at 1.111 ns, described above.
+The list of open items is `tb/pending`. It has no row.
 
 Open or left as they are:
 
-- One mutant survived in release 1.2: a stuck bit in the upper half of a
-  REPLACEMENTS counter, which needs 2^25 events. The testbench is locked
-  as released, so no test can be added for it. Mutants were not run at
-  1.111 ns (above).
+- One mutant survives: a stuck bit in the upper half of a REPLACEMENTS
+  counter (`u_config.g_counter[4].u_counter.high[9]`). The counter is
+  read-only and cleared by reset, and reaching its upper bits needs 2^25
+  events, which the specification gives no way to reach within the
+  testbench's time.
+- At exactly 1.111 ns the earliest end of an ACTION read, an ACTION word 7
+  write or a CONTEXT_INDEX write falls on a `cfg_clk` edge, and the
+  testbench's window of edge n+7 holds on its 1 ps grid only. At 1.110 ns
+  the window would be n+6 to n+7.
 - The layout reads a copy of the kit's fakeregfile_128x64 abstract whose
   M4 VDD and VSS stripes are shortened at both ends, from 0.048 to
   0.096 um off the macro's edges, to the x span of fakeregfile_64x64's.
@@ -124,23 +134,24 @@ Open or left as they are:
   again against a drawn view of the macro.
 - The layer RC values were fitted to an earlier routed layout of the block
   (`runs/r03_rc_fit.rst`) and were not fitted again. They meet both
-  correlation limits on S9, with the global route's WNS 19.9 ps from the
-  extracted one (11.9 ps in S7).
+  correlation limits on S10, with the global route's WNS 8.2 ps from the
+  extracted one (19.9 ps in S9).
 - The planned size was corrected from 49,000 to 50,700 placed instances
   under the plan's size rule, after the routing fixes of run record r08
   added about 1,180 cells with ALU_COUNT at its lowest value of 6. The 41
   macro clock gates and the branch's taps, repeaters and trim cells add
   to it.
-- The macro clock branch's tolerance of 15 ps was derived from the bands
-  of advance that setup and hold leave each branch on one layout (F3b,
-  plan section 6.1). The bands move with the layout and the period and
-  are measured again by hand, not by the flow.
+- The macro clock branch's tolerance of 15 ps lies 3.0 ps inside the
+  narrowest half band that the clock tree stage measured on S10 (the
+  action memory's, 18.0 ps; 15.3 ps on S9). A layout that narrows that
+  band further stops the stage until the tolerance is derived again.
 - The seam check times two copies from the hand-off models with seam wires
   estimated from the pins and the step, and with the top's repeaters on
   the ring and scan nets as the integration notes require. No top was
   built or routed with the block.
-- The south pins are still placed by the pin placer within their two
-  groups.
+- The seven macro clock branch taps that hang on the `core_clk` port's net
+  stand beside the port with its root buffer, and the port's load
+  includes their pins (integration notes, section 6.1).
 - The testbench's runs take about 42 s in all, against the sign-off
   command's guidance of 40 s.
 - The power window is read from the workload run in Verilator, which the
@@ -155,6 +166,7 @@ Open or left as they are:
 | 1.1 | 8107ab5, `v1.1` | a clock gate on every macro clock pin and a new macro clock branch, power judged over the vector phase (149.4 to 94.65 mW), the block's targets moved out of the flow library, bad inputs for the route and ECO gates | REL2, `SIGNOFF PASS` (`runs/r13_release.rst`) |
 | 1.2 | 0893577, `v1.2` | header input and output pins bit for bit on one M4 track of the two edges for chained copies, the seam check of two joined copies with published skew limits, the ECO's slew margin, the block's last figures moved out of the flow library, the clock tree's branch report | REL3, `SIGNOFF PASS` (`runs/r16_release.rst`) |
 | 1.3 | 396973e, `v1.3` | the 900 MHz grade: the period in one file, the packet buffer's write flag copied per macro, the macro clock branch trimmed within 15 ps with a stop, energy per cycle as the power goal | REL4, `SIGNOFF OPEN`, not signed off: the locked testbench's ring run fails at 1.111 ns (above) (`runs/r19_release.rst`) |
+| 1.3.1 | `v1.3.1` | the testbench's response windows derived from the interface's access steps and the driven periods, the period driven exactly, interface 5.5 corrected, fixed places for the south pins, clock root buffers beside their ports, seam skew limits derived again, macro branch bands measured by the clock tree stage | REL5, recorded after the tag |
 
 The release runs of 1.0 to 1.2 are `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout of their tags, and each ended with every own check
@@ -162,8 +174,9 @@ passed. REL2's final layout equals S6's, and REL3's equals S7's. Release
 1.3's run REL4 is `make signoff` from a clean checkout of its tag, without
 the release bars, which allow nothing open, and its final layout equals
 S9's. Release 1.3 changes one module of the RTL and the constraints'
-period, keeps the testbench, and its figures above are those of S9. Each
-release builds from its own tag.
+period and keeps the testbench. Release 1.3.1 keeps the RTL and the
+constraints, changes the testbench and the layout, and its figures above
+are those of S10. Each release builds from its own tag.
 Release 1.0 stays buildable from its tag: run B1 rebuilt it from a fresh
 clone of `v1.0` (`runs/r11_gated_macro_clocks.rst`).
 
@@ -191,10 +204,11 @@ placement, the floorplan and scan check, the SLVT cap, equivalence of the
 placed netlist with the RTL, the scan shift and reset simulations of the
 placed netlist, the reset path check of the synthesized netlist, the early
 sign-off on the placed DEF, and the bad-input cases of the project's own
-checks. A rehearsal of commit 63ed55f from a clean clone took 19 minutes
-at 4 threads. Its last line is `checks: N passed, N failed`. The sign-off
-command's front-end checks end `SIGNOFF PARTIAL` there, with the ring
-run's rows open.
+checks. A rehearsal of commit 854b925 from a clean clone, with an empty
+home folder, passed 14 of 14 steps in 25 minutes at 4 threads, beside a
+whole sign-off run. Its last line is `checks: N passed, N failed`. The
+sign-off command's front-end checks end `SIGNOFF PARTIAL` there, because
+the other checks are not run, with none open.
 
 The testbench runs at the `core_clk` period of `design.json` (1.111 ns),
 which the sign-off command passes to it, and drives that period exactly on
@@ -206,10 +220,11 @@ bands, setup reserves, cell lists, M7 use, size, port clocks, RC
 correlation, scan shift, reset, reset paths, equivalence of the final
 netlist), builds and checks the hand-off views, times two joined copies
 across their seam (`make check-seam`), and runs the bad inputs of the
-hand-off and seam checks and of the clock tree, routing, ECO and final
-stages' gates, and reads the power window again from the workload run.
+hand-off and seam checks, of the target checks, and of the clock tree,
+routing, ECO and final stages' gates, and reads the power window again
+from the workload run.
 `SIGNOFF_FLAGS=--record` writes the run's main figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release`
-applies the release bars. It took 110 minutes at 8 threads in S9, beside other runs. Other
+applies the release bars. It took 93 minutes at 10 threads in S10, beside other runs. Other
 targets:
 `make synth`, `make place`, `make final`, `make handoff` (GDS, abstract,
 timing models, netlist, SPEF and SDC for the top), `make image`,
