@@ -289,7 +289,7 @@ one copy face the ``hdr_in`` pins of the next copy to the east ("flow_stage:
 design plan", section 7.3). The pins take every second track, 0.096 um
 apart, and fill the band from 84.432 to 109.128 um on both edges. Each
 pair has a slot from its bit index, with the handshake pins lowest. The
-slots are listed below with the y of their pin centres (S9's final DEF).
+slots are listed below with the y of their pin centres (S10's final DEF).
 
 .. list-table::
    :header-rows: 1
@@ -358,9 +358,8 @@ repeat each seam wire at least every 100 um
 (``SEAM_REPEATER_SPACING_UM``), with repeaters spaced evenly along it. The
 seam check of section 6.4 builds them with ``BUFx4f_ASAP7_75t_R``
 (``SEAM_REPEATER_CELL``). The header wires are shorter than the spacing
-and take none. The lengths at 216.0 um are listed below (one-off session
-of the seam check of section 6.4 on copies of S9's views). Every seam wire
-lies on M4 alone.
+and take none. The lengths at 216.0 um are listed below (the seam check
+of section 6.4 on S10's views). Every seam wire lies on M4 alone.
 
 .. list-table::
    :header-rows: 1
@@ -385,28 +384,28 @@ lies on M4 alone.
      - 9.642
    * - Ring forward
      - 10
-     - 217.056
-     - 217.056
+     - 216.288
+     - 217.344
      - 20
-     - 72.352
+     - 72.448
    * - Ring ready back
      - 1
-     - 217.056
-     - 217.056
+     - 216.096
+     - 216.096
      - 2
-     - 72.352
+     - 72.032
    * - Scan chain 0
      - 1
-     - 203.424
-     - 203.424
+     - 213.600
+     - 213.600
      - 2
-     - 67.808
+     - 71.200
    * - Scan chains 1 to 7
      - 7
-     - 202.656
-     - 243.552
+     - 215.328
+     - 215.328
      - 14
-     - 81.184
+     - 71.776
 
 A top whose M9 grid follows each copy needs only the track rule. It could
 place the copies 206.592 um apart, a gap of 0.150 um, or 207.36 um apart
@@ -429,7 +428,7 @@ The M7 bands are fixed relative to the die's west edge, as
 each 2.016 um wide, the first from x = 1.984 um and the last to 204.448
 um. Thirty of the 33 steps between them are 6.08 um and three are 6.016
 um, so the bands are not symmetric about the middle of the die. They hold
-1,088 of the die's 3,226 M7 tracks, 33.7% (S9's views). M7 runs north to
+1,088 of the die's 3,226 M7 tracks, 33.7% (S10's views). M7 runs north to
 south, so a chip bus follows one band over every copy placed at the same
 x. The orientations below keep a copy's tracks on the top's and its bands
 in line with those of an R0 copy at x0.
@@ -462,7 +461,7 @@ copy was tried.
 ---------------
 
 The supply pins are the M9 straps of the block's grid, listed below from
-S9's abstract report.
+S10's abstract report.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +505,7 @@ side by side at 216.0 um keep both.
 4. Routing over the block
 =========================
 
-The abstract closes the layers as listed below (S9's abstract report).
+The abstract closes the layers as listed below (S10's abstract report).
 
 .. list-table::
    :header-rows: 1
@@ -532,8 +531,8 @@ writer leaves them. The top's signals cross the block in the M7 bands and
 nowhere else. In the abstract the M7 obstruction stops 0.032 um (the M7
 spacing) short of each band, at the edge of the block's last track beside
 it, so a bus on a band's outer track keeps its spacing. The floorplan puts
-a routing blockage over each band, and after S9's detailed route and its
-ECO no signal wire of the block lay in a band or on M8 and M9 (S9, routing
+a routing blockage over each band, and after S10's detailed route and its
+ECO no signal wire of the block lay in a band or on M8 and M9 (S10, routing
 and ECO stages).
 
 The bands follow the technology set-up's rule, from the kit's M7 track
@@ -1262,11 +1261,11 @@ requests into stage 0 and receives responses and passed-on frames from
 stage 7. It must take every byte that stage 7 offers as soon as it can,
 because a node that cannot pass a byte on stalls every node before it.
 While it has nothing to send, the master holds ``ring_in_valid`` of stage 0
-low. The ring pins of a copy lie together on the south edge, the
-``ring_out`` pins from x = 17.148 um and the ``ring_in`` pins to 19.164 um
-(pin centres, S9's final DEF), so a hop is 217.056 um long at the step of
-216.0 um, with two repeaters (section 3.2). The seam check leaves it
-8.7 ns of setup at SS (section 6.4).
+low. The ring pins of a copy lie together on the south edge beside the
+ring node, the ``ring_out`` pins from x = 167.100 um and the ``ring_in``
+pins to 169.116 um (section 3.1), so a hop is 216.1 to 217.3 um long at
+the step of 216.0 um, with two repeaters (section 3.2). The seam check
+leaves it 8.9 ns of setup at SS (section 6.4).
 
 After power-up and after any ring reset the master numbers the nodes with
 one ENUMERATE to node 0x7F whose data byte 7 is 0. Each node takes that
@@ -1278,9 +1277,9 @@ node its old number.
 7.2 Resets
 ----------
 
-Each copy has a core reset (``core_rst_n``, at x = 163.260 um) and a ring
-reset (``cfg_rst_n``, at 19.260 um), both active low and asynchronous (pin
-centres, S9's final DEF). Each copy synchronizes its own resets, so the
+Each copy has a core reset (``core_rst_n``, at x = 175.020 um) and a ring
+reset (``cfg_rst_n``, at 169.308 um), both active low and asynchronous (pin
+centres, section 3.1). Each copy synchronizes its own resets, so the
 top can share one reset net of each domain among the copies or drive each
 copy alone. The effect of a
 reset of one domain of stage k alone is listed below ("flow_stage:
