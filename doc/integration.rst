@@ -601,22 +601,61 @@ with a larger drop takes the difference from the top.
 
 ``core_clk`` (1.111 ns, or the specification's 1.176 ns) and ``cfg_clk``
 (10 ns) are asynchronous, and each has its own tree from its own port on
-the south edge, ``core_clk`` at x = 174.300 um and ``cfg_clk`` at
-19.356 um (S9's final DEF). Every copy needs both clocks.
+the south edge, ``core_clk`` at x = 113.004 um and ``cfg_clk`` at
+169.212 um (section 3.1). Every copy needs both clocks.
+
+Each tree starts at a root buffer beside its port, so the port drives a
+short wire into a few buffer inputs. The clock tree stage moves the
+tree's own first buffer there, or inserts a BUFx12f
+(``clock_root_core_clk``) where the tree builder hung several buffers on
+the port. The root buffers are listed below with their cell centres (S10's
+final DEF) and the Manhattan distance from the pin centre to the cell
+centre (S10, clock tree stage). Detailed placement, routing and fill left
+both cells where the clock tree stage put them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Root buffer
+     - Cell
+     - Cell centre (um)
+     - Distance from the port (um)
+   * - ``core_clk``
+     - ``clock_root_core_clk``
+     - BUFx12f_ASAP7_75t_L
+     - 113.778, 2.565
+     - 3.30
+   * - ``cfg_clk``
+     - ``clkbuf_0_cfg_clk``
+     - BUFx12_ASAP7_75t_L
+     - 169.614, 3.105
+     - 3.46
+
+Up to release 1.3 the pin placer put the clock ports, and the ``cfg_clk``
+root stood about 70 um east of its port, so that the wire made up most of
+the port's load.
 
 Each of the 41 clock pins of the 21 macros has a clock gate of its own,
 enabled by that port's access. A macro port then sees a clock edge only on
 the cycles that it is read or written ("flow_stage: design plan", section
 6.1). The gates are ICGx5 cells, each placed 1.5 um off its macro's pin
-edge, with ``scan_en`` as the test enable (41 in S9's netlist view). They
+edge, with ``scan_en`` as the test enable (41 in S10's netlist view). They
 hang on an early branch of the ``core_clk`` tree, which aims the macro
 pins 50 ps ahead of the registers' mean arrival, within 15 ps. Each of its
 eleven branches has a tap, which may sit on any net of the tree, the
 port's net included, and a repeated wire to its gates. The end of each
 branch is trimmed by the tap's size and up to five BUFx2 cells, and the
-clock tree stage stops when a pin ends outside the tolerance. The
-branches are listed below with their advance on the registers' mean at
-the slow corner (S9, clock tree stage's report).
+clock tree stage stops when a pin ends outside the tolerance.
+
+After its repair the clock tree stage also gives each branch's band of
+advance, within which every path into and out of the branch's macros
+keeps the 70 ps setup reserve at SS and a hold margin of 10 ps at SS and
+FF in both modes, and its half band, from the 50 ps aim to the nearer edge
+of the band. The stage stops when the tolerance is wider than a half band
+("flow_stage: design plan", section 6.1). The branches are listed below
+with their advance on the registers' mean and their band at the slow
+corner (S10, clock tree stage's report).
 
 .. list-table::
    :header-rows: 1
@@ -625,75 +664,126 @@ the slow corner (S9, clock tree stage's report).
      - Macros
      - Advance (ps)
      - Tap and trim
+     - Band of advance (ps)
+     - Half band (ps)
    * - 0
      - Packet buffer 2 and 3
-     - 52.0 to 52.7
+     - 45.7 to 46.6
      - BUFx4f
+     - 19.8 to 187.6
+     - 30.2
    * - 1
      - Packet buffer 0 and 1
-     - 51.4 to 52.3
+     - 44.6 to 45.6
      - BUFx6f
+     - 20.0 to 226.2
+     - 30.0
    * - 2
      - Context banks 2 and 3, macro 3
-     - 49.1 to 49.8
-     - BUFx12f and 1 BUFx2
+     - 56.6 to 57.3
+     - BUFx4f and 1 BUFx2
+     - -79.8 to 177.8
+     - 127.8
    * - 3
      - Context banks 2 and 3, macro 2
-     - 51.7 to 52.8
-     - BUFx2
+     - 53.0 to 53.6
+     - BUFx6f and 1 BUFx2
+     - -52.3 to 215.7
+     - 102.3
    * - 4
      - Context banks 2 and 3, macro 1
-     - 50.4 to 50.8
-     - BUFx4
+     - 54.6 to 55.5
+     - BUFx2
+     - -48.4 to 166.1
+     - 98.4
    * - 5
      - Context banks 2 and 3, macro 0
-     - 49.8 to 50.5
-     - BUFx4f and 1 BUFx2
+     - 51.7 to 52.4
+     - BUFx6f and 1 BUFx2
+     - -39.0 to 150.0
+     - 89.0
    * - 6
      - Context banks 0 and 1, macro 3
-     - 46.4 to 47.4
+     - 52.8 to 53.2
      - BUFx3
+     - -32.8 to 200.1
+     - 82.8
    * - 7
      - Context banks 0 and 1, macro 2
-     - 53.3 to 53.4
-     - BUFx6f and 1 BUFx2
+     - 52.3 to 53.2
+     - BUFx2
+     - -53.5 to 202.3
+     - 103.5
    * - 8
      - Context banks 0 and 1, macro 1
-     - 55.3 to 56.2
-     - BUFx2
+     - 46.7 to 47.4
+     - BUFx12f and 1 BUFx2
+     - -10.3 to 81.8
+     - 31.8
    * - 9
      - Context banks 0 and 1, macro 0
-     - 53.5 to 53.9
+     - 47.7 to 48.5
      - BUFx3
+     - -20.5 to 167.9
+     - 70.5
    * - 10
      - Action memory
-     - 46.1
-     - BUFx12f and 4 BUFx2
+     - 47.0
+     - BUFx3 and 1 BUFx2
+     - 32.0 to 90.7
+     - 18.0
 
-At the clock tree stage every branch ended within 6.2 ps of its aim,
-after two passes and two trim passes, with the 9,431 registers at 290.9 ps
-on average. After routing the
-macro pins see the edge 235.3 to 245.4 ps after the port at the slow
-corner and the registers at 295.4 ps on average (S9, final stage's clock
-line), so the pins lie 50.0 to 60.1 ps ahead of the registers' mean. The
-final stage met setup and hold with them.
+At the clock tree stage every branch ended within 7.3 ps of its aim,
+after one pass and two trim passes, with the 9,431 registers at 264.6 ps
+on average. Hold into the macros at FF sets the lower edge of every band.
+The narrowest half band is the action memory's, 3.0 ps wider than the
+tolerance. After routing the macro pins see the edge 207.2 to 218.3 ps
+after the port at the slow corner and the registers at 269.4 ps on
+average (S10, final stage's clock line), so the pins lie 51.1 to 62.2 ps
+ahead of the registers' mean. The final stage met setup and hold with
+them.
 
 The gates change nothing that the top sees at the ports. No port register
 is behind a macro gate, and a macro port whose gate stays closed keeps its
 contents and its read data. The port behaviour is therefore that of
 release 1.0, the scan chains keep their lengths, and the models have the
 same arcs. In the shift mode ``scan_en`` opens every gate, so the macros
-see every shift edge. Six of the branch's eleven taps hang on the
-``core_clk`` port's net beside the root of the tree (S9's netlist view),
-and the port's input capacitance includes them. In the slow model the
-input capacitance is 6.67 fF on ``core_clk`` and 11.02 fF on ``cfg_clk``
-(S9's views). The root buffer of the ``cfg_clk`` tree stands at
-x = 88.344 um, about 70 um east of its port (S9's final DEF), and the
-wire to it makes up 9.85 fF of the port's load (S9's parasitics view).
+see every shift edge.
+
+The taps of branches 0, 1 and 5 to 9 hang on the ``core_clk`` port's net
+beside the root buffer, and those of branches 2, 3, 4 and 10 on the root
+buffer's output (S10's netlist view). The ``core_clk`` port therefore
+drives eight buffer inputs and the ``cfg_clk`` port one. The input
+capacitance of the clock ports in the models is listed below in fF (S10's
+views). The wire makes up 0.45 fF of it on ``core_clk`` and 0.27 fF on
+``cfg_clk`` (S10's parasitics view).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``
+     - ``cfg_clk``
+   * - slow
+     - 9.99
+     - 1.43
+   * - typical
+     - 10.71
+     - 1.52
+   * - fast
+     - 11.82
+     - 1.66
+
+In release 1.3 (S9's slow model) the ports had 6.67 fF on ``core_clk``,
+with six taps on the port's net, and 11.02 fF on ``cfg_clk``, 9.85 fF of
+it in the wire to the distant root.
 
 The timing models give each tree's insertion delay from the port as clock
 tree paths. Their values for a sharp clock edge at the port are listed
-below in ps, without derates (S9's views, check of the views).
+below in ps (S10's views, check of the views). They equal the least early
+and the most late clock arrival over the clock pins of the tree's
+registers and macros, timed flat without derates (one-off session on
+copies of S10's views).
 
 .. list-table::
    :header-rows: 1
@@ -704,27 +794,27 @@ below in ps, without derates (S9's views, check of the views).
      - ``cfg_clk`` least
      - ``cfg_clk`` most
    * - slow
-     - 189.8
-     - 264.4
-     - 91.5
-     - 96.7
+     - 152.2
+     - 231.6
+     - 49.5
+     - 55.1
    * - typical
-     - 132.8
-     - 200.5
-     - 71.5
-     - 75.5
+     - 104.9
+     - 173.6
+     - 36.7
+     - 41.3
    * - fast
-     - 100.4
-     - 164.3
-     - 59.9
-     - 63.3
+     - 78.7
+     - 143.0
+     - 29.6
+     - 33.6
 
 Every copy has the same tree, so copies whose clock ports see the same
 edge at the same time have their registers in step within the block's own
 skew. The port budgets count from the mean clock arrival at the registers
 behind the ports. In the sessions that wrote the models, with the block's
 5% derates and a sharp edge at the clock port, these registers saw the
-arrivals listed below in ps (S9, clock arrival reports of the views).
+arrivals listed below in ps (S10, clock arrival reports of the views).
 
 .. list-table::
    :header-rows: 1
@@ -739,53 +829,54 @@ arrivals listed below in ps (S9, clock arrival reports of the views).
    * - slow
      - ``core_clk``
      - 610
-     - 219.3
-     - 257.7
-     - 267.3
-     - 276.9
+     - 191.9
+     - 229.1
+     - 235.7
+     - 240.5
    * - slow
      - ``cfg_clk``
      - 100
-     - 86.9
-     - 100.3
-     - 100.9
-     - 101.5
+     - 47.0
+     - 55.5
+     - 56.8
+     - 57.8
    * - typical
      - ``core_clk``
      - 610
-     - 166.9
-     - 195.4
-     - 201.8
-     - 210.0
+     - 141.4
+     - 168.2
+     - 177.4
+     - 180.3
    * - typical
      - ``cfg_clk``
      - 100
-     - 67.9
-     - 78.1
-     - 78.7
-     - 79.3
+     - 34.9
+     - 40.9
+     - 42.3
+     - 43.4
    * - fast
      - ``core_clk``
      - 610
-     - 135.8
-     - 157.2
-     - 164.9
-     - 172.0
+     - 113.3
+     - 133.7
+     - 144.6
+     - 146.7
    * - fast
      - ``cfg_clk``
      - 100
-     - 56.9
-     - 65.2
-     - 65.8
-     - 66.4
+     - 28.2
+     - 32.7
+     - 34.2
+     - 35.3
 
 The sign-off command and the flow's stage reports drive every input, the
 clock ports included, with the BUFx4 of the specification's limits. That
-puts the registers later than a sharp edge does, by about 31 ps on
-``cfg_clk`` and 23 ps on ``core_clk`` at the slow corner without derates
-(one-off session on copies of S9's views, one port register of each
-clock). The ``core_clk`` driver also drives the six taps on the port's
-net, and the ``cfg_clk`` driver the long wire to the root of its tree.
+puts the registers later than a sharp edge does, by about 30 ps on
+``core_clk`` and 7.5 ps on ``cfg_clk`` at the slow corner without derates
+(one-off session on copies of S10's views, one port register of each
+clock). The ``core_clk`` driver drives the eight buffer inputs on the
+port's net, with a slew of 47 ps at the port, and the ``cfg_clk`` driver
+the root buffer alone.
 With that driver the sign-off command measured a mean arrival at the port
 registers of 276.6 ps on ``core_clk`` and 127.3 ps on ``cfg_clk`` at SS,
 and a port skew of at most 10.5 ps against its limit of 55.6 ps at
@@ -831,7 +922,7 @@ at 1.176 ns in parentheses.
 
 Counted from a copy's ``core_clk`` port at the slow corner, with the late
 mean of section 6.1, a header input must therefore arrive within
-530 + 267.3 = 797.3 ps of the edge. The block's worst port figures in S9
+530 + 235.7 = 765.7 ps of the edge. The block's worst port figures in S9
 at 1.111 ns (sign-off command, slack) are an output setup slack of
 +203.6 ps at ``scan_out[2]`` (SS) and an output hold slack of +58.0 ps at
 ``hdr_out_tdata[66]`` (FF).
