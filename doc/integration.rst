@@ -947,13 +947,13 @@ because the writer would count the clock port's driving cell into every
 arc. These constraints hold the block's derates, 5% on cells and nets and
 10% on the macros.
 
-In a one-off session on copies of S9's views, one copy was timed from its
+In a one-off session on copies of S10's views, one copy was timed from its
 model and flat from its netlist, SPEF and the kit's libraries, under the
 same constraints: ``core_clk`` at 1,111 ps with a sharp edge at the clock
 ports, propagated clocks, zero input and output delays, 2.88 fF on the
-outputs and no uncertainty. The
-flat block was timed without derates and again with the block's 5%
-derates on cells and nets. The results are listed below in ps.
+outputs and no uncertainty. The flat block was timed without derates and
+again with the block's 5% derates on cells and nets. The results are
+listed below in ps.
 
 .. list-table::
    :header-rows: 1
@@ -965,48 +965,48 @@ derates on cells and nets. The results are listed below in ps.
      - Flat with derates
    * - ``hdr_out_tdata`` clock-to-output
      - slow
-     - 395.4 to 473.0
-     - 395.0 to 472.7
-     - 414.8 to 496.4
+     - 370.2 to 462.8
+     - 369.8 to 462.3
+     - 388.3 to 485.5
    * - ``hdr_in_tready`` clock-to-output
      - slow
-     - 475.3
-     - 475.0
-     - 498.8
+     - 454.2
+     - 453.7
+     - 476.3
    * - ``hdr_in_tdata`` setup slack
      - slow
-     - +1,146.6
-     - +1,167.0
-     - +1,146.6
+     - +1,119.8
+     - +1,138.2
+     - +1,119.8
    * - ``hdr_in_tdata`` hold slack
      - slow
-     - -147.1
-     - -128.3
-     - -147.1
+     - -113.4
+     - -96.5
+     - -113.4
    * - ``hdr_out_tdata`` clock-to-output
      - fast
-     - 220.0 to 253.8
-     - 219.7 to 253.5
-     - 230.7 to 266.2
+     - 204.4 to 243.3
+     - 204.2 to 243.1
+     - 214.4 to 255.3
    * - ``hdr_in_tdata`` setup slack
      - fast
-     - +1,163.6
-     - +1,174.8
-     - +1,163.6
+     - +1,144.6
+     - +1,154.6
+     - +1,144.6
    * - ``hdr_in_tdata`` hold slack
      - fast
-     - -114.6
-     - -103.4
-     - -114.6
+     - -92.7
+     - -82.6
+     - -92.7
 
 The models give the clock-to-output of the flat block without derates,
-within 0.4 ps. At the inputs their setup and hold slacks equal those of
-the flat block with the derates to the 0.1 ps printed, and lie 10 to 28 ps
+within 0.5 ps. At the inputs their setup and hold slacks equal those of
+the flat block with the derates to the 0.1 ps printed, and lie 10 to 26 ps
 below those of the flat block without them, ``hdr_in_tvalid`` and
 ``hdr_out_tready`` included. The derates of the receiving copy are thus
 in the models' setup and hold arcs, and none are in their clock-to-output
 arcs. The hold slacks are negative because the inputs change at the edge
-at the clock port, which the registers see some 270 ps later at the slow
+at the clock port, which the registers see some 235 ps later at the slow
 corner. Between two copies the same delay on both sides cancels
 (section 6.4).
 
@@ -1014,14 +1014,17 @@ A top that times the copies with the block's 5% derates on cells and
 nets, as the check of section 6.4 does, derates the models'
 clock-to-output arcs as it would the flat block's paths.
 ``set_timing_derate`` on cell and net delays leaves the models' setup and
-hold arcs as they are, so the receiving copy's derate is counted once.
+hold arcs as they are, so the receiving copy's derate is counted once. In
+the same session the slow model with those derates gave the flat block's
+derated clock-to-output within 0.5 ps and its setup and hold slacks
+unchanged.
 Every port is registered at the boundary, so no port arc passes a macro
 and the macros' 10% derate does not apply to them.
 
 With ideal clocks the timer takes a model's clock tree path for the delay
 that the top's tree will make up, and removes it from the model's arcs.
-In the same session the clock-to-output of ``hdr_out_tdata`` became 131.0
-to 208.7 ps at the slow corner. The top must therefore time the copies
+In the same session the clock-to-output of ``hdr_out_tdata`` became 138.6
+to 231.2 ps at the slow corner. The top must therefore time the copies
 with propagated clocks, and ideal ones only before its own tree is built.
 
 The writer warns that it leaves out exceptions given with ``-to``. Here
@@ -1120,23 +1123,10 @@ check cannot read fails it. Its report is
 it failing on a skew 3 ps beyond the bound, a 1.5 mm header wire, an
 open seam net and south seam wires without repeaters.
 
-In S9 the seam check could not run. It read the period and the
-uncertainty as numbers from the text of the constraints, which now take
-them from the clock file as variables, so both corners stopped with
-``seam: constraints/flow_stage_func.sdc gives no period of core_clk``, and
-the four bad inputs failed for the same reason instead of their own (S9,
-own checks). Commit 6737fc4 reads the clock file's values in place of the
-variables and publishes the limits that S9's views give. Every seam figure
-of this section and of sections 3.2, 7.1 and 8 comes from a one-off
-session of that commit's seam check and its four bad inputs on copies of
-S9's views, with those limits. All four bad inputs failed as intended
-there. The whole run REL4 of tag v1.3, whose views are built from a final
-layout equal to S9's, ran the same check with those limits from a clean
-checkout, and it passed and caught the four bad inputs again. In the last
-one 34 seam pins break their slew limit at SS, with
-the highest slew, 572.7 ps, at ``ring_in_data[0]`` of the second copy
-against its limit of 243.0 ps. The worst slacks of the functional mode on
-S9's views are listed below in ps.
+Every seam figure of this section and of sections 3.2, 7.1 and 8 comes
+from the seam check that ends ``make handoff`` on S10's views, with the
+published limits, and it passed at both corners. The worst slacks of the
+functional mode are listed below in ps.
 
 .. list-table::
    :header-rows: 1
@@ -1147,41 +1137,42 @@ S9's views are listed below in ps.
      - Setup, FF
      - Hold, FF
    * - Header forward
-     - +518.1
-     - +206.3
-     - +807.1
-     - +80.6
+     - +505.2
+     - +215.5
+     - +793.1
+     - +87.2
    * - Header tready back
-     - +496.4
-     - +238.1
-     - +789.2
-     - +107.9
+     - +504.6
+     - +291.9
+     - +790.5
+     - +128.9
    * - Ring forward
-     - +8,672.1
-     - +494.0
-     - +9,315.0
-     - +257.5
+     - +8,944.4
+     - +332.2
+     - +9,470.4
+     - +159.7
    * - Ring ready back
-     - +8,957.7
-     - +634.8
-     - +9,472.7
-     - +298.7
+     - +9,270.8
+     - +375.5
+     - +9,629.9
+     - +171.2
    * - Scan chain 0
-     - +9,284.7
-     - +515.1
-     - +9,616.6
-     - +265.9
+     - +9,476.6
+     - +361.8
+     - +9,730.4
+     - +169.0
    * - Scan chains 1 to 7
-     - +302.5
-     - +417.7
-     - +687.0
-     - +191.2
+     - +290.7
+     - +398.5
+     - +694.6
+     - +182.9
 
 In the shift mode the hold slacks are the same and every setup slack is
-at least +8,672.1 ps. The worst hold of the header lies on
-``hdr_in_tdata[67]`` of the second copy at FF and on its
-``hdr_in_tvalid`` at SS, and the worst setup of scan chains 1 to 7 on
-``scan_in[2]``.
+at least +8,944.4 ps. The worst hold of the header lies on
+``hdr_in_tdata[32]`` of the second copy at FF and on its
+``hdr_in_tdata[22]`` at SS, the worst setup of the header on its
+``hdr_in_tvalid``, and the worst setup of scan chains 1 to 7 on
+``scan_in[1]``.
 
 The worst slews on the seam nets are listed below in ps, over the pins of
 both copies and the repeaters. They are the same in both modes.
@@ -1194,29 +1185,30 @@ both copies and the repeaters. They are the same in both modes.
      - FF
      - Pin
    * - Header forward
-     - 31.9
-     - 14.2
-     - ``hdr_in_tdata[188]`` of the second copy
+     - 31.4
+     - 14.1
+     - ``hdr_in_tdata[16]`` of the second copy
    * - Header tready back
-     - 26.3
-     - 11.8
+     - 27.5
+     - 12.3
      - ``hdr_out_tready`` of the first copy
    * - Ring forward
-     - 157.9
-     - 95.7
-     - ``ring_in_data[0]`` of the second copy
+     - 108.8
+     - 51.0
+     - input of the first repeater (``ring_out_data[2]``)
    * - Ring ready back
-     - 107.2
-     - 50.6
+     - 106.8
+     - 50.0
      - input of the first repeater
    * - Scan chain 0
-     - 140.3
-     - 82.9
-     - ``scan_in[0]`` of the second copy
+     - 105.3
+     - 49.4
+     - input of the first repeater
    * - Scan chains 1 to 7
-     - 124.2
-     - 72.5
-     - ``scan_in[2]`` of the second copy
+     - 107.4
+     - 58.0
+     - input of the first repeater of ``scan_out[1]`` (SS), ``scan_in[1]``
+       of the second copy (FF)
 
 A receiving copy whose clock port sees the edge later than the sending
 copy's loses that much hold, so a later second copy eats the forward hold
@@ -1229,7 +1221,7 @@ pair again with each limit applied both ways, as a source latency on the
 later copy's clock port, and checks that the clock pins and every slack
 of that clock moved by it. The limits, ``SEAM_SKEW_<mode>_<clock>`` in
 ``blocks/flow_stage/block.mk``, are listed below in ps with the bounds of
-S9's views.
+S10's views.
 
 .. list-table::
    :header-rows: 1
@@ -1241,33 +1233,38 @@ S9's views.
      - Limit either way
    * - functional
      - ``core_clk``
-     - 80.6
-     - 107.9
-     - 75
+     - 87.2
+     - 128.9
+     - 82
    * - functional
      - ``cfg_clk``
-     - 257.5
-     - 298.7
-     - 252
+     - 159.7
+     - 171.2
+     - 154
    * - shift
      - ``core_clk``
-     - 80.6
-     - 107.9
-     - 75
+     - 87.2
+     - 128.9
+     - 82
    * - shift
      - ``cfg_clk``
-     - 257.5
-     - 298.7
-     - 252
+     - 159.7
+     - 171.2
+     - 154
 
 Every bound is set by hold at FF. With the limits applied, the least
-slack is +5.6 ps on ``core_clk`` (header forward) and +5.5 ps on
+slack is +5.2 ps on ``core_clk`` (header forward) and +5.7 ps on
 ``cfg_clk`` (ring forward), both hold at FF with the second copy later.
-Release 1.2 published 81 ps and 212 ps. The header's hold at FF is 5.7 ps
-lower on S9's views, so the ``core_clk`` limit fell to 75 ps, and the
-ring's hold rose, so the ``cfg_clk`` limit rose to 252 ps.
+With the ``cfg_clk`` limit the least hold of scan chain 0 is +15.0 ps,
+and with the ``core_clk`` limit that of scan chains 1 to 7 is +100.9 ps.
+Release 1.3 published 75 ps and 252 ps. On S10's views the header's hold
+at FF is 6.6 ps higher, so the ``core_clk`` limit rose to 82 ps. With the
+ring pins beside the ring node and the ``cfg_clk`` root beside its port
+the ring's hold at FF fell from 257.5 to 159.7 ps, so the ``cfg_clk``
+limit fell to 154 ps. A top planned for the 252 ps of release 1.3 must
+hold its ``cfg_clk`` skew between neighbouring copies within 154 ps.
 
-In a one-off session on copies of S9's views, the same pair was timed
+In a one-off session on copies of S10's views, the same pair was timed
 flat in the functional mode at 1,111 ps: both copies' netlists with the kit's
 libraries of the corner, the view's SPEF read into each copy, and the
 seam wires and repeaters as the check builds them, each seam segment
@@ -1285,43 +1282,46 @@ below in ps, with the check's slacks from the table above.
      - Hold FF, models
      - Hold FF, flat
    * - Header forward
-     - +518.1
-     - +518.8
-     - +80.6
-     - +80.8
+     - +505.2
+     - +506.2
+     - +87.2
+     - +87.5
    * - Header tready back
-     - +496.4
-     - +496.9
-     - +107.9
-     - +108.2
+     - +504.6
+     - +505.6
+     - +128.9
+     - +129.3
    * - Ring forward
-     - +8,672.1
-     - +8,677.3
-     - +257.5
-     - +258.8
+     - +8,944.4
+     - +8,945.2
+     - +159.7
+     - +159.3
    * - Ring ready back
-     - +8,957.7
-     - +8,960.0
-     - +298.7
-     - +299.5
+     - +9,270.8
+     - +9,271.6
+     - +171.2
+     - +171.1
    * - Scan chain 0
-     - +9,284.7
-     - +9,292.5
-     - +265.9
-     - +266.5
+     - +9,476.6
+     - +9,477.3
+     - +169.0
+     - +168.6
    * - Scan chains 1 to 7
-     - +302.5
-     - +307.8
-     - +191.2
-     - +191.2
+     - +290.7
+     - +292.9
+     - +182.9
+     - +183.0
 
-On hold at FF, which sets every skew bound, the models lie at most 1.3 ps
-below flat timing (ring forward) and never above it. On hold at SS flat
-timing is lower on the ring forward and scan joins, by at most 1.7 ps (scan
-chain 0), and on setup at FF the models lie within 2.1 ps below flat timing.
-On setup at SS the models are 0.5 to 5.3 ps pessimistic, and 7.8 ps on scan
-chain 0. Without the derates the flat pair's hold slacks at FF are 20.8 to
-28.2 ps above the models'. In the flat pair the scan inputs are timed in the
+On hold at FF, which sets every skew bound, the models lie within 0.4 ps
+of flat timing. They are 0.1 to 0.4 ps below it on the header and scan
+chains 1 to 7, and 0.1 to 0.4 ps above it on the ring and scan chain 0
+joins. The ``cfg_clk`` bound (ring forward) is thus 0.4 ps optimistic,
+well within the 5 ps that the limits keep for estimated seam wires. On
+hold at SS flat timing is lower on the ring and scan joins, by at most
+0.7 ps (ring forward), and on setup at FF the models lie 0.5 to 0.9 ps
+below flat timing. On setup at SS the models are 0.7 to 1.0 ps
+pessimistic, and 2.2 ps on scan chains 1 to 7. Without the derates the
+flat pair's hold slacks at FF are 12.0 to 24.9 ps above the models'. In the flat pair the scan inputs are timed in the
 functional mode too, because the scan flop's scan input arcs do not depend
 on ``scan_en``.
 
@@ -1407,8 +1407,8 @@ the reset ports act directly within their 5.0 ns.
 
 Scan is full. Each copy has eight chains, stitched by placement within one
 clock domain. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the
-pins lie on the south edge (section 3.1). The chains of S9 are listed
-below (S9, scan stitching, and the floorplan check on the final
+pins lie on the south edge (section 3.1). The chains of S10 are listed
+below (S10, scan stitching, and the floorplan check on the final
 database).
 
 .. list-table::
@@ -1441,8 +1441,8 @@ inverts, because eight copies of a chain give an even count. At the shift
 period of 10 ns one load of the longest chain takes 107.8 us. The top can
 instead bring the 64 chains out on pins of their own for a shorter shift.
 
-The hold slack of the joined chains at FF, +191.2 ps on ``core_clk`` and
-+265.9 ps on ``cfg_clk`` with their seam wires and repeaters (section
+The hold slack of the joined chains at FF, +182.9 ps on ``core_clk`` and
++169.0 ps on ``cfg_clk`` with their seam wires and repeaters (section
 6.4), is larger than that of the header and ring joins, which set the
 shift mode's skew limits. A lock-up latch between copies is needed only if
 the top's skew exceeds the chains' own slack. In the shift mode
@@ -1454,9 +1454,9 @@ order of each chain is held in the netlist view only.
 9. Netlist and parasitics
 =========================
 
-The netlist is the final database written without its 89,816 fill, decap
-and tap cells (84,842 fill and decap, 4,974 taps), and holds 54,045
-instances (S9, final stage, and a count of S9's netlist view). These cells
+The netlist is the final database written without its 89,764 fill, decap
+and tap cells (84,790 fill and decap, 4,974 taps), and holds 53,483
+instances (S10, final stage, and a count of S10's netlist view). These cells
 have no signal pin and no Liberty view in the kit, so a top that times the
 block flat or simulates its netlist could not link them. Apart from them
 the netlist equals the final stage's own, and it has no supply
