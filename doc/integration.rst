@@ -13,19 +13,32 @@ on M9. A third of the M7 tracks over the block is left free for the chip's
 buses. Ports, formats and behaviour are given in "flow_stage: interface
 and registers", and the implementation in "flow_stage: design plan".
 
-The views are built from the final database of the whole sign-off run S9,
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of
-commit 63ed55f (release 1.3). Every figure below names S9, S9's views, or
-the one-off session on copies of S9's views that gave it. Release 1.3
-closes ``core_clk`` at 1.111 ns, a speed grade of 900 MHz. It copies the
-packet buffer's write flag once per macro, places each macro clock gate
-1.5 um off its macro's pin edge and trims each macro clock branch to
-within 15 ps of its aim (section 6.1). Release 1.2 placed each header
-input pin on the same M4 track as its output pin (section 3.1) and added
-the check of two joined copies (section 6.4). No top has been
-floorplanned, routed or signed off with the block. The placement rules of
-section 3 and the top's share of the IR limit in section 5 are derived
-from the views and were not tried at a top.
+The views are built from the final database of the whole sign-off run
+S10, ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` from a clean clone
+of commit 056d22a (release 1.3.1). Every figure below names S10, S10's
+views, or the one-off session on copies of S10's views that gave it. The
+view-based figures were taken from a second ``make handoff`` on a final
+layout equal to S10's (the same final DEF). Seven of its nine files equal
+S10's own views byte for byte, its GDS and SPEF differ from S10's only in
+their date stamps, and its reports of the views, the seam check's among
+them, equal S10's.
+
+Release 1.3.1 gives the 44 south pins fixed places in three groups, each
+beside the logic that it serves (section 3.1), so that the top's wires
+stay put between hand-offs. It stands each clock's root buffer beside its
+port (section 6.1) and derives the seam skew limits again for these roots,
+82 ps on ``core_clk`` and 154 ps on ``cfg_clk`` (section 6.4). The clock
+tree stage reports each macro clock branch's band of advance (section
+6.1), and the testbench passes every run at 1.111 ns. Release 1.3 closed
+``core_clk`` at 1.111 ns, a speed grade of 900 MHz. It copied the packet
+buffer's write flag once per macro, placed each macro clock gate 1.5 um
+off its macro's pin edge and trimmed each macro clock branch to within
+15 ps of its aim (section 6.1). Release 1.2 placed each header input pin
+on the same M4 track as its output pin (section 3.1) and added the check
+of two joined copies (section 6.4). No top has been floorplanned, routed
+or signed off with the block. The placement rules of section 3 and the
+top's share of the IR limit in section 5 are derived from the views and
+were not tried at a top.
 
 The main figures of the block are listed below.
 
@@ -37,52 +50,50 @@ The main figures of the block are listed below.
      - Source
    * - Die
      - 206.442 x 140.400 um
-     - S9's abstract
+     - S10's abstract
    * - Cells without fill and taps
-     - 54,045, of which 21 macros
-     - S9, final stage
+     - 53,483, of which 21 macros
+     - S10, final stage
    * - Clocks
      - ``core_clk`` 1.111 ns (900 MHz), ``cfg_clk`` 10 ns, asynchronous
      - the block's constraints
    * - Setup WNS, hold WNS, both modes, SS, TT and FF
-     - +109.9 ps, +6.7 ps
-     - S9, sign-off command (slack)
+     - +100.3 ps, +6.0 ps
+     - S10, sign-off command (slack)
    * - Power over the vector phase of the workload (section 5)
-     - 99.31 mW, 110.3 pJ a ``core_clk`` cycle
-     - S9, sign-off command (power)
+     - 99.20 mW, 110.2 pJ a ``core_clk`` cycle
+     - S10, sign-off command (power)
    * - Static drop
      - 1.03% on VDD, 1.01% on VSS, against 3%
-     - S9, sign-off command (ir)
+     - S10, sign-off command (ir)
    * - Verdict
-     - OPEN, not signed off. 25 checks passed, four were open (bench,
-       gatesim, coverage, mutants) and the other five did not apply.
-     - S9, sign-off command
+     - PASS, signed off at 1.111 ns. 29 checks passed and the other five
+       did not apply.
+     - S10, sign-off command
 
 The views are timed at the 900 MHz grade, a ``core_clk`` period of 1.111 ns.
 The block also serves at the specification's 850 MHz (1.176 ns). Hold does
-not depend on the period, as the seam check's FF sessions on copies of S9's
-views show: the functional mode at 1.111 ns and the shift mode at 10 ns give
+not depend on the period, as the seam check's FF sessions on S10's views
+show: the functional mode at 1.111 ns and the shift mode at 10 ns give
 every join the same hold slack (section 6.4). Setup only gains at 1.176 ns,
 by the 65 ps of period.
 
-The four open checks all come from one run of the testbench. The
-testbench, locked as released, expects the first response byte of a
-HASH_SEED or KEY_SELECT12 write over the ring on edge n+22 of ``cfg_clk``,
-which holds at 1.176 ns only. At 1.111 ns the byte comes on edge n+21, as
-the interface's edge counts give ("flow_stage: interface and registers",
-section 5.5), so the ring run fails on the RTL and on both netlists, and
-coverage and mutants were not measured. Timing, power, drop, layout, DRC,
-LVS, equivalence, crossings and the goals passed at 1.111 ns.
+The four checks that were open in S9 (bench, gatesim, coverage and
+mutants) passed in S10. The testbench now derives the response windows of
+its timed ring accesses from the access steps of the interface
+("flow_stage: interface and registers", section 5.5) and the periods that
+it drives. Its ring run therefore expects the first response byte of a
+HASH_SEED or KEY_SELECT12 write on edge n+21 of ``cfg_clk`` at 1.111 ns,
+where the released testbench expected n+22, the edge of 1.176 ns.
 
 2. Views
 ========
 
 ``make handoff`` builds the views from the final database into
 ``build/flow_stage/handoff/`` and then checks them. A view is rebuilt only
-when one of its inputs changes. In S9 the views are built by the own
-checks that follow the sign-off command. The seam check that ends
-``make handoff`` could not run in S9 (section 6.4). The views are listed
-below.
+when one of its inputs changes. In S10 the views are built by the own
+checks that follow the sign-off command, and the seam check that ends
+``make handoff`` passed there (section 6.4). The views are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -313,12 +324,12 @@ slots are listed below with the y of their pin centres (S10's final DEF).
 
 The floorplan check holds the plan on the placed and on the final database.
 Its item ``header_pin_pairs`` fails unless every pair lies on one track of
-one layer at both edges. It passed on S9's final database in the run's own
-checks, and on a copy of S9's placed database in a one-off run of the same
-check. The top therefore joins bit i of one copy to bit i of the next
-without permuting the vector. In release 1.1 the pin placer ordered each
-edge for the wires inside the block, and 15,478 of the 32,640 pairs of bits
-lay in opposite order on the two edges.
+one layer at both edges. It passed on S10's final database in the run's
+own checks, and on a placed database equal to S10's (the same placed DEF)
+in a separate run of the same check. The top therefore joins bit i of one
+copy to bit i of the next without permuting the vector. In release 1.1 the
+pin placer ordered each edge for the wires inside the block, and 15,478 of
+the 32,640 pairs of bits lay in opposite order on the two edges.
 
 3.2 Spacing
 -----------
@@ -548,15 +559,15 @@ sign-off command counts a supply wire in a macro's obstruction as a short.
 =====================
 
 The block's power is taken over the vector phase of the sign-off command's
-workload run, from 42,300 to 53,400 ns of its 63,638.7 ns at 1.111 ns, while
+workload run, from 42,300 to 53,400 ns of its 63,628.7 ns at 1.111 ns, while
 the 10,000 vectors pass back to back ("flow_stage: design plan", section
 8.4). This is the block at sustained traffic, which the top's grid must
 carry. The rest of the run is the ring loading the tables and reading the
 counters, with the macro ports mostly idle, so an average over the whole run
 would come out lower and would hide a macro clock gate that never closes.
 
-Over this window the block draws 99.31 mW (S9, sign-off command, TT
-corner), 110.3 pJ a ``core_clk`` cycle, about 142 mA at 0.70 V, so the
+Over this window the block draws 99.20 mW (S10, sign-off command, TT
+corner), 110.2 pJ a ``core_clk`` cycle, about 142 mA at 0.70 V, so the
 eight copies draw 0.79 W and 1.13 A. Release 1.0 drew 149.4 mW at 1.176 ns
 over the window of that period (run B1), 175.7 pJ a cycle. The difference
 lies almost entirely in the macros, whose idle clock pins the gates of
@@ -569,28 +580,28 @@ held at the supply over its whole length, at the power over the same
 window with 1.5 mW added to each SRAM macro's modelled power. The top must
 hold the drop from its sources to the M9 pins of every copy within the
 rest. The shares are listed below at 0.70 V, with the block's drop from
-S9.
+S10.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop in S9
+     - Block's drop in S10
      - Worst point in the block
      - Left to the top
    * - VDD
-     - 1.03% (7.21 mV)
+     - 1.03% (7.22 mV)
      - ``u_buffer.u_macro0`` at (6.34, 124.128) um
      - 1.97% (13.8 mV)
    * - VSS
-     - 1.01% (7.07 mV)
+     - 1.01% (7.08 mV)
      - ``u_buffer.u_macro0`` at (6.34, 124.128) um
      - 1.99% (13.9 mV)
 
 When the top feeds each M9 pin from its ends (section 3.4), the drop along
 the pins themselves counts in the top's share. At the top the sign-off
 command counts each copy by the power of the block's own run. The top's
-share holds only while the block's drop stays as in S9. A rebuilt block
+share holds only while the block's drop stays as in S10. A rebuilt block
 with a larger drop takes the difference from the top.
 
 6. Clocks and timing
@@ -876,11 +887,11 @@ puts the registers later than a sharp edge does, by about 30 ps on
 (one-off session on copies of S10's views, one port register of each
 clock). The ``core_clk`` driver drives the eight buffer inputs on the
 port's net, with a slew of 47 ps at the port, and the ``cfg_clk`` driver
-the root buffer alone.
-With that driver the sign-off command measured a mean arrival at the port
-registers of 276.6 ps on ``core_clk`` and 127.3 ps on ``cfg_clk`` at SS,
-and a port skew of at most 10.5 ps against its limit of 55.6 ps at
-1.111 ns (S9, sign-off command, clocks).
+the root buffer alone. With that driver the sign-off command measured a
+mean arrival at the port registers of 248.7 ps on ``core_clk`` and 60.5 ps
+on ``cfg_clk`` at SS, and a ``core_clk`` port skew of at most 7.3 ps over
+the three corners against its limit of 55.6 ps at 1.111 ns (S10, sign-off
+command, clocks).
 
 6.2 Port budgets
 ----------------
@@ -922,10 +933,10 @@ at 1.176 ns in parentheses.
 
 Counted from a copy's ``core_clk`` port at the slow corner, with the late
 mean of section 6.1, a header input must therefore arrive within
-530 + 235.7 = 765.7 ps of the edge. The block's worst port figures in S9
+530 + 235.7 = 765.7 ps of the edge. The block's worst port figures in S10
 at 1.111 ns (sign-off command, slack) are an output setup slack of
-+203.6 ps at ``scan_out[2]`` (SS) and an output hold slack of +58.0 ps at
-``hdr_out_tdata[66]`` (FF).
++173.1 ps at ``scan_out[1]`` (SS) and an output hold slack of +61.2 ps at
+``ring_out_data[2]`` (FF).
 
 In the shift mode every clock has a period of 10 ns, and the scan ports and
 resets have 5.0 ns. ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and
@@ -1125,8 +1136,12 @@ open seam net and south seam wires without repeaters.
 
 Every seam figure of this section and of sections 3.2, 7.1 and 8 comes
 from the seam check that ends ``make handoff`` on S10's views, with the
-published limits, and it passed at both corners. The worst slacks of the
-functional mode are listed below in ps.
+published limits, and it passed at both corners. S10's own checks ran the
+same check with the same report, and each of its four bad inputs failed
+as intended. In the last one 22 seam pins break their slew limit at SS,
+with the highest slew, 434.0 ps, at ``scan_in[1]`` of the second copy
+against its limit of 307.1 ps. The worst slacks of the functional mode are
+listed below in ps.
 
 .. list-table::
    :header-rows: 1
@@ -1321,9 +1336,9 @@ hold at SS flat timing is lower on the ring and scan joins, by at most
 0.7 ps (ring forward), and on setup at FF the models lie 0.5 to 0.9 ps
 below flat timing. On setup at SS the models are 0.7 to 1.0 ps
 pessimistic, and 2.2 ps on scan chains 1 to 7. Without the derates the
-flat pair's hold slacks at FF are 12.0 to 24.9 ps above the models'. In the flat pair the scan inputs are timed in the
-functional mode too, because the scan flop's scan input arcs do not depend
-on ``scan_en``.
+flat pair's hold slacks at FF are 12.0 to 24.9 ps above the models'. In
+the flat pair the scan inputs are timed in the functional mode too,
+because the scan flop's scan input arcs do not depend on ``scan_en``.
 
 7. Configuration ring and resets
 ================================
@@ -1507,9 +1522,9 @@ are listed below.
    * - ``liberty_pins``
      - each model has the abstract's signal pins with their directions
 
-On S9's views every item passed. ``make test-handoff-cases`` plants one
+On S10's views every item passed. ``make test-handoff-cases`` plants one
 fault for each item in copies of the views and passes only if every item
-fails, which all nine did in S9. Both targets need the final database, so
+fails, which all nine did in S10. Both targets need the final database, so
 they are not part of ``make test``.
 
 11. Not checked
@@ -1525,12 +1540,8 @@ The following was not checked.
   from a routed top, and repeaters spaced evenly along them rather than
   placed by a top.
 * The sign-off command's check ``levels`` at a top. It needs a run of the
-  block that ends in PASS on the same GDS and RTL, which S9 did not, and
-  was not run with S9's views.
-* Coverage and mutants at 1.111 ns, which need the testbench's ring run
-  to pass (section 1). The block is not signed off at the 900 MHz grade.
-* The seam check within S9 itself (section 6.4). Its figures come from a
-  one-off session on copies of S9's views.
+  block that ends in PASS on the same GDS and RTL, which S10 is, but no
+  top was run with S10's views.
 * The power and the drop at 850 MHz. Both were measured at 1.111 ns only.
 * Flipped or rotated copies. The abstract declares no symmetry.
 * The GDS against the abstract, beyond both coming from the same database.
