@@ -615,8 +615,8 @@ with a larger drop takes the difference from the top.
 the south edge, ``core_clk`` at x = 113.004 um and ``cfg_clk`` at
 169.212 um (section 3.1). Every copy needs both clocks.
 
-Each tree starts at a root buffer beside its port, so the port drives a
-short wire into a few buffer inputs. The clock tree stage moves the
+Each tree starts at a root buffer beside its port, so that the port's
+wire stays a few micrometres long. The clock tree stage moves the
 tree's own first buffer there, or inserts a BUFx12f
 (``clock_root_core_clk``) where the tree builder hung several buffers on
 the port. The root buffers are listed below with their cell centres (S10's
@@ -643,10 +643,6 @@ both cells where the clock tree stage put them.
      - 169.614, 3.105
      - 3.46
 
-Up to release 1.3 the pin placer put the clock ports, and the ``cfg_clk``
-root stood about 70 um east of its port, so that the wire made up most of
-the port's load.
-
 Each of the 41 clock pins of the 21 macros has a clock gate of its own,
 enabled by that port's access. A macro port then sees a clock edge only on
 the cycles that it is read or written ("flow_stage: design plan", section
@@ -660,8 +656,8 @@ branch is trimmed by the tap's size and up to five BUFx2 cells, and the
 clock tree stage stops when a pin ends outside the tolerance.
 
 After its repair the clock tree stage also gives each branch's band of
-advance, within which every path into and out of the branch's macros
-keeps the 70 ps setup reserve at SS and a hold margin of 10 ps at SS and
+advance, within which the paths into and out of the branch's macros keep
+the 70 ps setup reserve at SS and a hold margin of 10 ps at SS and
 FF in both modes, and its half band, from the 50 ps aim to the nearer edge
 of the band. The stage stops when the tolerance is wider than a half band
 ("flow_stage: design plan", section 6.1). The branches are listed below
