@@ -84,7 +84,10 @@ its timed ring accesses from the access steps of the interface
 ("flow_stage: interface and registers", section 5.5) and the periods that
 it drives. Its ring run therefore expects the first response byte of a
 HASH_SEED or KEY_SELECT12 write on edge n+21 of ``cfg_clk`` at 1.111 ns,
-where the released testbench expected n+22, the edge of 1.176 ns.
+where the released testbench expected n+22, the edge of 1.176 ns. The
+project's own checks that follow the command passed in S10 as well, with
+the hand-off views, the seam check and every bad input of the layout,
+targets, views, seam and routing stages among them.
 
 2. Views
 ========
