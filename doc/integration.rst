@@ -13,19 +13,32 @@ on M9. A third of the M7 tracks over the block is left free for the chip's
 buses. Ports, formats and behaviour are given in "flow_stage: interface
 and registers", and the implementation in "flow_stage: design plan".
 
-The views are built from the final database of the whole sign-off run S9,
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of
-commit 63ed55f (release 1.3). Every figure below names S9, S9's views, or
-the one-off session on copies of S9's views that gave it. Release 1.3
-closes ``core_clk`` at 1.111 ns, a speed grade of 900 MHz. It copies the
-packet buffer's write flag once per macro, places each macro clock gate
-1.5 um off its macro's pin edge and trims each macro clock branch to
-within 15 ps of its aim (section 6.1). Release 1.2 placed each header
-input pin on the same M4 track as its output pin (section 3.1) and added
-the check of two joined copies (section 6.4). No top has been
-floorplanned, routed or signed off with the block. The placement rules of
-section 3 and the top's share of the IR limit in section 5 are derived
-from the views and were not tried at a top.
+The views are built from the final database of the whole sign-off run
+S10, ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` from a clean clone
+of commit 056d22a (release 1.3.1). Every figure below names S10, S10's
+views, or the one-off session on copies of S10's views that gave it. The
+view-based figures were taken from a second ``make handoff`` on a final
+layout equal to S10's (the same final DEF). Seven of its nine files equal
+S10's own views byte for byte, its GDS and SPEF differ from S10's only in
+their date stamps, and its reports of the views, the seam check's among
+them, equal S10's.
+
+Release 1.3.1 gives the 44 south pins fixed places in three groups, each
+beside the logic that it serves (section 3.1), so that the top's wires
+stay put between hand-offs. It stands each clock's root buffer beside its
+port (section 6.1) and derives the seam skew limits again for these roots,
+82 ps on ``core_clk`` and 154 ps on ``cfg_clk`` (section 6.4). The clock
+tree stage reports each macro clock branch's band of advance (section
+6.1), and the testbench passes every run at 1.111 ns. Release 1.3 closed
+``core_clk`` at 1.111 ns, a speed grade of 900 MHz. It copied the packet
+buffer's write flag once per macro, placed each macro clock gate 1.5 um
+off its macro's pin edge and trimmed each macro clock branch to within
+15 ps of its aim (section 6.1). Release 1.2 placed each header input pin
+on the same M4 track as its output pin (section 3.1) and added the check
+of two joined copies (section 6.4). No top has been floorplanned, routed
+or signed off with the block. The placement rules of section 3 and the
+top's share of the IR limit in section 5 are derived from the views and
+were not tried at a top.
 
 The main figures of the block are listed below.
 
@@ -37,52 +50,53 @@ The main figures of the block are listed below.
      - Source
    * - Die
      - 206.442 x 140.400 um
-     - S9's abstract
+     - S10's abstract
    * - Cells without fill and taps
-     - 54,045, of which 21 macros
-     - S9, final stage
+     - 53,483, of which 21 macros
+     - S10, final stage
    * - Clocks
      - ``core_clk`` 1.111 ns (900 MHz), ``cfg_clk`` 10 ns, asynchronous
      - the block's constraints
    * - Setup WNS, hold WNS, both modes, SS, TT and FF
-     - +109.9 ps, +6.7 ps
-     - S9, sign-off command (slack)
+     - +100.3 ps, +6.0 ps
+     - S10, sign-off command (slack)
    * - Power over the vector phase of the workload (section 5)
-     - 99.31 mW, 110.3 pJ a ``core_clk`` cycle
-     - S9, sign-off command (power)
+     - 99.20 mW, 110.2 pJ a ``core_clk`` cycle
+     - S10, sign-off command (power)
    * - Static drop
      - 1.03% on VDD, 1.01% on VSS, against 3%
-     - S9, sign-off command (ir)
+     - S10, sign-off command (ir)
    * - Verdict
-     - OPEN, not signed off. 25 checks passed, four were open (bench,
-       gatesim, coverage, mutants) and the other five did not apply.
-     - S9, sign-off command
+     - PASS, signed off at 1.111 ns. 29 checks passed and the other five
+       did not apply.
+     - S10, sign-off command
 
 The views are timed at the 900 MHz grade, a ``core_clk`` period of 1.111 ns.
 The block also serves at the specification's 850 MHz (1.176 ns). Hold does
-not depend on the period, as the seam check's FF sessions on copies of S9's
-views show: the functional mode at 1.111 ns and the shift mode at 10 ns give
+not depend on the period, as the seam check's FF sessions on S10's views
+show: the functional mode at 1.111 ns and the shift mode at 10 ns give
 every join the same hold slack (section 6.4). Setup only gains at 1.176 ns,
 by the 65 ps of period.
 
-The four open checks all come from one run of the testbench. The
-testbench, locked as released, expects the first response byte of a
-HASH_SEED or KEY_SELECT12 write over the ring on edge n+22 of ``cfg_clk``,
-which holds at 1.176 ns only. At 1.111 ns the byte comes on edge n+21, as
-the interface's edge counts give ("flow_stage: interface and registers",
-section 5.5), so the ring run fails on the RTL and on both netlists, and
-coverage and mutants were not measured. Timing, power, drop, layout, DRC,
-LVS, equivalence, crossings and the goals passed at 1.111 ns.
+The four checks that were open in S9 (bench, gatesim, coverage and
+mutants) passed in S10. The testbench now derives the response windows of
+its timed ring accesses from the access steps of the interface
+("flow_stage: interface and registers", section 5.5) and the periods that
+it drives. Its ring run therefore expects the first response byte of a
+HASH_SEED or KEY_SELECT12 write on edge n+21 of ``cfg_clk`` at 1.111 ns,
+where the released testbench expected n+22, the edge of 1.176 ns. The
+project's own checks that follow the command passed in S10 as well, with
+the hand-off views, the seam check and every bad input of the layout,
+targets, views, seam and routing stages among them.
 
 2. Views
 ========
 
 ``make handoff`` builds the views from the final database into
 ``build/flow_stage/handoff/`` and then checks them. A view is rebuilt only
-when one of its inputs changes. In S9 the views are built by the own
-checks that follow the sign-off command. The seam check that ends
-``make handoff`` could not run in S9 (section 6.4). The views are listed
-below.
+when one of its inputs changes. In S10 the views are built by the own
+checks that follow the sign-off command, and the seam check that ends
+``make handoff`` passed there (section 6.4). The views are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +303,7 @@ one copy face the ``hdr_in`` pins of the next copy to the east ("flow_stage:
 design plan", section 7.3). The pins take every second track, 0.096 um
 apart, and fill the band from 84.432 to 109.128 um on both edges. Each
 pair has a slot from its bit index, with the handshake pins lowest. The
-slots are listed below with the y of their pin centres (S9's final DEF).
+slots are listed below with the y of their pin centres (S10's final DEF).
 
 .. list-table::
    :header-rows: 1
@@ -313,12 +327,12 @@ slots are listed below with the y of their pin centres (S9's final DEF).
 
 The floorplan check holds the plan on the placed and on the final database.
 Its item ``header_pin_pairs`` fails unless every pair lies on one track of
-one layer at both edges. It passed on S9's final database in the run's own
-checks, and on a copy of S9's placed database in a one-off run of the same
-check. The top therefore joins bit i of one copy to bit i of the next
-without permuting the vector. In release 1.1 the pin placer ordered each
-edge for the wires inside the block, and 15,478 of the 32,640 pairs of bits
-lay in opposite order on the two edges.
+one layer at both edges. It passed on S10's final database in the run's
+own checks, and on a placed database equal to S10's (the same placed DEF)
+in a separate run of the same check. The top therefore joins bit i of one
+copy to bit i of the next without permuting the vector. In release 1.1 the
+pin placer ordered each edge for the wires inside the block, and 15,478 of
+the 32,640 pairs of bits lay in opposite order on the two edges.
 
 3.2 Spacing
 -----------
@@ -358,9 +372,8 @@ repeat each seam wire at least every 100 um
 (``SEAM_REPEATER_SPACING_UM``), with repeaters spaced evenly along it. The
 seam check of section 6.4 builds them with ``BUFx4f_ASAP7_75t_R``
 (``SEAM_REPEATER_CELL``). The header wires are shorter than the spacing
-and take none. The lengths at 216.0 um are listed below (one-off session
-of the seam check of section 6.4 on copies of S9's views). Every seam wire
-lies on M4 alone.
+and take none. The lengths at 216.0 um are listed below (the seam check
+of section 6.4 on S10's views). Every seam wire lies on M4 alone.
 
 .. list-table::
    :header-rows: 1
@@ -385,28 +398,28 @@ lies on M4 alone.
      - 9.642
    * - Ring forward
      - 10
-     - 217.056
-     - 217.056
+     - 216.288
+     - 217.344
      - 20
-     - 72.352
+     - 72.448
    * - Ring ready back
      - 1
-     - 217.056
-     - 217.056
+     - 216.096
+     - 216.096
      - 2
-     - 72.352
+     - 72.032
    * - Scan chain 0
      - 1
-     - 203.424
-     - 203.424
+     - 213.600
+     - 213.600
      - 2
-     - 67.808
+     - 71.200
    * - Scan chains 1 to 7
      - 7
-     - 202.656
-     - 243.552
+     - 215.328
+     - 215.328
      - 14
-     - 81.184
+     - 71.776
 
 A top whose M9 grid follows each copy needs only the track rule. It could
 place the copies 206.592 um apart, a gap of 0.150 um, or 207.36 um apart
@@ -429,7 +442,7 @@ The M7 bands are fixed relative to the die's west edge, as
 each 2.016 um wide, the first from x = 1.984 um and the last to 204.448
 um. Thirty of the 33 steps between them are 6.08 um and three are 6.016
 um, so the bands are not symmetric about the middle of the die. They hold
-1,088 of the die's 3,226 M7 tracks, 33.7% (S9's views). M7 runs north to
+1,088 of the die's 3,226 M7 tracks, 33.7% (S10's views). M7 runs north to
 south, so a chip bus follows one band over every copy placed at the same
 x. The orientations below keep a copy's tracks on the top's and its bands
 in line with those of an R0 copy at x0.
@@ -462,7 +475,7 @@ copy was tried.
 ---------------
 
 The supply pins are the M9 straps of the block's grid, listed below from
-S9's abstract report.
+S10's abstract report.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +519,7 @@ side by side at 216.0 um keep both.
 4. Routing over the block
 =========================
 
-The abstract closes the layers as listed below (S9's abstract report).
+The abstract closes the layers as listed below (S10's abstract report).
 
 .. list-table::
    :header-rows: 1
@@ -532,8 +545,8 @@ writer leaves them. The top's signals cross the block in the M7 bands and
 nowhere else. In the abstract the M7 obstruction stops 0.032 um (the M7
 spacing) short of each band, at the edge of the block's last track beside
 it, so a bus on a band's outer track keeps its spacing. The floorplan puts
-a routing blockage over each band, and after S9's detailed route and its
-ECO no signal wire of the block lay in a band or on M8 and M9 (S9, routing
+a routing blockage over each band, and after S10's detailed route and its
+ECO no signal wire of the block lay in a band or on M8 and M9 (S10, routing
 and ECO stages).
 
 The bands follow the technology set-up's rule, from the kit's M7 track
@@ -549,15 +562,15 @@ sign-off command counts a supply wire in a macro's obstruction as a short.
 =====================
 
 The block's power is taken over the vector phase of the sign-off command's
-workload run, from 42,300 to 53,400 ns of its 63,638.7 ns at 1.111 ns, while
+workload run, from 42,300 to 53,400 ns of its 63,628.7 ns at 1.111 ns, while
 the 10,000 vectors pass back to back ("flow_stage: design plan", section
 8.4). This is the block at sustained traffic, which the top's grid must
 carry. The rest of the run is the ring loading the tables and reading the
 counters, with the macro ports mostly idle, so an average over the whole run
 would come out lower and would hide a macro clock gate that never closes.
 
-Over this window the block draws 99.31 mW (S9, sign-off command, TT
-corner), 110.3 pJ a ``core_clk`` cycle, about 142 mA at 0.70 V, so the
+Over this window the block draws 99.20 mW (S10, sign-off command, TT
+corner), 110.2 pJ a ``core_clk`` cycle, about 142 mA at 0.70 V, so the
 eight copies draw 0.79 W and 1.13 A. Release 1.0 drew 149.4 mW at 1.176 ns
 over the window of that period (run B1), 175.7 pJ a cycle. The difference
 lies almost entirely in the macros, whose idle clock pins the gates of
@@ -570,28 +583,28 @@ held at the supply over its whole length, at the power over the same
 window with 1.5 mW added to each SRAM macro's modelled power. The top must
 hold the drop from its sources to the M9 pins of every copy within the
 rest. The shares are listed below at 0.70 V, with the block's drop from
-S9.
+S10.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop in S9
+     - Block's drop in S10
      - Worst point in the block
      - Left to the top
    * - VDD
-     - 1.03% (7.21 mV)
+     - 1.03% (7.22 mV)
      - ``u_buffer.u_macro0`` at (6.34, 124.128) um
      - 1.97% (13.8 mV)
    * - VSS
-     - 1.01% (7.07 mV)
+     - 1.01% (7.08 mV)
      - ``u_buffer.u_macro0`` at (6.34, 124.128) um
      - 1.99% (13.9 mV)
 
 When the top feeds each M9 pin from its ends (section 3.4), the drop along
 the pins themselves counts in the top's share. At the top the sign-off
 command counts each copy by the power of the block's own run. The top's
-share holds only while the block's drop stays as in S9. A rebuilt block
+share holds only while the block's drop stays as in S10. A rebuilt block
 with a larger drop takes the difference from the top.
 
 6. Clocks and timing
@@ -602,22 +615,57 @@ with a larger drop takes the difference from the top.
 
 ``core_clk`` (1.111 ns, or the specification's 1.176 ns) and ``cfg_clk``
 (10 ns) are asynchronous, and each has its own tree from its own port on
-the south edge, ``core_clk`` at x = 174.300 um and ``cfg_clk`` at
-19.356 um (S9's final DEF). Every copy needs both clocks.
+the south edge, ``core_clk`` at x = 113.004 um and ``cfg_clk`` at
+169.212 um (section 3.1). Every copy needs both clocks.
+
+Each tree starts at a root buffer beside its port, so that the port's
+wire stays a few micrometres long. The clock tree stage moves the
+tree's own first buffer there, or inserts a BUFx12f
+(``clock_root_core_clk``) where the tree builder hung several buffers on
+the port. The root buffers are listed below with their cell centres (S10's
+final DEF) and the Manhattan distance from the pin centre to the cell
+centre (S10, clock tree stage). Detailed placement, routing and fill left
+both cells where the clock tree stage put them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Root buffer
+     - Cell
+     - Cell centre (um)
+     - Distance from the port (um)
+   * - ``core_clk``
+     - ``clock_root_core_clk``
+     - BUFx12f_ASAP7_75t_L
+     - 113.778, 2.565
+     - 3.30
+   * - ``cfg_clk``
+     - ``clkbuf_0_cfg_clk``
+     - BUFx12_ASAP7_75t_L
+     - 169.614, 3.105
+     - 3.46
 
 Each of the 41 clock pins of the 21 macros has a clock gate of its own,
 enabled by that port's access. A macro port then sees a clock edge only on
 the cycles that it is read or written ("flow_stage: design plan", section
 6.1). The gates are ICGx5 cells, each placed 1.5 um off its macro's pin
-edge, with ``scan_en`` as the test enable (41 in S9's netlist view). They
+edge, with ``scan_en`` as the test enable (41 in S10's netlist view). They
 hang on an early branch of the ``core_clk`` tree, which aims the macro
 pins 50 ps ahead of the registers' mean arrival, within 15 ps. Each of its
 eleven branches has a tap, which may sit on any net of the tree, the
 port's net included, and a repeated wire to its gates. The end of each
 branch is trimmed by the tap's size and up to five BUFx2 cells, and the
-clock tree stage stops when a pin ends outside the tolerance. The
-branches are listed below with their advance on the registers' mean at
-the slow corner (S9, clock tree stage's report).
+clock tree stage stops when a pin ends outside the tolerance.
+
+After its repair the clock tree stage also gives each branch's band of
+advance, within which the paths into and out of the branch's macros keep
+the 70 ps setup reserve at SS and a hold margin of 10 ps at SS and
+FF in both modes, and its half band, from the 50 ps aim to the nearer edge
+of the band. The stage stops when the tolerance is wider than a half band
+("flow_stage: design plan", section 6.1). The branches are listed below
+with their advance on the registers' mean and their band at the slow
+corner (S10, clock tree stage's report).
 
 .. list-table::
    :header-rows: 1
@@ -626,75 +674,126 @@ the slow corner (S9, clock tree stage's report).
      - Macros
      - Advance (ps)
      - Tap and trim
+     - Band of advance (ps)
+     - Half band (ps)
    * - 0
      - Packet buffer 2 and 3
-     - 52.0 to 52.7
+     - 45.7 to 46.6
      - BUFx4f
+     - 19.8 to 187.6
+     - 30.2
    * - 1
      - Packet buffer 0 and 1
-     - 51.4 to 52.3
+     - 44.6 to 45.6
      - BUFx6f
+     - 20.0 to 226.2
+     - 30.0
    * - 2
      - Context banks 2 and 3, macro 3
-     - 49.1 to 49.8
-     - BUFx12f and 1 BUFx2
+     - 56.6 to 57.3
+     - BUFx4f and 1 BUFx2
+     - -79.8 to 177.8
+     - 127.8
    * - 3
      - Context banks 2 and 3, macro 2
-     - 51.7 to 52.8
-     - BUFx2
+     - 53.0 to 53.6
+     - BUFx6f and 1 BUFx2
+     - -52.3 to 215.7
+     - 102.3
    * - 4
      - Context banks 2 and 3, macro 1
-     - 50.4 to 50.8
-     - BUFx4
+     - 54.6 to 55.5
+     - BUFx2
+     - -48.4 to 166.1
+     - 98.4
    * - 5
      - Context banks 2 and 3, macro 0
-     - 49.8 to 50.5
-     - BUFx4f and 1 BUFx2
+     - 51.7 to 52.4
+     - BUFx6f and 1 BUFx2
+     - -39.0 to 150.0
+     - 89.0
    * - 6
      - Context banks 0 and 1, macro 3
-     - 46.4 to 47.4
+     - 52.8 to 53.2
      - BUFx3
+     - -32.8 to 200.1
+     - 82.8
    * - 7
      - Context banks 0 and 1, macro 2
-     - 53.3 to 53.4
-     - BUFx6f and 1 BUFx2
+     - 52.3 to 53.2
+     - BUFx2
+     - -53.5 to 202.3
+     - 103.5
    * - 8
      - Context banks 0 and 1, macro 1
-     - 55.3 to 56.2
-     - BUFx2
+     - 46.7 to 47.4
+     - BUFx12f and 1 BUFx2
+     - -10.3 to 81.8
+     - 31.8
    * - 9
      - Context banks 0 and 1, macro 0
-     - 53.5 to 53.9
+     - 47.7 to 48.5
      - BUFx3
+     - -20.5 to 167.9
+     - 70.5
    * - 10
      - Action memory
-     - 46.1
-     - BUFx12f and 4 BUFx2
+     - 47.0
+     - BUFx3 and 1 BUFx2
+     - 32.0 to 90.7
+     - 18.0
 
-At the clock tree stage every branch ended within 6.2 ps of its aim,
-after two passes and two trim passes, with the 9,431 registers at 290.9 ps
-on average. After routing the
-macro pins see the edge 235.3 to 245.4 ps after the port at the slow
-corner and the registers at 295.4 ps on average (S9, final stage's clock
-line), so the pins lie 50.0 to 60.1 ps ahead of the registers' mean. The
-final stage met setup and hold with them.
+At the clock tree stage every branch ended within 7.3 ps of its aim,
+after one pass and two trim passes, with the 9,431 registers at 264.6 ps
+on average. Hold into the macros at FF sets the lower edge of every band.
+The narrowest half band is the action memory's, 3.0 ps wider than the
+tolerance. After routing the macro pins see the edge 207.2 to 218.3 ps
+after the port at the slow corner and the registers at 269.4 ps on
+average (S10, final stage's clock line), so the pins lie 51.1 to 62.2 ps
+ahead of the registers' mean. The final stage met setup and hold with
+them.
 
 The gates change nothing that the top sees at the ports. No port register
 is behind a macro gate, and a macro port whose gate stays closed keeps its
 contents and its read data. The port behaviour is therefore that of
 release 1.0, the scan chains keep their lengths, and the models have the
 same arcs. In the shift mode ``scan_en`` opens every gate, so the macros
-see every shift edge. Six of the branch's eleven taps hang on the
-``core_clk`` port's net beside the root of the tree (S9's netlist view),
-and the port's input capacitance includes them. In the slow model the
-input capacitance is 6.67 fF on ``core_clk`` and 11.02 fF on ``cfg_clk``
-(S9's views). The root buffer of the ``cfg_clk`` tree stands at
-x = 88.344 um, about 70 um east of its port (S9's final DEF), and the
-wire to it makes up 9.85 fF of the port's load (S9's parasitics view).
+see every shift edge.
+
+The taps of branches 0, 1 and 5 to 9 hang on the ``core_clk`` port's net
+beside the root buffer, and those of branches 2, 3, 4 and 10 on the root
+buffer's output (S10's netlist view). The ``core_clk`` port therefore
+drives eight buffer inputs and the ``cfg_clk`` port one. The input
+capacitance of the clock ports in the models is listed below in fF (S10's
+views). The wire makes up 0.45 fF of it on ``core_clk`` and 0.27 fF on
+``cfg_clk`` (S10's parasitics view).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``
+     - ``cfg_clk``
+   * - slow
+     - 9.99
+     - 1.43
+   * - typical
+     - 10.71
+     - 1.52
+   * - fast
+     - 11.82
+     - 1.66
+
+In release 1.3 (S9's slow model) the ports had 6.67 fF on ``core_clk``,
+with six taps on the port's net, and 11.02 fF on ``cfg_clk``, 9.85 fF of
+it in the wire to the distant root.
 
 The timing models give each tree's insertion delay from the port as clock
 tree paths. Their values for a sharp clock edge at the port are listed
-below in ps, without derates (S9's views, check of the views).
+below in ps (S10's views, check of the views). They equal the least early
+and the most late clock arrival over the clock pins of the tree's
+registers and macros, timed flat without derates (one-off session on
+copies of S10's views).
 
 .. list-table::
    :header-rows: 1
@@ -705,27 +804,27 @@ below in ps, without derates (S9's views, check of the views).
      - ``cfg_clk`` least
      - ``cfg_clk`` most
    * - slow
-     - 189.8
-     - 264.4
-     - 91.5
-     - 96.7
+     - 152.2
+     - 231.6
+     - 49.5
+     - 55.1
    * - typical
-     - 132.8
-     - 200.5
-     - 71.5
-     - 75.5
+     - 104.9
+     - 173.6
+     - 36.7
+     - 41.3
    * - fast
-     - 100.4
-     - 164.3
-     - 59.9
-     - 63.3
+     - 78.7
+     - 143.0
+     - 29.6
+     - 33.6
 
 Every copy has the same tree, so copies whose clock ports see the same
 edge at the same time have their registers in step within the block's own
 skew. The port budgets count from the mean clock arrival at the registers
 behind the ports. In the sessions that wrote the models, with the block's
 5% derates and a sharp edge at the clock port, these registers saw the
-arrivals listed below in ps (S9, clock arrival reports of the views).
+arrivals listed below in ps (S10, clock arrival reports of the views).
 
 .. list-table::
    :header-rows: 1
@@ -740,57 +839,58 @@ arrivals listed below in ps (S9, clock arrival reports of the views).
    * - slow
      - ``core_clk``
      - 610
-     - 219.3
-     - 257.7
-     - 267.3
-     - 276.9
+     - 191.9
+     - 229.1
+     - 235.7
+     - 240.5
    * - slow
      - ``cfg_clk``
      - 100
-     - 86.9
-     - 100.3
-     - 100.9
-     - 101.5
+     - 47.0
+     - 55.5
+     - 56.8
+     - 57.8
    * - typical
      - ``core_clk``
      - 610
-     - 166.9
-     - 195.4
-     - 201.8
-     - 210.0
+     - 141.4
+     - 168.2
+     - 177.4
+     - 180.3
    * - typical
      - ``cfg_clk``
      - 100
-     - 67.9
-     - 78.1
-     - 78.7
-     - 79.3
+     - 34.9
+     - 40.9
+     - 42.3
+     - 43.4
    * - fast
      - ``core_clk``
      - 610
-     - 135.8
-     - 157.2
-     - 164.9
-     - 172.0
+     - 113.3
+     - 133.7
+     - 144.6
+     - 146.7
    * - fast
      - ``cfg_clk``
      - 100
-     - 56.9
-     - 65.2
-     - 65.8
-     - 66.4
+     - 28.2
+     - 32.7
+     - 34.2
+     - 35.3
 
 The sign-off command and the flow's stage reports drive every input, the
 clock ports included, with the BUFx4 of the specification's limits. That
-puts the registers later than a sharp edge does, by about 31 ps on
-``cfg_clk`` and 23 ps on ``core_clk`` at the slow corner without derates
-(one-off session on copies of S9's views, one port register of each
-clock). The ``core_clk`` driver also drives the six taps on the port's
-net, and the ``cfg_clk`` driver the long wire to the root of its tree.
-With that driver the sign-off command measured a mean arrival at the port
-registers of 276.6 ps on ``core_clk`` and 127.3 ps on ``cfg_clk`` at SS,
-and a port skew of at most 10.5 ps against its limit of 55.6 ps at
-1.111 ns (S9, sign-off command, clocks).
+puts the registers later than a sharp edge does, by about 30 ps on
+``core_clk`` and 7.5 ps on ``cfg_clk`` at the slow corner without derates
+(one-off session on copies of S10's views, one port register of each
+clock). The ``core_clk`` driver drives the eight buffer inputs on the
+port's net, with a slew of 47 ps at the port, and the ``cfg_clk`` driver
+the root buffer alone. With that driver the sign-off command measured a
+mean arrival at the port registers of 248.7 ps on ``core_clk`` and 60.5 ps
+on ``cfg_clk`` at SS, and a ``core_clk`` port skew of at most 7.3 ps over
+the three corners against its limit of 55.6 ps at 1.111 ns (S10, sign-off
+command, clocks).
 
 6.2 Port budgets
 ----------------
@@ -832,10 +932,10 @@ at 1.176 ns in parentheses.
 
 Counted from a copy's ``core_clk`` port at the slow corner, with the late
 mean of section 6.1, a header input must therefore arrive within
-530 + 267.3 = 797.3 ps of the edge. The block's worst port figures in S9
+530 + 235.7 = 765.7 ps of the edge. The block's worst port figures in S10
 at 1.111 ns (sign-off command, slack) are an output setup slack of
-+203.6 ps at ``scan_out[2]`` (SS) and an output hold slack of +58.0 ps at
-``hdr_out_tdata[66]`` (FF).
++173.1 ps at ``scan_out[1]`` (SS) and an output hold slack of +61.2 ps at
+``ring_out_data[2]`` (FF).
 
 In the shift mode every clock has a period of 10 ns, and the scan ports and
 resets have 5.0 ns. ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and
@@ -857,13 +957,13 @@ because the writer would count the clock port's driving cell into every
 arc. These constraints hold the block's derates, 5% on cells and nets and
 10% on the macros.
 
-In a one-off session on copies of S9's views, one copy was timed from its
+In a one-off session on copies of S10's views, one copy was timed from its
 model and flat from its netlist, SPEF and the kit's libraries, under the
 same constraints: ``core_clk`` at 1,111 ps with a sharp edge at the clock
 ports, propagated clocks, zero input and output delays, 2.88 fF on the
-outputs and no uncertainty. The
-flat block was timed without derates and again with the block's 5%
-derates on cells and nets. The results are listed below in ps.
+outputs and no uncertainty. The flat block was timed without derates and
+again with the block's 5% derates on cells and nets. The results are
+listed below in ps.
 
 .. list-table::
    :header-rows: 1
@@ -875,48 +975,48 @@ derates on cells and nets. The results are listed below in ps.
      - Flat with derates
    * - ``hdr_out_tdata`` clock-to-output
      - slow
-     - 395.4 to 473.0
-     - 395.0 to 472.7
-     - 414.8 to 496.4
+     - 370.2 to 462.8
+     - 369.8 to 462.3
+     - 388.3 to 485.5
    * - ``hdr_in_tready`` clock-to-output
      - slow
-     - 475.3
-     - 475.0
-     - 498.8
+     - 454.2
+     - 453.7
+     - 476.3
    * - ``hdr_in_tdata`` setup slack
      - slow
-     - +1,146.6
-     - +1,167.0
-     - +1,146.6
+     - +1,119.8
+     - +1,138.2
+     - +1,119.8
    * - ``hdr_in_tdata`` hold slack
      - slow
-     - -147.1
-     - -128.3
-     - -147.1
+     - -113.4
+     - -96.5
+     - -113.4
    * - ``hdr_out_tdata`` clock-to-output
      - fast
-     - 220.0 to 253.8
-     - 219.7 to 253.5
-     - 230.7 to 266.2
+     - 204.4 to 243.3
+     - 204.2 to 243.1
+     - 214.4 to 255.3
    * - ``hdr_in_tdata`` setup slack
      - fast
-     - +1,163.6
-     - +1,174.8
-     - +1,163.6
+     - +1,144.6
+     - +1,154.6
+     - +1,144.6
    * - ``hdr_in_tdata`` hold slack
      - fast
-     - -114.6
-     - -103.4
-     - -114.6
+     - -92.7
+     - -82.6
+     - -92.7
 
 The models give the clock-to-output of the flat block without derates,
-within 0.4 ps. At the inputs their setup and hold slacks equal those of
-the flat block with the derates to the 0.1 ps printed, and lie 10 to 28 ps
+within 0.5 ps. At the inputs their setup and hold slacks equal those of
+the flat block with the derates to the 0.1 ps printed, and lie 10 to 26 ps
 below those of the flat block without them, ``hdr_in_tvalid`` and
 ``hdr_out_tready`` included. The derates of the receiving copy are thus
 in the models' setup and hold arcs, and none are in their clock-to-output
 arcs. The hold slacks are negative because the inputs change at the edge
-at the clock port, which the registers see some 270 ps later at the slow
+at the clock port, which the registers see some 235 ps later at the slow
 corner. Between two copies the same delay on both sides cancels
 (section 6.4).
 
@@ -924,14 +1024,17 @@ A top that times the copies with the block's 5% derates on cells and
 nets, as the check of section 6.4 does, derates the models'
 clock-to-output arcs as it would the flat block's paths.
 ``set_timing_derate`` on cell and net delays leaves the models' setup and
-hold arcs as they are, so the receiving copy's derate is counted once.
+hold arcs as they are, so the receiving copy's derate is counted once. In
+the same session the slow model with those derates gave the flat block's
+derated clock-to-output within 0.5 ps and its setup and hold slacks
+unchanged.
 Every port is registered at the boundary, so no port arc passes a macro
 and the macros' 10% derate does not apply to them.
 
 With ideal clocks the timer takes a model's clock tree path for the delay
 that the top's tree will make up, and removes it from the model's arcs.
-In the same session the clock-to-output of ``hdr_out_tdata`` became 131.0
-to 208.7 ps at the slow corner. The top must therefore time the copies
+In the same session the clock-to-output of ``hdr_out_tdata`` became 138.6
+to 231.2 ps at the slow corner. The top must therefore time the copies
 with propagated clocks, and ideal ones only before its own tree is built.
 
 The writer warns that it leaves out exceptions given with ``-to``. Here
@@ -1030,23 +1133,14 @@ check cannot read fails it. Its report is
 it failing on a skew 3 ps beyond the bound, a 1.5 mm header wire, an
 open seam net and south seam wires without repeaters.
 
-In S9 the seam check could not run. It read the period and the
-uncertainty as numbers from the text of the constraints, which now take
-them from the clock file as variables, so both corners stopped with
-``seam: constraints/flow_stage_func.sdc gives no period of core_clk``, and
-the four bad inputs failed for the same reason instead of their own (S9,
-own checks). Commit 6737fc4 reads the clock file's values in place of the
-variables and publishes the limits that S9's views give. Every seam figure
-of this section and of sections 3.2, 7.1 and 8 comes from a one-off
-session of that commit's seam check and its four bad inputs on copies of
-S9's views, with those limits. All four bad inputs failed as intended
-there. The whole run REL4 of tag v1.3, whose views are built from a final
-layout equal to S9's, ran the same check with those limits from a clean
-checkout, and it passed and caught the four bad inputs again. In the last
-one 34 seam pins break their slew limit at SS, with
-the highest slew, 572.7 ps, at ``ring_in_data[0]`` of the second copy
-against its limit of 243.0 ps. The worst slacks of the functional mode on
-S9's views are listed below in ps.
+Every seam figure of this section and of sections 3.2, 7.1 and 8 comes
+from the seam check that ends ``make handoff`` on S10's views, with the
+published limits, and it passed at both corners. S10's own checks ran the
+same check with the same report, and each of its four bad inputs failed
+as intended. In the last one 22 seam pins break their slew limit at SS,
+with the highest slew, 434.0 ps, at ``scan_in[1]`` of the second copy
+against its limit of 307.1 ps. The worst slacks of the functional mode are
+listed below in ps.
 
 .. list-table::
    :header-rows: 1
@@ -1057,41 +1151,42 @@ S9's views are listed below in ps.
      - Setup, FF
      - Hold, FF
    * - Header forward
-     - +518.1
-     - +206.3
-     - +807.1
-     - +80.6
+     - +505.2
+     - +215.5
+     - +793.1
+     - +87.2
    * - Header tready back
-     - +496.4
-     - +238.1
-     - +789.2
-     - +107.9
+     - +504.6
+     - +291.9
+     - +790.5
+     - +128.9
    * - Ring forward
-     - +8,672.1
-     - +494.0
-     - +9,315.0
-     - +257.5
+     - +8,944.4
+     - +332.2
+     - +9,470.4
+     - +159.7
    * - Ring ready back
-     - +8,957.7
-     - +634.8
-     - +9,472.7
-     - +298.7
+     - +9,270.8
+     - +375.5
+     - +9,629.9
+     - +171.2
    * - Scan chain 0
-     - +9,284.7
-     - +515.1
-     - +9,616.6
-     - +265.9
+     - +9,476.6
+     - +361.8
+     - +9,730.4
+     - +169.0
    * - Scan chains 1 to 7
-     - +302.5
-     - +417.7
-     - +687.0
-     - +191.2
+     - +290.7
+     - +398.5
+     - +694.6
+     - +182.9
 
 In the shift mode the hold slacks are the same and every setup slack is
-at least +8,672.1 ps. The worst hold of the header lies on
-``hdr_in_tdata[67]`` of the second copy at FF and on its
-``hdr_in_tvalid`` at SS, and the worst setup of scan chains 1 to 7 on
-``scan_in[2]``.
+at least +8,944.4 ps. The worst hold of the header lies on
+``hdr_in_tdata[32]`` of the second copy at FF and on its
+``hdr_in_tdata[22]`` at SS, the worst setup of the header on its
+``hdr_in_tvalid``, and the worst setup of scan chains 1 to 7 on
+``scan_in[1]``.
 
 The worst slews on the seam nets are listed below in ps, over the pins of
 both copies and the repeaters. They are the same in both modes.
@@ -1104,29 +1199,30 @@ both copies and the repeaters. They are the same in both modes.
      - FF
      - Pin
    * - Header forward
-     - 31.9
-     - 14.2
-     - ``hdr_in_tdata[188]`` of the second copy
+     - 31.4
+     - 14.1
+     - ``hdr_in_tdata[16]`` of the second copy
    * - Header tready back
-     - 26.3
-     - 11.8
+     - 27.5
+     - 12.3
      - ``hdr_out_tready`` of the first copy
    * - Ring forward
-     - 157.9
-     - 95.7
-     - ``ring_in_data[0]`` of the second copy
+     - 108.8
+     - 51.0
+     - input of the first repeater (``ring_out_data[2]``)
    * - Ring ready back
-     - 107.2
-     - 50.6
+     - 106.8
+     - 50.0
      - input of the first repeater
    * - Scan chain 0
-     - 140.3
-     - 82.9
-     - ``scan_in[0]`` of the second copy
+     - 105.3
+     - 49.4
+     - input of the first repeater
    * - Scan chains 1 to 7
-     - 124.2
-     - 72.5
-     - ``scan_in[2]`` of the second copy
+     - 107.4
+     - 58.0
+     - input of the first repeater of ``scan_out[1]`` (SS), ``scan_in[1]``
+       of the second copy (FF)
 
 A receiving copy whose clock port sees the edge later than the sending
 copy's loses that much hold, so a later second copy eats the forward hold
@@ -1139,7 +1235,7 @@ pair again with each limit applied both ways, as a source latency on the
 later copy's clock port, and checks that the clock pins and every slack
 of that clock moved by it. The limits, ``SEAM_SKEW_<mode>_<clock>`` in
 ``blocks/flow_stage/block.mk``, are listed below in ps with the bounds of
-S9's views.
+S10's views.
 
 .. list-table::
    :header-rows: 1
@@ -1151,33 +1247,38 @@ S9's views.
      - Limit either way
    * - functional
      - ``core_clk``
-     - 80.6
-     - 107.9
-     - 75
+     - 87.2
+     - 128.9
+     - 82
    * - functional
      - ``cfg_clk``
-     - 257.5
-     - 298.7
-     - 252
+     - 159.7
+     - 171.2
+     - 154
    * - shift
      - ``core_clk``
-     - 80.6
-     - 107.9
-     - 75
+     - 87.2
+     - 128.9
+     - 82
    * - shift
      - ``cfg_clk``
-     - 257.5
-     - 298.7
-     - 252
+     - 159.7
+     - 171.2
+     - 154
 
 Every bound is set by hold at FF. With the limits applied, the least
-slack is +5.6 ps on ``core_clk`` (header forward) and +5.5 ps on
+slack is +5.2 ps on ``core_clk`` (header forward) and +5.7 ps on
 ``cfg_clk`` (ring forward), both hold at FF with the second copy later.
-Release 1.2 published 81 ps and 212 ps. The header's hold at FF is 5.7 ps
-lower on S9's views, so the ``core_clk`` limit fell to 75 ps, and the
-ring's hold rose, so the ``cfg_clk`` limit rose to 252 ps.
+With the ``cfg_clk`` limit the least hold of scan chain 0 is +15.0 ps,
+and with the ``core_clk`` limit that of scan chains 1 to 7 is +100.9 ps.
+Release 1.3 published 75 ps and 252 ps. On S10's views the header's hold
+at FF is 6.6 ps higher, so the ``core_clk`` limit rose to 82 ps. With the
+ring pins beside the ring node and the ``cfg_clk`` root beside its port
+the ring's hold at FF fell from 257.5 to 159.7 ps, so the ``cfg_clk``
+limit fell to 154 ps. A top planned for the 252 ps of release 1.3 must
+hold its ``cfg_clk`` skew between neighbouring copies within 154 ps.
 
-In a one-off session on copies of S9's views, the same pair was timed
+In a one-off session on copies of S10's views, the same pair was timed
 flat in the functional mode at 1,111 ps: both copies' netlists with the kit's
 libraries of the corner, the view's SPEF read into each copy, and the
 seam wires and repeaters as the check builds them, each seam segment
@@ -1195,45 +1296,48 @@ below in ps, with the check's slacks from the table above.
      - Hold FF, models
      - Hold FF, flat
    * - Header forward
-     - +518.1
-     - +518.8
-     - +80.6
-     - +80.8
+     - +505.2
+     - +506.2
+     - +87.2
+     - +87.5
    * - Header tready back
-     - +496.4
-     - +496.9
-     - +107.9
-     - +108.2
+     - +504.6
+     - +505.6
+     - +128.9
+     - +129.3
    * - Ring forward
-     - +8,672.1
-     - +8,677.3
-     - +257.5
-     - +258.8
+     - +8,944.4
+     - +8,945.2
+     - +159.7
+     - +159.3
    * - Ring ready back
-     - +8,957.7
-     - +8,960.0
-     - +298.7
-     - +299.5
+     - +9,270.8
+     - +9,271.6
+     - +171.2
+     - +171.1
    * - Scan chain 0
-     - +9,284.7
-     - +9,292.5
-     - +265.9
-     - +266.5
+     - +9,476.6
+     - +9,477.3
+     - +169.0
+     - +168.6
    * - Scan chains 1 to 7
-     - +302.5
-     - +307.8
-     - +191.2
-     - +191.2
+     - +290.7
+     - +292.9
+     - +182.9
+     - +183.0
 
-On hold at FF, which sets every skew bound, the models lie at most 1.3 ps
-below flat timing (ring forward) and never above it. On hold at SS flat
-timing is lower on the ring forward and scan joins, by at most 1.7 ps (scan
-chain 0), and on setup at FF the models lie within 2.1 ps below flat timing.
-On setup at SS the models are 0.5 to 5.3 ps pessimistic, and 7.8 ps on scan
-chain 0. Without the derates the flat pair's hold slacks at FF are 20.8 to
-28.2 ps above the models'. In the flat pair the scan inputs are timed in the
-functional mode too, because the scan flop's scan input arcs do not depend
-on ``scan_en``.
+On hold at FF, which sets every skew bound, the models lie within 0.4 ps
+of flat timing. They are 0.1 to 0.4 ps below it on the header and scan
+chains 1 to 7, and 0.1 to 0.4 ps above it on the ring and scan chain 0
+joins. The ``cfg_clk`` bound (ring forward) is thus 0.4 ps optimistic,
+well within the 5 ps that the limits keep for estimated seam wires. On
+hold at SS flat timing is lower on the ring and scan joins, by at most
+0.7 ps (ring forward), and on setup at FF the models lie 0.5 to 0.9 ps
+below flat timing. On setup at SS the models are 0.7 to 1.0 ps
+pessimistic, and 2.2 ps on scan chains 1 to 7. Without the derates the
+flat pair's hold slacks at FF are 12.0 to 24.9 ps above the models'. In
+the flat pair the scan inputs are timed in the functional mode too,
+because the scan flop's scan input arcs do not depend on ``scan_en``.
 
 7. Configuration ring and resets
 ================================
@@ -1262,11 +1366,11 @@ requests into stage 0 and receives responses and passed-on frames from
 stage 7. It must take every byte that stage 7 offers as soon as it can,
 because a node that cannot pass a byte on stalls every node before it.
 While it has nothing to send, the master holds ``ring_in_valid`` of stage 0
-low. The ring pins of a copy lie together on the south edge, the
-``ring_out`` pins from x = 17.148 um and the ``ring_in`` pins to 19.164 um
-(pin centres, S9's final DEF), so a hop is 217.056 um long at the step of
-216.0 um, with two repeaters (section 3.2). The seam check leaves it
-8.7 ns of setup at SS (section 6.4).
+low. The ring pins of a copy lie together on the south edge beside the
+ring node, the ``ring_out`` pins from x = 167.100 um and the ``ring_in``
+pins to 169.116 um (section 3.1), so a hop is 216.1 to 217.3 um long at
+the step of 216.0 um, with two repeaters (section 3.2). The seam check
+leaves it 8.9 ns of setup at SS (section 6.4).
 
 After power-up and after any ring reset the master numbers the nodes with
 one ENUMERATE to node 0x7F whose data byte 7 is 0. Each node takes that
@@ -1278,9 +1382,9 @@ node its old number.
 7.2 Resets
 ----------
 
-Each copy has a core reset (``core_rst_n``, at x = 163.260 um) and a ring
-reset (``cfg_rst_n``, at 19.260 um), both active low and asynchronous (pin
-centres, S9's final DEF). Each copy synchronizes its own resets, so the
+Each copy has a core reset (``core_rst_n``, at x = 175.020 um) and a ring
+reset (``cfg_rst_n``, at 169.308 um), both active low and asynchronous (pin
+centres, section 3.1). Each copy synchronizes its own resets, so the
 top can share one reset net of each domain among the copies or drive each
 copy alone. The effect of a
 reset of one domain of stage k alone is listed below ("flow_stage:
@@ -1317,8 +1421,8 @@ the reset ports act directly within their 5.0 ns.
 
 Scan is full. Each copy has eight chains, stitched by placement within one
 clock domain. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the
-pins lie on the south edge (section 3.1). The chains of S9 are listed
-below (S9, scan stitching, and the floorplan check on the final
+pins lie on the south edge (section 3.1). The chains of S10 are listed
+below (S10, scan stitching, and the floorplan check on the final
 database).
 
 .. list-table::
@@ -1351,8 +1455,8 @@ inverts, because eight copies of a chain give an even count. At the shift
 period of 10 ns one load of the longest chain takes 107.8 us. The top can
 instead bring the 64 chains out on pins of their own for a shorter shift.
 
-The hold slack of the joined chains at FF, +191.2 ps on ``core_clk`` and
-+265.9 ps on ``cfg_clk`` with their seam wires and repeaters (section
+The hold slack of the joined chains at FF, +182.9 ps on ``core_clk`` and
++169.0 ps on ``cfg_clk`` with their seam wires and repeaters (section
 6.4), is larger than that of the header and ring joins, which set the
 shift mode's skew limits. A lock-up latch between copies is needed only if
 the top's skew exceeds the chains' own slack. In the shift mode
@@ -1364,9 +1468,9 @@ order of each chain is held in the netlist view only.
 9. Netlist and parasitics
 =========================
 
-The netlist is the final database written without its 89,816 fill, decap
-and tap cells (84,842 fill and decap, 4,974 taps), and holds 54,045
-instances (S9, final stage, and a count of S9's netlist view). These cells
+The netlist is the final database written without its 89,764 fill, decap
+and tap cells (84,790 fill and decap, 4,974 taps), and holds 53,483
+instances (S10, final stage, and a count of S10's netlist view). These cells
 have no signal pin and no Liberty view in the kit, so a top that times the
 block flat or simulates its netlist could not link them. Apart from them
 the netlist equals the final stage's own, and it has no supply
@@ -1417,9 +1521,9 @@ are listed below.
    * - ``liberty_pins``
      - each model has the abstract's signal pins with their directions
 
-On S9's views every item passed. ``make test-handoff-cases`` plants one
+On S10's views every item passed. ``make test-handoff-cases`` plants one
 fault for each item in copies of the views and passes only if every item
-fails, which all nine did in S9. Both targets need the final database, so
+fails, which all nine did in S10. Both targets need the final database, so
 they are not part of ``make test``.
 
 11. Not checked
@@ -1435,12 +1539,8 @@ The following was not checked.
   from a routed top, and repeaters spaced evenly along them rather than
   placed by a top.
 * The sign-off command's check ``levels`` at a top. It needs a run of the
-  block that ends in PASS on the same GDS and RTL, which S9 did not, and
-  was not run with S9's views.
-* Coverage and mutants at 1.111 ns, which need the testbench's ring run
-  to pass (section 1). The block is not signed off at the 900 MHz grade.
-* The seam check within S9 itself (section 6.4). Its figures come from a
-  one-off session on copies of S9's views.
+  block that ends in PASS on the same GDS and RTL, which S10 is, but no
+  top was run with S10's views.
 * The power and the drop at 850 MHz. Both were measured at 1.111 ns only.
 * Flipped or rotated copies. The abstract declares no symmetry.
 * The GDS against the abstract, beyond both coming from the same database.
