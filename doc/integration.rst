@@ -21,7 +21,9 @@ view-based figures were taken from a second ``make handoff`` on a final
 layout equal to S10's (the same final DEF). Seven of its nine files equal
 S10's own views byte for byte, its GDS and SPEF differ from S10's only in
 their date stamps, and its reports of the views, the seam check's among
-them, equal S10's.
+them, equal S10's. The release run REL5 of tag v1.3.1 (commit c4e1636) rebuilt the
+block from a clean checkout with the same final layout, and ended
+``SIGNOFF PASS`` with every own check passed.
 
 Release 1.3.1 gives the 44 south pins fixed places in three groups, each
 beside the logic that it serves (section 3.1), so that the top's wires

@@ -639,6 +639,18 @@ until the stage that measures them is reached.
      - 53,483
      - 8,145
      - `r20_whole_signoff`_
+   * - REL5
+     - c4e1636
+     - 6
+     - release run of tag v1.3.1 from a clean checkout, PASS
+     - +100.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 53,483
+     - 8,145
+     - `r21_release`_
 
 The trials T1 to T5 and P6 are described in `r06_review_fixes`_; T1 and T2
 ran in a copy of the tree on P4's netlist, and T2's blockage was never
@@ -688,7 +700,8 @@ with the sign-off command's figures. REL4 is the whole run of tag v1.3
 (`r19_release`_), whose final DEF equals S9's. Q1 is the trial of release
 1.3.1's south pins and clock roots, with the flow's own figures, and S10
 is the whole sign-off run of release 1.3.1 (`r20_whole_signoff`_), whose
-final DEF equals Q1's, with the sign-off command's figures.
+final DEF equals Q1's, with the sign-off command's figures. REL5 is the
+release run of tag v1.3.1 (`r21_release`_), whose final DEF equals S10's.
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_placement: r02_placement.rst
@@ -709,3 +722,4 @@ final DEF equals Q1's, with the sign-off command's figures.
 .. _r18_whole_signoff: r18_whole_signoff.rst
 .. _r19_release: r19_release.rst
 .. _r20_whole_signoff: r20_whole_signoff.rst
+.. _r21_release: r21_release.rst

@@ -64,10 +64,14 @@ those of run S9 (`runs/r18_whole_signoff.rst`), and release 1.2's at
 
 ## Status at tag v1.3.1
 
-The 900 MHz grade is signed off. The whole sign-off run S10 of commit
-056d22a ended `SIGNOFF PASS` with 29 checks passed and every own check
-passed (`runs/r20_whole_signoff.rst`). The release run REL5 of tag v1.3.1
-from a clean checkout is recorded after the tag.
+The 900 MHz grade is signed off at v1.3.1 (commit c4e1636). The whole
+sign-off run S10 of commit 056d22a ended `SIGNOFF PASS` with 29 checks
+passed and every own check passed (`runs/r20_whole_signoff.rst`). The
+release run REL5, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of tag v1.3.1, ended `SIGNOFF PASS` with 30 checks passed, the
+recorded figures among them, and every own check passed, and its final
+layout equals S10's (`runs/r21_release.rst`). The figures of this README
+come from S10 and REL5.
 
 Release 1.3 (S9, REL4) ended `SIGNOFF OPEN` on the ring run of the
 testbench at 1.111 ns, which expected the response to a HASH_SEED or
@@ -166,7 +170,7 @@ Open or left as they are:
 | 1.1 | 8107ab5, `v1.1` | a clock gate on every macro clock pin and a new macro clock branch, power judged over the vector phase (149.4 to 94.65 mW), the block's targets moved out of the flow library, bad inputs for the route and ECO gates | REL2, `SIGNOFF PASS` (`runs/r13_release.rst`) |
 | 1.2 | 0893577, `v1.2` | header input and output pins bit for bit on one M4 track of the two edges for chained copies, the seam check of two joined copies with published skew limits, the ECO's slew margin, the block's last figures moved out of the flow library, the clock tree's branch report | REL3, `SIGNOFF PASS` (`runs/r16_release.rst`) |
 | 1.3 | 396973e, `v1.3` | the 900 MHz grade: the period in one file, the packet buffer's write flag copied per macro, the macro clock branch trimmed within 15 ps with a stop, energy per cycle as the power goal | REL4, `SIGNOFF OPEN`, not signed off: the locked testbench's ring run fails at 1.111 ns (above) (`runs/r19_release.rst`) |
-| 1.3.1 | `v1.3.1` | the testbench's response windows derived from the interface's access steps and the driven periods, the period driven exactly, interface 5.5 corrected, fixed places for the south pins, clock root buffers beside their ports, seam skew limits derived again, macro branch bands measured by the clock tree stage | REL5, recorded after the tag |
+| 1.3.1 | c4e1636, `v1.3.1` | the testbench's response windows derived from the interface's access steps and the driven periods, the period driven exactly, interface 5.5 corrected, fixed places for the south pins, clock root buffers beside their ports, seam skew limits derived again, macro branch bands measured by the clock tree stage | REL5, `SIGNOFF PASS` (`runs/r21_release.rst`) |
 
 The release runs of 1.0 to 1.2 are `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout of their tags, and each ended with every own check
@@ -176,7 +180,10 @@ the release bars, which allow nothing open, and its final layout equals
 S9's. Release 1.3 changes one module of the RTL and the constraints'
 period and keeps the testbench. Release 1.3.1 keeps the RTL and the
 constraints, changes the testbench and the layout, and its figures above
-are those of S10. Each release builds from its own tag.
+are those of S10. Its release run REL5 is `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of its tag, ended with every
+own check passed, and its final layout equals S10's. Each release builds
+from its own tag.
 Release 1.0 stays buildable from its tag: run B1 rebuilt it from a fresh
 clone of `v1.0` (`runs/r11_gated_macro_clocks.rst`).
 
@@ -204,9 +211,9 @@ placement, the floorplan and scan check, the SLVT cap, equivalence of the
 placed netlist with the RTL, the scan shift and reset simulations of the
 placed netlist, the reset path check of the synthesized netlist, the early
 sign-off on the placed DEF, and the bad-input cases of the project's own
-checks. A rehearsal of commit 854b925 from a clean clone, with an empty
-home folder, passed 14 of 14 steps in 25 minutes at 4 threads, beside a
-whole sign-off run. Its last line is `checks: N passed, N failed`. The
+checks. A rehearsal of commit c4e1636 (tag v1.3.1) from a clean clone,
+with an empty home folder, passed 14 of 14 steps in 22 minutes at 4
+threads, beside a whole sign-off run. Its last line is `checks: N passed, N failed`. The
 sign-off command's front-end checks end `SIGNOFF PARTIAL` there, because
 the other checks are not run, with none open.
 
