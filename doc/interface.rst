@@ -468,6 +468,16 @@ The table below gives the outcome where requests meet on one resource.
        seed on context entries cleared by the write (5.4). A vector
        accepted after the response frame left the node finds no context
        entry made before the write.
+   * - A counter write and an event of that counter in one ``core_clk``
+       cycle
+     - The written value is kept and the event is not counted. A register
+       access is made with the pipeline empty (5.4), so HITS, NEW_FLOWS,
+       REPLACEMENTS and TRANSITIONS never count in the write's cycle.
+       VECTORS_IN counts a vector taken on ``hdr_in`` and VECTORS_OUT one
+       sent on ``hdr_out`` in that cycle, and either can meet the write. An
+       event in any later cycle counts from the written value.
+   * - A counter write while the core is in reset or in its sweep
+     - Answered with status RESET. The write is not made (6.1).
    * - A stopped output during the reset sweep
      - The sweep does not depend on ``hdr_out_tready`` and ends in 128
        cycles. ``hdr_out_tvalid`` stays low during it.
@@ -592,27 +602,27 @@ nothing. All registers, tables and counters are cleared by a core reset.
      - [8:0] flow index. A write copies that context entry to CONTEXT_DATA
    * - 0x0018
      - VECTORS_IN
-     - RO
+     - RW
      - Vectors accepted on ``hdr_in``
    * - 0x0019
      - VECTORS_OUT
-     - RO
+     - RW
      - Vectors sent on ``hdr_out``
    * - 0x001A
      - HITS
-     - RO
+     - RW
      - Vectors whose context entry was a hit
    * - 0x001B
      - NEW_FLOWS
-     - RO
+     - RW
      - Vectors that found an invalid entry
    * - 0x001C
      - REPLACEMENTS
-     - RO
+     - RW
      - Vectors that replaced a valid entry with another key
    * - 0x001D
      - TRANSITIONS
-     - RO
+     - RW
      - Vectors that hit a transition entry
    * - 0x0020 to 0x002C
      - KEY_SELECT0 to KEY_SELECT12
@@ -638,6 +648,29 @@ nothing. All registers, tables and counters are cleared by a core reset.
 Counters are 32 bits and wrap. The condition operators are 0 equal,
 1 not equal, 2 less than, 3 less or equal, 4 greater than, 5 greater or
 equal (all unsigned); 6 and 7 give 0.
+
+A write to a counter sets it to the written value, and its events count on
+from that value. An event of the counter in the ``core_clk`` cycle in which
+the write is made is not counted (4.4). Node number 0x7F is used only by
+ENUMERATE (5.1), so the counters of each node are written by requests to
+that node's own number. Each counter is a lower and an upper
+half of 16 bits. An event adds one to the lower half, and adds one to the
+upper half when the lower half was 0xFFFF before the event. The table below
+gives the value read after a write and one event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value written
+     - Value after one event
+   * - 0x0000FFFF
+     - 0x00010000
+   * - 0xFFFFFFFF
+     - 0x00000000
+   * - 0x1234FFFE
+     - 0x1234FFFF
+   * - 0x00000000 (over a counter that held 0x0000FFFF)
+     - 0x00000001
 
 5.4 Table access
 ----------------
@@ -678,7 +711,7 @@ below hold while the core is out of reset and sweep, and while the core side
 is not still making an access that it captured before a ring reset (4.4).
 A register access below is any access other than an ACTION read, an ACTION
 word 7 write, a CONTEXT_INDEX write, a HASH_SEED write and a KEY_SELECT12
-write.
+write. A counter write is a register access.
 
 The table gives the steps of an access. Each step is counted in rising
 edges of the clock named, from the step in the second column.
@@ -770,7 +803,11 @@ its response, over every phase of the two clocks.
 
 At 1.111 ns the earliest end of an ACTION read, an ACTION word 7 write or a
 CONTEXT_INDEX write falls on edge ``n+2``, which then meets the change, so
-its first response byte is offered from edge ``n+7`` as at 1.176 ns. The
+its first response byte is offered from edge ``n+7`` as at 1.176 ns. This
+holds on the 1 ps grid of the simulation only. On silicon the access can
+end a little after edge ``n+2`` or a little before it, so a ring master at
+1.111 ns must accept the first response byte of these accesses from edge
+``n+6`` to edge ``n+7``. The
 response of a HASH_SEED or KEY_SELECT12 write moves with the period. It is
 offered from edge ``n+21`` from 1.111 to 1.151 ns, from edge ``n+22`` from
 1.160 to 1.176 ns, and from either edge in between. A frame that passes
@@ -826,7 +863,11 @@ mode). The ring node keeps working, and answers requests to this node with
 status RESET while the core is in reset or in its sweep. The node learns of
 both through a two-stage synchronizer on ``cfg_clk``, so its view lags the
 core's by two or three ``cfg_clk`` edges at the start of the reset and at
-the end of the sweep.
+the end of the sweep. A request answered RESET is not performed, so a write
+answered RESET, a counter write included, changes nothing. A request whose
+last byte the node takes before it has seen the end of the sweep is still
+answered RESET, although the core may already be out of its sweep. The
+first request taken after that is performed and answered normally.
 
 6.2 Ring reset
 --------------
