@@ -31,6 +31,9 @@ include flow/targets.mk
 # Hand-off views for the top, after the extraction rules of targets.mk
 include flow/handoff.mk
 
+# Functional ECO on the final layout, from the patches in eco/
+include flow/functional_eco.mk
+
 model:
 	$(MAKE) -C model
 
