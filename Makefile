@@ -71,15 +71,23 @@ check-floorplan-final: $(FINAL_DB) $(FLOORPLAN_CHECK_INPUTS)
 	  grep -E '^(PASS|FAIL|INFO|check_floorplan)' $(LOG_DIR)/check_floorplan_final.log; \
 	  [ $$status -eq 0 ]
 
-# The project's own checks on the final layout and netlist
+# The project's own checks on the final layout and netlist. A functional
+# ECO runs those that judge its final layout and netlist. The checks of the
+# placed and clock tree stages then read the base's databases, and the bad
+# inputs of the layout and hand-off checks run with the base only.
+OWN_CHECKS_FINAL := check-floorplan-final check-targets \
+  "check-scan-shift SCAN_NETLIST=$(BUILD)/6_final.v" \
+  "check-reset-known RESET_NETLISTS='$(SYNTH_NETLIST) $(BUILD)/6_final.v'" \
+  "check-reset-paths RESET_PATHS_NETLIST=$(BUILD)/6_final.v" \
+  "equivalence PLACE_NETLIST=$(BUILD)/6_final.v" \
+  handoff check-period check-power-window
+ifeq ($(ECO_BASE),)
+OWN_CHECKS_FINAL += test-target-cases test-handoff-cases test-seam-cases test-route-cases
+endif
+
 own-checks-final: $(FINAL_DB) $(FINAL_GDS)
 	@failed=0; \
-	for target in check-floorplan-final check-targets test-target-cases \
-	    "check-scan-shift SCAN_NETLIST=$(BUILD)/6_final.v" \
-	    "check-reset-known RESET_NETLISTS='$(SYNTH_NETLIST) $(BUILD)/6_final.v'" \
-	    "check-reset-paths RESET_PATHS_NETLIST=$(BUILD)/6_final.v" \
-	    "equivalence PLACE_NETLIST=$(BUILD)/6_final.v" \
-	    handoff test-handoff-cases test-seam-cases test-route-cases check-period check-power-window; do \
+	for target in $(OWN_CHECKS_FINAL); do \
 	  eval $(MAKE) -k --no-print-directory $$target || failed=$$((failed + 1)); \
 	done; \
 	echo "own checks on the final layout: $$failed failed"; \
@@ -89,8 +97,10 @@ own-checks-final: $(FINAL_DB) $(FINAL_GDS)
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 
+# The base's sign-off is followed by the functional ECO's, in its own build.
 signoff: $(FINAL_DB) $(FINAL_GDS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-final || status=1; \
+	$(if $(ECO_BASE),,$(MAKE) --no-print-directory signoff-eco || status=1;) \
 	exit $$status

@@ -9,8 +9,11 @@ SCAN_SHIFT_ARGS  = --top $(TOP) --clocks "$(CLOCKS)" --ties "$(SCAN_SHIFT_TIES)"
 
 .PHONY: check-scan-shift check-reset-known check-reset-paths test-netlist-cases
 
-# The chain list is written by the stitching stage
+# The chain list is written by the stitching stage, or is the base's in a
+# functional ECO
+ifeq ($(ECO_BASE),)
 $(SCAN_CHAINS): $(BUILD)/3_2_scan.odb
+endif
 
 # ============================================================================
 # Scan shift through every chain

@@ -68,6 +68,9 @@ digest = $(DIGEST_DIR)/$(1).sha256
 # ============================================================================
 # Stages
 # ============================================================================
+# A functional ECO (ECO_BASE set) takes the base's stages as they are, and
+# defines none of them again
+ifeq ($(ECO_BASE),)
 $(eval $(call stage_digest,2_floorplan,$(SYNTH_NETLIST) $(STAGE_INPUTS) $(FLOORPLAN_INPUTS)))
 $(eval $(call stage_digest,3_1_place_gp_skip_io,$(BUILD)/2_floorplan.odb $(STAGE_INPUTS) flow/place.tcl))
 $(eval $(call stage_digest,3_2_scan,$(BUILD)/3_1_place_gp_skip_io.odb $(STAGE_INPUTS) flow/place.tcl))
@@ -95,6 +98,8 @@ $(PLACED_DB): $(call digest,3_5_place_dp)
 
 $(BUILD)/3_place.v: $(PLACED_DB)
 
+endif
+
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(PLACED_DB)
 
@@ -119,11 +124,11 @@ FINAL_GDS := $(BUILD)/6_final.gds
 ECO ?= 1
 FINAL_INPUT := $(if $(filter 1,$(ECO)),$(ECO_DB),$(ROUTED_DB))
 
+ifeq ($(ECO_BASE),)
 $(eval $(call stage_digest,4_cts,$(PLACED_DB) $(LATE_INPUTS) flow/cts.tcl $(BLOCK_DIR)/clock.tcl))
 $(eval $(call stage_digest,5_1_grt,$(CTS_DB) $(LATE_INPUTS) flow/route.tcl))
 $(eval $(call stage_digest,5_2_route,$(GRT_DB) $(LATE_INPUTS) flow/route.tcl))
 $(eval $(call stage_digest,5_3_eco,$(ROUTED_DB) $(LATE_INPUTS) flow/eco.tcl $(BLOCK_DIR)/eco.tcl))
-$(eval $(call stage_digest,6_final,$(FINAL_INPUT) $(LATE_INPUTS) flow/finish.tcl))
 
 $(CTS_DB): $(call digest,4_cts)
 	$(call run_stage,4_cts,flow/cts.tcl,STAGE_INPUT=$(PLACED_DB) STAGE_OUTPUT=$@)
@@ -136,6 +141,23 @@ $(ROUTED_DB): $(call digest,5_2_route)
 
 $(ECO_DB): $(call digest,5_3_eco)
 	$(call run_stage,5_3_eco,flow/eco.tcl,STAGE_INPUT=$(ROUTED_DB) STAGE_OUTPUT=$@ STAGE_NETLIST=$(BUILD)/5_3_eco.v)
+
+else
+# The functional ECO on the base's final layout, by the block's change
+# script. Its output stands for the routed database of the ECO's build.
+FUNCTIONAL_ECO_SCRIPT ?= $(BLOCK_DIR)/counters_eco.tcl
+
+$(eval $(call stage_digest,5_4_functional_eco,$(ECO_BASE)/6_final.odb $(LATE_INPUTS) flow/functional_eco.tcl \
+  $(BLOCK_DIR)/eco.tcl $(FUNCTIONAL_ECO_SCRIPT)))
+
+$(ROUTED_DB): $(call digest,5_4_functional_eco)
+	$(call run_stage,5_4_functional_eco,flow/functional_eco.tcl,STAGE_INPUT=$(ECO_BASE)/6_final.odb STAGE_OUTPUT=$@ \
+	  STAGE_NETLIST=$(BUILD)/5_4_functional_eco.v FUNCTIONAL_ECO_SCRIPT=$(FUNCTIONAL_ECO_SCRIPT))
+
+$(BUILD)/5_4_functional_eco.def: $(ROUTED_DB)
+endif
+
+$(eval $(call stage_digest,6_final,$(FINAL_INPUT) $(LATE_INPUTS) flow/finish.tcl))
 
 $(FINAL_DB): $(call digest,6_final)
 	$(call run_stage,6_final,flow/finish.tcl,SETUP_RESERVE=$(SETUP_RESERVE_final) STAGE_INPUT=$(FINAL_INPUT) STAGE_OUTPUT=$@ \

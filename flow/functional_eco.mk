@@ -18,3 +18,25 @@ ECO_FAULT ?=
 eco-copy:
 	@$(PYTHON) scripts/eco_copy.py --design design.json --out $(ECO_COPY) --folders rtl tb \
 	  --patches $(ECO_PATCHES) $(ECO_FAULT)
+
+# ============================================================================
+# ECO build
+# ============================================================================
+# The same rules run in the ECO's build, from the copy's design file, with
+# the base's stages and chain list as they stand
+ECO_ROUTED := $(ECO_BUILD)/5_4_functional_eco.odb
+ECO_MAKE    = $(MAKE) --no-print-directory ECO_BASE=$(BUILD) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) \
+  SIGNOFF_CONFIG=signoff/$(ECO_NAME).toml PLACED_DB=$(BUILD)/3_5_place_dp.odb CTS_DB=$(BUILD)/4_cts.odb \
+  GRT_DB=$(BUILD)/5_1_grt.odb SCAN_CHAINS=$(BUILD)/scan_chains.txt ROUTED_DB=$(ECO_ROUTED) \
+  FINAL_INPUT=$(ECO_ROUTED) STAGE_SPEF_route=$(ECO_BUILD)/rc/5_4_functional_eco.spef THREADS=$(THREADS)
+
+.PHONY: eco-synth eco-final signoff-eco
+
+eco-synth: eco-copy
+	$(ECO_MAKE) synth
+
+eco-final: eco-copy $(FINAL_DB)
+	$(ECO_MAKE) synth final
+
+signoff-eco: eco-copy $(FINAL_DB) $(FINAL_GDS)
+	$(ECO_MAKE) synth signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
