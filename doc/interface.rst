@@ -473,9 +473,11 @@ The table below gives the outcome where requests meet on one resource.
      - The written value is kept and the event is not counted. A register
        access is made with the pipeline empty (5.4), so HITS, NEW_FLOWS,
        REPLACEMENTS and TRANSITIONS never count in the write's cycle.
-       VECTORS_IN counts a vector taken on ``hdr_in`` and VECTORS_OUT one
-       sent on ``hdr_out`` in that cycle, and either can meet the write. An
-       event in any later cycle counts from the written value.
+       VECTORS_IN and VECTORS_OUT can meet the write. Each counts a vector
+       in the cycle after the vector was taken on ``hdr_in`` or sent on
+       ``hdr_out``, so the vector that is not counted is the one taken or
+       sent in the cycle before the write's cycle. A vector taken or sent in
+       the write's cycle or later counts from the written value.
    * - A counter write while the core is in reset or in its sweep
      - Answered with status RESET. The write is not made (6.1).
    * - A stopped output during the reset sweep
