@@ -445,3 +445,85 @@ the M7 bands, the supply and macro shapes near both edges, and the logic
 of the floorplan script and of the pair check. Detailed routing at the
 two-track pitch, the seam with the new views and the shift mode at the
 seam were left to the runs.
+
+6. Review of the counter ECO
+============================
+
+Release 1.4 makes the event counters writable as a functional ECO on the
+layout of release 1.3.1 ("flow_stage: design plan", section 11). One
+reviewer who had no part in the change was given the requirements, the
+plan with its section 11, the changed interface sections and the change
+request, and read the RTL patch, the change script, the stage script and
+the trial layouts E1 to E8. The table gives each fault that was shown and
+its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R30
+     - major
+     - The frozen check counts a new net as rerouted. With 249 touched
+       base nets and 305 new nets the figure is at least 554, above the
+       planned bound of 373 (1.5 times 249). Trial E7, without held nets,
+       read 862.
+     - The plan counts the touched and the new nets, 554, and the bound is
+       831.
+     - Frozen check of the ECO's sign-off run, goal on ``nets_rerouted``.
+   * - R31
+     - major
+     - Held nets taken from one box around all new cells (41% of the die)
+       shut in a new cell's pin (E8, DRT-0073 at
+       ``eco_counter_4_low_7/B1``). Without held nets the router moved the
+       wires of 284 to 309 untouched nets, clock nets among them (three in
+       E6, six in E7), which the seam limits' insertion delays rest on.
+     - Nets are held within 10 um of each new cell. A signal net with
+       wires on M1 or M2 over a new cell is left free. Clock nets are
+       always held, and the stage fails if a clock net's wires change.
+     - ECO stage gates. Frozen check, ``nets_rerouted``.
+   * - R32
+     - major
+     - The frozen check leaves fill cells out. A removed filler listed
+       under ``except`` matches no change and fails the check, and
+       ``cells_added`` and ``cells_removed`` count no fill, so the planned
+       bounds of 778 and 300 sat far above the figures (305 and 0 in E6).
+     - No ``except`` entry. The bounds are 463 cells added (1.5 times 309
+       of logic, repair and hold) and 0 removed. The stage reports the
+       fillers and decaps that it removes and puts back.
+     - Frozen check and goals of the ECO's sign-off run.
+   * - R33
+     - major
+     - VECTORS_IN and VECTORS_OUT count a vector one cycle after its
+       handshake (registered pulses). The interface said that the vector
+       taken or sent in the write's cycle is not counted. It is the one of
+       the cycle before.
+     - Interface 4.4 gives the cycle before the write's cycle.
+     - Counters run of the copy's testbench (``+test=counters +seed=12``).
+   * - R34
+     - major
+     - The copy had no testbench patch. The tables run expects REFUSED for
+       counter writes, and the counters run writes no counter, so the two
+       ``low_full`` faults could not fail it.
+     - Testbench and reference model patch in ``eco/``, written from the
+       interface.
+     - Bench, mutants and faults of the ECO's sign-off run.
+   * - R35
+     - minor
+     - The plan's note on the incremental route's overflow read as if it
+       held for every trial, but trial E6 ran with an adjustment of 0.1 and
+       kept an overflow of 17 tracks.
+     - The plan names the adjustment of each trial.
+     - Run record of the ECO trials.
+
+The reviewer also traced the new logic against the patched RTL and found
+it sound: the polarity at every flip-flop's D (all 9,539 hold their value
+at D), the status encoding (OK 0, REFUSED 3), the write's priority over an
+event, the four carry cases of interface 5.3, a core reset that meets an
+access, the sweep, scan through the changed flip-flops and the frozen
+clock tree's cells and sinks. Timing was read from the stage's own
+extraction only.

@@ -1156,3 +1156,191 @@ check the ring and crossing messages across both resets and the context
 pipeline cycle by cycle ("flow_stage: protocol models"). Each fault found
 in the design review has a model case or a directed testbench run
 ("flow_stage: design review").
+
+11. Functional ECO of release 1.4
+=================================
+
+11.1 Change
+-----------
+
+Release 1.4 makes the six event counters writable ("flow_stage: interface
+and registers", sections 4.4 and 5.3). The layout of release 1.3.1 is
+frozen, so the change is made as a functional ECO on its routed database.
+The RTL, constraints and layout scripts of 1.3.1 stay as they are, so
+``make`` rebuilds the base layout with a final DEF equal to that of run
+S10. The RTL, reference model and testbench changes are patches in
+``eco/``, which ``make eco-copy`` applies to a copy under
+``build/flow_stage_eco/copy``, with its own design file. The copy is
+synthesized in the ECO's build, and that netlist is the one that the
+ECO's equivalence is proved against.
+
+In the RTL a write to a counter address is no longer refused, and each
+counter takes a write strobe and the request data. The strobe is
+``write_go && is_counter && request_address[2:0] == i``, in the cycle in
+which the access is made, so no new flip-flop is needed. The counter's
+clock gate opens for the write. The write has priority over an event of
+the same cycle and sets ``low_full`` to (written lower half == 0xFFFF),
+so the carry of the next event is right for any written value.
+
+11.2 Frozen items
+-----------------
+
+The ECO configuration ``flow_stage_eco`` starts from the base's final
+DEF and keeps the items below. The logic, the netlist and the base layers
+are not kept, because the function changes and the new cells stand in the
+base layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - Ports, pin shapes, pin order, outline
+     - The top and the neighbouring copies see the block unchanged
+   * - Clock tree (cells, places and sinks)
+     - No flip-flop is added, and the insertion delays that the seam
+       limits rest on stay
+   * - Placement of every base cell
+     - Only fillers and decaps give way, where a new cell goes. The check
+       leaves fill cells out, so they need no ``except`` entry
+   * - Routing of base nets
+     - Held by the goal on rerouted nets, since the clock tree item keeps
+       no wires
+
+11.3 Logic
+----------
+
+The change is written as a hand ECO in ``blocks/flow_stage/counters_eco.tcl``,
+which finds every cell and net by the RTL's register and instance names.
+Every flip-flop of the block holds its value at D and drives the
+complement at QN. The table below gives the new cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Count
+   * - State bit 0 in true polarity, ``go`` inverted
+     - INVx1, OR5x1
+     - 2
+   * - Counter access (go, request_write, is_counter) in both polarities,
+       and the write strobe without reset
+     - NOR3x1, OR3x1, AND2x2
+     - 3
+   * - Address bits 0 to 2 in true polarity
+     - INVx1
+     - 3
+   * - Per counter: address match, select and inverted select
+     - AND3x1, AND2x2, NAND2x1
+     - 18
+   * - Request data in true polarity
+     - INVx1
+     - 32
+   * - Lower half of the request data all ones
+     - AND4x1
+     - 5
+   * - Per counter and bit of ``low``, ``high`` and ``low_full``: select
+       between the written value and the old next state
+     - AO22x1
+     - 198
+   * - Per counter: write term of the clock gate's enable
+     - OR2x2
+     - 6
+   * - Status OK for a counter write, two bits
+     - AND2x2
+     - 2
+   * - Total
+     -
+     - 269
+
+The write strobe takes the inverted core reset from the reset tree's net
+nearest the counters' clock gates, so the strobe is low in reset as the
+RTL's reset priority requires. The status register has no reset, so its
+term uses the counter access without it.
+
+The edits touch 249 base nets: the 198 old D nets of the counters, now
+into the selects, the six clock gate enables, the two status D nets, the
+QN nets of the 32 request data, three address, two state, ``issue_hold``,
+``issue_hold_seen``, ``back_empty_seen``, ``request_write`` and
+``is_counter`` flip-flops, and one net of the reset tree.
+
+11.4 Stage
+----------
+
+The stage ``5_4_functional_eco`` (``flow/functional_eco.tcl``) runs on the
+base's final database, in the ECO's build:
+
+1. The edits of the change script are made, and every filler and decap is
+   taken out and kept in a list.
+2. Each new cell is put at the mean of the pins that it joins, and is
+   legalized into free sites with every base cell locked.
+3. Setup, hold, slew and capacitance are repaired on the touched paths
+   with the base's margins (setup 0 ps, hold 5 ps, slew 3%). Base cells
+   and untouched nets are marked don't-touch, so repair sizes and buffers
+   only the new cells and the touched nets.
+4. The fillers and decaps are put back with their names and places,
+   except those where a new cell now stands.
+5. The touched and new nets lose their wires and are routed again, first
+   globally, incrementally, then in detail. Every untouched net whose
+   wires come within 10 um of a new cell is held as a special net for the
+   detailed route, and gets its own wires back after it. A signal net with
+   wires on M1 or M2 over a new cell is left free, as it may shut in the
+   new cell's pins. Clock nets are always held, and the stage fails if a
+   clock net's wires change.
+6. The gaps beside the new cells are filled again (``ECO_FILL_``), and the
+   database, DEF and netlist are written.
+
+The base's final stage then runs on this database as on the base's own,
+with its fill check, router check after fill, extraction and reports, and
+writes the ECO's final database, DEF and GDS.
+
+The incremental global route counts every free track, with no
+adjustment. The routed block's wires already take their tracks, and the
+adjustment of 0.25 that the base's global route keeps for the detailed
+router left 114 tracks of overflow in 106 gcell edges beside the counters
+(trial E2), every one of them with free tracks. An adjustment of 0.1
+left 17 tracks (E3, and E6, which was let through to the detailed route).
+With no adjustment the same route had no overflow and routed in detail
+with no violation (E5, E7).
+
+11.5 Estimates
+--------------
+
+The goals of the ECO configuration follow from the estimates below. The
+frozen check counts new nets as rerouted, and leaves fill cells out of its
+cell figures, so the fillers and decaps that give way and the refill are
+counted by the stage itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal
+   * - Cells added: logic, repair and hold buffers
+     - 269 + 40 = 309
+     - at most 463 (1.5 times)
+   * - Cells removed, fill left out
+     - 0
+     - 0
+   * - Cells moved
+     - 0
+     - 0
+   * - Nets rerouted: touched base nets, new nets of the logic and repair
+     - 249 + 269 + 36 = 554
+     - at most 831 (1.5 times)
+   * - Fillers and decaps removed, by the stage's count
+     - 250
+     -
+   * - Fillers and decaps put in the gaps, by the stage's count
+     - 210
+     -
+
+A new cell of 3 to 6 sites mostly lands on one or two fillers or decaps,
+and the 305 new logic and repair cells of trial E6 took the places of 242
+of them, with 202 smaller decaps and fillers put back in the gaps. Repair
+added 36 buffers in E6, for setup on base paths whose touched nets took
+new loads. Without held nets the detailed router moved the wires of 284 to
+309 untouched nets beside the counters (E5 to E7), and the frozen check
+read 862 rerouted nets in E7.

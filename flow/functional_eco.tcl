@@ -33,8 +33,13 @@ foreach inst [$block getInsts] {
   dict set base_status [$inst getName] [$inst getPlacementStatus]
 }
 set base_nets [dict create]
+set clock_wires [dict create]
 foreach net [$block getNets] {
   dict set base_nets [$net getName] $net
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set box [[$net getWire] getBBox]
+    dict set clock_wires [$net getName] [list [[$net getWire] getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
 # Names without the escapes of the database, and without the suffix that
@@ -330,32 +335,54 @@ if {$overflow > 0} {
 }
 
 # The detailed router also rips up and moves the wires of nets near those
-# it routes. Every untouched net whose wires reach within hold_margin_um of
-# a new cell is held for the detailed route as a special net, its wires
-# copied as special wires, and gets its own wires back afterwards.
-set hold_margin_um 10
-set margin [expr {round($hold_margin_um * [$block getDbUnitsPerMicron])}]
-set hold_box {}
+# that it routes. Every untouched net whose wires come within
+# hold_margin_um of a new cell is held for the detailed route as a special
+# net, its wires copied as special wires, and gets its own wires back
+# afterwards. A signal net with wires on M1 or M2 over a new cell is left
+# free, as it may block the new cell's pins. Clock nets are always held.
+set hold_margin_um   10
+set access_margin_um 0.2
+set units  [$block getDbUnitsPerMicron]
+set margin [expr {round($hold_margin_um * $units)}]
+set access [expr {round($access_margin_um * $units)}]
+set bucket [expr {round(5 * $units)}]
+
+set new_boxes_by_bucket [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $base_insts [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
-  if {$hold_box eq ""} {
-    set hold_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  } else {
-    lassign $hold_box x0 y0 x1 y1
-    set hold_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for {set bx [expr {([$box xMin] - $margin) / $bucket}]} {$bx <= ([$box xMax] + $margin) / $bucket} {incr bx} {
+    for {set by [expr {([$box yMin] - $margin) / $bucket}]} {$by <= ([$box yMax] + $margin) / $bucket} {incr by} {
+      dict lappend new_boxes_by_bucket "$bx $by" $entry
+    }
   }
 }
-lassign $hold_box hold_x0 hold_y0 hold_x1 hold_y1
-set hold_x0 [expr {$hold_x0 - $margin}]
-set hold_y0 [expr {$hold_y0 - $margin}]
-set hold_x1 [expr {$hold_x1 + $margin}]
-set hold_y1 [expr {$hold_y1 + $margin}]
 
+# Whether a box lies within a distance of a new cell
+proc near_new_cell {x0 y0 x1 y1 distance} {
+  global new_boxes_by_bucket bucket
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      if {![dict exists $new_boxes_by_bucket "$bx $by"]} {
+        continue
+      }
+      foreach cell [dict get $new_boxes_by_bucket "$bx $by"] {
+        lassign $cell cx0 cy0 cx1 cy1
+        if {$x0 <= $cx1 + $distance && $x1 >= $cx0 - $distance && $y0 <= $cy1 + $distance && $y1 >= $cy0 - $distance} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set pin_layers {M1 M2 V1}
 set held {}
+set freed 0
 set shape [odb::dbShape]
 foreach net [$block getNets] {
   set name [$net getName]
@@ -367,27 +394,46 @@ foreach net [$block getNets] {
     continue
   }
   set box [$wire getBBox]
-  if {[$box xMax] < $hold_x0 || [$box xMin] > $hold_x1 || [$box yMax] < $hold_y0 || [$box yMin] > $hold_y1} {
+  if {![near_new_cell [$box xMin] [$box yMin] [$box xMax] [$box yMax] $margin]} {
     continue
   }
-  set swire [odb::dbSWire_create $net ROUTED]
+  set boxes {}
+  set over_pins 0
   set shapes [odb::dbWireShapeItr]
   $shapes begin $wire
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
       set via [$shape getTechVia]
       set via_box [$via getBBox]
-      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$via_box xMin]}] \
-        [expr {[$shape yMin] - [$via_box yMin]}] NONE
+      lappend boxes [list via $via [expr {[$shape xMin] - [$via_box xMin]}] [expr {[$shape yMin] - [$via_box yMin]}]]
+      set layer [[$via getBottomLayer] getName]
     } else {
-      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      lappend boxes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {!$over_pins && [lsearch -exact $pin_layers $layer] >= 0
+        && [near_new_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $access]} {
+      set over_pins 1
+    }
+  }
+  if {$over_pins && [$net getSigType] ne "CLOCK"} {
+    incr freed
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach entry $boxes {
+    if {[lindex $entry 0] eq "via"} {
+      odb::dbSBox_create $swire [lindex $entry 1] [lindex $entry 2] [lindex $entry 3] NONE
+    } else {
+      odb::dbSBox_create $swire [lindex $entry 1] {*}[lrange $entry 2 5] NONE
     }
   }
   $wire detach
   $net setSpecial
   lappend held [list $net $wire $swire]
 }
-puts [format "eco: %d nets held within %.0f um of the new cells" [llength $held] $hold_margin_um]
+puts [format "eco: %d nets held within %.0f um of the new cells, %d left free over their pins" \
+  [llength $held] $hold_margin_um $freed]
 
 tee -variable log [list detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -verbose 1]
 set violations [route_violations $log]
@@ -403,11 +449,33 @@ if {$violations > 0} {
 }
 puts "eco: rerouted, no violation"
 
+# The clock tree's wires must be those of the base
+set clock_changes 0
+foreach {name wire_figures} $clock_wires {
+  set wire [[$block findNet $name] getWire]
+  set box [$wire getBBox]
+  if {[list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $wire_figures} {
+    incr clock_changes
+    puts "eco: clock net $name has new wires"
+  }
+}
+if {$clock_changes > 0} {
+  error "eco: $clock_changes clock nets routed anew"
+}
+puts "eco: [dict size $clock_wires] clock nets keep their wires"
+
 # ============================================================================
 # Fill of the gaps left beside the new cells
 # ============================================================================
 filler_placement -prefix ECO_FILL_ $tech_fill_cells
 global_connect
+set refill 0
+foreach inst [$block getInsts] {
+  if {[string match ECO_FILL_* [$inst getName]]} {
+    incr refill
+  }
+}
+puts "eco: [llength $removed] fillers and decaps removed, $refill put in the gaps"
 
 check_supplies
 check_routed_layers
