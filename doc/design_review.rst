@@ -454,7 +454,7 @@ layout of release 1.3.1 ("flow_stage: design plan", section 11). One
 reviewer who had no part in the change was given the requirements, the
 plan with its section 11, the changed interface sections and the change
 request, and read the RTL patch, the change script, the stage script and
-the trial layouts E1 to E8. The table gives each fault that was shown and
+the trial layouts X1 to X8. The table gives each fault that was shown and
 its fix.
 
 .. list-table::
@@ -470,7 +470,7 @@ its fix.
      - major
      - The frozen check counts a new net as rerouted. With 249 touched
        base nets and 305 new nets the figure is at least 554, above the
-       planned bound of 373 (1.5 times 249). Trial E7, without held nets,
+       planned bound of 373 (1.5 times 249). Trial X7, without held nets,
        read 862.
      - The plan counts the touched and the new nets, 554, and the bound is
        831.
@@ -478,10 +478,10 @@ its fix.
    * - R31
      - major
      - Held nets taken from one box around all new cells (41% of the die)
-       shut in a new cell's pin (E8, DRT-0073 at
+       shut in a new cell's pin (X8, DRT-0073 at
        ``eco_counter_4_low_7/B1``). Without held nets the router moved the
        wires of 284 to 309 untouched nets, clock nets among them (three in
-       E6, six in E7), which the seam limits' insertion delays rest on.
+       X6, six in X7), which the seam limits' insertion delays rest on.
      - Nets are held within 10 um of each new cell. A signal net with
        wires on M1 or M2 over a new cell is left free. Clock nets are
        always held, and the stage fails if a clock net's wires change.
@@ -491,7 +491,7 @@ its fix.
      - The frozen check leaves fill cells out. A removed filler listed
        under ``except`` matches no change and fails the check, and
        ``cells_added`` and ``cells_removed`` count no fill, so the planned
-       bounds of 778 and 300 sat far above the figures (305 and 0 in E6).
+       bounds of 778 and 300 sat far above the figures (305 and 0 in X6).
      - No ``except`` entry. The bounds are 463 cells added (1.5 times 309
        of logic, repair and hold) and 0 removed. The stage reports the
        fillers and decaps that it removes and puts back.
@@ -515,7 +515,7 @@ its fix.
    * - R35
      - minor
      - The plan's note on the incremental route's overflow read as if it
-       held for every trial, but trial E6 ran with an adjustment of 0.1 and
+       held for every trial, but trial X6 ran with an adjustment of 0.1 and
        kept an overflow of 17 tracks.
      - The plan names the adjustment of each trial.
      - Run record of the ECO trials.

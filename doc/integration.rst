@@ -1528,6 +1528,7 @@ fault for each item in copies of the views and passes only if every item
 fails, which all nine did in S10. Both targets need the final database, so
 they are not part of ``make test``.
 
+
 11. Not checked
 ===============
 
@@ -1561,3 +1562,48 @@ The following was not checked.
   the macro pin edges, against a drawn view of the macros (section 2).
 * The effect of the clock ports' driver beyond one port register of each
   clock at the slow corner.
+
+12. Release 1.4
+===============
+
+Release 1.4 is the layout of release 1.3.1 with a functional ECO that
+makes the six event counters writable ("flow_stage: design plan", section
+11). The top sees the same block at its ports. The abstract and the M7
+band list built from the ECO's final layout equal those of release 1.3.1
+byte for byte, so the outline, the pins, their order and layers, the
+obstructions and the free M7 bands are unchanged. The clock tree keeps
+its cells, places, sinks and wires.
+
+The timing models were built again from the ECO's final layout. They have
+the same pins and the same arcs. Two input capacitances changed, that of
+``test_mode`` from 10.854 to 10.865 fF and that of ``scan_in[3]`` from
+7.709 to 7.710 fF (slow corner), by 0.1% or less. Neither port's net was
+routed again by the ECO, and the cause was not traced further. The seam check of two
+joined copies, run again on the ECO's views, passes with the published
+skew limits of 82 ps on ``core_clk`` and 154 ps on ``cfg_clk``. The table
+below gives its bounds (ps), from trial X10 ("flow_stage: runs", record
+r22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Second copy later, 1.3.1
+     - Second copy later, 1.4
+     - Second copy earlier, 1.3.1
+     - Second copy earlier, 1.4
+   * - ``core_clk``
+     - 87.2
+     - 88.6
+     - 128.9
+     - 127.0
+   * - ``cfg_clk``
+     - 159.7
+     - 159.7
+     - 171.2
+     - 171.2
+
+A write to a counter is now answered OK and sets the counter
+("flow_stage: interface and registers", sections 4.4 and 5.3). Software
+that wrote a counter to test for REFUSED must change. A write answered
+RESET changes nothing (interface, section 6.1).

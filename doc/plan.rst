@@ -1299,10 +1299,10 @@ The incremental global route counts every free track, with no
 adjustment. The routed block's wires already take their tracks, and the
 adjustment of 0.25 that the base's global route keeps for the detailed
 router left 114 tracks of overflow in 106 gcell edges beside the counters
-(trial E2), every one of them with free tracks. An adjustment of 0.1
-left 17 tracks (E3, and E6, which was let through to the detailed route).
+(trial X2), every one of them with free tracks. An adjustment of 0.1
+left 17 tracks (X3, and X6, which was let through to the detailed route).
 With no adjustment the same route had no overflow and routed in detail
-with no violation (E5, E7).
+with no violation (X5, X7).
 
 11.5 Estimates
 --------------
@@ -1338,9 +1338,9 @@ counted by the stage itself.
      -
 
 A new cell of 3 to 6 sites mostly lands on one or two fillers or decaps,
-and the 305 new logic and repair cells of trial E6 took the places of 242
+and the 305 new logic and repair cells of trial X6 took the places of 242
 of them, with 202 smaller decaps and fillers put back in the gaps. Repair
-added 36 buffers in E6, for setup on base paths whose touched nets took
+added 36 buffers in X6, for setup on base paths whose touched nets took
 new loads. Without held nets the detailed router moved the wires of 284 to
-309 untouched nets beside the counters (E5 to E7), and the frozen check
-read 862 rerouted nets in E7.
+309 untouched nets beside the counters (X5 to X7), and the frozen check
+read 862 rerouted nets in X7.

@@ -40,3 +40,13 @@ eco-final: eco-copy $(FINAL_DB)
 
 signoff-eco: eco-copy $(FINAL_DB) $(FINAL_GDS)
 	$(ECO_MAKE) synth signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+# The sign-off command's front checks on the copy, as for the base
+.PHONY: eco-front
+eco-front: eco-copy
+	signoff run signoff/$(ECO_NAME).toml --only $(FRONT_CHECKS) --out $(ECO_BUILD)/signoff/front -j $(THREADS)
+
+# Hand-off views and seam check of the ECO's final layout
+.PHONY: eco-handoff
+eco-handoff: eco-copy $(FINAL_DB) $(FINAL_GDS)
+	$(ECO_MAKE) handoff

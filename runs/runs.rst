@@ -651,6 +651,78 @@ until the stage that measures them is reached.
      - 53,483
      - 8,145
      - `r21_release`_
+   * - X2
+     - 22988fb
+     - 6
+     - ECO incremental global route, stopped
+     - 
+     - 
+     - 
+     - 114
+     - 
+     - 
+     - 
+     - `r22_eco_trials`_
+   * - X5
+     - 22988fb
+     - 6
+     - ECO detailed route
+     - +67.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 
+     - 
+     - `r22_eco_trials`_
+   * - X7
+     - 22988fb
+     - 6
+     - ECO detailed route
+     - +67.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 
+     - 
+     - `r22_eco_trials`_
+   * - X8
+     - 22988fb
+     - 6
+     - ECO detailed route, stopped (DRT-0073)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - `r22_eco_trials`_
+   * - X9
+     - 22988fb
+     - 6
+     - ECO detailed route
+     - +50.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 
+     - 
+     - `r22_eco_trials`_
+   * - X10
+     - c57a274
+     - 6
+     - ECO final and GDS, sign-off layout checks PASS
+     - +74.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 53,788
+     - 8,179
+     - `r22_eco_trials`_
 
 The trials T1 to T5 and P6 are described in `r06_review_fixes`_; T1 and T2
 ran in a copy of the tree on P4's netlist, and T2's blockage was never
@@ -702,6 +774,12 @@ with the sign-off command's figures. REL4 is the whole run of tag v1.3
 is the whole sign-off run of release 1.3.1 (`r20_whole_signoff`_), whose
 final DEF equals Q1's, with the sign-off command's figures. REL5 is the
 release run of tag v1.3.1 (`r21_release`_), whose final DEF equals S10's.
+X1 to X10 are the trials of release 1.4's counter ECO on S10's final
+layout as rebuilt here (`r22_eco_trials`_). X1 to X9 ran the ECO stage by
+hand with its scripts as they stood in the working tree on commit 22988fb,
+and X10 is ``make eco-final`` at commit c57a274. Their figures are the
+flow's own, except X10's WNS, hold and cell area, which are the sign-off
+command's.
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_placement: r02_placement.rst
@@ -723,3 +801,4 @@ release run of tag v1.3.1 (`r21_release`_), whose final DEF equals S10's.
 .. _r19_release: r19_release.rst
 .. _r20_whole_signoff: r20_whole_signoff.rst
 .. _r21_release: r21_release.rst
+.. _r22_eco_trials: r22_eco_trials.rst

@@ -62,6 +62,30 @@ those of run S9 (`runs/r18_whole_signoff.rst`), and release 1.2's at
 | Header pins of chained copies | goal: each bit pair on one track | 258 of 258 pairs on one M4 track |
 | South pins | goal: fixed places, clock root beside its port | 44 of 44 on their planned tracks; root buffers 3.30 um (`core_clk`) and 3.46 um (`cfg_clk`) from their ports |
 
+## Status of release 1.4
+
+Release 1.4 makes the six event counters writable ("flow_stage: interface
+and registers", sections 4.4 and 5.3). The layout of release 1.3.1 is
+frozen, so the change is a functional ECO on its final database (plan,
+section 11): the RTL, testbench and reference model changes are patches in
+`eco/`, which make applies to a copy under `build/flow_stage_eco/copy`,
+and the stage `5_4_functional_eco` adds 269 cells beside the counters with
+every base cell fixed in place. `make` still rebuilds the base layout of
+1.3.1, whose final DEF equals S10's (md5 bf2541351a70). The ECO has its
+own sign-off configuration, `signoff/flow_stage_eco.toml`, with the
+block's limits, a `[frozen]` table and goals on the cells added, removed
+and moved and the nets rerouted.
+
+Release 1.4 is not signed off yet. Its trials are recorded in
+`runs/r22_eco_trials.rst`: trial X10 (`make eco-final`) routed the ECO
+with no violation, 139 untouched nets moved by the router and every clock
+net's wires kept, setup +50.8 ps and hold +5.9 ps on the stage's own
+extraction. The sign-off command's layout and netlist checks on X10
+passed, the equivalence of the ECO's netlist with the copy's synthesis and
+the frozen items among them. The whole sign-off run of both configurations
+(`make signoff SIGNOFF_FLAGS=--record`), the tag `v1.4` and its release
+run are still to come, and the figures below are those of release 1.3.1.
+
 ## Status at tag v1.3.1
 
 The 900 MHz grade is signed off at v1.3.1 (commit c4e1636). The whole
