@@ -865,11 +865,14 @@ mode). The ring node keeps working, and answers requests to this node with
 status RESET while the core is in reset or in its sweep. The node learns of
 both through a two-stage synchronizer on ``cfg_clk``, so its view lags the
 core's by two or three ``cfg_clk`` edges at the start of the reset and at
-the end of the sweep. A request answered RESET is not performed, so a write
-answered RESET, a counter write included, changes nothing. A request whose
-last byte the node takes before it has seen the end of the sweep is still
-answered RESET, although the core may already be out of its sweep. The
-first request taken after that is performed and answered normally.
+the end of the sweep. The core leaves its sweep on the ``core_clk`` edge on
+which ``hdr_in_tready`` rises, and the node's view follows two or three
+``cfg_clk`` edges later. A request whose last byte the node takes on edge
+``n`` is decided on edge ``n+1`` (5.5). It is answered RESET if the node's
+view on that edge still shows the core in reset or in its sweep, although
+the core may already be out of its sweep, and is performed otherwise. A
+request answered RESET is not performed, so a write answered RESET, a
+counter write included, changes nothing.
 
 6.2 Ring reset
 --------------
