@@ -50,3 +50,8 @@ eco-front: eco-copy
 .PHONY: eco-handoff
 eco-handoff: eco-copy $(FINAL_DB) $(FINAL_GDS)
 	$(ECO_MAKE) handoff
+
+# The project's own checks on the ECO's final layout
+.PHONY: eco-own-checks
+eco-own-checks: eco-copy $(FINAL_DB) $(FINAL_GDS)
+	$(ECO_MAKE) synth own-checks-final

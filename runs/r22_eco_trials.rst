@@ -185,7 +185,18 @@ the synthesis of the patched copy.
 ==========
 
 The bench, coverage, mutants, gatesim and faults checks on the copy were
-not run on X10, because the testbench patch was not written yet. The
-project's own checks on the ECO's final layout were not run either,
-except the hand-off views and the seam check (``make eco-handoff``), which
-passed every item with the published skew limits.
+not run on X10, because the testbench patch was not written yet.
+
+The project's own checks on the ECO's final layout, ``make eco-own-checks
+THREADS=4`` at commit 9b80b63, ended ``own checks on the final layout: 0
+failed``. They took the placement and clock tree checks from the base's
+databases (setup reserve +166.0 ps after placement and +94.1 ps after the
+tree, hold +2.1 ps at FF after the tree) and judged the ECO's layout and
+netlists for the rest: the floorplan, scan and M7 items, setup +83.4 ps and
+hold +7.1 ps (FF) with OpenRCX, the cell lists, SLVT share and M7 use, the
+RC correlation (97.8% of 7,566 nets within 10%, global-route WNS 0.4 ps
+from the extracted one), the scan shift through all eight chains, the
+reset simulation of the copy's synthesis and of the final netlist, the
+reset paths, the equivalence of the final netlist with the copy's RTL, the
+hand-off views and their check, the seam check with the published skew
+limits, the period files and the power window.
