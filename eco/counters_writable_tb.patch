@@ -557,9 +557,9 @@ diff -ruN a/tb/flow_stage_tb.sv b/tb/flow_stage_tb.sv
 +            reg_read(counter_address(c), seen);
 +            value = counter_moves(c, kind) ? CARRY_AFTER[row] : CARRY_WRITTEN[row];
 +            if (seen !== value)
-+              fail($sformatf("%s reads %08h after a write of %08h%s and %0d events, expected %08h (section 5.3)",
-+                             counter_name[c], seen, CARRY_WRITTEN[row],
-+                             (row == 3) ? " over 0000ffff" : "", counter_moves(c, kind), value));
++              fail($sformatf("%s reads %08h after a write of %08h (row %0d of the table) and %0d events, expected %08h (section 5.3)",
++                             counter_name[c], seen, CARRY_WRITTEN[row], row + 1,
++                             counter_moves(c, kind), value));
 +          end
 +        // The flag set by counting up from a written lower half of 0xFFFE
 +        if (row == 2 && kind == EVENT_REPLACEMENT) begin
