@@ -473,9 +473,11 @@ The table below gives the outcome where requests meet on one resource.
      - The written value is kept and the event is not counted. A register
        access is made with the pipeline empty (5.4), so HITS, NEW_FLOWS,
        REPLACEMENTS and TRANSITIONS never count in the write's cycle.
-       VECTORS_IN counts a vector taken on ``hdr_in`` and VECTORS_OUT one
-       sent on ``hdr_out`` in that cycle, and either can meet the write. An
-       event in any later cycle counts from the written value.
+       VECTORS_IN and VECTORS_OUT can meet the write. Each counts a vector
+       in the cycle after the vector was taken on ``hdr_in`` or sent on
+       ``hdr_out``, so the vector that is not counted is the one taken or
+       sent in the cycle before the write's cycle. A vector taken or sent in
+       the write's cycle or later counts from the written value.
    * - A counter write while the core is in reset or in its sweep
      - Answered with status RESET. The write is not made (6.1).
    * - A stopped output during the reset sweep
@@ -863,11 +865,14 @@ mode). The ring node keeps working, and answers requests to this node with
 status RESET while the core is in reset or in its sweep. The node learns of
 both through a two-stage synchronizer on ``cfg_clk``, so its view lags the
 core's by two or three ``cfg_clk`` edges at the start of the reset and at
-the end of the sweep. A request answered RESET is not performed, so a write
-answered RESET, a counter write included, changes nothing. A request whose
-last byte the node takes before it has seen the end of the sweep is still
-answered RESET, although the core may already be out of its sweep. The
-first request taken after that is performed and answered normally.
+the end of the sweep. The core leaves its sweep on the ``core_clk`` edge on
+which ``hdr_in_tready`` rises, and the node's view follows two or three
+``cfg_clk`` edges later. A request whose last byte the node takes on edge
+``n`` is decided on edge ``n+1`` (5.5). It is answered RESET if the node's
+view on that edge still shows the core in reset or in its sweep, although
+the core may already be out of its sweep, and is performed otherwise. A
+request answered RESET is not performed, so a write answered RESET, a
+counter write included, changes nothing.
 
 6.2 Ring reset
 --------------
