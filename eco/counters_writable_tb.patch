@@ -318,7 +318,7 @@ diff -ruN a/tb/flow_stage_tb.sv b/tb/flow_stage_tb.sv
      timed_request(CMD_WRITE, ADDR_INFO, rng.next(), register_window());
      timed_request(CMD_READ, 16'h0040, 32'h0, register_window());
      timed_request(CMD_READ, ADDR_TRANSITION + 16'd6, 32'h0, register_window());
-@@ -1913,18 +2060,138 @@
+@@ -1913,18 +2060,142 @@
    endtask
  
    // ==========================================================================
@@ -398,7 +398,10 @@ diff -ruN a/tb/flow_stage_tb.sv b/tb/flow_stage_tb.sv
 +  endfunction
 +
 +  // Events of counter c in the log that a write made on or before edge
-+  // write_last and a read made on or after read_first must both see. A
++  // write_last and a read made on or after read_first must both see.
++  // VECTORS_IN and VECTORS_OUT count a vector on the edge after its
++  // handshake, so a write on edge w keeps the vectors of edge w on, and a
++  // read on edge r holds those up to edge r-2. For the other counters a
 +  // vector taken from the write's edge on is processed after it, and one
 +  // sent by the read's edge was processed before it.
 +  function automatic longint surely_counted(int c, longint write_last, longint read_first);
@@ -406,8 +409,8 @@ diff -ruN a/tb/flow_stage_tb.sv b/tb/flow_stage_tb.sv
 +    total = 0;
 +    foreach (counted[i])
 +      case (c)
-+        C_IN:    total += (counted[i].taken > write_last && counted[i].taken < read_first);
-+        C_OUT:   total += (counted[i].sent > write_last && counted[i].sent < read_first);
++        C_IN:    total += (counted[i].taken >= write_last && counted[i].taken + 2 <= read_first);
++        C_OUT:   total += (counted[i].sent >= write_last && counted[i].sent + 2 <= read_first);
 +        default: total += (counted_kind(c, counted[i]) && counted[i].taken >= write_last
 +                           && counted[i].sent <= read_first);
 +      endcase
@@ -415,14 +418,15 @@ diff -ruN a/tb/flow_stage_tb.sv b/tb/flow_stage_tb.sv
 +  endfunction
 +
 +  // Events that a write made from edge write_first and a read made by edge
-+  // read_last can see between them. The read's own edge may count.
++  // read_last can see between them. A count made on the read's own edge may
++  // be seen, because the interface leaves a read that meets a count open.
 +  function automatic longint maybe_counted(int c, longint write_first, longint read_last);
 +    longint total;
 +    total = 0;
 +    foreach (counted[i])
 +      case (c)
-+        C_IN:    total += (counted[i].taken > write_first && counted[i].taken <= read_last);
-+        C_OUT:   total += (counted[i].sent > write_first && counted[i].sent <= read_last);
++        C_IN:    total += (counted[i].taken >= write_first && counted[i].taken + 1 <= read_last);
++        C_OUT:   total += (counted[i].sent >= write_first && counted[i].sent + 1 <= read_last);
 +        default: total += (counted_kind(c, counted[i]) && counted[i].sent > write_first
 +                           && counted[i].taken < read_last);
 +      endcase
@@ -466,7 +470,7 @@ diff -ruN a/tb/flow_stage_tb.sv b/tb/flow_stage_tb.sv
  
      // The counting program with no match word condition, so every vector
      // takes a transition
-@@ -1945,24 +2212,208 @@
+@@ -1945,24 +2216,208 @@
      end
  
      section("stream");
@@ -589,9 +593,11 @@ diff -ruN a/tb/flow_stage_tb.sv b/tb/flow_stage_tb.sv
 +    // With the pipeline empty the write is made exactly ACCESS_EDGES after
 +    // the capture, which the phase of the two clocks gives. Vectors taken
 +    // from one edge after the capture on issue too late to delay it. The
-+    // source starts around the write's edge, and the sink, with two vectors
-+    // waiting in the output stage, opens around it.
-+    for (int trial = 0; trial < 3; trial++) begin
++    // vector lost to the write is the one of the edge before the write's
++    // (section 4.4), so eight vectors are taken from three edges before the
++    // write's edge up to that edge, and the sink, with two vectors waiting in
++    // the output stage, opens from two edges before it up to one after.
++    for (int offset = 1 - ACCESS_EDGES; offset <= 0; offset++) begin
 +      drain();
 +      source_from = NO_EDGE;
 +      for (int i = 0; i < 8; i++)
@@ -599,26 +605,24 @@ diff -ruN a/tb/flow_stage_tb.sv b/tb/flow_stage_tb.sv
 +      counted.delete();
 +      log_counts = 1'b1;
 +      value = rng.next();
-+      counter_access(CMD_WRITE, ADDR_VECTORS_IN, value, ACCESS_EDGES, seen, edges,
-+                     (trial == 0) ? 1 - ACCESS_EDGES : 1 - trial);
++      counter_access(CMD_WRITE, ADDR_VECTORS_IN, value, ACCESS_EDGES, seen, edges, offset);
 +      drain();
 +      source_from = 0;
 +      log_counts = 1'b0;
 +      made = edges.capture + ACCESS_EDGES;
-+      if (counted.size() != 8 || counted[7].taken - counted[0].taken != 7
-+          || counted[0].taken > made || counted[7].taken <= made)
-+        fail("testbench: the vectors were not taken on eight edges in a row around the counter write");
++      if (counted.size() != 8 || counted[0].taken != made + offset || counted[7].taken != made + offset + 7)
++        fail("testbench: the vectors were not taken on eight edges in a row from the source's start");
 +      read_raw(ADDR_VECTORS_IN, seen);
-+      check_counted("VECTORS_IN write met by a vector taken on its edge", C_IN, value, seen,
-+                    surely_counted(C_IN, made, NO_EDGE), maybe_counted(C_IN, made, NO_EDGE));
++      check_counted($sformatf("VECTORS_IN write with vectors taken from edge %0d of it", offset), C_IN,
++                    value, seen, surely_counted(C_IN, made, NO_EDGE), maybe_counted(C_IN, made, NO_EDGE));
 +      sb.settle_counter(ADDR_VECTORS_IN, seen);
 +    end
 +
-+    for (int offset = -1; offset <= 1; offset++) begin
++    for (int offset = -2; offset <= 1; offset++) begin
 +      drain();
 +      sink_mode = SINK_STOPPED;
-+      send(counting_vector(flows.keys[offset + 1]));
-+      send(counting_vector(flows.keys[offset + 4]));
++      send(counting_vector(flows.keys[offset + 2]));
++      send(counting_vector(flows.keys[offset + 6]));
 +      core_cycles(30);
 +      if (sb.pending_count() != 2 || hdr_out_tvalid !== 1'b1)
 +        fail("testbench: the output stage does not hold two vectors");
@@ -636,7 +640,7 @@ diff -ruN a/tb/flow_stage_tb.sv b/tb/flow_stage_tb.sv
 +      if (counted.size() != 2 || counted[0].sent != made + offset || counted[1].sent != made + offset + 1)
 +        fail("testbench: the output stage was not emptied on the two edges around the counter write");
 +      read_raw(ADDR_VECTORS_OUT, seen);
-+      check_counted($sformatf("VECTORS_OUT write with vectors sent %0d and %0d edges after it",
++      check_counted($sformatf("VECTORS_OUT write with vectors sent on edges %0d and %0d of it",
 +                              offset, offset + 1),
 +                    C_OUT, value, seen, surely_counted(C_OUT, made, NO_EDGE),
 +                    maybe_counted(C_OUT, made, NO_EDGE));
@@ -685,7 +689,7 @@ diff -ruN a/tb/flow_stage_tb.sv b/tb/flow_stage_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2322,7 +2773,8 @@
+@@ -2322,7 +2777,8 @@
  
      section("core reset on a waiting write");
      // ring-r4-keep-request. The stopped sink holds the pipeline, so the
@@ -695,7 +699,7 @@ diff -ruN a/tb/flow_stage_tb.sv b/tb/flow_stage_tb.sv
      for (int offset = 1; offset <= 12; offset++) begin
        sink_mode = SINK_STOPPED;
        for (int i = 0; i < 8; i++)
-@@ -2330,7 +2782,8 @@
+@@ -2330,7 +2786,8 @@
        core_cycles(40);
        count = u_ring.bytes_in;
        fork
@@ -705,7 +709,7 @@ diff -ruN a/tb/flow_stage_tb.sv b/tb/flow_stage_tb.sv
          begin
            wait_ring_byte(count, 7);
            core_cycles(offset - 1);
-@@ -2342,19 +2795,22 @@
+@@ -2342,19 +2799,22 @@
        join
        sink_mode = SINK_READY;
        drain();
@@ -731,7 +735,7 @@ diff -ruN a/tb/flow_stage_tb.sv b/tb/flow_stage_tb.sv
          begin
            wait_ring_byte(count, 7);
            core_cycles(offset);
-@@ -2367,7 +2823,7 @@
+@@ -2367,7 +2827,7 @@
                           || (response.status == STATUS_OK && response.data == value)))
          fail($sformatf("write with a core reset %0d cycles after it: answered %0b, status %0d, data %08h (section 4.4)",
                         offset, answered, response.status, response.data));
@@ -740,25 +744,25 @@ diff -ruN a/tb/flow_stage_tb.sv b/tb/flow_stage_tb.sv
      end
  
      section("core reset before the end of a write");
-@@ -2473,6 +2929,129 @@
+@@ -2473,6 +2933,127 @@
    endtask
  
    // ==========================================================================
 +  // Counter writes around a core reset
 +  // ==========================================================================
 +  // Writes taken before a reset are cleared by it, and writes answered RESET
-+  // in the reset and in the sweep are not made (section 6.1). At the end of
-+  // the sweep the node still answers RESET until it has seen the end through
-+  // its synchronizer. The core leaves the sweep on edge R-1, one edge before
-+  // hdr_in_tready rises on edge R, or at the latest on R, and the node sees
-+  // it on the first cfg_clk edge later than one period after that. A write
-+  // whose last byte is taken before the earliest such edge must be answered
-+  // RESET, and one taken after the latest must be answered OK. Each trial
-+  // starts a stream of counter writes one cfg_clk edge later than the one
-+  // before, each write sent as soon as the previous response has left, until
-+  // one write is taken. The trials go on until last bytes have fallen on
-+  // every edge from two before the earliest to two after it. The counters
-+  // that a trial wrote are read back, and the rest by check_counters.
++  // in the reset and in the sweep are not made (section 6.1). The core
++  // leaves the sweep on the edge on which hdr_in_tready rises, and the node's
++  // view follows on the first cfg_clk edge later than one period after it.
++  // A request whose last byte is taken on edge n is decided on edge n+1 from
++  // the view that edge samples, so a write whose last byte is taken before
++  // the view's edge must be answered RESET, and one taken on it or later
++  // must be answered OK. Each trial starts a stream of counter writes one
++  // cfg_clk edge later than the one before, each write sent as soon as the
++  // previous response has left, until one write is taken. The trials go on
++  // until last bytes have fallen on every edge from two before the view's
++  // edge to two after it. The counters that a trial wrote are read back, and
++  // the rest by check_counters.
 +  localparam int SWEEP_EDGE_SPAN = 2;
 +
 +  task automatic reset_counter_writes();
@@ -770,8 +774,7 @@ diff -ruN a/tb/flow_stage_tb.sv b/tb/flow_stage_tb.sv
 +    longint         count;
 +    longint         byte_ps[$];
 +    logic [3:0]     status[$];
-+    longint         earliest_ps;
-+    longint         latest_ps;
++    longint         view_ps;
 +    longint         offset;
 +    bit             landed[int];
 +    bit             taken;
@@ -832,18 +835,17 @@ diff -ruN a/tb/flow_stage_tb.sv b/tb/flow_stage_tb.sv
 +        continue;
 +      end
 +
-+      earliest_ps = cfg_edge_after(sweep_end_ps - core_period_ps + CFG_PERIOD_PS, byte_ps[0]);
-+      latest_ps   = cfg_edge_after(sweep_end_ps + CFG_PERIOD_PS, byte_ps[0]);
++      view_ps = cfg_edge_after(sweep_end_ps + CFG_PERIOD_PS, byte_ps[0]);
 +      foreach (byte_ps[k]) begin
-+        offset = floor_div(byte_ps[k] - earliest_ps, CFG_PERIOD_PS);
++        offset = floor_div(byte_ps[k] - view_ps, CFG_PERIOD_PS);
 +        if (offset >= -SWEEP_EDGE_SPAN && offset <= SWEEP_EDGE_SPAN)
 +          landed[int'(offset)] = 1'b1;
-+        if (byte_ps[k] < earliest_ps && status[k] != STATUS_RESET)
-+          fail($sformatf("counter write taken %0d cfg_clk edges before the node can see the end of the sweep (section 6.1)",
++        if (byte_ps[k] < view_ps && status[k] != STATUS_RESET)
++          fail($sformatf("counter write taken %0d cfg_clk edges before the node sees the end of the sweep answered OK (section 6.1)",
 +                         -offset));
-+        else if (byte_ps[k] > latest_ps && status[k] != STATUS_OK)
-+          fail($sformatf("counter write answered RESET %0d cfg_clk edges after the node must have seen the end of the sweep (section 6.1)",
-+                         (byte_ps[k] - latest_ps) / CFG_PERIOD_PS));
++        else if (byte_ps[k] >= view_ps && status[k] != STATUS_OK)
++          fail($sformatf("counter write taken %0d cfg_clk edges after the node sees the end of the sweep answered RESET (section 6.1)",
++                         offset));
 +      end
 +
 +      // The first write taken holds, and the RESET ones made nothing
@@ -856,12 +858,12 @@ diff -ruN a/tb/flow_stage_tb.sv b/tb/flow_stage_tb.sv
 +      end
 +      sb.settle_counter(taken_addr, taken_value);
 +      if (verbose)
-+        $display("[%0t] sweep end trial %0d: %0d writes, last bytes from %0d edges after the earliest",
-+                 $realtime, trial, status.size(), floor_div(byte_ps[0] - earliest_ps, CFG_PERIOD_PS));
++        $display("[%0t] sweep end trial %0d: %0d writes, last bytes from %0d edges after the view's",
++                 $realtime, trial, status.size(), floor_div(byte_ps[0] - view_ps, CFG_PERIOD_PS));
 +    end
 +    for (int k = -SWEEP_EDGE_SPAN; k <= SWEEP_EDGE_SPAN; k++)
 +      if (!landed.exists(k))
-+        fail($sformatf("testbench: no counter write's last byte fell %0d cfg_clk edges from the earliest end of the sweep",
++        fail($sformatf("testbench: no counter write's last byte fell %0d cfg_clk edges from the node's view of the end of the sweep",
 +                       k));
 +    check_counters();
 +  endtask
