@@ -12,8 +12,10 @@ mkdir -p "$log_dir"
 # Steps in order; a later step may need an earlier one's files
 steps=(
   "period-files:make check-period"
-  "front-signoff:make signoff-front THREADS=$threads"
+  "base-lock:make signoff-front FRONT_CHECKS=lock,design THREADS=$threads"
+  "eco-front-signoff:make eco-front THREADS=$threads"
   "synthesis:make synth-clean THREADS=$threads"
+  "eco-synthesis:make eco-synth THREADS=$threads"
   "placement:make place THREADS=$threads"
   "floorplan-check:make check-floorplan THREADS=$threads"
   "slvt-cap:make slvt THREADS=$threads"

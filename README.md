@@ -228,14 +228,17 @@ The test command, which CI runs:
     make test
 
 It checks that `design.json` and the power window follow the `core_clk`
-period of `constraints/flow_stage_clocks.tcl`, and runs the sign-off
-command's front-end checks (lock, design, bench, mutants, coverage),
-synthesis from an empty build, floorplan and
+period of `constraints/flow_stage_clocks.tcl`, runs the sign-off
+command's lock and design checks on the base configuration and its
+front-end checks (lock, design, bench, mutants, coverage) on the ECO's
+patched copy, synthesizes the base and the copy from an empty build, and
+runs the base's floorplan and
 placement, the floorplan and scan check, the SLVT cap, equivalence of the
 placed netlist with the RTL, the scan shift and reset simulations of the
 placed netlist, the reset path check of the synthesized netlist, the early
 sign-off on the placed DEF, and the bad-input cases of the project's own
-checks. A rehearsal of commit c4e1636 (tag v1.3.1) from a clean clone,
+checks. The base's testbench, whose RTL and testbench are locked as
+released at 1.3.1, is left out of CI; the whole sign-off run still runs it. A rehearsal of commit c4e1636 (tag v1.3.1) from a clean clone,
 with an empty home folder, passed 14 of 14 steps in 22 minutes at 4
 threads, beside a whole sign-off run. Its last line is `checks: N passed, N failed`. The
 sign-off command's front-end checks end `SIGNOFF PARTIAL` there, because
@@ -245,15 +248,19 @@ The testbench runs at the `core_clk` period of `design.json` (1.111 ns),
 which the sign-off command passes to it, and drives that period exactly on
 its 1 ps grid ("flow_stage: interface and registers", section 5.5).
 
-`make signoff` rebuilds everything to GDS, runs the whole sign-off command
-and then the project's own checks on the final layout (floorplan and M7
+`make signoff` rebuilds the base and the functional ECO to GDS, and for
+each runs the whole sign-off command (`signoff/flow_stage.toml`, then
+`signoff/flow_stage_eco.toml`) and the project's own checks on its final
+layout (floorplan and M7
 bands, setup reserves, cell lists, M7 use, size, port clocks, RC
 correlation, scan shift, reset, reset paths, equivalence of the final
 netlist), builds and checks the hand-off views, times two joined copies
 across their seam (`make check-seam`), and runs the bad inputs of the
 hand-off and seam checks, of the target checks, and of the clock tree,
 routing, ECO and final stages' gates, and reads the power window again
-from the workload run.
+from the workload run. For the functional ECO the checks of the placement
+and clock tree stages read the base's databases, which the ECO does not
+change, and the bad inputs run with the base only.
 `SIGNOFF_FLAGS=--record` writes the run's main figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release`
 applies the release bars. It took 93 minutes at 10 threads in S10, beside other runs. Other
 targets:
@@ -261,6 +268,10 @@ targets:
 timing models, netlist, SPEF and SDC for the top), `make image`,
 `make congestion`, `make sim`, `make model` (the Murphi models, outside CI),
 and after a change of the period, `make period-files power-window`.
+The ECO's own targets are `make eco-copy` (the patched copy of `rtl/` and
+`tb/` under `build/flow_stage_eco/copy`), `make eco-synth`,
+`make eco-final` (the ECO stage on the base's final database, then fill
+and GDS), `make eco-handoff`, `make eco-own-checks` and `make eco-front`.
 
 `build/` holds every generated file. In a working copy it may be a link to
 a cache folder, and CI starts with it empty. A layout stage is redone only
