@@ -478,6 +478,11 @@ The table below gives the outcome where requests meet on one resource.
        ``hdr_out``, so the vector that is not counted is the one taken or
        sent in the cycle before the write's cycle. A vector taken or sent in
        the write's cycle or later counts from the written value.
+   * - A counter read and events of that counter
+     - The read returns the value that the counter holds in the read's
+       cycle. For VECTORS_IN and VECTORS_OUT that value holds the vectors
+       taken or sent up to two cycles before the read's cycle, and none
+       that come later.
    * - A counter write while the core is in reset or in its sweep
      - Answered with status RESET. The write is not made (6.1).
    * - A stopped output during the reset sweep
