@@ -1344,3 +1344,25 @@ added 36 buffers in X6, for setup on base paths whose touched nets took
 new loads. Without held nets the detailed router moved the wires of 284 to
 309 untouched nets beside the counters (X5 to X7), and the frozen check
 read 862 rerouted nets in X7.
+
+11.6 Verification
+-----------------
+
+The testbench patch in ``eco/`` was written from the interface by someone
+other than the RTL patch's author, and adds its cases to the released runs,
+so the bench keeps its twelve runs. The counters run writes and reads back
+every counter with the block idle and under traffic, checks the four rows
+of the carry table of interface 5.3 on every counter, a REPLACEMENTS value
+in its upper half, and VECTORS_IN and VECTORS_OUT writes met by vectors
+taken or sent from three cycles before the write's cycle to one after it.
+The reset run writes counters around each reset and over the end of the
+sweep, one ``cfg_clk`` edge further in each trial, and checks that the
+first write taken holds and that every write answered RESET changed
+nothing. The ring run times counter writes as register accesses.
+
+Two faults of the ECO configuration, patches on the copy, must fail the
+counters run: ``low_full`` kept on a write, and ``low_full`` only ever set
+by a write. The RTL's survivor of release 1.3.1, a stuck bit
+``u_config.g_counter[4].u_counter.high[9]``, is reached now that a write
+sets the upper half. Coverage, mutants and gatesim are measured on the
+copy.
