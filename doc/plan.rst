@@ -1304,6 +1304,15 @@ left 17 tracks (X3, and X6, which was let through to the detailed route).
 With no adjustment the same route had no overflow and routed in detail
 with no violation (X5, X7).
 
+The picture below (``make eco-image``, on trial X10's final layout)
+shows the new cells in red and the refill in orange, over the base's
+cells in grey and the macros in blue. Most new cells stand beside the
+counters in the middle band, north of the action memory. The write data
+inverters stand beside the request data flip-flops, and the status gates
+beside the status flip-flops.
+
+.. image:: layout_eco.png
+
 11.5 Estimates
 --------------
 

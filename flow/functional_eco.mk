@@ -55,3 +55,12 @@ eco-handoff: eco-copy $(FINAL_DB) $(FINAL_GDS)
 .PHONY: eco-own-checks
 eco-own-checks: eco-copy $(FINAL_DB) $(FINAL_GDS)
 	$(ECO_MAKE) synth own-checks-final
+
+# Picture of the new cells (red) and refill (orange) over the final layout
+.PHONY: eco-image
+eco-image: doc/layout_eco.png
+
+doc/layout_eco.png: $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def scripts/eco_image.py
+	@lefs=$$(echo 'source $(TECH)/cells.tcl; puts [join [concat [list $$tech_lef] $$tech_cell_lefs $$tech_macro_lefs]]' | tclsh) \
+	  && QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/eco_image.py -rd base_def=$(BUILD)/6_final.def \
+	  -rd eco_def=$(ECO_BUILD)/6_final.def -rd lefs="$$lefs" -rd image=$@

@@ -143,15 +143,24 @@ The list of open items is `tb/pending`. It has no row.
 
 Open or left as they are:
 
-- One mutant survives: a stuck bit in the upper half of a REPLACEMENTS
-  counter (`u_config.g_counter[4].u_counter.high[9]`). The counter is
-  read-only and cleared by reset, and reaching its upper bits needs 2^25
-  events, which the specification gives no way to reach within the
-  testbench's time.
+- In the base configuration one mutant survives: a stuck bit in the upper
+  half of a REPLACEMENTS counter (`u_config.g_counter[4].u_counter.high[9]`).
+  The counter is read-only at 1.3.1, and the base's testbench is locked.
+  In the ECO configuration a write sets the upper half, the mutants check
+  caught 30 of 30 and 20 of 20 on the copy, and scratch faults of that bit
+  (stuck at 0, stuck at 1, inverted) each failed the counters run.
 - At exactly 1.111 ns the earliest end of an ACTION read, an ACTION word 7
   write or a CONTEXT_INDEX write falls on a `cfg_clk` edge, and the
-  testbench's window of edge n+7 holds on its 1 ps grid only. At 1.110 ns
-  the window would be n+6 to n+7.
+  testbench's window of edge n+7 holds on its 1 ps grid only. Interface
+  5.5 now gives the window that a ring master on silicon must accept at
+  that period, edge n+6 to n+7.
+- The ECO's testbench checks a counter read under traffic against a window
+  one edge looser than the RTL's, and its reset run reaches only the
+  two-edge case of the node's view at the sweep's end (the rise of
+  `hdr_in_tready` never met a `cfg_clk` edge in seed 5).
+- The detailed router of the ECO moved the wires of about 140 untouched
+  signal nets beside the counters, which the goal on rerouted nets bounds
+  (plan, section 11.5). Every clock net keeps its wires.
 - The layout reads a copy of the kit's fakeregfile_128x64 abstract whose
   M4 VDD and VSS stripes are shortened at both ends, from 0.048 to
   0.096 um off the macro's edges, to the x span of fakeregfile_64x64's.
@@ -181,7 +190,8 @@ Open or left as they are:
   stand beside the port with its root buffer, and the port's load
   includes their pins (integration notes, section 6.1).
 - The testbench's runs take about 42 s in all, against the sign-off
-  command's guidance of 40 s.
+  command's guidance of 40 s, and the ECO's copy took 47 s in the clean
+  run of the faults check.
 - The power window is read from the workload run in Verilator, which the
   sign-off command runs, because the simulator of `tools/` draws other
   random traffic from the same seed (`tools/README.rst`).
