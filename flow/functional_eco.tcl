@@ -182,26 +182,30 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $fillers] fillers and decaps taken out"
 
-# Each new cell starts at the mean of the pins that it joins, base pins at
-# their places and new ones where the last pass put them
-
+# Each new cell starts at the mean of the cells that it drives: base cells
+# at their places, new ones once a pass has placed them, so the drivers of
+# new cells follow their loads
 set placed [dict create]
-foreach pass {1 2 3 4 5 6} {
+foreach pass {1 2 3 4 5 6 7 8 9 10} {
   foreach inst $new_insts {
+    if {[dict exists $placed [$inst getName]]} {
+      continue
+    }
     set xs 0
     set ys 0
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
         continue
       }
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
-        if {$other_inst eq $inst} {
+        if {$other_inst eq $inst || ![$other isInputSignal]} {
           continue
         }
-        if {![$other_inst isPlaced] && ![dict exists $placed [$other_inst getName]]} {
+        if {![dict exists $placed [$other_inst getName]] && !([$other_inst isPlaced]
+            && [dict exists $base_insts [$other_inst getName]])} {
           continue
         }
         lassign [cell_centre $other_inst] x y
@@ -219,7 +223,7 @@ foreach pass {1 2 3 4 5 6} {
 }
 foreach inst $new_insts {
   if {![dict exists $placed [$inst getName]]} {
-    error "eco: [$inst getName] joins no placed pin"
+    error "eco: [$inst getName] drives no placed cell"
   }
 }
 
