@@ -1273,8 +1273,10 @@ base's final database, in the ECO's build:
 
 1. The edits of the change script are made, and every filler and decap is
    taken out and kept in a list.
-2. Each new cell is put at the mean of the pins that it joins, and is
-   legalized into free sites with every base cell locked.
+2. Each new cell is put at the mean of the cells that it drives, and is
+   legalized into free sites with every base cell locked. A counter bit's
+   select thus stands beside its flip-flop, and a cell that drives new
+   cells only follows them.
 3. Setup, hold, slew and capacitance are repaired on the touched paths
    with the base's margins (setup 0 ps, hold 5 ps, slew 3%). Base cells
    and untouched nets are marked don't-touch, so repair sizes and buffers
@@ -1346,13 +1348,15 @@ counted by the stage itself.
      - 210
      -
 
-A new cell of 3 to 6 sites mostly lands on one or two fillers or decaps,
-and the 305 new logic and repair cells of trial X6 took the places of 242
-of them, with 202 smaller decaps and fillers put back in the gaps. Repair
-added 36 buffers in X6, for setup on base paths whose touched nets took
-new loads. Without held nets the detailed router moved the wires of 284 to
-309 untouched nets beside the counters (X5 to X7), and the frozen check
-read 862 rerouted nets in X7.
+A new cell of 3 to 6 sites mostly lands on one or two fillers or decaps.
+With each select beside its flip-flop, the 319 new logic and repair cells
+of trial X11 took the places of 399 of them, with 584 smaller decaps and
+fillers put back in the gaps. Repair added 50 buffers in X11, on the write
+data and select nets, which now span the six counters. Without held nets
+the detailed router moved the wires of 284 to 309 untouched nets beside
+the counters (X5 to X7, with the new cells in one cluster), and the frozen
+check read 862 rerouted nets in X7. With held nets and the cells beside
+their loads it moved 31 (X11).
 
 11.6 Verification
 -----------------

@@ -1,5 +1,5 @@
 =================================================================
-r22: trials of the counter ECO on the layout of 1.3.1 (X1 to X10)
+r22: trials of the counter ECO on the layout of 1.3.1 (X1 to X11)
 =================================================================
 
 1. Starting point
@@ -9,8 +9,8 @@ Release 1.4 makes the six event counters writable as a functional ECO on
 the final layout of release 1.3.1 ("flow_stage: design plan", section 11).
 The base was rebuilt by ``make`` from this checkout, and its final DEF has
 the md5 sum bf2541351a70 of run S10. The change script adds 269 cells and
-touches 249 base nets in every trial below. Trials X1 to X9 ran the stage
-script by hand at 6 or 8 threads on that base, and X10 is
+touches 249 base nets in every trial below. Trials X1 to X9 and X11 ran
+the stage script by hand at 4 to 8 threads on that base, and X10 is
 ``make eco-final`` at 8 threads at commit c57a274, which ran the stage and
 then the base's final stage.
 
@@ -76,6 +76,18 @@ Timing is the stage's own, with the flow's extraction, after routing.
        violation. Final setup +50.8 ps (SS), hold +5.9 ps (FF, both
        modes), 53,788 cells without fill and taps.
 
+   * - X11
+     - Each new cell placed at the mean of the cells that it drives,
+       instead of the mean of every pin that it joins (commit 76eb18b), at
+       4 threads
+     - Setup -118.1 ps on the estimate after the edits, +16.6 ps after
+       repair (50 buffers, 14 new cells sized). No gcell above 40% of what
+       detailed routing can fill. 13,980 nets held, 1,121 left free.
+       Routed clean, setup +69.5 ps, hold +6.8 ps. 31 untouched nets
+       moved, 599 nets rerouted in all (own count). Selects 1.0 um from
+       their flip-flops on average (1.9 um at most). 399 fillers and
+       decaps removed, 584 put in the gaps.
+
 3. Causes and fixes
 ===================
 
@@ -99,6 +111,16 @@ moved 139 untouched nets instead of 309, and no clock net.
 The frozen check counts new nets as rerouted and leaves fill out of its
 cell figures, so the goals were set from the stage's own counts (design
 review R30 and R32).
+
+The worst path through the new cells of X10 showed that the first
+placement put each new cell at the mean of every pin that it joins. The
+select nets of 33 loads and the data nets of six loads pulled all 198
+selects into one cluster north of the action memory, up to 24 um from the
+flip-flops that they drive, and that cluster was the crowded area of the
+global route. From X11 on each new cell stands at the mean of the cells
+that it drives. The selects then lie beside their flip-flops, the longer
+wires are the select and data nets, which repair buffers, and the router
+moved 31 untouched nets instead of 139.
 
 4. Sign-off checks on X10
 =========================

@@ -723,6 +723,18 @@ until the stage that measures them is reached.
      - 53,788
      - 8,179
      - `r22_eco_trials`_
+   * - X11
+     - 76eb18b
+     - 6
+     - ECO detailed route
+     - +69.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 
+     - 
+     - `r22_eco_trials`_
 
 The trials T1 to T5 and P6 are described in `r06_review_fixes`_; T1 and T2
 ran in a copy of the tree on P4's netlist, and T2's blockage was never
@@ -774,10 +786,11 @@ with the sign-off command's figures. REL4 is the whole run of tag v1.3
 is the whole sign-off run of release 1.3.1 (`r20_whole_signoff`_), whose
 final DEF equals Q1's, with the sign-off command's figures. REL5 is the
 release run of tag v1.3.1 (`r21_release`_), whose final DEF equals S10's.
-X1 to X10 are the trials of release 1.4's counter ECO on S10's final
+X1 to X11 are the trials of release 1.4's counter ECO on S10's final
 layout as rebuilt here (`r22_eco_trials`_). X1 to X9 ran the ECO stage by
 hand with its scripts as they stood in the working tree on commit 22988fb,
-and X10 is ``make eco-final`` at commit c57a274. Their figures are the
+X10 is ``make eco-final`` at commit c57a274, and X11 ran the stage of
+commit 76eb18b by hand. Their figures are the
 flow's own, except X10's WNS, hold and cell area, which are the sign-off
 command's.
 
