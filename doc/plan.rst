@@ -1306,12 +1306,14 @@ left 17 tracks (X3, and X6, which was let through to the detailed route).
 With no adjustment the same route had no overflow and routed in detail
 with no violation (X5, X7).
 
-The picture below (``make eco-image``, on trial X10's final layout)
+The picture below (``make eco-image``, on the final layout of run S12)
 shows the new cells in red and the refill in orange, over the base's
 cells in grey and the macros in blue. Most new cells stand beside the
-counters in the middle band, north of the action memory. The write data
-inverters stand beside the request data flip-flops, and the status gates
-beside the status flip-flops.
+counters' flip-flops in the middle band, north of the action memory, the
+write data inverters among them, as they follow the selects that they
+drive. The status gates stand beside the status flip-flops at the
+south-east, and repair buffers lie along the write data nets from the
+request data flip-flops there to the counters.
 
 .. image:: layout_eco.png
 

@@ -735,6 +735,42 @@ until the stage that measures them is reached.
      - 
      - 
      - `r22_eco_trials`_
+   * - S11
+     - 15bea8e
+     - 6
+     - whole sign-off run, stopped in the base's sign-off command
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 
+     - `r23_whole_signoff`_
+   * - S12
+     - 76eb18b
+     - 6
+     - whole sign-off run, base, PASS
+     - +100.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 53,483
+     - 8,145
+     - `r23_whole_signoff`_
+   * - S12 ECO
+     - 76eb18b
+     - 6
+     - whole sign-off run, ECO, PASS
+     - +82.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 53,802
+     - 8,181
+     - `r23_whole_signoff`_
 
 The trials T1 to T5 and P6 are described in `r06_review_fixes`_; T1 and T2
 ran in a copy of the tree on P4's netlist, and T2's blockage was never
@@ -790,7 +826,10 @@ X1 to X11 are the trials of release 1.4's counter ECO on S10's final
 layout as rebuilt here (`r22_eco_trials`_). X1 to X9 ran the ECO stage by
 hand with its scripts as they stood in the working tree on commit 22988fb,
 X10 is ``make eco-final`` at commit c57a274, and X11 ran the stage of
-commit 76eb18b by hand. Their figures are the
+commit 76eb18b by hand. S12 is the whole sign-off run of release 1.4's
+code (`r23_whole_signoff`_), with the base's final DEF equal to S10's and
+the ECO's stage figures equal to X11's, with the sign-off command's
+figures. S11 was stopped when X11 changed the ECO's placement. Their figures are the
 flow's own, except X10's WNS, hold and cell area, which are the sign-off
 command's.
 
@@ -815,3 +854,4 @@ command's.
 .. _r20_whole_signoff: r20_whole_signoff.rst
 .. _r21_release: r21_release.rst
 .. _r22_eco_trials: r22_eco_trials.rst
+.. _r23_whole_signoff: r23_whole_signoff.rst

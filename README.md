@@ -2,7 +2,9 @@
 
 flow_stage is the stateful flow-processing stage of a 400 GbE SmartNIC,
 built as one flat hard block on ASAP7 for the specification's 850 MHz and
-signed off at a 900 MHz speed grade. It takes 256-bit header vectors on
+signed off at a 900 MHz speed grade. At release 1.4 the design is the
+layout of release 1.3.1 with a functional ECO that makes its six event
+counters writable. It takes 256-bit header vectors on
 AXI4-Stream, hashes 13 configurable key bytes to one of 512 flow
 contexts, runs the flow's extended state machine (four condition units, a
 16-entry ternary transition table, a 64-entry action memory and six update
@@ -25,66 +27,83 @@ the north row.
 ## Targets and results
 
 The table gives the specification's targets, and the 900 MHz grade's, against
-the figures of run S10, the whole sign-off run of
+the figures of the ECO in run S12, the whole sign-off run of
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-056d22a (`runs/r20_whole_signoff.rst`). Timing, drop and power figures are
+76eb18b (`runs/r23_whole_signoff.rst`). Timing, drop and power figures are
 the sign-off command's, worst over both modes and the three corners; the
-others come from the project's own checks in the same run. Power and drop
-are taken over the vector phase of the workload run at 1.111 ns, from
-42,300 to 53,400 ns ("flow_stage: design plan", section 8.4). Figures rest
-on the kit's typical-only SRAM views, derated by 10%, so timing, power and
-drop that involve the macros are estimates. Release 1.3's figures are
-those of run S9 (`runs/r18_whole_signoff.rst`), and release 1.2's at
-850 MHz those of run S7 (`runs/r15_whole_signoff.rst`).
+others come from the project's own checks in the same run. The checks of
+the placement and clock tree stages read the base's databases, which the
+ECO does not change. Power and drop are taken over the vector phase of the
+workload run at 1.111 ns, from 42,300 to 53,400 ns ("flow_stage: design
+plan", section 8.4). Figures rest on the kit's typical-only SRAM views,
+derated by 10%, so timing, power and drop that involve the macros are
+estimates. The base alone, release 1.3.1, has the figures of run S10
+(`runs/r20_whole_signoff.rst`), which S12 repeats for the base.
 
-| Target | Specification | Measured in S10 |
+To build the base, `make final`; to build the ECO on it, `make eco-final`.
+
+| Target | Specification | Measured in S12 (ECO) |
 |---|---|---|
 | `core_clk` | 850 MHz (1.176 ns); grade goal 900 MHz (1.111 ns) | timed and closed at 1.111 ns |
 | Vectors per cycle, many flows | at least 0.99 | 1.00 |
 | Idle latency | at most 12 cycles | 10 cycles |
 | Issue interval of one flow | at most 5 cycles | 5 cycles |
-| Testbench at 1.111 ns | every run passes | 12 of 12 runs pass on the RTL and on both netlists |
-| Placed cells | about 49,000 (planned 50,700) | 50,219 after placement, 53,483 final |
+| Testbench at 1.111 ns | every run passes | 12 of 12 runs pass on the copy's RTL and on both netlists |
+| Placed cells | about 49,000 (planned 50,700) | 50,219 after placement (base), 53,802 final |
 | Starting utilization | 52%, floorplan check within 0.5 points | 52.29% |
 | Die | 3:2, at most 28,985 um2 | 206.442 x 140.4 um (core 1.485 wide), 28,984 um2 |
-| Setup after placement, SS | reserve 118 ps | +166.0 ps |
-| Setup after clock tree, SS | reserve 70 ps | +94.1 ps |
-| Setup after routing, SS | 0 | +100.3 ps (TNS 0) |
-| Hold from clock tree on, SS and FF, both modes | met | +2.1 ps after the tree, +6.0 ps final |
+| Setup after placement, SS | reserve 118 ps | +166.0 ps (base) |
+| Setup after clock tree, SS | reserve 70 ps | +94.1 ps (base) |
+| Setup after routing, SS | 0 | +82.3 ps (TNS 0); base +100.3 ps |
+| Hold from clock tree on, SS and FF, both modes | met | +2.1 ps after the tree (base), +6.0 ps final |
 | SLVT share | at most 32% | 0.0% (no SLVT cell needed) |
-| M7 use, reserved bands | two-thirds, a third reserved, bands empty | 9.3% used, 1,088 of 3,226 tracks in 34 bands, bands empty |
-| GR stage delay within 10% of extracted | 90% of nets over 20 um | 98.6% |
-| GR WNS against extracted WNS | within 30 ps | 8.2 ps |
+| M7 use, reserved bands | two-thirds, a third reserved, bands empty | 9.4% used, 1,088 of 3,226 tracks in 34 bands, bands empty |
+| GR stage delay within 10% of extracted | 90% of nets over 20 um | 98.5% |
+| GR WNS against extracted WNS | within 30 ps | 18.0 ps |
 | Static IR drop | under 3% per rail, 1.5 mW per SRAM macro | 1.03% VDD, 1.01% VSS |
 | Slew at SS | 320 ps | 270.8 ps |
-| Energy per cycle over the vector phase | goal: at most 116.9 pJ (99.4 mW at 1.176 ns) | 110.21 pJ, 99.20 mW at 1.111 ns (release 1.2: 111.1 pJ, 94.44 mW) |
-| Macro clock pins ahead of the registers' mean | goal: 50 ps within 15 ps, inside each branch's band | 44.6 to 57.3 ps after the tree, narrowest half band 18.0 ps; 51.1 to 62.2 ps final (slow) |
+| Energy per cycle over the vector phase | goal: at most 116.9 pJ (99.4 mW at 1.176 ns) | 110.23 pJ, 99.22 mW at 1.111 ns (base 110.21 pJ, 99.20 mW) |
+| Macro clock pins ahead of the registers' mean | goal: 50 ps within 15 ps, inside each branch's band | clock tree of the base, unchanged: 44.6 to 57.3 ps after the tree, narrowest half band 18.0 ps |
 | Header pins of chained copies | goal: each bit pair on one track | 258 of 258 pairs on one M4 track |
 | South pins | goal: fixed places, clock root beside its port | 44 of 44 on their planned tracks; root buffers 3.30 um (`core_clk`) and 3.46 um (`cfg_clk`) from their ports |
+| ECO: base cells moved or removed | goal: none | 0 moved, 0 removed, 0 resized (fill left out) |
+| ECO: cells added | goal: at most 463 | 319 (269 of the change, 50 repair buffers) |
+| ECO: nets rerouted | goal: at most 831 | 599 (319 new, 249 touched, 31 moved by the router) |
+| ECO: clock tree | goal: cells, places, sinks and wires kept | kept; 671 clock nets keep their wires |
 
 ## Status of release 1.4
 
 Release 1.4 makes the six event counters writable ("flow_stage: interface
 and registers", sections 4.4 and 5.3). The layout of release 1.3.1 is
 frozen, so the change is a functional ECO on its final database (plan,
-section 11): the RTL, testbench and reference model changes are patches in
-`eco/`, which make applies to a copy under `build/flow_stage_eco/copy`,
-and the stage `5_4_functional_eco` adds 269 cells beside the counters with
-every base cell fixed in place. `make` still rebuilds the base layout of
-1.3.1, whose final DEF equals S10's (md5 bf2541351a70). The ECO has its
-own sign-off configuration, `signoff/flow_stage_eco.toml`, with the
-block's limits, a `[frozen]` table and goals on the cells added, removed
-and moved and the nets rerouted.
+section 11). The RTL, testbench and reference model changes are patches in
+`eco/`, which make applies to a copy under `build/flow_stage_eco/copy`, and
+the stage `5_4_functional_eco` adds 269 cells beside the counters, places
+each beside the cells that it drives with every base cell fixed, and
+routes the touched nets with the untouched ones near them held. `make`
+still rebuilds the base layout of 1.3.1, whose final DEF equals S10's (md5
+bf2541351a70). The ECO has its own sign-off configuration,
+`signoff/flow_stage_eco.toml`, with the block's limits, a `[frozen]`
+table and goals on the cells added, removed and moved and the nets
+rerouted.
 
-Release 1.4 is not signed off yet. Its trials are recorded in
-`runs/r22_eco_trials.rst`: trial X10 (`make eco-final`) routed the ECO
-with no violation, 139 untouched nets moved by the router and every clock
-net's wires kept, setup +50.8 ps and hold +5.9 ps on the stage's own
-extraction. The sign-off command's layout and netlist checks on X10
-passed, the equivalence of the ECO's netlist with the copy's synthesis and
-the frozen items among them. The whole sign-off run of both configurations
-(`make signoff SIGNOFF_FLAGS=--record`), the tag `v1.4` and its release
-run are still to come, and the figures below are those of release 1.3.1.
+The whole sign-off run S12, `make signoff THREADS=10 SIGNOFF_FLAGS=--record`
+from a clean clone of commit 76eb18b, ended `SIGNOFF PASS` for
+`flow_stage` (29 checks, the base's figures of S10) and for
+`flow_stage_eco` (30 checks), and every own check of the base passed
+(`runs/r23_whole_signoff.rst`). The ECO's frozen check found no change of
+ports, pins, pin order, outline, clock tree or placement, with 319 cells
+added, none removed, resized or moved, and 599 nets rerouted (goals 463,
+0, 0 and 831). The trials of the ECO are recorded in
+`runs/r22_eco_trials.rst`. The figures of this README come from S12's ECO
+unless they name another run.
+
+Release 1.4 is not released yet: the tag `v1.4` and its release run from
+a clean checkout of the tag are still to come.
+
+The picture `doc/layout_eco.png` (`make eco-image`, S12) shows the new
+cells and the refill over the base's cells, beside the counters in the
+middle band and the status flip-flops at the south-east.
 
 ## Status at tag v1.3.1
 
