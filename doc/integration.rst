@@ -1570,19 +1570,19 @@ Release 1.4 is the layout of release 1.3.1 with a functional ECO that
 makes the six event counters writable ("flow_stage: design plan", section
 11). The top sees the same block at its ports. The abstract and the M7
 band list built from the ECO's final layout equal those of release 1.3.1
-byte for byte, so the outline, the pins, their order and layers, the
-obstructions and the free M7 bands are unchanged. The clock tree keeps
+byte for byte in S12, so the outline, the pins, their order and layers,
+the obstructions and the free M7 bands are unchanged. The clock tree keeps
 its cells, places, sinks and wires.
 
-The timing models were built again from the ECO's final layout. They have
-the same pins and the same arcs. Two input capacitances changed, that of
-``test_mode`` from 10.854 to 10.865 fF and that of ``scan_in[3]`` from
-7.709 to 7.710 fF (slow corner), by 0.1% or less. Neither port's net was
-routed again by the ECO, and the cause was not traced further. The seam check of two
-joined copies, run again on the ECO's views, passes with the published
-skew limits of 82 ps on ``core_clk`` and 154 ps on ``cfg_clk``. The table
-below gives its bounds (ps), from trial X10 ("flow_stage: runs", record
-r22).
+The timing models were built again from the ECO's final layout in run S12
+("flow_stage: runs", record r23). They have the same pins and the same
+arcs. One input capacitance changed, that of ``test_mode``, from 10.854 to
+10.969 fF at the slow corner and from 11.199 to 11.314 fF at the fast
+one. No new cell connects to ``test_mode``, and the cause was not traced.
+The seam check of two joined copies, run
+again on the ECO's views in S12, passes with the published skew limits of
+82 ps on ``core_clk`` and 154 ps on ``cfg_clk``. The table below gives its
+bounds (ps) beside those of the base's views in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -1594,9 +1594,9 @@ r22).
      - Second copy earlier, 1.4
    * - ``core_clk``
      - 87.2
-     - 88.6
+     - 87.7
      - 128.9
-     - 127.0
+     - 127.9
    * - ``cfg_clk``
      - 159.7
      - 159.7

@@ -84,6 +84,24 @@ failed the counters run:
    counter_flag_set_only: BENCH FAIL at 69398.700 ns: register 0018 reads 00010001,
      expected 00000001 (section 5.3)
 
+The own checks on the ECO's final layout ended ``own checks on the final
+layout: 0 failed``, and the whole run took 141 minutes. Among them:
+
+.. code-block:: text
+
+   PASS  setup_reserve_final           SS setup WNS +89.2 ps (TNS 0.0 ps) against a reserve of +0 ps
+   PASS  hold_final_fast               FF hold WNS +7.6 ps (TNS 0.0 ps), met at 0 or more
+   PASS  m7_usage                      42689 um of M7 wire in 3863 segments on 2109 nets, 9.4 % of 452930 um over the die, limit 66.7 %
+   PASS  rc_stage_delay                98.5 % of 7236 nets of 20 um or more within 10 % of the extracted stage delay, limit 90 %
+   PASS  rc_wns                        SS setup WNS +71.2 ps estimated, +89.2 ps extracted, 18.0 ps apart, limit 30 ps
+   scan shift: 9 passed, 0 failed, 2790 shift cycles, simulation 6 s
+   eqcheck.sh: PASS build/flow_stage_eco/6_final.v equals the RTL
+
+The SLVT share is 0.0%, every cell is on an approved list, the reset
+simulation passed on the copy's synthesis and the ECO's final netlist, and
+the hand-off views, their check and the seam check passed (integration
+notes, section 12).
+
 4. Before and after
 ===================
 

@@ -90,8 +90,9 @@ rerouted.
 The whole sign-off run S12, `make signoff THREADS=10 SIGNOFF_FLAGS=--record`
 from a clean clone of commit 76eb18b, ended `SIGNOFF PASS` for
 `flow_stage` (29 checks, the base's figures of S10) and for
-`flow_stage_eco` (30 checks), and every own check of the base passed
-(`runs/r23_whole_signoff.rst`). The ECO's frozen check found no change of
+`flow_stage_eco` (30 checks), and every own check passed on both final
+layouts (`runs/r23_whole_signoff.rst`). It took 141 minutes at 10
+threads. The ECO's frozen check found no change of
 ports, pins, pin order, outline, clock tree or placement, with 319 cells
 added, none removed, resized or moved, and 599 nets rerouted (goals 463,
 0, 0 and 831). The trials of the ECO are recorded in
