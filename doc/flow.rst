@@ -93,6 +93,23 @@ macros, supplies and constraints. From the clock tree on, every stage
 times the functional and the scan shift mode at the slow, typical and fast
 corners.
 
+A functional ECO runs in a build of its own, ``build/<block>_eco``, by
+the same rules with ``ECO_BASE`` set to the base's build. ``make eco-copy``
+applies the patches in ``eco/`` to a copy of ``rtl/`` and ``tb/`` with its
+own design file, and ``make eco-synth`` synthesizes the copy. The stage
+``5_4_functional_eco`` (``flow/functional_eco.tcl``) takes the base's
+final database and the block's change script, named by
+``FUNCTIONAL_ECO_SCRIPT``, which makes its edits by the RTL's names with
+the stage's procedures (``new_cell``, ``insert_before``, ``rtl_inst``).
+The stage places the new cells beside the cells that they drive with
+every base cell locked, repairs the touched paths with the block's ECO
+margins, puts back the fillers and decaps except where a new cell stands,
+routes the touched and new nets with the untouched nets near them held as
+special nets, and fills the gaps again. The base's final stage then
+writes the ECO's final database, DEF and GDS (``make eco-final``). In an
+ECO's build the stages of the base are not defined again, and the checks
+of the placement and clock tree read the base's databases.
+
 A stage is redone when the content of one of its inputs changes, not its
 date. Each stage depends on a digest file in ``build/<block>/digests/``,
 which holds the SHA-256 sum of every input: the stage and set-up scripts,

@@ -1358,7 +1358,9 @@ data and select nets, which now span the six counters. Without held nets
 the detailed router moved the wires of 284 to 309 untouched nets beside
 the counters (X5 to X7, with the new cells in one cluster), and the frozen
 check read 862 rerouted nets in X7. With held nets and the cells beside
-their loads it moved 31 (X11).
+their loads it moved 31 (X11). The whole sign-off run S12 repeated X11's
+stage and read 319 cells added, none removed, resized or moved, and 599
+nets rerouted.
 
 11.6 Verification
 -----------------
