@@ -95,8 +95,8 @@ layout: 0 failed``, and the whole run took 141 minutes. Among them:
    PASS  rc_stage_delay                98.5 % of 7236 nets of 20 um or more within 10 % of the extracted stage delay, limit 90 %
    PASS  rc_wns                        SS setup WNS +71.2 ps estimated, +89.2 ps extracted, 18.0 ps apart, limit 30 ps
    scan shift: 9 passed, 0 failed, 2790 shift cycles, simulation 6 s
-   eqcheck.sh: PASS build/flow_stage_eco/6_final.v equals the RTL
 
+The equivalence check of the final netlist with the copy's RTL passed.
 The SLVT share is 0.0%, every cell is on an approved list, the reset
 simulation passed on the copy's synthesis and the ECO's final netlist, and
 the hand-off views, their check and the seam check passed (integration
@@ -153,7 +153,7 @@ The ECO's worst setup path at SS, from the flow's extraction, runs from
 ``u_config.cross_read_data[14]`` (+69.5 ps, +82.3 ps in the sign-off
 command). It is a base path, and its first net is a touched one: the
 address bit's QN net now also drives the new address inverter. The worst
-setup path through a new cell, read in a laypnr session on the ECO's final
+setup path through a new cell, read in a timing session of the layout tool on the ECO's final
 database with its SPEF at the slow corner, runs from the reset tree into
 counter 5's clock gate enable through ``eco_counter_5_enable`` (+163.6
 ps), and the worst hold path through a new cell runs into
