@@ -478,7 +478,7 @@ its fix.
    * - R31
      - major
      - Held nets taken from one box around all new cells (41% of the die)
-       shut in a new cell's pin (X8, DRT-0073 at
+       shut in a new cell's pin (X8, the detailed router found no access point for
        ``eco_counter_4_low_7/B1``). Without held nets the router moved the
        wires of 284 to 309 untouched nets, clock nets among them (three in
        X6, six in X7), which the seam limits' insertion delays rest on.

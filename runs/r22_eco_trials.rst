@@ -61,8 +61,8 @@ Timing is the stage's own, with the flow's extraction, after routing.
    * - X8
      - Untouched nets held as special nets inside one box around every new
        cell, widened by 10 um (25,992 nets, 41% of the die)
-     - Stopped in the detailed route: ``DRT-0073 No access point for
-       eco_counter_4_low_7/B1``.
+     - Stopped in the detailed route, which found no access point for
+       pin B1 of ``eco_counter_4_low_7``.
    * - X9
      - Nets held within 10 um of each new cell (11,342), signal nets with
        M1 or M2 over a new cell left free (528), clock nets always held

@@ -690,7 +690,7 @@ until the stage that measures them is reached.
    * - X8
      - 22988fb
      - 6
-     - ECO detailed route, stopped (DRT-0073)
+     - ECO detailed route, stopped (a pin without access)
      - 
      - 
      - 
