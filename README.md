@@ -178,9 +178,13 @@ Open or left as they are:
   one edge looser than the RTL's, and its reset run reaches only the
   two-edge case of the node's view at the sweep's end (the rise of
   `hdr_in_tready` never met a `cfg_clk` edge in seed 5).
-- The detailed router of the ECO moved the wires of about 140 untouched
-  signal nets beside the counters, which the goal on rerouted nets bounds
-  (plan, section 11.5). Every clock net keeps its wires.
+- The detailed router of the ECO moved the wires of 31 untouched signal
+  nets beside the counters in S12's stage, which the goal on rerouted nets
+  bounds (plan, section 11.5). Every clock net keeps its wires.
+- The functional ECO stage's gates have no bad inputs of their own yet.
+  Its overflow gate stopped trials X1 to X4 on real inputs, but the gates
+  on routing violations left and on clock nets routed anew, and its
+  lookups of RTL names, have not been seen to fail.
 - The layout reads a copy of the kit's fakeregfile_128x64 abstract whose
   M4 VDD and VSS stripes are shortened at both ends, from 0.048 to
   0.096 um off the macro's edges, to the x span of fakeregfile_64x64's.
