@@ -272,9 +272,8 @@ placed netlist with the RTL, the scan shift and reset simulations of the
 placed netlist, the reset path check of the synthesized netlist, the early
 sign-off on the placed DEF, and the bad-input cases of the project's own
 checks. The base's testbench, whose RTL and testbench are locked as
-released at 1.3.1, is left out of CI; the whole sign-off run still runs it. A rehearsal of commit c4e1636 (tag v1.3.1) from a clean clone,
-with an empty home folder, passed 14 of 14 steps in 22 minutes at 4
-threads, beside a whole sign-off run. Its last line is `checks: N passed, N failed`. The
+released at 1.3.1, is left out of CI; the whole sign-off run still runs it. A rehearsal of commit a900f39 from a clean clone, with an empty home
+folder, passed 16 of 16 steps in 15 minutes at 8 threads. Its last line is `checks: N passed, N failed`. The
 sign-off command's front-end checks end `SIGNOFF PARTIAL` there, because
 the other checks are not run, with none open.
 
