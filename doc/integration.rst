@@ -85,11 +85,11 @@ mutants) passed in S10. The testbench now derives the response windows of
 its timed ring accesses from the access steps of the interface
 ("flow_stage: interface and registers", section 5.5) and the periods that
 it drives. Its ring run therefore expects the first response byte of a
-HASH_SEED or KEY_SELECT12 write on edge n+21 of ``cfg_clk`` at 1.111 ns,
-where the released testbench expected n+22, the edge of 1.176 ns. The
-project's own checks that follow the command passed in S10 as well, with
-the hand-off views, the seam check and every bad input of the layout,
-targets, views, seam and routing stages among them.
+HASH_SEED or KEY_SELECT12 write to be offered on edge n+21 of ``cfg_clk``
+at 1.111 ns, where the released testbench expected n+22, the edge of
+1.176 ns. The project's own checks that follow the command passed in S10
+as well, with the hand-off views, the seam check and every bad input of the
+layout, targets, views, seam and routing stages among them.
 
 2. Views
 ========
@@ -618,7 +618,9 @@ with a larger drop takes the difference from the top.
 ``core_clk`` (1.111 ns, or the specification's 1.176 ns) and ``cfg_clk``
 (10 ns) are asynchronous, and each has its own tree from its own port on
 the south edge, ``core_clk`` at x = 113.004 um and ``cfg_clk`` at
-169.212 um (section 3.1). Every copy needs both clocks.
+169.212 um (section 3.1). Every copy needs both clocks, because a
+node without ``cfg_clk`` stops the ring. Vector processing alone needs
+only ``core_clk`` ("flow_stage: interface and registers", section 1).
 
 Each tree starts at a root buffer beside its port, so that the port's
 wire stays a few micrometres long. The clock tree stage moves the
@@ -1401,8 +1403,8 @@ interface and registers", section 6).
    * - ``core_rst_n``
      - Drops its vectors and clears its tables. ``hdr_in_tready`` and
        ``hdr_out_tvalid`` stay low until the sweep ends, 133 to 135 edges
-       after the release. The ring node keeps working and answers
-       requests to this node with status RESET.
+       after the release. The ring node keeps working and answers WRITE
+       and READ requests to this node with status RESET and data 0.
      - Stage k-1 holds its output vector and stalls, and stage k+1
        receives none. The ring goes on.
    * - ``cfg_rst_n``

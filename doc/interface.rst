@@ -17,6 +17,9 @@ configuration ring that runs on its own asynchronous clock.
 The core runs on ``core_clk`` at up to 900 MHz (period 1.111 ns), the
 block's speed grade, and at the specification's 850 MHz (1.176 ns). The
 ring runs on ``cfg_clk`` at 100 MHz. The two clocks are asynchronous.
+Vector processing needs only ``core_clk``. ``cfg_clk`` may stay stopped
+from power-up, and the core then works with the reset values of its tables
+and registers.
 
 2. Ports
 ========
@@ -408,14 +411,12 @@ With the block idle, a vector taken at edge ``n`` is presented with
 ``hdr_out_tvalid`` high from just after edge ``n+10``. The specification's
 limit for this latency is 12 edges.
 
-``hdr_in_tready`` is high whenever at most 60 vectors are inside the block,
-no write to HASH_SEED or KEY_SELECT12 is pending and the core is out of
-reset and sweep. It
-is a register, so it falls one edge after the condition that lowers it.
-
-``hdr_in_tready`` is low while no buffer slot is free, while a
-configuration access holds ingress (5.4), and while the core is in reset or
-in its reset sweep (6.1).
+``hdr_in_tready`` is high whenever a packet buffer slot is free (a slot is
+held from the acceptance of its vector until the vector issues), no write
+to HASH_SEED or KEY_SELECT12 holds ingress (5.4) and the core is out of
+reset and sweep (6.1). It is a register. It falls on the edge that takes
+the last free slot and one edge after a hold begins, and it rises one edge
+after a slot is freed or the hold ends.
 
 4.3 Back-pressure
 -----------------
@@ -528,8 +529,9 @@ and is used only by ENUMERATE.
 5.2 Node behaviour
 ------------------
 
-A node passes each byte on with one cycle of delay, so a byte accepted at
-edge ``n`` is offered on ``ring_out`` from edge ``n+1``. Each node holds two
+A node passes each byte on with one cycle of delay. A byte accepted at
+edge ``n`` is offered on ``ring_out`` from just after edge ``n``, and the
+next node can take it at edge ``n+1``. Each node holds two
 bytes, so back-pressure from ``ring_out_ready`` reaches ``ring_in_ready``
 without loss.
 
@@ -559,8 +561,9 @@ A node is busy from the last byte of a consumed request until the last byte
 of its response has been sent. A node has no number after a ring reset, and
 then only ENUMERATE affects it. A node given number 0x7F by an ENUMERATE
 stays without a number. ENUMERATE acts on a busy node too. A response
-carries the node number that the node had when it sent the response, and
-an ENUMERATE addressed to the node's own number is answered REFUSED. A
+carries the node number that the node had when it sent the response. A
+node without a number sends its response with node number 0x7F. An
+ENUMERATE addressed to the node's own number is answered REFUSED. A
 request to 0x7F with a command other than ENUMERATE passes unchanged.
 
 ``ring_out_data`` and ``ring_out_start`` keep their value while
@@ -577,8 +580,9 @@ without ``start`` outside a frame are discarded.
 
 Addresses are word addresses. All registers are 32 bits wide, and bits not
 listed read as 0. A read or write of an address not in the table, or a write
-to a read-only register, is answered with status REFUSED and changes
-nothing. All registers, tables and counters are cleared by a core reset.
+to a read-only register, is answered with status REFUSED and data 0, and
+changes nothing. All registers, tables and counters are cleared by a core
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -708,17 +712,21 @@ effect.
 -----------------
 
 An access is timed from edge ``n``, the rising edge of ``cfg_clk`` that
-takes the last byte of a request that the node consumes. The node raises
-the request to the core side on edge ``n+1``. The request and the
+takes the last byte of a request that the node consumes. A byte offered on
+edge ``m`` has ``ring_out_valid`` high from just after edge ``m``. The node
+raises the request to the core side on edge ``n+1``. The request and the
 acknowledge that ends the access each pass a two-stage synchronizer of the
 receiving clock, so each is seen on the second or third receiving edge after
 it changes, the third when the first edge meets the change. In time, that is
 the first receiving edge later than one period after the change. The bounds
-below hold while the core is out of reset and sweep, and while the core side
-is not still making an access that it captured before a ring reset (4.4).
-A register access below is any access other than an ACTION read, an ACTION
-word 7 write, a CONTEXT_INDEX write, a HASH_SEED write and a KEY_SELECT12
-write. A counter write is a register access.
+below hold while the core is out of reset and sweep, while the core side is
+not still making an access that it captured before a ring reset (4.4), and
+at ``core_clk`` periods up to 63 ns with ``cfg_clk`` at 10 ns. At longer
+periods a request that follows the previous response closely is raised only
+when the previous acknowledge has been seen low. A register access below is
+any access other than an ACTION read, an ACTION word 7 write, a
+CONTEXT_INDEX write, a HASH_SEED write and a KEY_SELECT12 write. A counter
+write is a register access.
 
 The table gives the steps of an access. Each step is counted in rising
 edges of the clock named, from the step in the second column.
@@ -813,8 +821,8 @@ CONTEXT_INDEX write falls on edge ``n+2``, which then meets the change, so
 its first response byte is offered from edge ``n+7`` as at 1.176 ns. This
 holds on the 1 ps grid of the simulation only. On silicon the access can
 end a little after edge ``n+2`` or a little before it, so a ring master at
-1.111 ns must accept the first response byte of these accesses from edge
-``n+6`` to edge ``n+7``. The
+1.111 ns must accept the first response byte of these accesses offered on
+edge ``n+6`` or ``n+7``. The
 response of a HASH_SEED or KEY_SELECT12 write moves with the period. It is
 offered from edge ``n+21`` from 1.111 to 1.151 ns, from edge ``n+22`` from
 1.160 to 1.176 ns, and from either edge in between. A frame that passes
@@ -866,18 +874,19 @@ every context entry and every action word by a sweep of 128 cycles after
 the release. ``hdr_in_tready`` and ``hdr_out_tvalid`` are low from the
 reset until the sweep ends. ``hdr_in_tready`` rises between 133 and 135
 edges after the release of ``core_rst_n`` (between 129 and 131 in test
-mode). The ring node keeps working, and answers requests to this node with
-status RESET while the core is in reset or in its sweep. The node learns of
-both through a two-stage synchronizer on ``cfg_clk``, so its view lags the
-core's by two or three ``cfg_clk`` edges at the start of the reset and at
-the end of the sweep. The core leaves its sweep on the ``core_clk`` edge on
-which ``hdr_in_tready`` rises, and the node's view follows two or three
-``cfg_clk`` edges later. A request whose last byte the node takes on edge
-``n`` is decided on edge ``n+1`` (5.5). It is answered RESET if the node's
-view on that edge still shows the core in reset or in its sweep, although
-the core may already be out of its sweep, and is performed otherwise. A
-request answered RESET is not performed, so a write answered RESET, a
-counter write included, changes nothing.
+mode). The ring node keeps working, and answers WRITE and READ requests to
+this node with status RESET and data 0 while the core is in reset or in its
+sweep. The node learns of both through a two-stage synchronizer on
+``cfg_clk``, so its view lags the core's by two or three ``cfg_clk`` edges
+at the start of the reset and at the end of the sweep. The core leaves its
+sweep on the ``core_clk`` edge on which ``hdr_in_tready`` rises, and the
+node's view follows two or three ``cfg_clk`` edges later. A request whose
+last byte the node takes on edge ``n`` is decided on edge ``n+1`` (5.5). It
+is answered RESET if the node's view after edge ``n`` still shows the core
+in reset or in its sweep, although the core may already be out of its
+sweep, and is performed otherwise. A request answered RESET is not
+performed, so a write answered RESET, a counter write included, changes
+nothing.
 
 6.2 Ring reset
 --------------

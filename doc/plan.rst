@@ -220,8 +220,8 @@ captures command, address and data on the rising edge of the synchronized
 request and always completes a request that it has captured. After its own
 reset it takes a request that is already high as seen, so a stale request
 is never performed. When the ring side sees the core in reset it drops its
-request and answers with status RESET. After a reset of either side the
-ring side waits for the acknowledge to be low before it raises a request.
+request and answers with status RESET. The ring side raises a request only
+once it has seen the acknowledge low, also after a reset of either side.
 
 A table access waits for an empty pipeline: issue is withheld until the
 back end holds no vector, the access is made, and issue resumes.

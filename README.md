@@ -124,9 +124,9 @@ Release 1.3.1 changes the testbench and no part of the block's RTL. The
 testbench now drives `core_clk` at exactly the period it is given and
 derives the window of response edges of every timed access from the
 steps of "flow_stage: interface and registers", section 5.5, and the two
-clock periods. The ring run expects edge n+21 at 1.111 ns and n+22 at
-1.176 ns, and the section's times were corrected. A bad input that starts
-the context clear of such a write one `cfg_clk` period late fails the
+clock periods. The ring run expects the first response byte to be
+offered on edge n+21 at 1.111 ns and n+22 at 1.176 ns, and the section's
+times were corrected. A bad input that starts the context clear of such a write one `cfg_clk` period late fails the
 ring run at both periods. The whole bench also passes at 1.150, 1.160 and
 1.176 ns, and gatesim at 1.176 ns (one-off runs, run record r20).
 Coverage is 99.39% of lines and 98.88% of branches, and mutants are
@@ -173,7 +173,7 @@ Open or left as they are:
   write or a CONTEXT_INDEX write falls on a `cfg_clk` edge, and the
   testbench's window of edge n+7 holds on its 1 ps grid only. Interface
   5.5 now gives the window that a ring master on silicon must accept at
-  that period, edge n+6 to n+7.
+  that period, a first response byte offered on edge n+6 or n+7.
 - The ECO's testbench checks a counter read under traffic against a window
   one edge looser than the RTL's, and its reset run reaches only the
   two-edge case of the node's view at the sweep's end (the rise of
