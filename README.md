@@ -126,11 +126,11 @@ derives the window of response edges of every timed access from the
 steps of "flow_stage: interface and registers", section 5.5, and the two
 clock periods. The ring run expects the first response byte to be
 offered on edge n+21 at 1.111 ns and n+22 at 1.176 ns, and the section's
-times were corrected. A bad input that starts the context clear of such a write one `cfg_clk` period late fails the
-ring run at both periods. The whole bench also passes at 1.150, 1.160 and
-1.176 ns, and gatesim at 1.176 ns (one-off runs, run record r20).
-Coverage is 99.39% of lines and 98.88% of branches, and mutants are
-caught 29 of 30 and 20 of 20.
+times were corrected. A bad input that starts the context clear of such
+a write one `cfg_clk` period late fails the ring run at both periods.
+The whole bench also passes at 1.150, 1.160 and 1.176 ns, and gatesim
+at 1.176 ns (one-off runs, run record r20). Coverage is 99.39% of lines
+and 98.88% of branches, and mutants are caught 29 of 30 and 20 of 20.
 
 The layout of release 1.3.1 places every south pin at a fixed place that
 the plan derives from the logic it serves (plan, section 7.3), and the
