@@ -405,7 +405,8 @@ the block's, from ``block.mk`` (section 3) and ``setup.tcl``.
        fill
      - ``test-layout-cases``, ``test-route-cases``
    * - ``check-targets``
-     - setup reserves and hold, SLVT share, cell lists, M7 use, size, port
+     - setup reserves and hold (from the clock tree on in both modes, each
+       item naming its mode), SLVT share, cell lists, M7 use, size, port
        clocks, RC correlation
      - ``test-target-cases``
    * - ``check-scan-shift``, ``check-reset-known``, ``check-reset-paths``

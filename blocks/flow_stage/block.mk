@@ -146,7 +146,8 @@ NETLIST_CASES := \
 
 # Target checks, as file:script:stage:patterns
 TARGET_CASES := \
-  targets_reserve_uncertainty.tcl:check_reserve:cts:FAIL..setup_reserve_cts,FAIL..hold_cts_fast \
+  targets_reserve_uncertainty.tcl:check_reserve:cts:FAIL..setup_reserve_cts_func,FAIL..hold_cts_func_fast \
+  targets_hold_shift_only.tcl:check_reserve:cts:FAIL..hold_cts_shift_slow,FAIL..hold_cts_shift_fast \
   targets_cells_swapped.tcl:check_cells:cts:FAIL..approved_cells,FAIL..clock_tree_cells,FAIL..hold_cells \
   targets_m7_crowded.tcl:check_m7:cts:FAIL..m7_usage \
   targets_size_extra_cells.tcl:check_size:place:FAIL..placed_instances \
