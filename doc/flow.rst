@@ -413,8 +413,9 @@ the block's, from ``block.mk`` (section 3) and ``setup.tcl``.
      - scan shift, control outputs after reset, reset paths
      - ``test-netlist-cases``
    * - ``handoff``
-     - pins, sides, supply pins, obstructions, timing models, two copies
-       joined
+     - pins, sides, supply pins, obstructions, timing models, each mode's
+       constraints read alone with the hand-off netlist and SPEF, two
+       copies joined
      - ``test-handoff-cases``, ``test-seam-cases``
    * - ``synth``, ``slvt``, ``equivalence``, ``sim``
      - unmapped and unapproved cells, SLVT cap, equivalence, failing bench

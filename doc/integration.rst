@@ -125,16 +125,17 @@ checks that follow the sign-off command, and the seam check that ends
      - ``flow_stage.spef``
      - OpenRCX with the kit's rules on the final DEF
    * - Constraints
-     - ``flow_stage.sdc``
-     - The functional constraints that the final stage read
+     - ``flow_stage.func.sdc``, ``flow_stage.shift.sdc``
+     - One session for each mode, as described under Constraints by mode
    * - M7 bands
      - ``flow_stage.m7_bands.txt``
      - The band rule applied to the block's width
 
 The reports ``handoff_abstract.rpt`` (pins and obstructions),
 ``handoff_slow.rpt``, ``handoff_typical.rpt``, ``handoff_fast.rpt``
-(clock arrival at the port registers) and ``check_handoff.rpt`` (the check
-of the views) are written to ``build/flow_stage/reports/``.
+(clock arrival at the port registers), ``check_handoff.rpt``,
+``check_handoff_sdc_func.rpt`` and ``check_handoff_sdc_shift.rpt`` (the
+check of the views) are written to ``build/flow_stage/reports/``.
 
 The layout reads a copy of the kit's ``fakeregfile_128x64`` abstract in
 place of the kit's own. In the copy the M4 VDD and VSS stripes are
@@ -1343,6 +1344,31 @@ flat pair's hold slacks at FF are 12.0 to 24.9 ps above the models'. In
 the flat pair the scan inputs are timed in the functional mode too,
 because the scan flop's scan input arcs do not depend on ``scan_en``.
 
+6.5 Constraints by mode
+-----------------------
+
+The top gets one constraints file for each mode, ``flow_stage.func.sdc``
+and ``flow_stage.shift.sdc``, for timing the copies flat from the
+netlist and SPEF of the views. Each is written in a session of its own on
+the final database, with the SPEF of the views and the corners of the
+final stage loaded: the session reads the project's constraints of the
+mode and writes back what the timer holds as plain SDC commands with their
+values. The clock file is written in, and so are the port delays'
+reference pins (``-reference_pin``), the register clock pin nearest the
+mean clock arrival that the project's constraints choose on this layout.
+Neither file sources another file or needs anything of the machine that
+built it. Clocks are propagated. The functional file holds the drivers,
+loads, derates and exceptions of section 6.2; the shift file those of the
+scan shift mode, 10 ns clocks and the scan ports and resets at 5.0 ns. The
+reference pins name leaf pins of the block's netlist, so a top reads each
+file in the scope of the copy's instance.
+
+The check of the views (section 10) reads each file alone in a timing
+session with the netlist, the SPEF and the kit's slow and fast libraries,
+with any source of a file outside the views refused, and compares the
+worst slack at both corners with that of the project's constraints on the
+final database.
+
 7. Configuration ring and resets
 ================================
 
@@ -1491,8 +1517,9 @@ not handed over. Net and instance names match the netlist.
 ======================
 
 ``make handoff`` ends with ``flow/check_handoff.tcl``, which reads the
-views, the final database and the specification's port table. Its items
-are listed below.
+views, the final database and the specification's port table, and
+``flow/check_handoff_sdc.tcl``, which reads each mode's constraints in a
+session of its own (section 6.5). Their items are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1524,11 +1551,24 @@ are listed below.
        ``hdr_out_tvalid`` grow from fast to slow
    * - ``liberty_pins``
      - each model has the abstract's signal pins with their directions
+   * - ``sdc_func_alone``, ``sdc_shift_alone``
+     - the mode's constraints read in a session of their own with the
+       netlist and SPEF of the views, without sourcing any file outside
+       the views, and every object that they name is found
+   * - ``sdc_func_constrained``, ``sdc_shift_constrained``
+     - every endpoint is constrained in that session
+   * - ``sdc_func_timing``, ``sdc_shift_timing``
+     - the worst setup and hold slack at SS and FF lie within 0.5 ps of
+       those of the project's constraints on the final database
 
-On S10's views every item passed. ``make test-handoff-cases`` plants one
-fault for each item in copies of the views and passes only if every item
-fails, which all nine did in S10. Both targets need the final database, so
-they are not part of ``make test``.
+On S13's views every item passed. ``make test-handoff-cases`` plants one
+fault for each of the first nine items in copies of the views, and puts
+the line with which the project's functional constraints source the
+sign-off command's SDC helpers at the head of a copy of
+``flow_stage.func.sdc``. It passes only if every one of those nine items
+fails and ``sdc_func_alone`` fails on the source, which all ten did in
+S13. Both targets need the final database, so they are not part of
+``make test``.
 
 
 11. Not checked
@@ -1553,8 +1593,9 @@ The following was not checked.
   the slow and fast corners (section 6.3) and the joins of two copies with
   their repeaters in the functional mode (section 6.4), and a top timed
   flat with the block's netlist and SPEF.
-* The shift mode at a top, which the models do not describe apart from the
-  functional arcs of the scan ports.
+* The shift mode at a top from the models, which do not describe it apart
+  from the functional arcs of the scan ports. The shift constraints were
+  read with one copy's netlist and SPEF only, in the check of section 10.
 * The drop along the M9 pins when the top feeds them from their ends. The
   drop figures rest on estimated macro power and typical-only macro views,
   as the sign-off command notes.

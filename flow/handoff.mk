@@ -8,20 +8,23 @@ endif
 
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func shift
 HANDOFF_SPEF    := $(STAGE_SPEF_final)
 HANDOFF_SDC     := $(BUILD)/handoff_model.sdc
 HANDOFF_CHECK   := $(REPORT_DIR)/check_handoff.rpt
 SEAM_REPORT     := $(REPORT_DIR)/seam.rpt
 
 HANDOFF_LIBS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP).$(corner).lib)
+HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc)
 HANDOFF_PHYS  := $(addprefix $(HANDOFF_DIR)/$(TOP).,lef v m7_bands.txt)
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP).,gds spef sdc) $(HANDOFF_PHYS) $(HANDOFF_LIBS)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP).,gds spef) $(HANDOFF_SDCS) $(HANDOFF_PHYS) $(HANDOFF_LIBS)
+HANDOFF_SDC_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(REPORT_DIR)/check_handoff_sdc_$(mode).rpt)
 
 .PHONY: handoff check-handoff test-handoff-cases check-seam test-seam-cases
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECK) $(SEAM_REPORT)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECK) $(HANDOFF_SDC_CHECKS) $(SEAM_REPORT)
 
-check-handoff: $(HANDOFF_CHECK)
+check-handoff: $(HANDOFF_CHECK) $(HANDOFF_SDC_CHECKS)
 
 # One session of flow/handoff.tcl. The log is kept, and its end is shown
 # on failure. $(1) log name, $(2) environment
@@ -39,10 +42,6 @@ endef
 $(BUILD)/6_final.sdc: $(FINAL_DB)
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(TOP).sdc: $(BUILD)/6_final.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
@@ -76,6 +75,21 @@ $(HANDOFF_DIR)/$(TOP).%.lib: $(FINAL_DB) $(HANDOFF_SPEF) $(HANDOFF_SDC) flow/han
 	$(call handoff_session,model_$*,HANDOFF_STEP=model HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_SPEF) DESIGN_SDC=$(HANDOFF_SDC))
 
 # ============================================================================
+# Constraints by mode
+# ============================================================================
+# One session a mode on the final database, which writes the mode's
+# constraints back as plain commands with their values, and keeps the
+# worst slack that they give for the check
+HANDOFF_MODE_SDC_func  := $(FLOW_SDC)
+HANDOFF_MODE_SDC_shift := $(SDC_SHIFT)
+HANDOFF_SLACKS = $(BUILD)/handoff_sdc_$(1).slack
+
+$(HANDOFF_DIR)/$(TOP).%.sdc: $(FINAL_DB) $(HANDOFF_SPEF) $(SDC_FUNC) $(SDC_SHIFT) $(CLOCK_FILE) flow/handoff.tcl \
+    $(SETUP_SCRIPTS) $(TECH)/cells.tcl scripts/check_common.tcl
+	$(call handoff_session,sdc_$*,HANDOFF_STEP=sdc HANDOFF_MODE=$* HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	  DESIGN_SDC=$(HANDOFF_MODE_SDC_$*) HANDOFF_SLACKS=$(call HANDOFF_SLACKS,$*))
+
+# ============================================================================
 # Check of the views
 # ============================================================================
 HANDOFF_CHECK_ENV = env HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DB=$(FINAL_DB) SPECIFICATION=doc/interface.rst \
@@ -85,12 +99,22 @@ $(HANDOFF_CHECK): $(HANDOFF_VIEWS) flow/check_handoff.tcl $(BLOCK_DIR)/setup.tcl
 	$(call run_check,check_handoff,$(HANDOFF_CHECK_ENV) CHECK_WORK=$(BUILD)/handoff_check $(PNR) flow/check_handoff.tcl)
 	@cp $(LOG_DIR)/check_handoff.log $@
 
+# Each mode's constraints, read alone with the hand-off netlist and SPEF
+HANDOFF_SDC_ENV = env HANDOFF_DIR=$(HANDOFF_DIR) CHECK_WORK=$(BUILD)/handoff_check
+
+$(REPORT_DIR)/check_handoff_sdc_%.rpt: $(HANDOFF_VIEWS) flow/check_handoff_sdc.tcl $(BLOCK_DIR)/setup.tcl scripts/check_common.tcl
+	$(call run_check,check_handoff_sdc_$*,$(HANDOFF_SDC_ENV) HANDOFF_MODE=$* HANDOFF_SLACKS=$(call HANDOFF_SLACKS,$*) \
+	  $(PNR) flow/check_handoff_sdc.tcl)
+	@cp $(LOG_DIR)/check_handoff_sdc_$*.log $@
+
 # The block's HANDOFF_CASE plants one fault for each item of the check in
-# copies of the views, and every item must fail.
+# copies of the views, and every item must fail. HANDOFF_SDC_CASE plants a
+# source of a file outside the hand-off in the functional constraints.
 HANDOFF_ITEMS := pins pin_sides supply_pins lower_layers m7_bands_free upper_layers block_covered \
   liberty_corners liberty_pins
 
-test-handoff-cases: $(HANDOFF_VIEWS) flow/check_handoff.tcl scripts/check_common.tcl $(HANDOFF_CASE)
+test-handoff-cases: $(HANDOFF_VIEWS) flow/check_handoff.tcl flow/check_handoff_sdc.tcl scripts/check_common.tcl \
+    $(HANDOFF_CASE) $(HANDOFF_SDC_CASE)
 	@mkdir -p $(CASE_DIR); log=$(CASE_DIR)/handoff_views_broken.log; \
 	$(HANDOFF_CHECK_ENV) CHECK_WORK=$(CASE_DIR)/handoff CASE_SCRIPT=$(HANDOFF_CASE) \
 	  $(PNR) flow/check_handoff.tcl > $$log 2>&1; status=$$?; \
@@ -102,6 +126,14 @@ test-handoff-cases: $(HANDOFF_VIEWS) flow/check_handoff.tcl scripts/check_common
 	    failed=$$((failed + 1)); echo "handoff case: $$item did not fail (exit $$status), see $$log"; \
 	  fi; \
 	done; \
+	log=$(CASE_DIR)/handoff_sdc_sources.log; \
+	$(HANDOFF_SDC_ENV) CHECK_WORK=$(CASE_DIR)/handoff_sdc HANDOFF_MODE=func HANDOFF_SLACKS=$(call HANDOFF_SLACKS,func) \
+	  CASE_SCRIPT=$(HANDOFF_SDC_CASE) $(PNR) flow/check_handoff_sdc.tcl > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -qE "^FAIL  sdc_func_alone .*outside the hand-off" $$log; then \
+	  passed=$$((passed + 1)); \
+	else \
+	  failed=$$((failed + 1)); echo "handoff case: sdc_func_alone did not fail (exit $$status), see $$log"; \
+	fi; \
 	echo "handoff cases: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# handoff.tcl : abstract, timing models and netlist for the top
+# handoff.tcl : abstract, timing models, constraints and netlist for the top
 # ----------------------------------------------------------------------------
 
 set flow_dir    [file dirname [info script]]
@@ -104,6 +104,54 @@ if {$::env(HANDOFF_STEP) eq "model"} {
 
   publish
   puts "handoff: [file tail $view].$corner.lib written"
+  exit
+}
+
+# ============================================================================
+# Constraints of one mode, standing alone
+# ============================================================================
+# The mode's constraints are read on the final database with its extracted
+# parasitics and the corners of the final stage, and written back by the
+# timer as plain commands with their values: the clock file and the port
+# delays' reference pins, which follow this layout's clock tree, are then
+# written in, and the file sources nothing. The worst slack of each corner
+# is kept beside it, for the hand-off check to compare against.
+if {$::env(HANDOFF_STEP) eq "sdc"} {
+  set mode $::env(HANDOFF_MODE)
+  set timing_corners {slow fast typical}
+  set ::clock_tree_built 1
+  source $flow_dir/setup.tcl
+  source [file join $flow_dir .. scripts check_common.tcl]
+
+  read_extraction $::env(HANDOFF_SPEF)
+  read_constraints
+
+  set written [staged $view.$mode.sdc]
+  write_sdc -no_timestamp $written.body
+  set handle [open $written.body]
+  set body [read $handle]
+  close $handle
+  file delete $written.body
+  set handle [open $written w]
+  puts $handle "# $design_name constraints of the $mode mode, for the final layout"
+  puts $handle "#"
+  puts $handle "# Written by flow/handoff.tcl from [file tail $::env(DESIGN_SDC)] on the final database, with its"
+  puts $handle "# clock tree: the port delays count from the register clock pins that the"
+  puts $handle "# constraints chose on this layout. Units are ps and fF. Do not edit."
+  puts -nonewline $handle $body
+  close $handle
+
+  set slacks [open [staged $::env(HANDOFF_SLACKS)] w]
+  puts $slacks "# Worst slack (ps) of the $mode mode's constraints on the final database and [file tail $::env(HANDOFF_SPEF)]"
+  foreach corner {slow fast} {
+    puts $slacks [format "%s %.1f %.1f" $corner [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+    puts "handoff: $mode $corner [format {setup WNS %+.1f ps, hold WNS %+.1f ps} \
+      [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]"
+  }
+  close $slacks
+
+  publish
+  puts "handoff: [file tail $view].$mode.sdc written"
   exit
 }
 

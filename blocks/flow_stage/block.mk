@@ -157,6 +157,7 @@ TARGET_CASES := \
 
 # Hand-off views, one fault for each item of their check
 HANDOFF_CASE := tests/cases/handoff_views_broken.tcl
+HANDOFF_SDC_CASE := tests/cases/handoff_sdc_sources.tcl
 
 # Seam check of two joined copies, as file:corner:pattern
 SEAM_CASES := \

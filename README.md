@@ -249,8 +249,13 @@ The hand-off views for the NIC top are built from the final layout by
 `make handoff` (or as part of `make signoff`) into
 `build/flow_stage/handoff/`, and checked there: the GDS, the abstract
 (LEF, with the M7 bands free), timing models at the slow, typical and fast
-corners (Liberty), the netlist, its extracted parasitics (SPEF) and the SDC
-by mode. "flow_stage: integration notes" (`doc/integration.rst`) tells the
+corners (Liberty), the netlist, its extracted parasitics (SPEF) and the
+constraints of each mode (`flow_stage.func.sdc`, `flow_stage.shift.sdc`).
+Each constraints file stands alone: it is written back by the timer from
+the final layout, with the clock file and the port delays' reference pins
+written in, and the check reads it with the netlist and SPEF of the views
+and refuses any file that it would source from outside them.
+"flow_stage: integration notes" (`doc/integration.rst`) tells the
 top how to place eight copies and what each view holds. The layout flow,
 which the next block takes up, is described in "flow_stage: layout flow"
 (`doc/flow.rst`).
