@@ -771,6 +771,30 @@ until the stage that measures them is reached.
      - 53,802
      - 8,181
      - `r23_whole_signoff`_
+   * - S13
+     - 6c04bad
+     - 6
+     - whole sign-off run, base, PASS
+     - +100.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 53,483
+     - 8,145
+     - `r24_whole_signoff`_
+   * - S13 ECO
+     - 6c04bad
+     - 6
+     - whole sign-off run, ECO, PASS
+     - +82.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 53,802
+     - 8,181
+     - `r24_whole_signoff`_
 
 The trials T1 to T5 and P6 are described in `r06_review_fixes`_; T1 and T2
 ran in a copy of the tree on P4's netlist, and T2's blockage was never
@@ -831,7 +855,10 @@ code (`r23_whole_signoff`_), with the base's final DEF equal to S10's and
 the ECO's stage figures equal to X11's, with the sign-off command's
 figures. S11 was stopped when X11 changed the ECO's placement. Their figures are the
 flow's own, except X10's WNS, hold and cell area, which are the sign-off
-command's.
+command's. S13 is the whole sign-off run with the ECO configuration's four
+faults, hold in both modes from the clock tree on and the hand-off
+constraints of both modes (`r24_whole_signoff`_); both final DEFs equal
+S12's, and its figures are the sign-off command's.
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_placement: r02_placement.rst
@@ -855,3 +882,4 @@ command's.
 .. _r21_release: r21_release.rst
 .. _r22_eco_trials: r22_eco_trials.rst
 .. _r23_whole_signoff: r23_whole_signoff.rst
+.. _r24_whole_signoff: r24_whole_signoff.rst

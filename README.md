@@ -27,10 +27,11 @@ the north row.
 ## Targets and results
 
 The table gives the specification's targets, and the 900 MHz grade's, against
-the figures of the ECO in run S12, the whole sign-off run of
+the figures of the ECO in run S13, the whole sign-off run of
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-76eb18b (`runs/r23_whole_signoff.rst`). Timing, drop and power figures are
-the sign-off command's, worst over both modes and the three corners; the
+6c04bad (`runs/r24_whole_signoff.rst`), whose layouts and sign-off
+figures equal those of S12 (`runs/r23_whole_signoff.rst`). Timing, drop
+and power figures are the sign-off command's, worst over both modes and the three corners; the
 others come from the project's own checks in the same run. The checks of
 the placement and clock tree stages read the base's databases, which the
 ECO does not change. Power and drop are taken over the vector phase of the
@@ -38,11 +39,11 @@ workload run at 1.111 ns, from 42,300 to 53,400 ns ("flow_stage: design
 plan", section 8.4). Figures rest on the kit's typical-only SRAM views,
 derated by 10%, so timing, power and drop that involve the macros are
 estimates. The base alone, release 1.3.1, has the figures of run S10
-(`runs/r20_whole_signoff.rst`), which S12 repeats for the base.
+(`runs/r20_whole_signoff.rst`), which S12 and S13 repeat for the base.
 
 To build the base, `make final`; to build the ECO on it, `make eco-final`.
 
-| Target | Specification | Measured in S12 (ECO) |
+| Target | Specification | Measured in S13 (ECO) |
 |---|---|---|
 | `core_clk` | 850 MHz (1.176 ns); grade goal 900 MHz (1.111 ns) | timed and closed at 1.111 ns |
 | Vectors per cycle, many flows | at least 0.99 | 1.00 |
@@ -55,7 +56,7 @@ To build the base, `make final`; to build the ECO on it, `make eco-final`.
 | Setup after placement, SS | reserve 118 ps | +166.0 ps (base) |
 | Setup after clock tree, SS | reserve 70 ps | +94.1 ps (base) |
 | Setup after routing, SS | 0 | +82.3 ps (TNS 0); base +100.3 ps |
-| Hold from clock tree on, SS and FF, both modes | met | +2.1 ps after the tree (base), +6.0 ps final |
+| Hold from clock tree on, SS and FF, both modes | met | own checks, func and shift alike: after the tree +16.9 / +2.1 ps (SS / FF, the base's tree), after routing and final +24.9 / +7.6 ps (base +24.2 / +7.6 ps); sign-off, both modes: +26.2 / +16.7 / +6.0 ps (SS / TT / FF) |
 | SLVT share | at most 32% | 0.0% (no SLVT cell needed) |
 | M7 use, reserved bands | two-thirds, a third reserved, bands empty | 9.4% used, 1,088 of 3,226 tracks in 34 bands, bands empty |
 | GR stage delay within 10% of extracted | 90% of nets over 20 um | 98.5% |
@@ -96,7 +97,20 @@ threads. The ECO's frozen check found no change of
 ports, pins, pin order, outline, clock tree or placement, with 319 cells
 added, none removed, resized or moved, and 599 nets rerouted (goals 463,
 0, 0 and 831). The trials of the ECO are recorded in
-`runs/r22_eco_trials.rst`. The figures of this README come from S12's ECO
+`runs/r22_eco_trials.rst`.
+
+The whole sign-off run S13, the same command from a clean clone of commit
+6c04bad, ended `SIGNOFF PASS` for both configurations with every own
+check passed, in 77 minutes (`runs/r24_whole_signoff.rst`). Both final
+DEFs equal S12's, and so do the sign-off command's figures. Against S12
+it adds three checks: the ECO's configuration plants the base's two
+testbench faults on the patched copy as well as its two `low_full`
+faults, and all four are caught; the setup reserve and hold checks time
+the scan shift mode beside the functional one from the clock tree on,
+each item naming its mode, and a bad input whose only hold misses are in
+the shift mode fails them; and the hand-off holds the constraints of both
+modes, each standing alone, with a check that reads them with the
+hand-off netlist and SPEF. The figures of this README come from S13's ECO
 unless they name another run.
 
 Release 1.4 is not released yet: the tag `v1.4` and its release run from
@@ -277,9 +291,10 @@ placed netlist with the RTL, the scan shift and reset simulations of the
 placed netlist, the reset path check of the synthesized netlist, the early
 sign-off on the placed DEF, and the bad-input cases of the project's own
 checks. The base's testbench, whose RTL and testbench are locked as
-released at 1.3.1, is left out of CI; the whole sign-off run still runs it. A rehearsal of commit a900f39 from a clean clone, with an empty home
-folder, passed 16 of 16 steps in 15 minutes at 8 threads. Its last line is `checks: N passed, N failed`. The
-sign-off command's front-end checks end `SIGNOFF PARTIAL` there, because
+released at 1.3.1, is left out of CI; the whole sign-off run still runs
+it. A rehearsal of commit 6c04bad from a clean clone, with an empty home
+folder, passed 16 of 16 steps in 10 minutes at 4 threads. Its last line
+is `checks: N passed, N failed`. The sign-off command's front-end checks end `SIGNOFF PARTIAL` there, because
 the other checks are not run, with none open.
 
 The testbench runs at the `core_clk` period of `design.json` (1.111 ns),
@@ -290,7 +305,7 @@ its 1 ps grid ("flow_stage: interface and registers", section 5.5).
 each runs the whole sign-off command (`signoff/flow_stage.toml`, then
 `signoff/flow_stage_eco.toml`) and the project's own checks on its final
 layout (floorplan and M7
-bands, setup reserves, cell lists, M7 use, size, port clocks, RC
+bands, setup reserves and hold in both modes, cell lists, M7 use, size, port clocks, RC
 correlation, scan shift, reset, reset paths, equivalence of the final
 netlist), builds and checks the hand-off views, times two joined copies
 across their seam (`make check-seam`), and runs the bad inputs of the
@@ -300,10 +315,11 @@ from the workload run. For the functional ECO the checks of the placement
 and clock tree stages read the base's databases, which the ECO does not
 change, and the bad inputs run with the base only.
 `SIGNOFF_FLAGS=--record` writes the run's main figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release`
-applies the release bars. It took 93 minutes at 10 threads in S10, beside other runs. Other
+applies the release bars. It took 77 minutes at 10 threads in S13. Other
 targets:
 `make synth`, `make place`, `make final`, `make handoff` (GDS, abstract,
-timing models, netlist, SPEF and SDC for the top), `make image`,
+timing models, netlist, SPEF and the constraints of both modes for the
+top), `make image`,
 `make congestion`, `make sim`, `make model` (the Murphi models, outside CI),
 and after a change of the period, `make period-files power-window`.
 The ECO's own targets are `make eco-copy` (the patched copy of `rtl/` and
